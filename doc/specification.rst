@@ -425,11 +425,11 @@ entries.
 The AHB bridge answers ERROR while the ``clk`` domain is in reset. Each reset
 reaches the other domain as a four-phase level that is held until the other side
 acknowledges it. A reset of one ``clk`` cycle is thus still seen in ``hclk`` and
-a ``hclk`` reset is seen in ``clk``. On the release of either reset each side
+an ``hclk`` reset is seen in ``clk``. On the release of either reset each side
 loads its expected toggle from the other side's synchronized toggle, not from
 zero, so no access is replayed or lost. After either reset no access starts
 until the old one has finished or been dropped and both synchronized toggles
-have settled. Without that wait the first access after a ``hclk`` reset could
+have settled. Without that wait the first access after an ``hclk`` reset could
 take the answer of the aborted one. The port-level behaviour of each reset alone
 is given in :doc:`interface`, section Resets.
 
