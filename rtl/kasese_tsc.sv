@@ -1,0 +1,122 @@
+// Kasese-TSC top
+module kasese_tsc #(
+  parameter int DIR_BANKS = 8
+) (
+  // clocks, resets and scan
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         hclk,
+  input  logic         hresetn,
+  input  logic         scan_clk,
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out,
+
+  // descriptor
+  input  logic         desc_valid,
+  output logic         desc_ready,
+  input  logic [127:0] desc_data,
+
+  input  logic         core0_req_valid,
+  output logic         core0_req_ready,
+  input  logic [31:0]  core0_req_data,
+  output logic         core0_rsp_valid,
+  input  logic         core0_rsp_ready,
+  output logic [7:0]   core0_rsp_tag,
+  output logic         core0_rsp_hit,
+  output logic [11:0]  core0_rsp_slice,
+  output logic         core0_fill_valid,
+  input  logic         core0_fill_ready,
+  output logic [9:0]   core0_fill_tensor,
+  output logic [11:0]  core0_fill_slice,
+  output logic [4:0]   core0_fill_beat,
+  output logic [255:0] core0_fill_data,
+
+  input  logic         core1_req_valid,
+  output logic         core1_req_ready,
+  input  logic [31:0]  core1_req_data,
+  output logic         core1_rsp_valid,
+  input  logic         core1_rsp_ready,
+  output logic [7:0]   core1_rsp_tag,
+  output logic         core1_rsp_hit,
+  output logic [11:0]  core1_rsp_slice,
+  output logic         core1_fill_valid,
+  input  logic         core1_fill_ready,
+  output logic [9:0]   core1_fill_tensor,
+  output logic [11:0]  core1_fill_slice,
+  output logic [4:0]   core1_fill_beat,
+  output logic [255:0] core1_fill_data,
+
+  input  logic         core2_req_valid,
+  output logic         core2_req_ready,
+  input  logic [31:0]  core2_req_data,
+  output logic         core2_rsp_valid,
+  input  logic         core2_rsp_ready,
+  output logic [7:0]   core2_rsp_tag,
+  output logic         core2_rsp_hit,
+  output logic [11:0]  core2_rsp_slice,
+  output logic         core2_fill_valid,
+  input  logic         core2_fill_ready,
+  output logic [9:0]   core2_fill_tensor,
+  output logic [11:0]  core2_fill_slice,
+  output logic [4:0]   core2_fill_beat,
+  output logic [255:0] core2_fill_data,
+
+  input  logic         core3_req_valid,
+  output logic         core3_req_ready,
+  input  logic [31:0]  core3_req_data,
+  output logic         core3_rsp_valid,
+  input  logic         core3_rsp_ready,
+  output logic [7:0]   core3_rsp_tag,
+  output logic         core3_rsp_hit,
+  output logic [11:0]  core3_rsp_slice,
+  output logic         core3_fill_valid,
+  input  logic         core3_fill_ready,
+  output logic [9:0]   core3_fill_tensor,
+  output logic [11:0]  core3_fill_slice,
+  output logic [4:0]   core3_fill_beat,
+  output logic [255:0] core3_fill_data,
+  // memory controller
+  output logic         mc_req_valid,
+  input  logic         mc_req_ready,
+  output logic         mc_req_write,
+  output logic [9:0]   mc_req_tensor,
+  output logic [11:0]  mc_req_slice,
+  output logic [11:0]  mc_req_l2_slice,
+  output logic [4:0]   mc_req_entry,
+  input  logic         mc_fill_valid,
+  output logic         mc_fill_ready,
+  input  logic [4:0]   mc_fill_entry,
+  input  logic [4:0]   mc_fill_beat,
+  input  logic [255:0] mc_fill_data,
+  input  logic         mc_done_valid,
+  output logic         mc_done_ready,
+  input  logic [4:0]   mc_done_entry,
+  output logic         mc_flush_valid,
+  input  logic         mc_flush_ready,
+
+  // L2 write
+  output logic         l2w_valid,
+  input  logic         l2w_ready,
+  output logic [15:0]  l2w_addr,
+  output logic [255:0] l2w_data,
+
+  // AHB-Lite
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hresp,
+  output logic         ahb_irq
+);
+
+  // scan chains are stitched in the layout flow
+  assign scan_out = '0;
+
+endmodule
