@@ -11,7 +11,7 @@ the block to work. The ports and registers are specified in :doc:`interface`.
 Compiler rules
 --------------
 
-The block relies on four rules that the compiler keeps when it builds the
+The block relies on five rules that the compiler keeps when it builds the
 descriptor stream.
 
 Slice placement
@@ -33,6 +33,10 @@ Reference count
    A tensor may have at most 255 outstanding references. A reuse that would go
    above 255 stays at the head of the queue and raises ``COUNT_OVERFLOW`` until
    consumes bring the sum within range, and it holds up all later descriptors.
+
+Reuse
+   A descriptor for a tensor that is still active must carry the same kind and
+   slice count as the first one. Otherwise it is dropped as a descriptor error.
 
 Consumes
    Each consume must match a reference that a descriptor has registered. A
