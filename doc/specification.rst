@@ -565,7 +565,7 @@ Pins
 
 All wide ports sit on the south edge, against the L2 interconnect, in its order:
 memory controller, cores 0 to 3, descriptor, L2 write. ``clk`` enters in a 6 um
-gap at the middle of the edge. AHB-Lite, ``hclk``, ``hresetn``, ``rst_n`` and
+gap between core 1 and core 2, near the middle of the edge. AHB-Lite, ``hclk``, ``hresetn``, ``rst_n`` and
 all scan ports are on the west edge. The order and the pin counts are given in
 :doc:`pin_order`.
 
