@@ -565,9 +565,9 @@ Pins
 
 All wide ports sit on the south edge, against the L2 interconnect, in its order:
 memory controller, cores 0 to 3, descriptor, L2 write. ``clk`` enters in a 6 um
-gap between core 1 and core 2, near the middle of the edge. AHB-Lite, ``hclk``, ``hresetn``, ``rst_n`` and
-all scan ports are on the west edge. The order and the pin counts are given in
-:doc:`pin_order`.
+gap between core 1 and core 2, near the middle of the edge. AHB-Lite, ``hclk``,
+``hresetn``, ``rst_n`` and all scan ports are on the west edge. The order and the
+pin counts are given in :doc:`pin_order`.
 
 The south edge carries about 2,090 pins. At 8 pins per micron they would need
 264 um on a 250 um edge. They are therefore placed at about 6 per micron on M5
