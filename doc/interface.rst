@@ -252,7 +252,9 @@ slice leave in the order in which they arrived. Beats of different slices may
 interleave.
 
 With every destination ready and no other traffic, a beat accepted on
-``mc_fill`` on edge n is valid on ``l2w`` and on ``corek_fill`` after edge n + 4.
+``mc_fill`` on edge n is valid on ``l2w`` and on ``corek_fill`` from edge n + 3
+on. The beat is offered in one cycle and appears at the outputs four cycles
+later, which is the fill latency of 4 cycles (at most 5 are allowed).
 The block accepts one beat a cycle for as long as the destinations take one beat
 a cycle. When a destination stalls, at most 64 beats are held, and then
 ``mc_fill_ready`` falls.
