@@ -1,0 +1,73 @@
+# Kasese-TSC synthesis
+
+array set option {-out build/synth -banks 8 -threads 8 -sdc constraints/func.sdc}
+array set option $argv
+set out $option(-out)
+file mkdir $out
+puts "synth: DIR_BANKS = $option(-banks), $option(-threads) threads, results in $out"
+
+# standard cells at the slow corner, RVT and LVT, ahead of the macros for their units
+set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT} {
+    lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend libraries $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# SRAMs, typical view only
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    lappend libraries $lib_dir/$macro.lib
+}
+
+# read them, and list them for the equivalence check
+set record [open $out/liberty.txt w]
+foreach library $libraries {
+    read_liberty $library
+    puts $record $library
+}
+close $record
+
+# Bar the platform's congested cells and the scan flops, which layout swaps in.
+# DFFHQx4 is barred because it has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*}
+
+# keep every register under its own name and polarity for the equivalence checks
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_reset_inputs {rst_n hresetn}
+set_thread_count $option(-threads)
+
+# read the sources in the order of the file list
+set files {}
+set list [open rtl/files.f]
+foreach line [split [read $list] \n] {
+    set line [string trim [regsub {(#|//).*} $line {}]]
+    if {$line ne ""} {
+        lappend files $line
+    }
+}
+close $list
+puts "synth: [llength $files] source files"
+read_rtl -top kasese_tsc -parameter DIR_BANKS=$option(-banks) {*}$files
+
+# constraints of the functional mode
+read_sdc -read_dir /opt/signoff $option(-sdc)
+
+# keep the instantiated clock gates and scan clock muxes as written
+set_dont_touch [get_cells -quiet {u_gate_* u_scan_mux_*}]
+
+# synthesize, keeping the stages for eqcheck
+puts "synth: synthesizing"
+synthesize -stages $out/stages
+
+# reports and netlist
+report_results > $out/results.txt
+report_cell_usage > $out/cell_usage.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record $out/registers.tsv
+write_netlist $out/kasese_tsc.v
+puts "synth: wrote $out/kasese_tsc.v"
