@@ -1,0 +1,23 @@
+// fakeram_256x64 behavioural model
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [256];
+
+  // write a whole row, or read into the output register; idle cycles hold rd_out
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
