@@ -1,6 +1,5 @@
 // Directory bank
 module tsc_dir_bank #(
-  parameter int DIR_BANKS = 8,
   parameter int BANK = 0
 ) (
   input  logic                  clk,
@@ -12,7 +11,7 @@ module tsc_dir_bank #(
   input  tsc_pkg::look_req_t    in_look,
   input  logic [2:0]            in_source,
 
-  // answer to the crossbar
+  // answer queue head, popped by the crossbar
   output logic                  answer_valid,
   input  logic                  answer_ready,
   output tsc_pkg::answer_t      answer,
@@ -24,10 +23,493 @@ module tsc_dir_bank #(
   output logic                  gate_enable
 );
 
-  assign in_ready = 1'b0;
-  assign answer_valid = 1'b0;
-  assign answer = '0;
-  assign answer_source = '0;
-  assign gate_enable = rst;
+  import tsc_pkg::*;
+
+  localparam int SETS = 256;
+  localparam int SLOT_BITS = $clog2(PARK_SLOTS);
+  localparam logic [2:0] BANK_INDEX = 3'(BANK);
+
+  typedef struct packed {
+    logic [3:0]  spare;
+    logic [3:0]  mask;
+    kind_t       kind;
+    logic [11:0] slice;
+    logic [9:0]  tensor;
+  } tag_t;
+
+  // valid and busy bits of every way
+  logic [SETS-1:0][1:0] way_valid;
+  logic [SETS-1:0][1:0] way_busy;
+
+  // D1
+  logic        d1_valid;
+  look_req_t   d1_look;
+  logic [2:0]  d1_source;
+
+  // D2
+  logic        d2_valid;
+  look_req_t   d2_look;
+  logic [2:0]  d2_source;
+  logic        hold_valid;
+  logic [63:0] hold_row;
+
+  // D3 state update
+  logic        update_valid;
+  logic [7:0]  update_set;
+  logic        update_way;
+  logic        update_row_write;
+  logic [63:0] update_row;
+  logic        update_state_write;
+  logic        update_state_valid;
+  logic        update_state_busy;
+
+  // write buffer
+  logic        buffer_valid;
+  logic [7:0]  buffer_set;
+  logic [63:0] buffer_row;
+
+  // D3 answers, two deep so that the stall is known from registers
+  logic [1:0]  queue_valid;
+  answer_t     queue_answer [2];
+  logic [2:0]  queue_source [2];
+
+  // park slots
+  logic [PARK_SLOTS-1:0] park_valid;
+  logic [PARK_SLOTS-1:0] park_woken;
+  logic [PARK_SLOTS-1:0] park_way;
+  look_req_t             park_look [PARK_SLOTS];
+  logic [2:0]            park_source [PARK_SLOTS];
+
+  // SRAM port
+  logic        sram_enable;
+  logic        sram_write;
+  logic [7:0]  sram_address;
+  logic [63:0] sram_rdata;
+
+  // completion for this bank
+  logic        completion_here;
+  logic [7:0]  completion_set;
+  logic        completion_way;
+
+  assign completion_here = completion.valid && (completion.l2_slice[11:9] == BANK_INDEX);
+  assign completion_set = completion.l2_slice[8:1];
+  assign completion_way = completion.l2_slice[0];
+
+  // stage advance, from registers only
+  logic d2_advance;
+  logic d2_free;
+  logic d1_wants_read;
+  logic buffer_drain;
+  logic d1_advance;
+  logic d1_can_load;
+
+  assign d2_advance = d2_valid && !queue_valid[1];
+  assign d2_free = !d2_valid || !queue_valid[1];
+  assign d1_wants_read = d1_valid && d2_free;
+
+  // The buffer writes in an idle cycle, or at once when a second row arrives,
+  // which takes the SRAM cycle from D1.
+  assign buffer_drain = buffer_valid && ((update_valid && update_row_write) || !d1_wants_read);
+  assign d1_advance = d1_wants_read && !buffer_drain;
+  assign d1_can_load = !d1_valid || d1_advance;
+
+  // park slot accounting
+  logic [2:0] park_free_count;
+  logic [1:0] lookups_in_flight;
+  logic       any_woken;
+
+  always_comb begin
+    park_free_count = 3'd0;
+    for (int i = 0; i < PARK_SLOTS; i++) begin
+      if (!park_valid[i])
+        park_free_count = park_free_count + 3'd1;
+    end
+  end
+
+  assign lookups_in_flight = {1'b0, d1_valid} + {1'b0, d2_valid};
+  assign any_woken = |park_woken;
+
+  // Grant only while every lookup in D1 and D2 still has a slot to park in.
+  assign in_ready = d1_can_load && !any_woken && (park_free_count > {1'b0, lookups_in_flight});
+
+  // pick the woken slot to re-enter and the free slot to park in
+  logic                 reenter;
+  logic [SLOT_BITS-1:0] reenter_slot;
+  logic [SLOT_BITS-1:0] park_slot;
+
+  always_comb begin
+    reenter_slot = '0;
+    for (int i = PARK_SLOTS - 1; i >= 0; i--) begin
+      if (park_woken[i])
+        reenter_slot = SLOT_BITS'(i);
+    end
+  end
+
+  always_comb begin
+    park_slot = '0;
+    for (int i = PARK_SLOTS - 1; i >= 0; i--) begin
+      if (!park_valid[i])
+        park_slot = SLOT_BITS'(i);
+    end
+  end
+
+  assign reenter = d1_can_load && any_woken;
+
+  // D1 register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d1_valid <= 1'b0;
+    end else if (reenter) begin
+      d1_valid <= 1'b1;
+    end else if (in_valid && in_ready) begin
+      d1_valid <= 1'b1;
+    end else if (d1_advance) begin
+      d1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reenter) begin
+      d1_look <= park_look[reenter_slot];
+      d1_source <= park_source[reenter_slot];
+    end else if (in_valid && in_ready) begin
+      d1_look <= in_look;
+      d1_source <= in_source;
+    end
+  end
+
+  // SRAM access: D1 read or write buffer drain
+  assign sram_write = buffer_drain;
+  assign sram_enable = d1_advance || buffer_drain;
+  assign sram_address = buffer_drain ? buffer_set : d1_look.set;
+
+  tsc_sram_256x64 u_sram (
+    .clk   (clk),
+    .ce    (sram_enable),
+    .we    (sram_write),
+    .addr  (sram_address),
+    .wdata (buffer_row),
+    .rdata (sram_rdata)
+  );
+
+  // D2 register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d2_valid <= 1'b0;
+    end else if (d1_advance) begin
+      d2_valid <= 1'b1;
+    end else if (d2_advance) begin
+      d2_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d1_advance) begin
+      d2_look <= d1_look;
+      d2_source <= d1_source;
+    end
+  end
+
+  // resolve the row: hold register, D3, write buffer, SRAM
+  logic [63:0] d2_row;
+
+  always_comb begin
+    if (hold_valid)
+      d2_row = hold_row;
+    else if (update_valid && update_row_write && (update_set == d2_look.set))
+      d2_row = update_row;
+    else if (buffer_valid && (buffer_set == d2_look.set))
+      d2_row = buffer_row;
+    else
+      d2_row = sram_rdata;
+  end
+
+  // Capture the resolved row in the first held cycle, because the buffer can
+  // drain during the stall and the SRAM output no longer shows the row.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else if (d2_valid && !d2_advance) begin
+      hold_valid <= 1'b1;
+    end else begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_valid && !d2_advance && !hold_valid)
+      hold_row <= d2_row;
+  end
+
+  // resolve valid and busy: flops, D3 update, completion bypass
+  logic [1:0] state_valid;
+  logic [1:0] state_busy;
+
+  always_comb begin
+    state_valid = way_valid[d2_look.set];
+    state_busy = way_busy[d2_look.set];
+    if (update_valid && update_state_write && (update_set == d2_look.set)) begin
+      state_valid[update_way] = update_state_valid;
+      state_busy[update_way] = update_state_busy;
+    end
+    if (completion_here && (completion_set == d2_look.set)) begin
+      state_valid[completion_way] = !completion.write;
+      state_busy[completion_way] = 1'b0;
+    end
+  end
+
+  // compare both tags
+  tag_t [1:0] d2_tag;
+  logic [1:0] match;
+  logic [1:0] hit;
+  logic [1:0] free;
+  logic       busy_match;
+  logic       busy_way;
+  logic       hit_any;
+  logic       hit_way;
+  logic       free_any;
+  logic       victim_way;
+
+  assign d2_tag = d2_row;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      match[w] = (state_valid[w] || state_busy[w]) && (d2_tag[w].tensor == d2_look.tensor) && (d2_tag[w].slice == d2_look.slice);
+      hit[w] = match[w] && state_valid[w] && !state_busy[w];
+      free[w] = !state_valid[w] && !state_busy[w];
+    end
+  end
+
+  assign busy_match = |(match & state_busy);
+  assign busy_way = !(match[0] && state_busy[0]);
+  assign hit_any = |hit;
+  assign hit_way = !hit[0];
+  assign free_any = |free;
+  assign victim_way = !free[0];
+
+  // decide the outcome
+  tag_t        new_tag;
+  logic        d2_park;
+  ans_status_t d2_status;
+  logic        d2_way;
+  logic        d2_located;
+  logic        d2_row_write;
+  logic        d2_state_write;
+  logic        d2_state_valid;
+  logic        d2_state_busy;
+  logic [63:0] d2_merged_row;
+
+  assign new_tag.spare = 4'd0;
+  assign new_tag.mask = d2_look.mask;
+  assign new_tag.kind = d2_look.kind;
+  assign new_tag.slice = d2_look.slice;
+  assign new_tag.tensor = d2_look.tensor;
+
+  always_comb begin
+    d2_park = busy_match;
+    d2_status = ANS_MISS;
+    d2_way = hit_way;
+    d2_located = 1'b0;
+    d2_row_write = 1'b0;
+    d2_state_write = 1'b0;
+    d2_state_valid = 1'b0;
+    d2_state_busy = 1'b0;
+    case (d2_look.op)
+      LOOK_PREFETCH: begin
+        if (hit_any) begin
+          d2_status = ANS_HIT;
+          d2_located = 1'b1;
+        end else if (free_any) begin
+          d2_status = ANS_ALLOC;
+          d2_way = victim_way;
+          d2_located = 1'b1;
+          d2_row_write = 1'b1;
+          d2_state_write = 1'b1;
+          d2_state_valid = (d2_look.kind != KIND_FETCH);
+          d2_state_busy = (d2_look.kind == KIND_FETCH);
+        end else begin
+          d2_status = ANS_FULL;
+          d2_located = 1'b1;
+        end
+      end
+      LOOK_RELEASE: begin
+        if (hit_any && (d2_look.kind == KIND_PRODUCE)) begin
+          d2_status = ANS_WRITEBACK;
+          d2_located = 1'b1;
+          d2_state_write = 1'b1;
+          d2_state_valid = 1'b1;
+          d2_state_busy = 1'b1;
+        end else if (hit_any) begin
+          d2_status = ANS_FREED;
+          d2_located = 1'b1;
+          d2_state_write = 1'b1;
+        end else begin
+          d2_status = ANS_RELEASE_MISS;
+        end
+      end
+      default: begin
+        if (hit_any) begin
+          d2_status = ANS_HIT;
+          d2_located = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  assign d2_merged_row = victim_way ? {new_tag, d2_row[31:0]} : {d2_row[63:32], new_tag};
+
+  // build the answer
+  answer_t d2_answer;
+
+  always_comb begin
+    d2_answer.status = d2_status;
+    d2_answer.op = d2_look.op;
+    d2_answer.tensor = d2_look.tensor;
+    d2_answer.slice = d2_look.slice;
+    d2_answer.kind = d2_look.kind;
+    d2_answer.mask = d2_look.mask;
+    d2_answer.tag = d2_look.tag;
+    d2_answer.entry = d2_look.entry;
+    d2_answer.l2_slice = d2_located ? {BANK_INDEX, d2_look.set, d2_way} : 12'd0;
+  end
+
+  // D3 state update register
+  logic d2_leaves;
+  logic park_write;
+
+  assign d2_leaves = d2_advance && !d2_park;
+  assign park_write = d2_advance && d2_park;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      update_valid <= 1'b0;
+    else
+      update_valid <= d2_leaves && (d2_row_write || d2_state_write);
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_leaves) begin
+      update_set <= d2_look.set;
+      update_way <= d2_way;
+      update_row_write <= d2_row_write;
+      update_row <= d2_merged_row;
+      update_state_write <= d2_state_write;
+      update_state_valid <= d2_state_valid;
+      update_state_busy <= d2_state_busy;
+    end
+  end
+
+  // apply completions and updates to valid and busy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      way_valid <= '0;
+      way_busy <= '0;
+    end else begin
+      if (completion_here) begin
+        way_valid[completion_set][completion_way] <= !completion.write;
+        way_busy[completion_set][completion_way] <= 1'b0;
+      end
+      if (update_valid && update_state_write) begin
+        way_valid[update_set][update_way] <= update_state_valid;
+        way_busy[update_set][update_way] <= update_state_busy;
+      end
+    end
+  end
+
+  // write buffer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= 1'b0;
+    end else if (update_valid && update_row_write) begin
+      buffer_valid <= 1'b1;
+    end else if (buffer_drain) begin
+      buffer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid && update_row_write) begin
+      buffer_set <= update_set;
+      buffer_row <= update_row;
+    end
+  end
+
+  // answer queue
+  logic       queue_pop;
+  logic [1:0] queue_kept;
+  logic       queue_slot;
+
+  assign queue_pop = queue_valid[0] && answer_ready;
+  assign queue_kept = queue_pop ? {1'b0, queue_valid[1]} : queue_valid;
+  assign queue_slot = queue_kept[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= 2'b00;
+    end else begin
+      queue_valid <= queue_kept;
+      if (d2_leaves)
+        queue_valid[queue_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_answer[0] <= queue_answer[1];
+      queue_source[0] <= queue_source[1];
+    end
+    if (d2_leaves) begin
+      queue_answer[queue_slot] <= d2_answer;
+      queue_source[queue_slot] <= d2_source;
+    end
+  end
+
+  assign answer_valid = queue_valid[0];
+  assign answer = queue_answer[0];
+  assign answer_source = queue_source[0];
+
+  // park slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_valid <= '0;
+      park_woken <= '0;
+    end else begin
+      for (int i = 0; i < PARK_SLOTS; i++) begin
+        if (park_valid[i] && !park_woken[i] && completion_here && (completion_set == park_look[i].set) && (completion_way == park_way[i]))
+          park_woken[i] <= 1'b1;
+      end
+      if (reenter) begin
+        park_valid[reenter_slot] <= 1'b0;
+        park_woken[reenter_slot] <= 1'b0;
+      end
+      if (park_write) begin
+        park_valid[park_slot] <= 1'b1;
+        park_woken[park_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_write) begin
+      park_look[park_slot] <= d2_look;
+      park_source[park_slot] <= d2_source;
+      park_way[park_slot] <= busy_way;
+    end
+  end
+
+  // clock gate terms of this region
+  assign gate_enable = d1_valid || d2_valid || update_valid || buffer_valid || (|queue_valid) || (|park_valid);
+
+  // checks
+  logic [PARK_SLOTS-1:0] park_waits_on_busy;
+
+  always_comb begin
+    for (int i = 0; i < PARK_SLOTS; i++)
+      park_waits_on_busy[i] = !park_valid[i] || park_woken[i] || way_busy[park_look[i].set][park_way[i]];
+  end
+
+  park_slots_kept: assert property (@(posedge clk) disable iff (rst) !(park_write && (&park_valid)));
+  parked_after_completion: assert property (@(posedge clk) disable iff (rst) &park_waits_on_busy);
+  no_duplicate_tag: assert property (@(posedge clk) disable iff (rst) !(d2_valid && (&match)));
 
 endmodule

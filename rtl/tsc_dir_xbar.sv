@@ -21,7 +21,7 @@ module tsc_dir_xbar #(
   output tsc_pkg::look_req_t [DIR_BANKS-1:0]           bank_look,
   output logic [DIR_BANKS-1:0][2:0]                    bank_source,
 
-  // answers from the banks
+  // answer queue heads of the banks
   input  logic [DIR_BANKS-1:0]                         bank_answer_valid,
   output logic [DIR_BANKS-1:0]                         bank_answer_ready,
   input  tsc_pkg::answer_t [DIR_BANKS-1:0]             bank_answer,
@@ -31,13 +31,202 @@ module tsc_dir_xbar #(
   output logic [DIR_BANKS-1:0]                         bank_coming
 );
 
-  assign source_ready = '0;
-  assign source_answer_valid = '0;
-  assign source_answer = '0;
-  assign bank_valid = '0;
-  assign bank_look = '0;
-  assign bank_source = '0;
-  assign bank_answer_ready = '0;
-  assign bank_coming = '0;
+  import tsc_pkg::*;
+
+  localparam int BANK_BITS = $clog2(DIR_BANKS);
+
+  // request queues, two deep with the head in entry 0
+  logic [SOURCES-1:0][1:0]            request_valid;
+  look_req_t                          request_look [SOURCES][2];
+  logic [SOURCES-1:0][DIR_BANKS-1:0]  head_target;
+
+  // per-bank request arbiters
+  logic [DIR_BANKS-1:0][2:0]          bank_pointer;
+  logic [DIR_BANKS-1:0][2:0]          bank_winner;
+  logic [DIR_BANKS-1:0]               bank_grant;
+  logic [SOURCES-1:0]                 source_pop;
+
+  // Search from the source after the last winner.
+  always_comb begin
+    logic [2:0] candidate;
+    logic       found;
+    for (int b = 0; b < DIR_BANKS; b++) begin
+      bank_winner[b] = 3'd0;
+      found = 1'b0;
+      for (int step = 1; step <= SOURCES; step++) begin
+        candidate = bank_pointer[b] + 3'(step);
+        if (candidate >= 3'(SOURCES))
+          candidate = candidate - 3'(SOURCES);
+        if (!found && head_target[candidate][b]) begin
+          found = 1'b1;
+          bank_winner[b] = candidate;
+        end
+      end
+      bank_grant[b] = found && bank_ready[b];
+    end
+  end
+
+  always_comb begin
+    source_pop = '0;
+    for (int b = 0; b < DIR_BANKS; b++) begin
+      if (bank_grant[b])
+        source_pop[bank_winner[b]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < DIR_BANKS; b++) begin
+      bank_valid[b] = bank_grant[b];
+      bank_look[b] = request_look[bank_winner[b]][0];
+      bank_source[b] = bank_winner[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_pointer <= '0;
+    end else begin
+      for (int b = 0; b < DIR_BANKS; b++) begin
+        if (bank_grant[b])
+          bank_pointer[b] <= bank_winner[b];
+      end
+    end
+  end
+
+  // request queue update
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++)
+      source_ready[s] = !request_valid[s][1];
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_request
+    logic       push;
+    logic [1:0] kept;
+    logic       slot;
+    logic       head_valid;
+    logic [2:0] head_bank;
+
+    assign push = source_valid[s] && source_ready[s];
+    assign kept = source_pop[s] ? {1'b0, request_valid[s][1]} : request_valid[s];
+    assign slot = kept[0];
+    assign head_valid = kept[0] || push;
+
+    always_comb begin
+      if (kept[0] && source_pop[s])
+        head_bank = request_look[s][1].bank;
+      else if (kept[0])
+        head_bank = request_look[s][0].bank;
+      else
+        head_bank = source_look[s].bank;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        request_valid[s] <= 2'b00;
+      end else begin
+        request_valid[s] <= kept;
+        if (push)
+          request_valid[s][slot] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (source_pop[s])
+        request_look[s][0] <= request_look[s][1];
+      if (push)
+        request_look[s][slot] <= source_look[s];
+    end
+
+    // decode the bank of the next head so that the gate terms are registers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_target[s] <= '0;
+      end else begin
+        for (int b = 0; b < DIR_BANKS; b++)
+          head_target[s][b] <= head_valid && (head_bank[BANK_BITS-1:0] == BANK_BITS'(b));
+      end
+    end
+  end
+
+  always_comb begin
+    bank_coming = '0;
+    for (int s = 0; s < SOURCES; s++)
+      bank_coming = bank_coming | head_target[s];
+  end
+
+  // answer queues toward the sources, two deep
+  logic [SOURCES-1:0][1:0]            out_valid;
+  answer_t                            out_answer [SOURCES][2];
+
+  // per-source answer arbiters
+  logic [SOURCES-1:0][BANK_BITS-1:0]  source_pointer;
+  logic [SOURCES-1:0][BANK_BITS-1:0]  source_winner;
+  logic [SOURCES-1:0]                 source_grant;
+
+  always_comb begin
+    logic [BANK_BITS-1:0] candidate;
+    logic                 found;
+    for (int s = 0; s < SOURCES; s++) begin
+      source_winner[s] = '0;
+      found = 1'b0;
+      for (int step = 1; step <= DIR_BANKS; step++) begin
+        candidate = source_pointer[s] + BANK_BITS'(step);
+        if (!found && bank_answer_valid[candidate] && (bank_answer_source[candidate] == 3'(s))) begin
+          found = 1'b1;
+          source_winner[s] = candidate;
+        end
+      end
+      source_grant[s] = found && !out_valid[s][1];
+    end
+  end
+
+  always_comb begin
+    bank_answer_ready = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (source_grant[s])
+        bank_answer_ready[source_winner[s]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_pointer <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (source_grant[s])
+          source_pointer[s] <= source_winner[s];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_answer
+    logic       pop;
+    logic [1:0] kept;
+    logic       slot;
+
+    assign pop = out_valid[s][0] && source_answer_ready[s];
+    assign kept = pop ? {1'b0, out_valid[s][1]} : out_valid[s];
+    assign slot = kept[0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_valid[s] <= 2'b00;
+      end else begin
+        out_valid[s] <= kept;
+        if (source_grant[s])
+          out_valid[s][slot] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop)
+        out_answer[s][0] <= out_answer[s][1];
+      if (source_grant[s])
+        out_answer[s][slot] <= bank_answer[source_winner[s]];
+    end
+
+    assign source_answer_valid[s] = out_valid[s][0];
+    assign source_answer[s] = out_answer[s][0];
+  end
 
 endmodule

@@ -116,6 +116,8 @@ package tsc_pkg;
     logic       desc_error;
     logic       req_error;
     logic       mc_error;
+    logic [2:0] req_errors;
+    logic [1:0] mc_errors;
   } events_t;
 
   // status fields to STATUS

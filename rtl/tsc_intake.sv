@@ -1,0 +1,767 @@
+// Descriptor intake and slice expander
+module tsc_intake #(
+  parameter int DIR_BANKS = 8
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+
+  // descriptor port
+  input  logic                             desc_valid,
+  output logic                             desc_ready,
+  input  logic [127:0]                     desc_data,
+
+  // control register fields
+  input  logic [3:0]                       distance,
+  input  logic [3:0]                       cores,
+
+  // consumes and layer ends from the core ports
+  input  logic [3:0]                       cons_valid,
+  output logic [3:0]                       cons_ready,
+  input  tsc_pkg::consume_t [3:0]          cons,
+
+  // lookups on crossbar source 0
+  output logic                             look_valid,
+  input  logic                             look_ready,
+  output tsc_pkg::look_req_t               look,
+  input  logic                             answer_valid,
+  output logic                             answer_ready,
+  input  tsc_pkg::answer_t                 answer,
+
+  // tracker credits and starts
+  input  logic                             credit_valid,
+  input  logic [4:0]                       credit_entry,
+  output logic                             credit_take,
+  output logic                             credit_return,
+  output logic [4:0]                       credit_return_entry,
+  output logic                             start_valid,
+  output tsc_pkg::track_start_t            start,
+  input  tsc_pkg::completion_t             completion,
+
+  // lifetime bank operations, one a cycle, valid per bank
+  output logic [3:0]                       life_valid,
+  output logic                             life_register,
+  output logic                             life_consume,
+  output logic                             life_release_end,
+  output logic                             life_sweep,
+  output logic [9:0]                       life_tensor,
+  output tsc_pkg::kind_t                   life_kind,
+  output logic [7:0]                       life_count,
+  output logic [7:0]                       life_last,
+  output logic [11:0]                      life_slices,
+  output logic [7:0]                       layer,
+
+  // lifetime bank outcomes
+  input  logic [3:0]                       result_valid,
+  input  logic [3:0]                       result_activated,
+  input  logic [3:0]                       result_reused,
+  input  logic [3:0]                       result_overflow,
+  input  logic [3:0]                       result_wait,
+  input  logic [3:0]                       result_mismatch,
+  input  logic [3:0]                       result_release,
+  input  logic [3:0]                       result_expired,
+  input  logic [3:0]                       result_consume_error,
+  input  logic [3:0][9:0]                  result_tensor,
+  input  tsc_pkg::kind_t [3:0]             result_kind,
+  input  logic [3:0][11:0]                 result_slices,
+  input  logic [3:0]                       life_initializing,
+
+  // memory-controller flush after reset
+  output logic                             mc_flush_valid,
+  input  logic                             mc_flush_ready,
+  output logic                             flushing,
+  output logic                             accepting,
+  output logic                             walking,
+
+  // status and events
+  output logic                             initializing,
+  output logic                             desc_empty,
+  output logic                             release_empty,
+  output logic                             set_waiting,
+  output logic                             set_full_event,
+  output logic                             consume_error_event,
+  output logic                             expiry_event,
+  output logic                             count_overflow_event,
+  output logic                             desc_error_event
+);
+
+  import tsc_pkg::*;
+
+  localparam int BANK_BITS = $clog2(DIR_BANKS);
+  localparam logic [12:0] MAX_SLICES = (DIR_BANKS == 8) ? 13'd4096 : 13'd2048;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int RELEASE_DEPTH = 8;
+
+  // flush and accept gating
+  logic flush_pending;
+  logic init_running;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      flush_pending <= 1'b1;
+    else if (mc_flush_ready)
+      flush_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      init_running <= 1'b1;
+    else
+      init_running <= |life_initializing;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      accepting <= 1'b0;
+    else
+      accepting <= !init_running && !flush_pending && !(|life_initializing);
+  end
+
+  assign mc_flush_valid = flush_pending;
+  assign flushing = flush_pending;
+  assign initializing = init_running;
+
+  // descriptor queue
+  typedef struct packed {
+    logic [9:0]  tensor;
+    logic [3:0]  mask;
+    logic [7:0]  count;
+    logic [7:0]  first;
+    logic [7:0]  last;
+    logic [12:0] slices;
+    kind_t       kind;
+    logic        reserved;
+  } descriptor_t;
+
+  descriptor_t                  queue_entry [QUEUE_DEPTH];
+  logic [1:0]                   queue_read;
+  logic [1:0]                   queue_write;
+  logic [2:0]                   queue_count;
+  logic                         queue_push;
+  logic                         queue_pop;
+  logic [2:0]                   queue_count_next;
+  descriptor_t                  incoming;
+
+  assign incoming.tensor = desc_data[9:0];
+  assign incoming.mask = desc_data[13:10];
+  assign incoming.count = desc_data[21:14];
+  assign incoming.first = desc_data[29:22];
+  assign incoming.last = desc_data[37:30];
+  assign incoming.slices = desc_data[50:38];
+  assign incoming.kind = kind_t'(desc_data[52:51]);
+  assign incoming.reserved = |desc_data[127:53];
+
+  assign queue_push = desc_valid && desc_ready;
+  assign queue_count_next = queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 3'd0;
+      desc_ready <= 1'b0;
+    end else begin
+      if (queue_push)
+        queue_write <= queue_write + 2'd1;
+      if (queue_pop)
+        queue_read <= queue_read + 2'd1;
+      queue_count <= queue_count_next;
+      desc_ready <= accepting && (queue_count_next < 3'(QUEUE_DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push)
+      queue_entry[queue_write] <= incoming;
+  end
+
+  assign desc_empty = (queue_count == 3'd0);
+
+  // check the head
+  descriptor_t head;
+  logic        head_valid;
+  logic        head_error;
+  logic [7:0]  head_distance;
+  logic        head_in_window;
+
+  assign head = queue_entry[queue_read];
+  assign head_valid = (queue_count != 3'd0);
+  assign head_error = head.reserved || (head.kind == 2'd3) || (head.count == 8'd0) || (head.slices == 13'd0) || (head.slices > MAX_SLICES);
+  assign head_distance = head.first - layer;
+
+  // Issue inside the window, and at once when the head is late (128 to 255).
+  assign head_in_window = (head_distance <= {4'd0, distance}) || head_distance[7];
+
+  // head states
+  typedef enum logic [1:0] {
+    HEAD_IDLE,
+    HEAD_REGISTER,
+    HEAD_RESULT,
+    HEAD_HOLD
+  } head_state_t;
+
+  head_state_t head_state;
+  logic        head_retry;
+
+  // prefetch walker
+  logic        prefetch_active;
+  logic [9:0]  prefetch_tensor;
+  kind_t       prefetch_kind;
+  logic [3:0]  prefetch_mask;
+  logic [12:0] prefetch_total;
+  logic [12:0] prefetch_next;
+  logic [7:0]  prefetch_outstanding;
+  logic        prefetch_cancel;
+  logic        prefetch_full;
+  logic [11:0] prefetch_wait_slice;
+  logic [7:0]  prefetch_wait_sample;
+  logic        prefetch_blocked;
+  logic [2:0]  prefetch_wait_bank;
+
+  // release walker
+  logic        release_claims_prefetch;
+  logic        release_active;
+  logic [9:0]  release_tensor;
+  kind_t       release_kind;
+  logic [12:0] release_total;
+  logic [12:0] release_next;
+  logic [7:0]  release_outstanding;
+
+  // lifetime operation requests
+  logic        want_release_end;
+  logic        want_register;
+  logic        grant_release_end;
+  logic        grant_register;
+  logic        grant_consume;
+  logic        grant_sweep;
+  logic [1:0]  consume_core;
+
+  // result of the lifetime banks, one a cycle
+  logic        outcome_activated;
+  logic        outcome_reused;
+  logic        outcome_overflow;
+  logic        outcome_wait;
+  logic        outcome_mismatch;
+  logic        outcome_release;
+  logic        outcome_expired;
+  logic        outcome_consume_error;
+  logic [9:0]  outcome_tensor;
+  kind_t       outcome_kind;
+  logic [11:0] outcome_slices;
+
+  always_comb begin
+    outcome_activated = |(result_valid & result_activated);
+    outcome_reused = |(result_valid & result_reused);
+    outcome_overflow = |(result_valid & result_overflow);
+    outcome_wait = |(result_valid & result_wait);
+    outcome_mismatch = |(result_valid & result_mismatch);
+    outcome_release = |(result_valid & result_release);
+    outcome_expired = |(result_valid & result_expired);
+    outcome_consume_error = |(result_valid & result_consume_error);
+    outcome_tensor = '0;
+    outcome_kind = KIND_FETCH;
+    outcome_slices = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (result_valid[k]) begin
+        outcome_tensor = result_tensor[k];
+        outcome_kind = result_kind[k];
+        outcome_slices = result_slices[k];
+      end
+    end
+  end
+
+  // head sequence
+  logic consume_of_head;
+
+  assign consume_of_head = grant_consume && (cons[consume_core].tensor == head.tensor);
+  assign want_register = (head_state == HEAD_REGISTER);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_state <= HEAD_IDLE;
+      head_retry <= 1'b0;
+    end else begin
+      if (grant_release_end || consume_of_head)
+        head_retry <= 1'b1;
+      case (head_state)
+        HEAD_IDLE: begin
+          if (head_valid && !head_error && head_in_window && !prefetch_active)
+            head_state <= HEAD_REGISTER;
+        end
+        HEAD_REGISTER: begin
+          if (grant_register) begin
+            head_state <= HEAD_RESULT;
+            head_retry <= 1'b0;
+          end
+        end
+        HEAD_RESULT: begin
+          if (outcome_activated || outcome_reused || outcome_mismatch)
+            head_state <= HEAD_IDLE;
+          else if (outcome_overflow || outcome_wait)
+            head_state <= HEAD_HOLD;
+        end
+        default: begin
+          if (head_retry)
+            head_state <= HEAD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Drop a malformed head at once. An accepted one leaves on its outcome.
+  logic head_drop;
+  logic head_issued;
+
+  assign head_drop = (head_state == HEAD_IDLE) && head_valid && head_error;
+  assign head_issued = (head_state == HEAD_RESULT) && (outcome_activated || outcome_reused || outcome_mismatch);
+  assign queue_pop = head_drop || head_issued;
+
+  // lookup output register
+  logic       release_issue;
+  logic       prefetch_issue;
+  logic       look_load;
+  logic       release_wants;
+  logic       prefetch_wants;
+  look_req_t  release_look;
+  look_req_t  prefetch_look;
+  logic [7:0] release_count [DIR_BANKS];
+
+  assign release_wants = release_active && (release_next != release_total) && ((release_kind != KIND_PRODUCE) || credit_valid);
+  assign prefetch_wants = prefetch_active && !prefetch_cancel && !prefetch_full && !prefetch_blocked && (prefetch_next != prefetch_total) && ((prefetch_kind != KIND_FETCH) || credit_valid);
+
+  assign look_load = !look_valid || look_ready;
+  assign release_issue = look_load && release_wants;
+  assign prefetch_issue = look_load && !release_wants && prefetch_wants;
+  assign credit_take = (release_issue && (release_kind == KIND_PRODUCE)) || (prefetch_issue && (prefetch_kind == KIND_FETCH));
+
+  // place the slices
+  logic [10:0] release_place;
+  logic [10:0] prefetch_place;
+
+  assign release_place = slice_place(release_tensor, release_next[11:0], DIR_BANKS);
+  assign prefetch_place = slice_place(prefetch_tensor, prefetch_next[11:0], DIR_BANKS);
+
+  always_comb begin
+    release_look.op = LOOK_RELEASE;
+    release_look.tensor = release_tensor;
+    release_look.slice = release_next[11:0];
+    release_look.kind = release_kind;
+    release_look.mask = 4'd0;
+    release_look.tag = 8'd0;
+    release_look.entry = credit_entry;
+    release_look.bank = 3'(release_place[BANK_BITS-1:0]);
+    release_look.set = release_place[BANK_BITS+7:BANK_BITS];
+  end
+
+  // The tag field of a prefetch lookup carries the bank's release count at issue.
+  always_comb begin
+    prefetch_look.op = LOOK_PREFETCH;
+    prefetch_look.tensor = prefetch_tensor;
+    prefetch_look.slice = prefetch_next[11:0];
+    prefetch_look.kind = prefetch_kind;
+    prefetch_look.mask = prefetch_mask;
+    prefetch_look.tag = release_count[prefetch_place[BANK_BITS-1:0]];
+    prefetch_look.entry = credit_entry;
+    prefetch_look.bank = 3'(prefetch_place[BANK_BITS-1:0]);
+    prefetch_look.set = prefetch_place[BANK_BITS+7:BANK_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_valid <= 1'b0;
+    end else if (look_load) begin
+      look_valid <= release_issue || prefetch_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_issue)
+      look <= release_look;
+    else if (prefetch_issue)
+      look <= prefetch_look;
+  end
+
+  // answers
+  logic answer_prefetch;
+  logic answer_release;
+  logic answer_has_credit;
+  logic answer_starts;
+
+  assign answer_prefetch = answer_valid && (answer.op == LOOK_PREFETCH);
+  assign answer_release = answer_valid && (answer.op == LOOK_RELEASE);
+  assign answer_has_credit = ((answer.op == LOOK_PREFETCH) && (answer.kind == KIND_FETCH)) || ((answer.op == LOOK_RELEASE) && (answer.kind == KIND_PRODUCE));
+  assign answer_starts = ((answer.status == ANS_ALLOC) && (answer.kind == KIND_FETCH)) || (answer.status == ANS_WRITEBACK);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      answer_ready <= 1'b0;
+    else
+      answer_ready <= 1'b1;
+  end
+
+  // return credits and start tracker entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+      start_valid <= 1'b0;
+    end else begin
+      credit_return <= answer_valid && answer_has_credit && !answer_starts;
+      start_valid <= answer_valid && answer_starts;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_valid) begin
+      credit_return_entry <= answer.entry;
+      start.write <= (answer.status == ANS_WRITEBACK);
+      start.entry <= answer.entry;
+      start.tensor <= answer.tensor;
+      start.slice <= answer.slice;
+      start.l2_slice <= answer.l2_slice;
+      start.mask <= answer.mask;
+    end
+  end
+
+  // count releases per bank: freed ways and writeback completions
+  logic [BANK_BITS-1:0] freed_bank;
+  logic [BANK_BITS-1:0] completed_bank;
+  logic                 freed;
+  logic                 written_back;
+
+  assign freed_bank = answer.l2_slice[BANK_BITS+8:9];
+  assign completed_bank = completion.l2_slice[BANK_BITS+8:9];
+  assign freed = answer_valid && (answer.status == ANS_FREED);
+  assign written_back = completion.valid && completion.write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < DIR_BANKS; b++)
+        release_count[b] <= 8'd0;
+    end else begin
+      for (int b = 0; b < DIR_BANKS; b++) begin
+        if (freed && written_back && (freed_bank == BANK_BITS'(b)) && (completed_bank == BANK_BITS'(b)))
+          release_count[b] <= release_count[b] + 8'd2;
+        else if ((freed && (freed_bank == BANK_BITS'(b))) || (written_back && (completed_bank == BANK_BITS'(b))))
+          release_count[b] <= release_count[b] + 8'd1;
+      end
+    end
+  end
+
+  // prefetch walker
+  logic        prefetch_done;
+  logic        prefetch_rewind;
+  logic        prefetch_unblock;
+  logic        full_answer;
+
+  assign full_answer = answer_prefetch && (answer.status == ANS_FULL);
+  assign prefetch_done = prefetch_active && !prefetch_full && !prefetch_blocked && (prefetch_next == prefetch_total) && (prefetch_outstanding == 8'd0);
+  assign prefetch_rewind = prefetch_active && prefetch_full && !prefetch_cancel && (prefetch_outstanding == 8'd0);
+  assign prefetch_unblock = prefetch_blocked && (release_count[prefetch_wait_bank[BANK_BITS-1:0]] != prefetch_wait_sample);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetch_active <= 1'b0;
+      prefetch_outstanding <= 8'd0;
+      prefetch_cancel <= 1'b0;
+      prefetch_full <= 1'b0;
+      prefetch_blocked <= 1'b0;
+    end else begin
+      prefetch_outstanding <= prefetch_outstanding + {7'd0, prefetch_issue} - {7'd0, answer_prefetch};
+
+      // start on the head's outcome
+      if (head_issued && !outcome_mismatch) begin
+        prefetch_active <= 1'b1;
+        prefetch_cancel <= 1'b0;
+        prefetch_full <= 1'b0;
+        prefetch_blocked <= 1'b0;
+      end
+
+      // stop issuing at the first full answer, then resume from the lowest full slice
+      if (full_answer && !prefetch_cancel)
+        prefetch_full <= 1'b1;
+      if (prefetch_rewind) begin
+        prefetch_full <= 1'b0;
+        prefetch_blocked <= 1'b1;
+      end
+      if (prefetch_unblock)
+        prefetch_blocked <= 1'b0;
+
+      // cancel for a release of this tensor
+      if (release_claims_prefetch)
+        prefetch_cancel <= 1'b1;
+      if (prefetch_cancel && (prefetch_outstanding == 8'd0)) begin
+        prefetch_active <= 1'b0;
+        prefetch_cancel <= 1'b0;
+        prefetch_full <= 1'b0;
+        prefetch_blocked <= 1'b0;
+      end
+
+      if (prefetch_done)
+        prefetch_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_issued && !outcome_mismatch) begin
+      prefetch_tensor <= head.tensor;
+      prefetch_kind <= head.kind;
+      prefetch_mask <= head.mask;
+      prefetch_total <= head.slices;
+      prefetch_next <= 13'd0;
+    end else if (prefetch_rewind) begin
+      prefetch_next <= {1'b0, prefetch_wait_slice};
+    end else if (prefetch_issue) begin
+      prefetch_next <= prefetch_next + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (full_answer && (!prefetch_full || (answer.slice < prefetch_wait_slice))) begin
+      prefetch_wait_slice <= answer.slice;
+      prefetch_wait_sample <= answer.tag;
+      prefetch_wait_bank <= answer.l2_slice[11:9];
+    end
+  end
+
+  assign set_waiting = prefetch_full || prefetch_blocked;
+
+  // a walk may take a tracker credit on the next edge
+  assign walking = prefetch_active || release_active;
+
+  // release queue
+  typedef struct packed {
+    logic [9:0]  tensor;
+    kind_t       kind;
+    logic [11:0] slices;
+  } release_t;
+
+  release_t   release_entry [RELEASE_DEPTH];
+  logic [2:0] release_read;
+  logic [2:0] release_write;
+  logic [3:0] release_queued;
+  logic       release_push;
+  logic       release_pop;
+  release_t   release_head;
+
+  assign release_push = outcome_release || outcome_expired;
+  assign release_head = release_entry[release_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_read <= 3'd0;
+      release_write <= 3'd0;
+      release_queued <= 4'd0;
+    end else begin
+      if (release_push)
+        release_write <= release_write + 3'd1;
+      if (release_pop)
+        release_read <= release_read + 3'd1;
+      release_queued <= release_queued + {3'd0, release_push} - {3'd0, release_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_push) begin
+      release_entry[release_write].tensor <= outcome_tensor;
+      release_entry[release_write].kind <= outcome_kind;
+      release_entry[release_write].slices <= outcome_slices;
+    end
+  end
+
+  // Start a walk only after the expansion of the same tensor has been
+  // cancelled and its issued lookups have been answered.
+  logic release_start;
+  logic release_finished;
+
+  assign release_claims_prefetch = !release_active && (release_queued != 4'd0) && prefetch_active && (prefetch_tensor == release_head.tensor);
+  assign release_start = !release_active && (release_queued != 4'd0) && !(prefetch_active && (prefetch_tensor == release_head.tensor));
+  assign release_pop = release_start;
+  assign release_finished = release_active && (release_next == release_total) && (release_outstanding == 8'd0);
+  assign want_release_end = release_finished;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_active <= 1'b0;
+      release_outstanding <= 8'd0;
+    end else begin
+      release_outstanding <= release_outstanding + {7'd0, release_issue} - {7'd0, answer_release};
+      if (release_start)
+        release_active <= 1'b1;
+      if (grant_release_end)
+        release_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_start) begin
+      release_tensor <= release_head.tensor;
+      release_kind <= release_head.kind;
+      release_total <= {1'b0, release_head.slices} + 13'd1;
+      release_next <= 13'd0;
+    end else if (release_issue) begin
+      release_next <= release_next + 13'd1;
+    end
+  end
+
+  assign release_empty = (release_queued == 4'd0) && !release_active;
+
+  // layer ends
+  logic [3:0] marks;
+  logic [3:0] layer_end_request;
+  logic [3:0] layer_end_accept;
+  logic [3:0] marks_next;
+  logic       layer_advance;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      layer_end_request[k] = cons_valid[k] && cons[k].layer_end;
+      layer_end_accept[k] = layer_end_request[k] && !marks[k] && accepting;
+    end
+  end
+
+  assign marks_next = marks | layer_end_accept;
+  assign layer_advance = (|layer_end_accept) && ((marks_next & cores) == cores);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marks <= 4'd0;
+      layer <= 8'd0;
+    end else if (layer_advance) begin
+      marks <= 4'd0;
+      layer <= layer + 8'd1;
+    end else begin
+      marks <= marks_next;
+    end
+  end
+
+  // expiry sweep over every record after each advance
+  logic [10:0] sweep_remaining;
+  logic [9:0]  sweep_position;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_remaining <= 11'd0;
+      sweep_position <= 10'd0;
+    end else begin
+      if (grant_sweep)
+        sweep_position <= sweep_position + 10'd1;
+      if (layer_advance)
+        sweep_remaining <= 11'd1024;
+      else if (grant_sweep)
+        sweep_remaining <= sweep_remaining - 11'd1;
+    end
+  end
+
+  // Consumes and sweeps may each add a release, so they go only while the
+  // release queue has room for every such operation in flight.
+  logic [3:0] may_release;
+  logic [2:0] releases_in_flight;
+  logic       release_room;
+
+  always_comb begin
+    releases_in_flight = 3'd0;
+    for (int i = 0; i < 4; i++)
+      releases_in_flight = releases_in_flight + {2'd0, may_release[i]};
+  end
+
+  assign release_room = ({1'b0, release_queued} + {2'd0, releases_in_flight}) < 5'(RELEASE_DEPTH);
+
+  // pick one lifetime operation a cycle
+  logic [3:0] consume_request;
+  logic [1:0] consume_pointer;
+  logic       consume_found;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      consume_request[k] = cons_valid[k] && !cons[k].layer_end && accepting;
+  end
+
+  always_comb begin
+    logic [1:0] candidate;
+    consume_core = 2'd0;
+    consume_found = 1'b0;
+    for (int step = 1; step <= 4; step++) begin
+      candidate = consume_pointer + 2'(step);
+      if (!consume_found && consume_request[candidate]) begin
+        consume_found = 1'b1;
+        consume_core = candidate;
+      end
+    end
+  end
+
+  assign grant_release_end = want_release_end;
+  assign grant_register = !grant_release_end && want_register;
+  assign grant_consume = !grant_release_end && !want_register && consume_found && release_room;
+  assign grant_sweep = !grant_release_end && !want_register && !consume_found && (sweep_remaining != 11'd0) && release_room && accepting;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      cons_ready[k] = layer_end_accept[k] || (grant_consume && (consume_core == 2'(k)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      consume_pointer <= 2'd0;
+    else if (grant_consume)
+      consume_pointer <= consume_core;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      may_release <= 4'd0;
+    else
+      may_release <= {may_release[2:0], grant_consume || grant_sweep};
+  end
+
+  // lifetime operation register
+  logic [9:0] operation_tensor;
+
+  always_comb begin
+    if (grant_release_end)
+      operation_tensor = release_tensor;
+    else if (grant_register)
+      operation_tensor = head.tensor;
+    else if (grant_consume)
+      operation_tensor = cons[consume_core].tensor;
+    else
+      operation_tensor = sweep_position;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      life_valid <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++)
+        life_valid[k] <= (grant_release_end || grant_register || grant_consume || grant_sweep) && (operation_tensor[1:0] == 2'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    life_register <= grant_register;
+    life_consume <= grant_consume;
+    life_release_end <= grant_release_end;
+    life_sweep <= grant_sweep;
+    life_tensor <= operation_tensor;
+    life_kind <= head.kind;
+    life_count <= head.count;
+    life_last <= head.last;
+    life_slices <= head.slices[11:0] - 12'd1;
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_full_event <= 1'b0;
+      consume_error_event <= 1'b0;
+      expiry_event <= 1'b0;
+      count_overflow_event <= 1'b0;
+      desc_error_event <= 1'b0;
+    end else begin
+      set_full_event <= full_answer;
+      consume_error_event <= outcome_consume_error;
+      expiry_event <= outcome_expired;
+      count_overflow_event <= outcome_overflow;
+      desc_error_event <= head_drop || (head_issued && outcome_mismatch);
+    end
+  end
+
+endmodule

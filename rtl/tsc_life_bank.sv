@@ -1,0 +1,313 @@
+// Lifetime bank
+module tsc_life_bank (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // operation from the intake, one of the four kinds
+  input  logic                 op_valid,
+  input  logic                 op_register,
+  input  logic                 op_consume,
+  input  logic                 op_release_end,
+  input  logic                 op_sweep,
+  input  logic [9:0]           op_tensor,
+  input  tsc_pkg::kind_t       op_kind,
+  input  logic [7:0]           op_count,
+  input  logic [7:0]           op_last,
+  input  logic [11:0]          op_slices,
+
+  // current layer for the expiry sweep
+  input  logic [7:0]           layer,
+
+  // outcome, one cycle after the row write
+  output logic                 result_valid,
+  output logic                 result_activated,
+  output logic                 result_reused,
+  output logic                 result_overflow,
+  output logic                 result_wait,
+  output logic                 result_mismatch,
+  output logic                 result_release,
+  output logic                 result_expired,
+  output logic                 result_consume_error,
+  output logic [9:0]           result_tensor,
+  output tsc_pkg::kind_t       result_kind,
+  output logic [11:0]          result_slices,
+
+  output logic                 initializing,
+  output logic                 gate_enable
+);
+
+  import tsc_pkg::*;
+
+  localparam logic [1:0] STATE_FREE = 2'd0;
+  localparam logic [1:0] STATE_ACTIVE = 2'd1;
+  localparam logic [1:0] STATE_RELEASING = 2'd2;
+
+  typedef struct packed {
+    logic [11:0] slices;
+    logic [7:0]  last;
+    logic [7:0]  count;
+    kind_t       kind;
+    logic [1:0]  state;
+  } record_t;
+
+  // L1
+  logic        l1_valid;
+  logic        l1_register;
+  logic        l1_consume;
+  logic        l1_release_end;
+  logic        l1_sweep;
+  logic [9:0]  l1_tensor;
+  kind_t       l1_kind;
+  logic [7:0]  l1_count;
+  logic [7:0]  l1_last;
+  logic [11:0] l1_slices;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      l1_valid <= 1'b0;
+    else
+      l1_valid <= op_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      l1_register <= op_register;
+      l1_consume <= op_consume;
+      l1_release_end <= op_release_end;
+      l1_sweep <= op_sweep;
+      l1_tensor <= op_tensor;
+      l1_kind <= op_kind;
+      l1_count <= op_count;
+      l1_last <= op_last;
+      l1_slices <= op_slices;
+    end
+  end
+
+  // L2
+  logic        l2_valid;
+  logic        l2_register;
+  logic        l2_consume;
+  logic        l2_release_end;
+  logic        l2_sweep;
+  logic [9:0]  l2_tensor;
+  kind_t       l2_kind;
+  logic [7:0]  l2_count;
+  logic [7:0]  l2_last;
+  logic [11:0] l2_slices;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      l2_valid <= 1'b0;
+    else
+      l2_valid <= l1_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (l1_valid) begin
+      l2_register <= l1_register;
+      l2_consume <= l1_consume;
+      l2_release_end <= l1_release_end;
+      l2_sweep <= l1_sweep;
+      l2_tensor <= l1_tensor;
+      l2_kind <= l1_kind;
+      l2_count <= l1_count;
+      l2_last <= l1_last;
+      l2_slices <= l1_slices;
+    end
+  end
+
+  // initialization after reset
+  logic       init_active;
+  logic [6:0] init_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_active <= 1'b1;
+      init_row <= 7'd0;
+    end else if (init_active) begin
+      init_row <= init_row + 7'd1;
+      if (init_row == 7'd127)
+        init_active <= 1'b0;
+    end
+  end
+
+  assign initializing = init_active;
+
+  // SRAM, read in L1 and written at the end of L2
+  logic        write_enable;
+  logic [6:0]  write_row;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+  logic [63:0] read_data;
+  logic        l2_write;
+  record_t     l2_new;
+
+  assign write_enable = init_active || (l2_valid && l2_write);
+  assign write_row = init_active ? init_row : l2_tensor[9:3];
+  assign write_data = init_active ? 64'd0 : {l2_new, l2_new};
+
+  always_comb begin
+    if (init_active)
+      write_mask = {64{1'b1}};
+    else if (l2_tensor[2])
+      write_mask = {{32{1'b1}}, 32'd0};
+    else
+      write_mask = {32'd0, {32{1'b1}}};
+  end
+
+  tsc_sram_tp128x64 u_sram (
+    .clk   (clk),
+    .we    (write_enable),
+    .waddr (write_row),
+    .wdata (write_data),
+    .wmask (write_mask),
+    .re    (l1_valid),
+    .raddr (l1_tensor[9:3]),
+    .rdata (read_data)
+  );
+
+  // Keep the last record written, because the read in L1 cannot see a write
+  // made on the same edge.
+  logic       written_valid;
+  logic [7:0] written_index;
+  record_t    written_record;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      written_valid <= 1'b0;
+    else
+      written_valid <= l2_valid && l2_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_valid && l2_write) begin
+      written_index <= l2_tensor[9:2];
+      written_record <= l2_new;
+    end
+  end
+
+  // select the half and bypass
+  record_t record;
+
+  always_comb begin
+    if (written_valid && (written_index == l2_tensor[9:2]))
+      record = written_record;
+    else if (l2_tensor[2])
+      record = read_data[63:32];
+    else
+      record = read_data[31:0];
+  end
+
+  // update the record
+  logic [8:0] count_sum;
+  logic [7:0] count_less;
+  logic       count_zero;
+  logic [7:0] last_later;
+  logic       active;
+  logic       behind;
+
+  assign active = (record.state == STATE_ACTIVE);
+  assign count_sum = {1'b0, record.count} + {1'b0, l2_count};
+  assign count_less = record.count - 8'd1;
+  assign count_zero = (count_less == 8'd0);
+  assign last_later = layer_behind(record.last, l2_last) ? l2_last : record.last;
+  assign behind = layer_behind(record.last, layer);
+
+  logic outcome_activated;
+  logic outcome_reused;
+  logic outcome_overflow;
+  logic outcome_wait;
+  logic outcome_mismatch;
+  logic outcome_release;
+  logic outcome_expired;
+  logic outcome_consume_error;
+
+  always_comb begin
+    l2_new = record;
+    l2_write = 1'b0;
+    outcome_activated = 1'b0;
+    outcome_reused = 1'b0;
+    outcome_overflow = 1'b0;
+    outcome_wait = 1'b0;
+    outcome_mismatch = 1'b0;
+    outcome_release = 1'b0;
+    outcome_expired = 1'b0;
+    outcome_consume_error = 1'b0;
+
+    if (l2_register) begin
+      if (record.state == STATE_RELEASING) begin
+        outcome_wait = 1'b1;
+      end else if (!active) begin
+        l2_new.state = STATE_ACTIVE;
+        l2_new.kind = l2_kind;
+        l2_new.count = l2_count;
+        l2_new.last = l2_last;
+        l2_new.slices = l2_slices;
+        l2_write = 1'b1;
+        outcome_activated = 1'b1;
+      end else if ((record.kind != l2_kind) || (record.slices != l2_slices)) begin
+        outcome_mismatch = 1'b1;
+      end else if (count_sum[8]) begin
+        outcome_overflow = 1'b1;
+      end else begin
+        l2_new.count = count_sum[7:0];
+        l2_new.last = last_later;
+        l2_write = 1'b1;
+        outcome_reused = 1'b1;
+      end
+    end
+
+    if (l2_consume) begin
+      if (active) begin
+        l2_new.count = count_less;
+        l2_write = 1'b1;
+        if (count_zero) begin
+          l2_new.state = STATE_RELEASING;
+          outcome_release = 1'b1;
+        end
+      end else begin
+        outcome_consume_error = 1'b1;
+      end
+    end
+
+    if (l2_release_end) begin
+      l2_new.state = STATE_FREE;
+      l2_new.count = 8'd0;
+      l2_write = 1'b1;
+    end
+
+    if (l2_sweep && active && behind) begin
+      l2_new.state = STATE_RELEASING;
+      l2_write = 1'b1;
+      outcome_expired = 1'b1;
+    end
+  end
+
+  // register the outcome
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_valid <= 1'b0;
+    else
+      result_valid <= l2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_valid) begin
+      result_activated <= outcome_activated;
+      result_reused <= outcome_reused;
+      result_overflow <= outcome_overflow;
+      result_wait <= outcome_wait;
+      result_mismatch <= outcome_mismatch;
+      result_release <= outcome_release;
+      result_expired <= outcome_expired;
+      result_consume_error <= outcome_consume_error;
+      result_tensor <= l2_tensor;
+      result_kind <= record.kind;
+      result_slices <= record.slices;
+    end
+  end
+
+  // clock gate terms of this region
+  assign gate_enable = l1_valid || l2_valid || result_valid || init_active;
+
+endmodule
