@@ -12,8 +12,8 @@ create_clock -name hclk -period 3333 [get_ports hclk]
 set_clock_uncertainty -setup 100 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Hold scan_mode low in functional operation, so both scan clock muxes pass clk
-# and hclk.
+# Hold scan_mode low in functional operation, so the scan clock muxes
+# u_scan_mux_clk and u_scan_mux_hclk pass clk and hclk to their roots.
 set_case_analysis 0 [get_ports scan_mode]
 # Hold scan_en low in functional operation, so every scan flop takes its
 # functional input and every regional gate follows its enable.

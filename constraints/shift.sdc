@@ -7,8 +7,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 25 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Hold scan_mode high in shift, so both scan clock muxes put scan_clk on the clk
-# and hclk roots and every flop shifts on scan_clk.
+# Hold scan_mode high in shift, so the scan clock muxes u_scan_mux_clk and
+# u_scan_mux_hclk put scan_clk on both roots and every flop shifts on it.
 set_case_analysis 1 [get_ports scan_mode]
 # Hold scan_en high in shift, so every scan flop takes its scan input and every
 # regional gate stays open.
