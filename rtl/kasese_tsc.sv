@@ -546,6 +546,9 @@ module kasese_tsc #(
   logic       tracker_mc_done_ready;
   logic [4:0] info_entry;
   fill_info_t info;
+  logic       beat_stored;
+  logic [4:0] read_entry;
+  fill_info_t read_info;
   logic       beat_gone;
   logic [4:0] beat_gone_entry;
   logic       fill_done_event;
@@ -562,7 +565,8 @@ module kasese_tsc #(
   tsc_tracker #(
     .DIR_BANKS (DIR_BANKS)
   ) u_tracker (
-    .clk                  (fill_clock),
+    .clk                  (clk_root),
+    .gclk                 (fill_clock),
     .rst                  (rst),
     .credit_valid         (credit_valid),
     .credit_entry         (credit_entry),
@@ -584,6 +588,9 @@ module kasese_tsc #(
     .mc_done_entry        (mc_done_entry),
     .info_entry           (info_entry),
     .info                 (info),
+    .beat_stored          (beat_stored),
+    .read_entry           (read_entry),
+    .read_info            (read_info),
     .beat_gone            (beat_gone),
     .beat_gone_entry      (beat_gone_entry),
     .completion           (completion),
@@ -613,7 +620,8 @@ module kasese_tsc #(
   tsc_fill #(
     .DIR_BANKS (DIR_BANKS)
   ) u_fill (
-    .clk             (fill_clock),
+    .clk             (clk_root),
+    .gclk            (fill_clock),
     .rst             (rst),
     .flushing        (flushing),
     .mc_fill_valid   (mc_fill_valid),
@@ -623,6 +631,9 @@ module kasese_tsc #(
     .mc_fill_data    (mc_fill_data),
     .info_entry      (info_entry),
     .info            (info),
+    .beat_stored     (beat_stored),
+    .read_entry      (read_entry),
+    .read_info       (read_info),
     .mc_error_event  (fill_mc_error_event),
     .cores_enabled   (cores_enabled),
     .l2w_valid       (fill_l2w_valid),

@@ -215,7 +215,7 @@ module tsc_intake #(
   logic [11:0] prefetch_wait_slice;
   logic [7:0]  prefetch_wait_sample;
   logic        prefetch_blocked;
-  logic [2:0]  prefetch_wait_bank;
+  logic [BANK_BITS-1:0] prefetch_wait_bank;
 
   // release walker
   logic        release_claims_prefetch;
@@ -455,7 +455,7 @@ module tsc_intake #(
   assign full_answer = answer_prefetch && (answer.status == ANS_FULL);
   assign prefetch_done = prefetch_active && !prefetch_full && !prefetch_blocked && (prefetch_next == prefetch_total) && (prefetch_outstanding == 8'd0);
   assign prefetch_rewind = prefetch_active && prefetch_full && !prefetch_cancel && (prefetch_outstanding == 8'd0);
-  assign prefetch_unblock = prefetch_blocked && (release_count[prefetch_wait_bank[BANK_BITS-1:0]] != prefetch_wait_sample);
+  assign prefetch_unblock = prefetch_blocked && (release_count[prefetch_wait_bank] != prefetch_wait_sample);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -518,7 +518,7 @@ module tsc_intake #(
     if (full_answer && (!prefetch_full || (answer.slice < prefetch_wait_slice))) begin
       prefetch_wait_slice <= answer.slice;
       prefetch_wait_sample <= answer.tag;
-      prefetch_wait_bank <= answer.l2_slice[11:9];
+      prefetch_wait_bank <= answer.l2_slice[BANK_BITS+8:9];
     end
   end
 

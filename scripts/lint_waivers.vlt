@@ -1,0 +1,10 @@
+`verilator_config
+
+// The layout flow stitches the scan chains, so scan_in has no load in RTL.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/kasese_tsc.sv" -match "*'scan_in'*"
+
+// slice_place adds in 12 bits and keeps 11, so the carry is dropped.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_pkg.sv" -match "*'sum'*"
+
+// Package sizes are shared by all units and not every unit uses every size.
+lint_off -rule UNUSEDPARAM -file "*rtl/tsc_pkg.sv"
