@@ -1,0 +1,54 @@
+# Kasese-TSC
+
+include tools/tools.mk
+include tools/pnr.mk
+
+SIGNOFF_CONFIG = signoff/kasese_tsc.toml
+PLACED_DEF = $(LAYOUT_DIR)/4_place.def
+FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
+
+.PHONY: all model bench early signoff ci check-floorplan check-floorplan-case picture
+
+all: place
+
+model:
+	@test -f model/Makefile || { echo "model: model/Makefile does not exist yet" >&2; exit 1; }
+	$(MAKE) -C model
+
+bench:
+	scripts/run_bench.sh
+
+# Constraints and taps of the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+# Floorplan and scan targets of the placed design, and the bad case that must fail
+check-floorplan: place check-floorplan-case
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+
+check-floorplan-case:
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "check-floorplan-case: tests/cases/bad_floorplan.def must fail"
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/bad_floorplan.def \
+	    --placed tests/cases/bad_floorplan.def > $(LAYOUT_DIR)/bad_floorplan.txt 2>&1; then \
+	  cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check-floorplan-case: the bad case passed"; exit 1; fi
+	@grep -E "orientation E|out of the listed order" $(LAYOUT_DIR)/bad_floorplan.txt
+	@test $$(grep -c -E "orientation E|out of the listed order" $(LAYOUT_DIR)/bad_floorplan.txt) -eq 2 || \
+	  { cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check-floorplan-case: failed for other reasons"; exit 1; }
+	@echo "check-floorplan-case: failed as expected"
+
+# Picture of the placed design
+picture: place
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/layout_image.tcl
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) equivalence
+	$(MAKE) check-floorplan

@@ -1,0 +1,34 @@
+# Placement
+
+source [file join [file dirname [info script]] kit.tcl]
+load_stage 3_pdn
+
+# Place globally for timing
+global_placement -timing_driven
+write_db $results/4_1_global.odb
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# Legalize
+detailed_placement
+check_placement -verbose
+save_stage 4_place
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set report $results/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "place: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts "place: hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area

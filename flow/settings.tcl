@@ -1,0 +1,47 @@
+# Layout settings
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set sram_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set slow_libs {}
+foreach vt {RVT LVT} {
+  foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz \
+                 SIMPLE_*_SS_nldm_211120.lib.gz SEQ_*_SS_nldm_220123.lib} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group]
+  }
+}
+foreach master $sram_masters {
+  lappend slow_libs $platform/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set threads 8
+
+# Keep the platform's bar on the thin cells, and bar the flops that have no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# floorplan
+set utilization 0.62
+set outline_ratio 2.0
+set core_margin 2.16
+set macro_halo 2.16
+set min_row_width 14.0
+set south_band 10.8
+set signal_layers M2-M7
+set tap_distance 25
+
+# pins
+set south_pins_per_um {M5 6 M7 3}
+set west_pins_per_um {M4 4 M6 4}
+set clock_gap 6.0
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 pitch 10.8 offset 2.7}
+set strap_m8 {width 1.6 pitch 10.8 offset 2.7}
+set strap_m9 {width 1.6 pitch 21.6 offset 5.4}
+set sram_strap_m5 {width 0.12 pitch 2.16 offset 0.54}

@@ -1,0 +1,453 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+
+SOUTH_ORDER = ["mc_*", "core0_*", "core1_*", "clk", "core2_*", "core3_*", "desc_*", "l2w_*"]
+WEST_PORTS = ["ahb_*", "hclk", "hresetn", "rst_n", "scan_*"]
+CLOCK_FROM_MIDDLE = 10.0
+DIRECTORY_MASTER = "fakeram_256x64"
+SRAM_COUNTS = {"fakeram_256x64": 8, "fakeregfile_128x64": 4, "fakeregfile_64x64": 4}
+UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.05
+TOP_SIGNAL_LAYER = 7
+CHAINS = 32
+CLOCK_GAP = 6.0
+EDGE_TOLERANCE = 0.5
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("  FAIL " + message)
+
+
+def passed(message):
+    print("  ok   " + message)
+
+
+def read_settings(path):
+    # Evaluate the settings in Tcl itself and print the values the check needs
+    names = ["platform", "tech_lef", "cell_lefs", "sram_masters", "macro_halo", "signal_layers"]
+    script = "source {%s}\n" % path
+    for name in names:
+        script += 'puts "%s\\t[string map {\\n { }} [list $%s]]"\n' % (name, name)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    if result.returncode != 0:
+        sys.exit("check_floorplan: cannot read %s: %s" % (path, result.stderr.strip()))
+    values = {}
+    for line in result.stdout.splitlines():
+        name, value = line.split("\t", 1)
+        values[name] = value
+    return values
+
+
+def read_pin_order(path):
+    # Take the one pin list out of the floorplan script, whose other commands need the router
+    with open(path) as script:
+        text = script.read()
+    start = text.find("set pin_order {")
+    if start < 0:
+        sys.exit("check_floorplan: %s holds no pin_order list" % path)
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    order = tcl_list(text[text.index("{", start):end + 1])
+    return {edge: tcl_list("{%s}" % names) for edge, names in zip(order[0::2], order[1::2])}
+
+
+def tcl_list(text):
+    result = subprocess.run(["tclsh"], input="foreach item %s { puts [string map {\\n { }} $item] }\n" % text,
+                            capture_output=True, text=True, timeout=60)
+    if result.returncode != 0:
+        sys.exit("check_floorplan: cannot read the Tcl list %s" % text)
+    return result.stdout.splitlines()
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                    sizes[master] = {"class": "", "size": None}
+                elif master and words[0] == "CLASS":
+                    sizes[master]["class"] = " ".join(w for w in words[1:] if w != ";")
+                elif master and words[0] == "SIZE":
+                    sizes[master]["size"] = (float(words[1]), float(words[3]))
+                elif master and words[0] == "END" and len(words) > 1 and words[1] == master:
+                    master = None
+    return sizes
+
+
+def read_def(path):
+    design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {}}
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if units:
+        design["units"] = float(units.group(1))
+    scale = design["units"]
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        sys.exit("check_floorplan: %s has no DIEAREA" % path)
+    design["die"] = tuple(int(v) / scale for v in die.groups())
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                           text, re.M):
+        site, x, y, count, _, step, _ = row.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, int(count) * int(step) / scale))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+            if not match:
+                continue
+            name, master, rest = match.groups()
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
+            location = None
+            if place:
+                location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
+            design["components"][name.replace("\\", "")] = {"master": master, "location": location}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+            if not match:
+                continue
+            name, rest = match.groups()
+            if "+ SPECIAL" in rest or "USE POWER" in rest or "USE GROUND" in rest:
+                continue
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", rest)
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+            design["pins"][name.replace("\\", "")] = {
+                "layer": layer.group(1) if layer else None,
+                "location": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+            if not match:
+                continue
+            name, rest = match.groups()
+            design["nets"][name.replace("\\", "")] = [
+                (inst.replace("\\", ""), pin.replace("\\", ""))
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
+    return design
+
+
+def footprint(component, sizes):
+    width, height = sizes[component["master"]]["size"]
+    x, y, orient = component["location"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def core_box(design):
+    if not design["rows"]:
+        sys.exit("check_floorplan: no rows")
+    rows = design["rows"]
+    levels = sorted(set(r[1] for r in rows))
+    height = min(b - a for a, b in zip(levels, levels[1:]))
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + height)
+
+
+def matches(name, pattern):
+    return fnmatch.fnmatchcase(name, pattern)
+
+
+def check_utilization(design, sizes):
+    print("utilization at the floorplan")
+    core = core_box(design)
+    area = 0.0
+    for name, component in design["components"].items():
+        kind = sizes.get(component["master"])
+        if kind is None:
+            fail("%s has master %s, which no LEF holds" % (name, component["master"]))
+            continue
+        if "WELLTAP" in kind["class"] or "ENDCAP" in kind["class"]:
+            continue
+        area += kind["size"][0] * kind["size"][1]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * area / core_area
+    message = "utilization %.2f %% of a %.1f x %.1f um core" % (utilization, core[2] - core[0], core[3] - core[1])
+    if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE:
+        passed(message)
+    else:
+        fail(message + ", not %.0f %%" % UTILIZATION)
+
+
+def check_outline(design):
+    print("outline")
+    lx, ly, ux, uy = design["die"]
+    ratio = (ux - lx) / (uy - ly)
+    message = "die %.2f x %.2f um, ratio %.3f" % (ux - lx, uy - ly, ratio)
+    if abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE:
+        passed(message)
+    else:
+        fail(message + ", not 2:1")
+
+
+def check_srams(design, sizes, halo):
+    print("SRAMs")
+    start = len(failures)
+    core = core_box(design)
+    srams = {name: c for name, c in design["components"].items()
+             if sizes.get(c["master"], {}).get("class", "").startswith("BLOCK")}
+    for master, count in SRAM_COUNTS.items():
+        found = [n for n, c in srams.items() if c["master"] == master]
+        if len(found) == count:
+            passed("%d instances of %s" % (count, master))
+        else:
+            fail("%d instances of %s, not %d" % (len(found), master, count))
+    cells = []
+    for name, component in design["components"].items():
+        if name in srams or component["location"] is None or component["master"] not in sizes:
+            continue
+        cells.append((name, footprint(component, sizes)))
+    for name, component in sorted(srams.items()):
+        if component["location"] is None:
+            fail("%s is not placed" % name)
+            continue
+        box = footprint(component, sizes)
+        orient = component["location"][2]
+        if orient not in ("N", "FN"):
+            fail("%s has orientation %s, not N (R0) or FN (MY)" % (name, orient))
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            fail("%s at %s lies outside the core %s" % (name, box, core))
+        keep_out = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        intruders = [cell for cell, cell_box in cells if overlaps(cell_box, keep_out)]
+        if intruders:
+            fail("%s has %d cells in its halo, such as %s" % (name, len(intruders), intruders[0]))
+    directory = [c for c in srams.values() if c["master"] == DIRECTORY_MASTER and c["location"]]
+    if directory:
+        tops = [footprint(c, sizes)[3] for c in directory]
+        if all(core[3] - top <= halo for top in tops) and max(tops) - min(tops) < 1e-6:
+            passed("the %d directory SRAMs stand in one row along the north edge" % len(directory))
+        else:
+            fail("directory SRAM tops at %s are not all along the north edge (core top %.2f)" %
+                 (sorted(set(round(t, 3) for t in tops)), core[3]))
+    if len(failures) == start:
+        passed("orientations, core and halos of %d SRAMs" % len(srams))
+
+
+def side_of(location, die):
+    x, y = location
+    lx, ly, ux, uy = die
+    if abs(y - ly) <= EDGE_TOLERANCE:
+        return "bottom"
+    if abs(y - uy) <= EDGE_TOLERANCE:
+        return "top"
+    if abs(x - lx) <= EDGE_TOLERANCE:
+        return "left"
+    if abs(x - ux) <= EDGE_TOLERANCE:
+        return "right"
+    return "inside"
+
+
+def bits_of(pins, base):
+    members = []
+    for name in pins:
+        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        if name == base:
+            members.append((-1, name))
+        elif match and match.group(1) == base:
+            members.append((int(match.group(2)), name))
+    return [name for _, name in sorted(members)]
+
+
+def check_pins(design, listed):
+    print("pins")
+    start = len(failures)
+    die = design["die"]
+    pins = design["pins"]
+
+    # Hold the script's list to the specification's groups
+    for edge, expected in (("bottom", SOUTH_ORDER), ("left", WEST_PORTS)):
+        names = listed.get(edge, [])
+        groups = []
+        for name in names:
+            group = next((p for p in expected if matches(name, p)), None)
+            if group is None:
+                fail("the flow lists %s on the %s edge, in none of %s" % (name, edge, expected))
+            elif not groups or groups[-1] != group:
+                groups.append(group)
+        if edge == "bottom" and groups != SOUTH_ORDER:
+            fail("the flow orders the south edge %s, not %s" % (groups, SOUTH_ORDER))
+        if edge == "left" and (len(groups) != len(set(groups)) or set(groups) != set(WEST_PORTS)):
+            fail("the flow groups the west edge as %s, not as %s" % (groups, WEST_PORTS))
+
+    for name, pin in pins.items():
+        if pin["location"] is None:
+            fail("pin %s is not placed" % name)
+        elif pin["layer"] and re.fullmatch(r"M\d+", pin["layer"]) and int(pin["layer"][1:]) > TOP_SIGNAL_LAYER:
+            fail("pin %s is on %s, above M%d" % (name, pin["layer"], TOP_SIGNAL_LAYER))
+
+    # Walk each edge in the listed order
+    covered = set()
+    missing = []
+    off_edge = []
+    out_of_order = []
+    for edge, names in listed.items():
+        axis = 0 if edge in ("bottom", "top") else 1
+        previous = None
+        for base in names:
+            members = bits_of(pins, base)
+            if not members:
+                missing.append(base)
+                continue
+            for name in members:
+                covered.add(name)
+                location = pins[name]["location"]
+                if location is None:
+                    continue
+                if side_of(location, die) != edge:
+                    off_edge.append("%s at %s, not on the %s edge" % (name, location, edge))
+                if previous is not None and location[axis] <= previous[1]:
+                    out_of_order.append("%s at %.3f um, not after %s at %.3f um" %
+                                        (name, location[axis], previous[0], previous[1]))
+                previous = (name, location[axis])
+    if missing:
+        fail("%d listed ports have no pin in the layout, such as %s" % (len(missing), missing[0]))
+    if off_edge:
+        fail("%d pins are off their edge, such as %s" % (len(off_edge), off_edge[0]))
+    if out_of_order:
+        fail("%d pins are out of the listed order, such as %s" % (len(out_of_order), out_of_order[0]))
+    unlisted = sorted(set(pins) - covered)
+    if unlisted:
+        fail("%d pins are in no list, such as %s" % (len(unlisted), unlisted[0]))
+
+    # Find clk alone in its gap near the middle of the south edge
+    clock = pins.get("clk")
+    if clock is None or clock["location"] is None:
+        fail("clk is missing or not placed")
+    else:
+        x = clock["location"][0]
+        middle = (die[0] + die[2]) / 2
+        south = sorted(abs(p["location"][0] - x) for n, p in pins.items()
+                       if n != "clk" and p["location"] and side_of(p["location"], die) == "bottom")
+        if side_of(clock["location"], die) != "bottom" or abs(x - middle) > CLOCK_FROM_MIDDLE:
+            fail("clk at %s is not near the middle of the south edge (%.2f um)" % (clock["location"], middle))
+        elif south and south[0] < CLOCK_GAP / 2 - 0.5:
+            fail("clk shares its gap: the nearest south pin is %.2f um away" % south[0])
+        else:
+            passed("clk alone at %.2f um, %.2f um from the middle of the south edge, %.2f um to the next pin" %
+                   (x, middle - x, south[0] if south else 0))
+    if len(failures) == start:
+        passed("%d pins on their edges in the listed order" % len(pins))
+
+
+def check_layers(settings):
+    print("routing layers")
+    top = settings["signal_layers"].split("-")[-1]
+    if re.fullmatch(r"M(\d+)", top) and int(top[1:]) <= TOP_SIGNAL_LAYER:
+        passed("signal layers %s" % settings["signal_layers"])
+    else:
+        fail("signal layers %s reach above M%d" % (settings["signal_layers"], TOP_SIGNAL_LAYER))
+
+
+def check_chains(design):
+    print("scan chains")
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pins_of[(inst, pin)] = net
+    masters = {name: c["master"] for name, c in design["components"].items()}
+
+    # Follow a net through buffers and inverters to the scan inputs and scan outputs it reaches
+    def successors(net, depth=0):
+        found = []
+        for inst, pin in design["nets"].get(net, []):
+            master = masters.get(inst, "")
+            if inst == "PIN" and pin.startswith("scan_out"):
+                found.append(("PIN", pin))
+            elif pin == "SI" and master.startswith("SDF"):
+                found.append((inst, "SI"))
+            elif pin == "A" and re.match(r"(BUF|HB|INV)", master) and depth < 12:
+                found += successors(pins_of.get((inst, "Y")), depth + 1)
+        return found
+
+    lengths = []
+    for index in range(CHAINS):
+        port = "scan_in[%d]" % index
+        net = pins_of.get(("PIN", port))
+        flops = 0
+        end = None
+        if net is None:
+            fail("%s drives no net" % port)
+        while net is not None and flops <= len(masters):
+            targets = successors(net)
+            if len(targets) != 1:
+                fail("%s forks or stops after %d flops: %s" % (port, flops, targets[:3]))
+                break
+            inst, pin = targets[0]
+            if inst == "PIN":
+                end = pin
+                break
+            flops += 1
+            net = pins_of.get((inst, "QN"))
+        if end is not None:
+            lengths.append(flops)
+    scan_flops = sum(1 for master in masters.values() if master.startswith("SDF"))
+    if len(lengths) == CHAINS and sum(lengths) != scan_flops:
+        fail("the chains hold %d flops of %d scan flops" % (sum(lengths), scan_flops))
+    elif len(lengths) == CHAINS:
+        passed("%d chains from scan_in to scan_out hold all %d scan flops, %d to %d a chain" %
+               (CHAINS, scan_flops, min(lengths), max(lengths)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
+    parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--script", default="flow/floorplan.tcl", help="floorplan script with the pin list")
+    args = parser.parse_args()
+
+    if "FLOW_HOME" not in os.environ:
+        sys.exit("check_floorplan: FLOW_HOME is not set")
+    settings = read_settings(args.settings)
+    lefs = [settings["tech_lef"]] + tcl_list(settings["cell_lefs"])
+    lefs += [os.path.join(settings["platform"], "lef", m + ".lef") for m in tcl_list(settings["sram_masters"])]
+    print("check_floorplan: reading %d LEF files" % len(lefs))
+    sizes = read_lef_sizes(lefs)
+    print("check_floorplan: reading %s and %s" % (args.floorplan, args.placed))
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+
+    check_utilization(floorplan, sizes)
+    check_outline(placed)
+    check_srams(placed, sizes, float(settings["macro_halo"]))
+    check_pins(placed, read_pin_order(args.script))
+    check_layers(settings)
+    check_chains(placed)
+
+    if failures:
+        print("check_floorplan: FAIL, %d findings" % len(failures))
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
