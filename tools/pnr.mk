@@ -1,0 +1,54 @@
+# Layout stages
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/kasese_tsc.v
+LAYOUT_SDC ?= constraints/func.sdc
+PNR = laypnr -exit
+FLOW_COMMON = flow/settings.tcl flow/kit.tcl
+
+export FLOW_RESULTS = $(LAYOUT_DIR)
+export FLOW_NETLIST = $(LAYOUT_NETLIST)
+export FLOW_SDC = $(LAYOUT_SDC)
+
+.PHONY: floorplan scan pdn place FORCE
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+scan: $(LAYOUT_DIR)/2_scan.odb
+pdn: $(LAYOUT_DIR)/3_pdn.odb
+place: $(LAYOUT_DIR)/4_place.odb
+
+# Inputs of each stage, the database of the stage before included
+STAGE_INPUTS_1_floorplan = $(FLOW_COMMON) flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+STAGE_INPUTS_2_scan = $(FLOW_COMMON) flow/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC)
+STAGE_INPUTS_3_pdn = $(FLOW_COMMON) flow/pdn.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC)
+STAGE_INPUTS_4_place = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC)
+
+STAGE_SCRIPT_1_floorplan = flow/floorplan.tcl
+STAGE_SCRIPT_2_scan = flow/scan_swap.tcl
+STAGE_SCRIPT_3_pdn = flow/pdn.tcl
+STAGE_SCRIPT_4_place = flow/place.tcl
+
+# A stage's checksum file changes only when the content of its inputs or the tool's version does,
+# so a stage reruns on a changed input and never on a touched one.
+$(LAYOUT_DIR)/%.sum: FORCE
+	@mkdir -p $(LAYOUT_DIR)
+	@{ laypnr -version 2>&1 | head -1; sha256sum $(STAGE_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: $* inputs changed"; fi
+
+$(LAYOUT_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST)
+$(LAYOUT_DIR)/2_scan.sum: $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/3_pdn.sum: $(LAYOUT_DIR)/2_scan.odb
+$(LAYOUT_DIR)/4_place.sum: $(LAYOUT_DIR)/3_pdn.odb
+
+$(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum
+	@echo "layout: $*, log in $(LAYOUT_DIR)/$*.log"
+	@/usr/bin/time -f "layout: $* took %e s, %M KB" -o $(LAYOUT_DIR)/$*.time \
+	  $(PNR) $(STAGE_SCRIPT_$*) > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; rm -f $@; exit 1; }
+	@grep -h -E '^(floorplan|scan_swap|scan_stitch|place):' $(LAYOUT_DIR)/$*.log || true
+	@cat $(LAYOUT_DIR)/$*.time
+
+.PRECIOUS: $(LAYOUT_DIR)/%.sum $(LAYOUT_DIR)/%.odb
+
+# Equivalence of the synthesized netlist, by a name free of the tool's
+.PHONY: equivalence
+equivalence: eqcheck
