@@ -1,0 +1,340 @@
+// Core port
+module tsc_core_port #(
+  parameter int DIR_BANKS = 8
+) (
+  input  logic                clk,
+  input  logic                gclk,
+  input  logic                rst,
+  input  logic                accept,
+
+  // core pins
+  input  logic                req_valid,
+  output logic                req_ready,
+  input  logic [31:0]         req_data,
+  output logic                rsp_valid,
+  input  logic                rsp_ready,
+  output logic [7:0]          rsp_tag,
+  output logic                rsp_hit,
+  output logic [11:0]         rsp_slice,
+  output logic                fill_valid,
+  input  logic                fill_ready,
+  output logic [9:0]          fill_tensor,
+  output logic [11:0]         fill_slice,
+  output logic [4:0]          fill_beat,
+  output logic [255:0]        fill_data,
+
+  // lookups and their answers
+  output logic                look_valid,
+  input  logic                look_ready,
+  output tsc_pkg::look_req_t  look,
+  input  logic                answer_valid,
+  output logic                answer_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tsc_pkg::answer_t    answer,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // consumes and layer ends
+  output logic                cons_valid,
+  input  logic                cons_ready,
+  output tsc_pkg::consume_t   cons,
+
+  // fill beats
+  input  logic                beat_valid,
+  input  logic [9:0]          beat_tensor,
+  input  logic [11:0]         beat_slice,
+  input  logic [4:0]          beat_beat,
+  input  logic [255:0]        beat_data,
+  output logic                beat_credit,
+  input  logic                beat_coming,
+
+  output logic                req_error_event,
+  output logic                hit_event,
+  output logic                miss_event,
+  output logic                gate_enable
+);
+
+  import tsc_pkg::*;
+
+  localparam logic [1:0] OP_LOOKUP    = 2'd0;
+  localparam logic [1:0] OP_CONSUME   = 2'd1;
+  localparam logic [1:0] OP_LAYER_END = 2'd2;
+
+  // Request queue on the ungated clock: two entries, so a request a cycle is taken
+
+  logic [31:0] queue_data [2];
+  logic        queue_first;
+  logic [1:0]  queue_count;
+  logic        queue_any_q;
+  logic        ready_q;
+  logic        push;
+  logic        pop;
+  logic [1:0]  queue_count_next;
+
+  assign req_ready = ready_q && !rst;
+  assign push      = req_valid && req_ready;
+
+  assign queue_count_next = queue_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_first <= 1'b0;
+      queue_count <= '0;
+      queue_any_q <= 1'b0;
+      ready_q     <= 1'b0;
+    end else begin
+      if (pop)
+        queue_first <= !queue_first;
+      queue_count <= queue_count_next;
+      queue_any_q <= queue_count_next != 2'd0;
+      ready_q     <= accept && queue_count_next < 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push)
+      queue_data[queue_first ^ queue_count[0]] <= req_data;
+  end
+
+  // Decode the oldest request
+
+  logic [31:0] head;
+  logic [1:0]  head_op;
+  logic [10:0] place;
+  logic        look_free;
+  logic        cons_free;
+  logic        look_load;
+  logic        cons_load;
+  logic        error_load;
+
+  assign head    = queue_data[queue_first];
+  assign head_op = head[1:0];
+  assign place   = slice_place(head[11:2], head[23:12], DIR_BANKS);
+
+  assign look_free  = !look_valid || look_ready;
+  assign cons_free  = !cons_valid || cons_ready;
+  assign look_load  = queue_count != 2'd0 && head_op == OP_LOOKUP && look_free;
+  assign cons_load  = queue_count != 2'd0 && (head_op == OP_CONSUME || head_op == OP_LAYER_END) && cons_free;
+  assign error_load = queue_count != 2'd0 && head_op == 2'd3;
+  assign pop        = look_load || cons_load || error_load;
+
+  // Lookup and consume registers
+
+  look_req_t   look_q;
+  consume_t    cons_q;
+  logic        look_valid_q;
+  logic        cons_valid_q;
+  logic        look_sent;
+  logic        answer_taken;
+  logic [7:0]  waiting;
+  logic [7:0]  waiting_next;
+  logic        error_q;
+  logic        hit_q;
+  logic        miss_q;
+
+  assign look_valid   = look_valid_q;
+  assign cons_valid   = cons_valid_q;
+  assign look         = look_q;
+  assign cons         = cons_q;
+  assign look_sent    = look_valid_q && look_ready;
+  assign answer_taken = answer_valid && answer_ready;
+  assign waiting_next = waiting + 8'(look_sent) - 8'(answer_taken);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      look_valid_q <= 1'b0;
+      cons_valid_q <= 1'b0;
+      waiting      <= '0;
+      error_q      <= 1'b0;
+      hit_q        <= 1'b0;
+      miss_q       <= 1'b0;
+    end else begin
+      if (look_free)
+        look_valid_q <= look_load;
+      if (cons_free)
+        cons_valid_q <= cons_load;
+      waiting <= waiting_next;
+      error_q <= error_load;
+      hit_q   <= answer_taken && answer.status == ANS_HIT;
+      miss_q  <= answer_taken && answer.status == ANS_MISS;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (look_load) begin
+      look_q.op     <= LOOK_CORE;
+      look_q.tensor <= head[11:2];
+      look_q.slice  <= head[23:12];
+      look_q.kind   <= KIND_FETCH;
+      look_q.mask   <= '0;
+      look_q.tag    <= head[31:24];
+      look_q.entry  <= '0;
+      if (DIR_BANKS == 8) begin
+        look_q.bank <= place[2:0];
+        look_q.set  <= place[10:3];
+      end else begin
+        look_q.bank <= {1'b0, place[1:0]};
+        look_q.set  <= place[9:2];
+      end
+    end
+    if (cons_load) begin
+      cons_q.layer_end <= head_op == OP_LAYER_END;
+      cons_q.tensor    <= head[11:2];
+    end
+  end
+
+  assign req_error_event = error_q;
+  assign hit_event       = hit_q;
+  assign miss_event      = miss_q;
+
+  // Answer stage: output register and four spare slots
+
+  typedef struct packed {
+    logic [7:0]  tag;
+    logic        hit;
+    logic [11:0] slice;
+  } response_t;
+
+  response_t   rsp_in;
+  response_t   rsp_q;
+  response_t   rsp_spare [4];
+  logic        rsp_valid_q;
+  logic [1:0]  rsp_first;
+  logic [2:0]  rsp_held;
+  logic        rsp_advance;
+  logic        rsp_pop;
+  logic        rsp_push;
+  logic [2:0]  rsp_held_next;
+  logic        rsp_valid_next;
+  logic        answer_ready_q;
+
+  assign rsp_in.tag   = answer.tag;
+  assign rsp_in.hit   = answer.status == ANS_HIT;
+  assign rsp_in.slice = answer.status == ANS_HIT ? answer.l2_slice : 12'd0;
+
+  // the ready pin only moves the stage
+  assign rsp_advance   = !rsp_valid_q || rsp_ready;
+  assign rsp_pop       = rsp_advance && rsp_held != 3'd0;
+  assign rsp_push      = answer_taken && !(rsp_advance && rsp_held == 3'd0);
+  assign rsp_held_next = rsp_held + 3'(rsp_push) - 3'(rsp_pop);
+  assign rsp_valid_next = rsp_advance ? rsp_pop || answer_taken : rsp_valid_q;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      rsp_valid_q    <= 1'b0;
+      rsp_first      <= '0;
+      rsp_held       <= '0;
+      answer_ready_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= rsp_valid_next;
+      if (rsp_pop)
+        rsp_first <= rsp_first + 2'd1;
+      rsp_held <= rsp_held_next;
+
+      // room for one more answer after this edge
+      answer_ready_q <= 3'(rsp_valid_next) + rsp_held_next < 3'd5;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rsp_pop)
+      rsp_q <= rsp_spare[rsp_first];
+    else if (rsp_advance && answer_taken)
+      rsp_q <= rsp_in;
+    if (rsp_push)
+      rsp_spare[rsp_first + rsp_held[1:0]] <= rsp_in;
+  end
+
+  assign answer_ready = answer_ready_q;
+  assign rsp_valid    = rsp_valid_q && !rst;
+  assign rsp_tag      = rst ? '0 : rsp_q.tag;
+  assign rsp_hit      = rsp_q.hit && !rst;
+  assign rsp_slice    = rst ? '0 : rsp_q.slice;
+
+  // Fill stage: output register and two spare slots, one credit a slot
+
+  typedef struct packed {
+    logic [9:0]   tensor;
+    logic [11:0]  slice;
+    logic [4:0]   beat;
+    logic [255:0] data;
+  } beat_t;
+
+  beat_t       fill_in;
+  beat_t       fill_q;
+  beat_t       fill_spare [2];
+  logic        fill_valid_q;
+  logic        fill_first;
+  logic [1:0]  fill_held;
+  logic        fill_advance;
+  logic        fill_pop;
+  logic        fill_push;
+  logic        credit_q;
+
+  assign fill_in = '{tensor: beat_tensor, slice: beat_slice, beat: beat_beat, data: beat_data};
+
+  // the ready pin only moves the stage
+  assign fill_advance = !fill_valid_q || fill_ready;
+  assign fill_pop     = fill_advance && fill_held != 2'd0;
+  assign fill_push    = beat_valid && !(fill_advance && fill_held == 2'd0);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      fill_valid_q <= 1'b0;
+      fill_first   <= 1'b0;
+      fill_held    <= '0;
+      credit_q     <= 1'b0;
+    end else begin
+      if (fill_advance)
+        fill_valid_q <= fill_pop || beat_valid;
+      if (fill_pop)
+        fill_first <= !fill_first;
+      fill_held <= fill_held + 2'(fill_push) - 2'(fill_pop);
+      credit_q  <= fill_valid_q && fill_ready;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fill_pop)
+      fill_q <= fill_spare[fill_first];
+    else if (fill_advance && beat_valid)
+      fill_q <= fill_in;
+    if (fill_push)
+      fill_spare[fill_first ^ fill_held[0]] <= fill_in;
+  end
+
+  assign beat_credit = credit_q;
+  assign fill_valid  = fill_valid_q && !rst;
+  assign fill_tensor = rst ? '0 : fill_q.tensor;
+  assign fill_slice  = rst ? '0 : fill_q.slice;
+  assign fill_beat   = rst ? '0 : fill_q.beat;
+  assign fill_data   = rst ? '0 : fill_q.data;
+
+  // Gate: anything held, any answer still to come, and the next edge's loads
+
+  logic busy_q;
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      busy_q <= 1'b0;
+    else
+      busy_q <= (look_free ? look_load : look_valid_q) || (cons_free ? cons_load : cons_valid_q)
+                || waiting_next != 8'd0 || error_load || answer_taken
+                || rsp_valid_next || rsp_held_next != 3'd0
+                || (fill_advance ? fill_pop || beat_valid : fill_valid_q) || fill_held != 2'd0 || fill_push
+                || (fill_valid_q && fill_ready);
+  end
+
+  assign gate_enable = rst || queue_any_q || busy_q || beat_coming;
+
+  // Checks
+
+  always_ff @(posedge gclk) begin
+    if (!rst) begin
+      assert (!(beat_valid && fill_held == 2'd2 && !fill_advance))
+        else $error("core port fill stage overflow");
+      assert (!(answer_valid && answer_ready && waiting == 8'd0))
+        else $error("core port answer with no lookup outstanding");
+    end
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+// Fill buffer and beat multicast
+module tsc_fill #(
+  parameter int DIR_BANKS = 8
+) (
+  input  logic                clk,
+  input  logic                gclk,
+  input  logic                rst,
+  input  logic                flushing,
+
+  // beats from the memory controller
+  input  logic                mc_fill_valid,
+  output logic                mc_fill_ready,
+  input  logic [4:0]          mc_fill_entry,
+  input  logic [4:0]          mc_fill_beat,
+  input  logic [255:0]        mc_fill_data,
+
+  // tracker, of whose lookups only some fields are used here
+  output logic [4:0]          info_entry,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tsc_pkg::fill_info_t info,
+  output logic                beat_stored,
+  output logic [4:0]          read_entry,
+  input  tsc_pkg::fill_info_t read_info,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                beat_gone,
+  output logic [4:0]          beat_gone_entry,
+  output logic                mc_error_event,
+  input  logic [3:0]          cores_enabled,
+
+  // L2 write
+  output logic                l2w_valid,
+  input  logic                l2w_ready,
+  output logic [15:0]         l2w_addr,
+  output logic [255:0]        l2w_data,
+
+  // beats to the core ports
+  output logic                out_valid,
+  output logic [3:0]          out_mask,
+  output logic [9:0]          out_tensor,
+  output logic [11:0]         out_slice,
+  output logic [4:0]          out_beat,
+  output logic [255:0]        out_data,
+  input  logic [3:0]          core_credit,
+  output logic [3:0]          core_coming,
+
+  output logic                gate_enable
+);
+
+  import tsc_pkg::*;
+
+  localparam int SLOTS = FILL_SLOTS;
+  localparam int DESTS = CORES + 1;
+
+  // Input register on the ungated clock, data on the gated one
+
+  logic         in_valid_q;
+  logic [4:0]   in_entry_q;
+  logic [4:0]   in_beat_q;
+  logic [255:0] in_data_q;
+  logic         ready_q;
+  logic         accept;
+
+  assign mc_fill_ready = ready_q && !rst;
+  assign accept        = mc_fill_valid && mc_fill_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_valid_q <= 1'b0;
+    else
+      in_valid_q <= accept;
+    if (accept) begin
+      in_entry_q <= mc_fill_entry;
+      in_beat_q  <= mc_fill_beat;
+    end
+  end
+
+  // The gate is open whenever a fill is outstanding, because the tracker holds it open, so the data
+  // register sees every beat that can be stored. A beat that finds the gate closed is dropped anyway.
+  always_ff @(posedge gclk) begin
+    if (accept)
+      in_data_q <= mc_fill_data;
+  end
+
+  // Store or drop the beat
+
+  logic store;
+  logic drop_error;
+
+  assign info_entry  = in_entry_q;
+  assign store       = in_valid_q && info.expect_fill && !flushing;
+  assign drop_error  = in_valid_q && !info.expect_fill && !flushing;
+  assign beat_stored = store;
+
+  // Buffer: data in the SRAMs, entry, beat and destinations in flops
+
+  logic [6:0]   write_ptr;
+  logic [6:0]   read_ptr;
+  logic [6:0]   retire_ptr;
+  logic [4:0]   slot_entry [SLOTS];
+  logic [4:0]   slot_beat [SLOTS];
+  logic [3:0]   slot_mask [SLOTS];
+  logic         read;
+  logic [255:0] buffer_data;
+
+  for (genvar i = 0; i < 4; i++) begin : g_buffer
+    tsc_sram_tp64x64 u_mem (
+      .clk   (gclk),
+      .we    (store),
+      .waddr (write_ptr[5:0]),
+      .wdata (in_data_q[64*i +: 64]),
+      .wmask ('1),
+      .re    (read),
+      .raddr (read_ptr[5:0]),
+      .rdata (buffer_data[64*i +: 64])
+    );
+  end
+
+  always_ff @(posedge gclk) begin
+    if (store) begin
+      slot_entry[write_ptr[5:0]] <= in_entry_q;
+      slot_beat[write_ptr[5:0]]  <= in_beat_q;
+      slot_mask[write_ptr[5:0]]  <= info.mask & cores_enabled;
+    end
+  end
+
+  // Credits: one a slot of each destination's output stage, destination 0 is L2
+
+  logic [1:0]       credits [DESTS];
+  logic [DESTS-1:0] credit_back;
+  logic [DESTS-1:0] head_dests;
+  logic [DESTS-1:0] dest_ok;
+  logic             l2_taken_q;
+  logic             head_valid;
+
+  assign credit_back = {core_credit, l2_taken_q};
+  assign head_valid  = read_ptr != write_ptr;
+  assign head_dests  = {slot_mask[read_ptr[5:0]], 1'b1};
+  assign read_entry  = slot_entry[read_ptr[5:0]];
+
+  // read the head beat when every destination it goes to has room
+  always_comb begin
+    for (int d = 0; d < DESTS; d++)
+      dest_ok[d] = !head_dests[d] || credits[d] != 2'd0 || credit_back[d];
+  end
+
+  assign read = head_valid && (&dest_ok);
+
+  // Slots of the beats each destination still holds, oldest first
+
+  logic [5:0] held_slot [DESTS][4];
+  logic [1:0] held_first [DESTS];
+  logic [1:0] held_next [DESTS];
+
+  always_ff @(posedge gclk) begin
+    for (int d = 0; d < DESTS; d++) begin
+      if (read && head_dests[d])
+        held_slot[d][held_next[d]] <= read_ptr[5:0];
+    end
+  end
+
+  // Retire beats that every destination has taken
+
+  logic [6:0] pending;
+  logic [6:0] taken_span;
+  logic       retire;
+
+  always_comb begin
+    taken_span = read_ptr - retire_ptr;
+    for (int d = 0; d < DESTS; d++) begin
+      pending = {1'b0, held_slot[d][held_first[d]] - retire_ptr[5:0]};
+      if (held_first[d] != held_next[d] && pending < taken_span)
+        taken_span = pending;
+    end
+  end
+
+  assign retire = taken_span != 7'd0;
+
+  // Buffer pointers, credits and the registered read
+
+  logic         out_valid_q;
+  logic [3:0]   out_mask_q;
+  logic [9:0]   out_tensor_q;
+  logic [11:0]  out_slice_q;
+  logic [11:0]  out_l2_slice_q;
+  logic [4:0]   out_beat_q;
+  logic [3:0]   coming_q;
+  logic         gone_q;
+  logic [4:0]   gone_entry_q;
+  logic         error_q;
+  logic [6:0]   fill_count;
+  logic [6:0]   fill_count_next;
+  logic         busy_q;
+  logic         busy_next;
+
+  // L2 output stage signals used by the busy term
+  logic         l2_valid_q;
+  logic [1:0]   l2_held;
+
+  assign fill_count      = write_ptr - retire_ptr;
+  assign fill_count_next = fill_count + 7'(store) - 7'(retire);
+
+  always_comb begin
+    busy_next = fill_count_next != 7'd0 || read || retire || drop_error || l2_valid_q || l2_held != 2'd0;
+    for (int d = 0; d < DESTS; d++)
+      busy_next = busy_next || held_first[d] != held_next[d] || (read && head_dests[d]);
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      write_ptr   <= '0;
+      read_ptr    <= '0;
+      retire_ptr  <= '0;
+      out_valid_q <= 1'b0;
+      coming_q    <= '0;
+      gone_q      <= 1'b0;
+      error_q     <= 1'b0;
+      busy_q      <= 1'b0;
+      for (int d = 0; d < DESTS; d++) begin
+        credits[d]    <= 2'd3;
+        held_first[d] <= '0;
+        held_next[d]  <= '0;
+      end
+    end else begin
+      if (store)
+        write_ptr <= write_ptr + 7'd1;
+      if (read)
+        read_ptr <= read_ptr + 7'd1;
+      if (retire)
+        retire_ptr <= retire_ptr + 7'd1;
+
+      for (int d = 0; d < DESTS; d++) begin
+        credits[d] <= credits[d] - 2'(read && head_dests[d]) + 2'(credit_back[d]);
+        if (read && head_dests[d])
+          held_next[d] <= held_next[d] + 2'd1;
+        if (credit_back[d])
+          held_first[d] <= held_first[d] + 2'd1;
+      end
+
+      out_valid_q <= read;
+      coming_q    <= read ? head_dests[DESTS-1:1] : 4'd0;
+      gone_q      <= retire;
+      error_q     <= drop_error;
+      busy_q      <= busy_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (read) begin
+      out_mask_q     <= head_dests[DESTS-1:1];
+      out_tensor_q   <= read_info.tensor;
+      out_slice_q    <= read_info.slice;
+      out_l2_slice_q <= read_info.l2_slice;
+      out_beat_q     <= slot_beat[read_ptr[5:0]];
+    end
+    if (retire)
+      gone_entry_q <= slot_entry[retire_ptr[5:0]];
+  end
+
+  // ready for one more beat when the buffer can still take the one in the input register
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_q <= 1'b0;
+    else
+      ready_q <= fill_count_next + 7'(accept) < 7'(SLOTS);
+  end
+
+  assign out_valid       = out_valid_q;
+  assign out_mask        = out_mask_q;
+  assign out_tensor      = out_tensor_q;
+  assign out_slice       = out_slice_q;
+  assign out_beat        = out_beat_q;
+  assign out_data        = buffer_data;
+  assign core_coming     = coming_q;
+  assign beat_gone       = gone_q;
+  assign beat_gone_entry = gone_entry_q;
+  assign mc_error_event  = error_q;
+
+  // L2 write stage: output register and two spare slots
+
+  logic [15:0]  l2_addr_in;
+  logic [15:0]  l2_addr_q;
+  logic [255:0] l2_data_q;
+  logic [15:0]  l2_spare_addr [2];
+  logic [255:0] l2_spare_data [2];
+  logic         l2_first;
+  logic         l2_spare_in;
+  logic         l2_advance;
+  logic         l2_bypass;
+  logic         l2_push;
+  logic         l2_pop;
+
+  if (DIR_BANKS == 8) begin : g_addr_8
+    assign l2_addr_in = {out_l2_slice_q, out_beat_q[3:0]};
+  end else begin : g_addr_4
+    assign l2_addr_in = {out_l2_slice_q[10:0], out_beat_q};
+  end
+
+  // the ready pin only moves the stage
+  assign l2_advance  = !l2_valid_q || l2w_ready;
+  assign l2_bypass   = l2_advance && l2_held == 2'd0;
+  assign l2_pop      = l2_advance && l2_held != 2'd0;
+  assign l2_push     = out_valid_q && !l2_bypass;
+  assign l2_spare_in = l2_first ^ l2_held[0];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      l2_valid_q <= 1'b0;
+      l2_held    <= '0;
+      l2_first   <= 1'b0;
+      l2_taken_q <= 1'b0;
+    end else begin
+      l2_taken_q <= l2_valid_q && l2w_ready;
+      if (l2_advance)
+        l2_valid_q <= l2_pop || out_valid_q;
+      if (l2_pop)
+        l2_first <= !l2_first;
+      l2_held <= l2_held + 2'(l2_push) - 2'(l2_pop);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (l2_pop) begin
+      l2_addr_q <= l2_spare_addr[l2_first];
+      l2_data_q <= l2_spare_data[l2_first];
+    end else if (l2_bypass && out_valid_q) begin
+      l2_addr_q <= l2_addr_in;
+      l2_data_q <= buffer_data;
+    end
+    if (l2_push) begin
+      l2_spare_addr[l2_spare_in] <= l2_addr_in;
+      l2_spare_data[l2_spare_in] <= buffer_data;
+    end
+  end
+
+  assign l2w_valid = l2_valid_q && !rst;
+  assign l2w_addr  = rst ? '0 : l2_addr_q;
+  assign l2w_data  = rst ? '0 : l2_data_q;
+
+  // the input register loads the gated part on the next edge
+  assign gate_enable = rst || in_valid_q || busy_q;
+
+endmodule
