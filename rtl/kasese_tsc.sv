@@ -138,7 +138,6 @@ module kasese_tsc #(
 
   // clk domain reset
   logic rst;
-  logic run;
 
   tsc_reset_sync u_reset_sync (
     .clk   (clk_root),
@@ -146,7 +145,74 @@ module kasese_tsc #(
     .rst   (rst)
   );
 
-  assign run = !rst;
+  // The gate enables take the reset from their own synchronizer, because the
+  // shared one reaches every flop and is far too slow for the enable setup.
+  logic gate_rst;
+
+  tsc_reset_sync u_reset_sync_gate (
+    .clk   (clk_root),
+    .rst_n (rst_n),
+    .rst   (gate_rst)
+  );
+
+  // Force every clk output to 0 while the reset is asserted, because the
+  // output registers clear only on the next edge. Each interface has its own
+  // synchronizer beside its pins, so that the release reaches them in time.
+  logic       mc_rst;
+  logic       desc_rst;
+  logic       l2w_rst;
+  logic [3:0] core_rst;
+  logic       mc_run;
+  logic       desc_run;
+  logic       l2w_run;
+  logic [3:0] core_run;
+
+  tsc_reset_sync u_reset_sync_mc (
+    .clk   (clk_root),
+    .rst_n (rst_n),
+    .rst   (mc_rst)
+  );
+
+  tsc_reset_sync u_reset_sync_desc (
+    .clk   (clk_root),
+    .rst_n (rst_n),
+    .rst   (desc_rst)
+  );
+
+  tsc_reset_sync u_reset_sync_l2w (
+    .clk   (clk_root),
+    .rst_n (rst_n),
+    .rst   (l2w_rst)
+  );
+
+  tsc_reset_sync u_reset_sync_core_0 (
+    .clk   (clk_root),
+    .rst_n (rst_n),
+    .rst   (core_rst[0])
+  );
+
+  tsc_reset_sync u_reset_sync_core_1 (
+    .clk   (clk_root),
+    .rst_n (rst_n),
+    .rst   (core_rst[1])
+  );
+
+  tsc_reset_sync u_reset_sync_core_2 (
+    .clk   (clk_root),
+    .rst_n (rst_n),
+    .rst   (core_rst[2])
+  );
+
+  tsc_reset_sync u_reset_sync_core_3 (
+    .clk   (clk_root),
+    .rst_n (rst_n),
+    .rst   (core_rst[3])
+  );
+
+  assign mc_run = !mc_rst;
+  assign desc_run = !desc_rst;
+  assign l2w_run = !l2w_rst;
+  assign core_run = ~core_rst;
 
   // scan chains are stitched in the layout flow
   assign scan_out = '0;
@@ -348,6 +414,7 @@ module kasese_tsc #(
   logic [DIR_BANKS-1:0][2:0]     bank_answer_source;
   logic [DIR_BANKS-1:0]          bank_coming;
   logic [DIR_BANKS-1:0]          bank_gate;
+  logic [DIR_BANKS-1:0]          bank_clearing;
 
   tsc_dir_xbar #(
     .DIR_BANKS (DIR_BANKS)
@@ -390,6 +457,7 @@ module kasese_tsc #(
       .answer        (bank_answer[b]),
       .answer_source (bank_answer_source[b]),
       .completion    (completion),
+      .clearing      (bank_clearing[b]),
       .gate_enable   (bank_gate[b])
     );
   end
@@ -492,6 +560,7 @@ module kasese_tsc #(
     .result_kind          (result_kind),
     .result_slices        (result_slices),
     .life_initializing    (life_initializing),
+    .dir_clearing         (|bank_clearing),
     .mc_flush_valid       (intake_flush_valid),
     .mc_flush_ready       (mc_flush_ready),
     .flushing             (flushing),
@@ -724,77 +793,77 @@ module kasese_tsc #(
   assign core_req_data[0] = core0_req_data;
   assign core_rsp_ready[0] = core0_rsp_ready;
   assign core_fill_ready[0] = core0_fill_ready;
-  assign core0_req_ready = run && core_req_ready[0];
-  assign core0_rsp_valid = run && core_rsp_valid[0];
-  assign core0_rsp_tag = {8{run}} & core_rsp_tag[0];
-  assign core0_rsp_hit = run && core_rsp_hit[0];
-  assign core0_rsp_slice = {12{run}} & core_rsp_slice[0];
-  assign core0_fill_valid = run && core_fill_valid[0];
-  assign core0_fill_tensor = {10{run}} & core_fill_tensor[0];
-  assign core0_fill_slice = {12{run}} & core_fill_slice[0];
-  assign core0_fill_beat = {5{run}} & core_fill_beat[0];
-  assign core0_fill_data = {256{run}} & core_fill_data[0];
+  assign core0_req_ready = core_run[0] && core_req_ready[0];
+  assign core0_rsp_valid = core_run[0] && core_rsp_valid[0];
+  assign core0_rsp_tag = {8{core_run[0]}} & core_rsp_tag[0];
+  assign core0_rsp_hit = core_run[0] && core_rsp_hit[0];
+  assign core0_rsp_slice = {12{core_run[0]}} & core_rsp_slice[0];
+  assign core0_fill_valid = core_run[0] && core_fill_valid[0];
+  assign core0_fill_tensor = {10{core_run[0]}} & core_fill_tensor[0];
+  assign core0_fill_slice = {12{core_run[0]}} & core_fill_slice[0];
+  assign core0_fill_beat = {5{core_run[0]}} & core_fill_beat[0];
+  assign core0_fill_data = {256{core_run[0]}} & core_fill_data[0];
 
   assign core_req_valid[1] = core1_req_valid;
   assign core_req_data[1] = core1_req_data;
   assign core_rsp_ready[1] = core1_rsp_ready;
   assign core_fill_ready[1] = core1_fill_ready;
-  assign core1_req_ready = run && core_req_ready[1];
-  assign core1_rsp_valid = run && core_rsp_valid[1];
-  assign core1_rsp_tag = {8{run}} & core_rsp_tag[1];
-  assign core1_rsp_hit = run && core_rsp_hit[1];
-  assign core1_rsp_slice = {12{run}} & core_rsp_slice[1];
-  assign core1_fill_valid = run && core_fill_valid[1];
-  assign core1_fill_tensor = {10{run}} & core_fill_tensor[1];
-  assign core1_fill_slice = {12{run}} & core_fill_slice[1];
-  assign core1_fill_beat = {5{run}} & core_fill_beat[1];
-  assign core1_fill_data = {256{run}} & core_fill_data[1];
+  assign core1_req_ready = core_run[1] && core_req_ready[1];
+  assign core1_rsp_valid = core_run[1] && core_rsp_valid[1];
+  assign core1_rsp_tag = {8{core_run[1]}} & core_rsp_tag[1];
+  assign core1_rsp_hit = core_run[1] && core_rsp_hit[1];
+  assign core1_rsp_slice = {12{core_run[1]}} & core_rsp_slice[1];
+  assign core1_fill_valid = core_run[1] && core_fill_valid[1];
+  assign core1_fill_tensor = {10{core_run[1]}} & core_fill_tensor[1];
+  assign core1_fill_slice = {12{core_run[1]}} & core_fill_slice[1];
+  assign core1_fill_beat = {5{core_run[1]}} & core_fill_beat[1];
+  assign core1_fill_data = {256{core_run[1]}} & core_fill_data[1];
 
   assign core_req_valid[2] = core2_req_valid;
   assign core_req_data[2] = core2_req_data;
   assign core_rsp_ready[2] = core2_rsp_ready;
   assign core_fill_ready[2] = core2_fill_ready;
-  assign core2_req_ready = run && core_req_ready[2];
-  assign core2_rsp_valid = run && core_rsp_valid[2];
-  assign core2_rsp_tag = {8{run}} & core_rsp_tag[2];
-  assign core2_rsp_hit = run && core_rsp_hit[2];
-  assign core2_rsp_slice = {12{run}} & core_rsp_slice[2];
-  assign core2_fill_valid = run && core_fill_valid[2];
-  assign core2_fill_tensor = {10{run}} & core_fill_tensor[2];
-  assign core2_fill_slice = {12{run}} & core_fill_slice[2];
-  assign core2_fill_beat = {5{run}} & core_fill_beat[2];
-  assign core2_fill_data = {256{run}} & core_fill_data[2];
+  assign core2_req_ready = core_run[2] && core_req_ready[2];
+  assign core2_rsp_valid = core_run[2] && core_rsp_valid[2];
+  assign core2_rsp_tag = {8{core_run[2]}} & core_rsp_tag[2];
+  assign core2_rsp_hit = core_run[2] && core_rsp_hit[2];
+  assign core2_rsp_slice = {12{core_run[2]}} & core_rsp_slice[2];
+  assign core2_fill_valid = core_run[2] && core_fill_valid[2];
+  assign core2_fill_tensor = {10{core_run[2]}} & core_fill_tensor[2];
+  assign core2_fill_slice = {12{core_run[2]}} & core_fill_slice[2];
+  assign core2_fill_beat = {5{core_run[2]}} & core_fill_beat[2];
+  assign core2_fill_data = {256{core_run[2]}} & core_fill_data[2];
 
   assign core_req_valid[3] = core3_req_valid;
   assign core_req_data[3] = core3_req_data;
   assign core_rsp_ready[3] = core3_rsp_ready;
   assign core_fill_ready[3] = core3_fill_ready;
-  assign core3_req_ready = run && core_req_ready[3];
-  assign core3_rsp_valid = run && core_rsp_valid[3];
-  assign core3_rsp_tag = {8{run}} & core_rsp_tag[3];
-  assign core3_rsp_hit = run && core_rsp_hit[3];
-  assign core3_rsp_slice = {12{run}} & core_rsp_slice[3];
-  assign core3_fill_valid = run && core_fill_valid[3];
-  assign core3_fill_tensor = {10{run}} & core_fill_tensor[3];
-  assign core3_fill_slice = {12{run}} & core_fill_slice[3];
-  assign core3_fill_beat = {5{run}} & core_fill_beat[3];
-  assign core3_fill_data = {256{run}} & core_fill_data[3];
+  assign core3_req_ready = core_run[3] && core_req_ready[3];
+  assign core3_rsp_valid = core_run[3] && core_rsp_valid[3];
+  assign core3_rsp_tag = {8{core_run[3]}} & core_rsp_tag[3];
+  assign core3_rsp_hit = core_run[3] && core_rsp_hit[3];
+  assign core3_rsp_slice = {12{core_run[3]}} & core_rsp_slice[3];
+  assign core3_fill_valid = core_run[3] && core_fill_valid[3];
+  assign core3_fill_tensor = {10{core_run[3]}} & core_fill_tensor[3];
+  assign core3_fill_slice = {12{core_run[3]}} & core_fill_slice[3];
+  assign core3_fill_beat = {5{core_run[3]}} & core_fill_beat[3];
+  assign core3_fill_data = {256{core_run[3]}} & core_fill_data[3];
   // Gate enables are ORs of registered terms. A completion names its bank in
   // registered bits of the bus, so the bank's term is decoded from them.
   always_comb begin
-    dir_enable = {8{rst}};
+    dir_enable = {8{gate_rst}};
     for (int b = 0; b < DIR_BANKS; b++)
-      dir_enable[b] = rst || bank_gate[b] || bank_coming[b] || (completion.valid && (completion.l2_slice[11:9] == 3'(b)));
+      dir_enable[b] = gate_rst || bank_gate[b] || bank_coming[b] || (completion.valid && (completion.l2_slice[11:9] == 3'(b)));
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      life_enable[k] = rst || life_gate[k] || life_valid[k];
-      core_enable[k] = rst || core_gate[k] || core_coming[k] || source_answer_valid[k+1];
+      life_enable[k] = gate_rst || life_gate[k] || life_valid[k];
+      core_enable[k] = gate_rst || core_gate[k] || core_coming[k] || source_answer_valid[k+1];
     end
   end
 
-  assign fill_enable = rst || fill_gate || tracker_gate || completion.valid || start_valid || credit_return || walking || flushing;
+  assign fill_enable = gate_rst || fill_gate || tracker_gate || completion.valid || start_valid || credit_return || walking || flushing;
 
   // status and events
   logic [2:0] hit_count;
@@ -830,20 +899,19 @@ module kasese_tsc #(
   assign events.req_errors = req_error_count;
   assign events.mc_errors = {1'b0, tracker_mc_error_event} + {1'b0, fill_mc_error_event};
 
-  // Force every clk output to 0 while the reset is asserted, because the
-  // output registers clear only on the next edge.
-  assign desc_ready = run && intake_desc_ready;
-  assign mc_flush_valid = run && intake_flush_valid;
-  assign mc_req_valid = run && tracker_mc_req_valid;
-  assign mc_req_write = run && tracker_mc_req_write;
-  assign mc_req_tensor = {10{run}} & tracker_mc_req_tensor;
-  assign mc_req_slice = {12{run}} & tracker_mc_req_slice;
-  assign mc_req_l2_slice = {12{run}} & tracker_mc_req_l2_slice;
-  assign mc_req_entry = {5{run}} & tracker_mc_req_entry;
-  assign mc_fill_ready = run && fill_mc_fill_ready;
-  assign mc_done_ready = run && tracker_mc_done_ready;
-  assign l2w_valid = run && fill_l2w_valid;
-  assign l2w_addr = {16{run}} & fill_l2w_addr;
-  assign l2w_data = {256{run}} & fill_l2w_data;
+  // outputs forced to 0 in reset
+  assign desc_ready = desc_run && intake_desc_ready;
+  assign mc_flush_valid = mc_run && intake_flush_valid;
+  assign mc_req_valid = mc_run && tracker_mc_req_valid;
+  assign mc_req_write = mc_run && tracker_mc_req_write;
+  assign mc_req_tensor = {10{mc_run}} & tracker_mc_req_tensor;
+  assign mc_req_slice = {12{mc_run}} & tracker_mc_req_slice;
+  assign mc_req_l2_slice = {12{mc_run}} & tracker_mc_req_l2_slice;
+  assign mc_req_entry = {5{mc_run}} & tracker_mc_req_entry;
+  assign mc_fill_ready = mc_run && fill_mc_fill_ready;
+  assign mc_done_ready = mc_run && tracker_mc_done_ready;
+  assign l2w_valid = l2w_run && fill_l2w_valid;
+  assign l2w_addr = {16{l2w_run}} & fill_l2w_addr;
+  assign l2w_data = {256{l2w_run}} & fill_l2w_data;
 
 endmodule

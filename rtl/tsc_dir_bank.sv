@@ -20,26 +20,30 @@ module tsc_dir_bank #(
   // completion bus
   input  tsc_pkg::completion_t  completion,
 
+  output logic                  clearing,
   output logic                  gate_enable
 );
 
   import tsc_pkg::*;
 
-  localparam int SETS = 256;
   localparam int SLOT_BITS = $clog2(PARK_SLOTS);
   localparam logic [2:0] BANK_INDEX = 3'(BANK);
 
+  // A way holds a tensor's slice while live is set. A busy way is one of the
+  // tracker's entries, so busy state is kept per entry and not per way.
   typedef struct packed {
-    logic [3:0]  spare;
+    logic [2:0]  spare;
+    logic        live;
     logic [3:0]  mask;
     kind_t       kind;
     logic [11:0] slice;
     logic [9:0]  tensor;
   } tag_t;
 
-  // valid and busy bits of every way
-  logic [SETS-1:0][1:0] way_valid;
-  logic [SETS-1:0][1:0] way_busy;
+  // busy ways by tracker entry
+  logic [ENTRIES-1:0] entry_busy;
+  logic [7:0]         entry_set [ENTRIES];
+  logic               entry_way [ENTRIES];
 
   // D1
   logic        d1_valid;
@@ -50,6 +54,7 @@ module tsc_dir_bank #(
   logic        d2_valid;
   look_req_t   d2_look;
   logic [2:0]  d2_source;
+  logic [1:0]  d2_busy_base;
   logic        hold_valid;
   logic [63:0] hold_row;
 
@@ -57,11 +62,9 @@ module tsc_dir_bank #(
   logic        update_valid;
   logic [7:0]  update_set;
   logic        update_way;
-  logic        update_row_write;
   logic [63:0] update_row;
-  logic        update_state_write;
-  logic        update_state_valid;
-  logic        update_state_busy;
+  logic        update_busy;
+  logic [4:0]  update_entry;
 
   // write buffer
   logic        buffer_valid;
@@ -84,6 +87,7 @@ module tsc_dir_bank #(
   logic        sram_enable;
   logic        sram_write;
   logic [7:0]  sram_address;
+  logic [63:0] sram_wdata;
   logic [63:0] sram_rdata;
 
   // completion for this bank
@@ -94,6 +98,23 @@ module tsc_dir_bank #(
   assign completion_here = completion.valid && (completion.l2_slice[11:9] == BANK_INDEX);
   assign completion_set = completion.l2_slice[8:1];
   assign completion_way = completion.l2_slice[0];
+
+  // Clear every row after reset, because the SRAM keeps the live bits.
+  logic       clear_active;
+  logic [7:0] clear_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_active <= 1'b1;
+      clear_set <= 8'd0;
+    end else if (clear_active) begin
+      clear_set <= clear_set + 8'd1;
+      if (clear_set == 8'd255)
+        clear_active <= 1'b0;
+    end
+  end
+
+  assign clearing = clear_active;
 
   // stage advance, from registers only
   logic d2_advance;
@@ -109,7 +130,7 @@ module tsc_dir_bank #(
 
   // The buffer writes in an idle cycle, or at once when a second row arrives,
   // which takes the SRAM cycle from D1.
-  assign buffer_drain = buffer_valid && ((update_valid && update_row_write) || !d1_wants_read);
+  assign buffer_drain = buffer_valid && (update_valid || !d1_wants_read);
   assign d1_advance = d1_wants_read && !buffer_drain;
   assign d1_can_load = !d1_valid || d1_advance;
 
@@ -130,7 +151,7 @@ module tsc_dir_bank #(
   assign any_woken = |park_woken;
 
   // Grant only while every lookup in D1 and D2 still has a slot to park in.
-  assign in_ready = d1_can_load && !any_woken && (park_free_count > {1'b0, lookups_in_flight});
+  assign in_ready = d1_can_load && !any_woken && !clear_active && (park_free_count > {1'b0, lookups_in_flight});
 
   // pick the woken slot to re-enter and the free slot to park in
   logic                 reenter;
@@ -178,17 +199,26 @@ module tsc_dir_bank #(
     end
   end
 
-  // SRAM access: D1 read or write buffer drain
-  assign sram_write = buffer_drain;
-  assign sram_enable = d1_advance || buffer_drain;
-  assign sram_address = buffer_drain ? buffer_set : d1_look.set;
+  // SRAM access: clear, D1 read or write buffer drain
+  assign sram_write = clear_active || buffer_drain;
+  assign sram_enable = clear_active || d1_advance || buffer_drain;
+  assign sram_wdata = clear_active ? 64'd0 : buffer_row;
+
+  always_comb begin
+    if (clear_active)
+      sram_address = clear_set;
+    else if (buffer_drain)
+      sram_address = buffer_set;
+    else
+      sram_address = d1_look.set;
+  end
 
   tsc_sram_256x64 u_sram (
     .clk   (clk),
     .ce    (sram_enable),
     .we    (sram_write),
     .addr  (sram_address),
-    .wdata (buffer_row),
+    .wdata (sram_wdata),
     .rdata (sram_rdata)
   );
 
@@ -210,13 +240,38 @@ module tsc_dir_bank #(
     end
   end
 
+  // Look the set up among the busy entries in D1, with this cycle's update and
+  // completion applied, because the search is too slow to share D2 with the
+  // SRAM. A held D2 keeps its own result current the same way.
+  logic [1:0] d1_busy;
+  logic [1:0] state_busy;
+
+  always_comb begin
+    d1_busy = 2'b00;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_busy[e] && (entry_set[e] == d1_look.set))
+        d1_busy[entry_way[e]] = 1'b1;
+    end
+    if (update_valid && update_busy && (update_set == d1_look.set))
+      d1_busy[update_way] = 1'b1;
+    if (completion_here && (completion_set == d1_look.set))
+      d1_busy[completion_way] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (d1_advance)
+      d2_busy_base <= d1_busy;
+    else
+      d2_busy_base <= state_busy;
+  end
+
   // resolve the row: hold register, D3, write buffer, SRAM
   logic [63:0] d2_row;
 
   always_comb begin
     if (hold_valid)
       d2_row = hold_row;
-    else if (update_valid && update_row_write && (update_set == d2_look.set))
+    else if (update_valid && (update_set == d2_look.set))
       d2_row = update_row;
     else if (buffer_valid && (buffer_set == d2_look.set))
       d2_row = buffer_row;
@@ -241,26 +296,18 @@ module tsc_dir_bank #(
       hold_row <= d2_row;
   end
 
-  // resolve valid and busy: flops, D3 update, completion bypass
-  logic [1:0] state_valid;
-  logic [1:0] state_busy;
-
+  // resolve busy: D1 search, D3 update, completion bypass
   always_comb begin
-    state_valid = way_valid[d2_look.set];
-    state_busy = way_busy[d2_look.set];
-    if (update_valid && update_state_write && (update_set == d2_look.set)) begin
-      state_valid[update_way] = update_state_valid;
-      state_busy[update_way] = update_state_busy;
-    end
-    if (completion_here && (completion_set == d2_look.set)) begin
-      state_valid[completion_way] = !completion.write;
+    state_busy = d2_busy_base;
+    if (update_valid && update_busy && (update_set == d2_look.set))
+      state_busy[update_way] = 1'b1;
+    if (completion_here && (completion_set == d2_look.set))
       state_busy[completion_way] = 1'b0;
-    end
   end
 
   // compare both tags
   tag_t [1:0] d2_tag;
-  logic [1:0] match;
+  logic [1:0] same;
   logic [1:0] hit;
   logic [1:0] free;
   logic       busy_match;
@@ -274,14 +321,14 @@ module tsc_dir_bank #(
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      match[w] = (state_valid[w] || state_busy[w]) && (d2_tag[w].tensor == d2_look.tensor) && (d2_tag[w].slice == d2_look.slice);
-      hit[w] = match[w] && state_valid[w] && !state_busy[w];
-      free[w] = !state_valid[w] && !state_busy[w];
+      same[w] = (d2_tag[w].tensor == d2_look.tensor) && (d2_tag[w].slice == d2_look.slice);
+      hit[w] = same[w] && d2_tag[w].live && !state_busy[w];
+      free[w] = !d2_tag[w].live && !state_busy[w];
     end
   end
 
-  assign busy_match = |(match & state_busy);
-  assign busy_way = !(match[0] && state_busy[0]);
+  assign busy_match = |(same & state_busy);
+  assign busy_way = !(same[0] && state_busy[0]);
   assign hit_any = |hit;
   assign hit_way = !hit[0];
   assign free_any = |free;
@@ -289,21 +336,27 @@ module tsc_dir_bank #(
 
   // decide the outcome
   tag_t        new_tag;
+  tag_t        released_tag;
   logic        d2_park;
   ans_status_t d2_status;
   logic        d2_way;
   logic        d2_located;
   logic        d2_row_write;
-  logic        d2_state_write;
-  logic        d2_state_valid;
-  logic        d2_state_busy;
+  logic        d2_busy;
+  tag_t        d2_way_tag;
   logic [63:0] d2_merged_row;
 
-  assign new_tag.spare = 4'd0;
+  assign new_tag.spare = 3'd0;
+  assign new_tag.live = 1'b1;
   assign new_tag.mask = d2_look.mask;
   assign new_tag.kind = d2_look.kind;
   assign new_tag.slice = d2_look.slice;
   assign new_tag.tensor = d2_look.tensor;
+
+  always_comb begin
+    released_tag = d2_tag[hit_way];
+    released_tag.live = 1'b0;
+  end
 
   always_comb begin
     d2_park = busy_match;
@@ -311,9 +364,8 @@ module tsc_dir_bank #(
     d2_way = hit_way;
     d2_located = 1'b0;
     d2_row_write = 1'b0;
-    d2_state_write = 1'b0;
-    d2_state_valid = 1'b0;
-    d2_state_busy = 1'b0;
+    d2_busy = 1'b0;
+    d2_way_tag = released_tag;
     case (d2_look.op)
       LOOK_PREFETCH: begin
         if (hit_any) begin
@@ -324,25 +376,19 @@ module tsc_dir_bank #(
           d2_way = victim_way;
           d2_located = 1'b1;
           d2_row_write = 1'b1;
-          d2_state_write = 1'b1;
-          d2_state_valid = (d2_look.kind != KIND_FETCH);
-          d2_state_busy = (d2_look.kind == KIND_FETCH);
+          d2_busy = (d2_look.kind == KIND_FETCH);
+          d2_way_tag = new_tag;
         end else begin
           d2_status = ANS_FULL;
           d2_located = 1'b1;
         end
       end
       LOOK_RELEASE: begin
-        if (hit_any && (d2_look.kind == KIND_PRODUCE)) begin
-          d2_status = ANS_WRITEBACK;
+        if (hit_any) begin
+          d2_status = (d2_look.kind == KIND_PRODUCE) ? ANS_WRITEBACK : ANS_FREED;
           d2_located = 1'b1;
-          d2_state_write = 1'b1;
-          d2_state_valid = 1'b1;
-          d2_state_busy = 1'b1;
-        end else if (hit_any) begin
-          d2_status = ANS_FREED;
-          d2_located = 1'b1;
-          d2_state_write = 1'b1;
+          d2_row_write = 1'b1;
+          d2_busy = (d2_look.kind == KIND_PRODUCE);
         end else begin
           d2_status = ANS_RELEASE_MISS;
         end
@@ -356,7 +402,7 @@ module tsc_dir_bank #(
     endcase
   end
 
-  assign d2_merged_row = victim_way ? {new_tag, d2_row[31:0]} : {d2_row[63:32], new_tag};
+  assign d2_merged_row = d2_way ? {d2_way_tag, d2_row[31:0]} : {d2_row[63:32], d2_way_tag};
 
   // build the answer
   answer_t d2_answer;
@@ -384,35 +430,37 @@ module tsc_dir_bank #(
     if (rst)
       update_valid <= 1'b0;
     else
-      update_valid <= d2_leaves && (d2_row_write || d2_state_write);
+      update_valid <= d2_leaves && d2_row_write;
   end
 
   always_ff @(posedge clk) begin
     if (d2_leaves) begin
       update_set <= d2_look.set;
       update_way <= d2_way;
-      update_row_write <= d2_row_write;
       update_row <= d2_merged_row;
-      update_state_write <= d2_state_write;
-      update_state_valid <= d2_state_valid;
-      update_state_busy <= d2_state_busy;
+      update_busy <= d2_busy;
+      update_entry <= d2_look.entry;
     end
   end
 
-  // apply completions and updates to valid and busy
+  // mark entries busy from D3 and free them on their completions
   always_ff @(posedge clk) begin
     if (rst) begin
-      way_valid <= '0;
-      way_busy <= '0;
+      entry_busy <= '0;
     end else begin
-      if (completion_here) begin
-        way_valid[completion_set][completion_way] <= !completion.write;
-        way_busy[completion_set][completion_way] <= 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (completion_here && (entry_set[e] == completion_set) && (entry_way[e] == completion_way))
+          entry_busy[e] <= 1'b0;
       end
-      if (update_valid && update_state_write) begin
-        way_valid[update_set][update_way] <= update_state_valid;
-        way_busy[update_set][update_way] <= update_state_busy;
-      end
+      if (update_valid && update_busy)
+        entry_busy[update_entry] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid && update_busy) begin
+      entry_set[update_entry] <= update_set;
+      entry_way[update_entry] <= update_way;
     end
   end
 
@@ -420,7 +468,7 @@ module tsc_dir_bank #(
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_valid <= 1'b0;
-    end else if (update_valid && update_row_write) begin
+    end else if (update_valid) begin
       buffer_valid <= 1'b1;
     end else if (buffer_drain) begin
       buffer_valid <= 1'b0;
@@ -428,7 +476,7 @@ module tsc_dir_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (update_valid && update_row_write) begin
+    if (update_valid) begin
       buffer_set <= update_set;
       buffer_row <= update_row;
     end
@@ -498,18 +546,24 @@ module tsc_dir_bank #(
   end
 
   // clock gate terms of this region
-  assign gate_enable = d1_valid || d2_valid || update_valid || buffer_valid || (|queue_valid) || (|park_valid);
+  assign gate_enable = clear_active || d1_valid || d2_valid || update_valid || buffer_valid || (|queue_valid) || (|park_valid);
 
   // checks
   logic [PARK_SLOTS-1:0] park_waits_on_busy;
 
   always_comb begin
-    for (int i = 0; i < PARK_SLOTS; i++)
-      park_waits_on_busy[i] = !park_valid[i] || park_woken[i] || way_busy[park_look[i].set][park_way[i]];
+    for (int i = 0; i < PARK_SLOTS; i++) begin
+      park_waits_on_busy[i] = !park_valid[i] || park_woken[i];
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_busy[e] && (entry_set[e] == park_look[i].set) && (entry_way[e] == park_way[i]))
+          park_waits_on_busy[i] = 1'b1;
+      end
+    end
   end
 
   park_slots_kept: assert property (@(posedge clk) disable iff (rst) !(park_write && (&park_valid)));
   parked_after_completion: assert property (@(posedge clk) disable iff (rst) &park_waits_on_busy);
-  no_duplicate_tag: assert property (@(posedge clk) disable iff (rst) !(d2_valid && (&match)));
+  no_duplicate_tag: assert property (@(posedge clk) disable iff (rst) !(d2_valid && (&(same & {d2_tag[1].live || state_busy[1], d2_tag[0].live || state_busy[0]}))));
+  busy_entry_free: assert property (@(posedge clk) disable iff (rst) !(update_valid && update_busy && entry_busy[update_entry]));
 
 endmodule

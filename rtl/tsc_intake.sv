@@ -64,6 +64,7 @@ module tsc_intake #(
   input  tsc_pkg::kind_t [3:0]             result_kind,
   input  logic [3:0][11:0]                 result_slices,
   input  logic [3:0]                       life_initializing,
+  input  logic                             dir_clearing,
 
   // memory-controller flush after reset
   output logic                             mc_flush_valid,
@@ -102,18 +103,20 @@ module tsc_intake #(
       flush_pending <= 1'b0;
   end
 
+  // The lifetime banks write every record free and the directory banks clear
+  // every row after reset.
   always_ff @(posedge clk) begin
     if (rst)
       init_running <= 1'b1;
     else
-      init_running <= |life_initializing;
+      init_running <= (|life_initializing) || dir_clearing;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       accepting <= 1'b0;
     else
-      accepting <= !init_running && !flush_pending && !(|life_initializing);
+      accepting <= !init_running && !flush_pending && !(|life_initializing) && !dir_clearing;
   end
 
   assign mc_flush_valid = flush_pending;

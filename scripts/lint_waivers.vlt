@@ -8,3 +8,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_pkg.sv" -match "*'sum'*"
 
 // Package sizes are shared by all units and not every unit uses every size.
 lint_off -rule UNUSEDPARAM -file "*rtl/tsc_pkg.sv"
+
+// A fill and a writeback completion both end the busy state, so a directory
+// bank does not read the write bit of the completion bus.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_dir_bank.sv" -match "*'completion'*"
