@@ -72,7 +72,8 @@ module tsc_dir_bank #(
   logic [63:0] buffer_row;
 
   // D3 answers, two deep so that the stall is known from registers
-  logic [1:0]  queue_valid;
+  logic [1:0]  queue_count;
+  logic        queue_read;
   answer_t     queue_answer [2];
   logic [2:0]  queue_source [2];
 
@@ -124,8 +125,8 @@ module tsc_dir_bank #(
   logic d1_advance;
   logic d1_can_load;
 
-  assign d2_advance = d2_valid && !queue_valid[1];
-  assign d2_free = !d2_valid || !queue_valid[1];
+  assign d2_advance = d2_valid && !queue_count[1];
+  assign d2_free = !d2_valid || !queue_count[1];
   assign d1_wants_read = d1_valid && d2_free;
 
   // The buffer writes in an idle cycle, or at once when a second row arrives,
@@ -433,8 +434,10 @@ module tsc_dir_bank #(
       update_valid <= d2_leaves && d2_row_write;
   end
 
+  // Data registers load on every advance and only the valid bits follow the
+  // park decision, so that the decision does not drive wide enables.
   always_ff @(posedge clk) begin
-    if (d2_leaves) begin
+    if (d2_advance) begin
       update_set <= d2_look.set;
       update_way <= d2_way;
       update_row <= d2_merged_row;
@@ -482,39 +485,34 @@ module tsc_dir_bank #(
     end
   end
 
-  // answer queue
-  logic       queue_pop;
-  logic [1:0] queue_kept;
-  logic       queue_slot;
+  // Keep the answers in place and move only the read pointer, so that the
+  // crossbar's pop reaches two flops and no data enable.
+  logic queue_pop;
+  logic queue_write;
 
-  assign queue_pop = queue_valid[0] && answer_ready;
-  assign queue_kept = queue_pop ? {1'b0, queue_valid[1]} : queue_valid;
-  assign queue_slot = queue_kept[0];
+  assign queue_pop = (queue_count != 2'd0) && answer_ready;
+  assign queue_write = queue_read ^ (queue_count != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_valid <= 2'b00;
+      queue_count <= 2'd0;
+      queue_read <= 1'b0;
     end else begin
-      queue_valid <= queue_kept;
-      if (d2_leaves)
-        queue_valid[queue_slot] <= 1'b1;
+      queue_count <= queue_count + {1'b0, d2_leaves} - {1'b0, queue_pop};
+      queue_read <= queue_read ^ queue_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_answer[0] <= queue_answer[1];
-      queue_source[0] <= queue_source[1];
-    end
-    if (d2_leaves) begin
-      queue_answer[queue_slot] <= d2_answer;
-      queue_source[queue_slot] <= d2_source;
+    if (d2_advance) begin
+      queue_answer[queue_write] <= d2_answer;
+      queue_source[queue_write] <= d2_source;
     end
   end
 
-  assign answer_valid = queue_valid[0];
-  assign answer = queue_answer[0];
-  assign answer_source = queue_source[0];
+  assign answer_valid = (queue_count != 2'd0);
+  assign answer = queue_answer[queue_read];
+  assign answer_source = queue_source[queue_read];
 
   // park slots
   always_ff @(posedge clk) begin
@@ -538,7 +536,7 @@ module tsc_dir_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (park_write) begin
+    if (d2_advance) begin
       park_look[park_slot] <= d2_look;
       park_source[park_slot] <= d2_source;
       park_way[park_slot] <= busy_way;
@@ -546,7 +544,7 @@ module tsc_dir_bank #(
   end
 
   // clock gate terms of this region
-  assign gate_enable = clear_active || d1_valid || d2_valid || update_valid || buffer_valid || (|queue_valid) || (|park_valid);
+  assign gate_enable = clear_active || d1_valid || d2_valid || update_valid || buffer_valid || (queue_count != 2'd0) || (|park_valid);
 
   // checks
   logic [PARK_SLOTS-1:0] park_waits_on_busy;

@@ -35,9 +35,12 @@ module tsc_dir_xbar #(
 
   localparam int BANK_BITS = $clog2(DIR_BANKS);
 
-  // request queues, two deep with the head in entry 0
-  logic [SOURCES-1:0][1:0]            request_valid;
+  // Request and answer queues are two deep and move only their pointers, so
+  // that a grant or a pop reaches a few flops and no data enable.
+  logic [SOURCES-1:0][1:0]            request_count;
+  logic [SOURCES-1:0]                 request_read;
   look_req_t                          request_look [SOURCES][2];
+  look_req_t [SOURCES-1:0]            request_head;
   logic [SOURCES-1:0][DIR_BANKS-1:0]  head_target;
 
   // per-bank request arbiters
@@ -48,18 +51,18 @@ module tsc_dir_xbar #(
 
   // Search from the source after the last winner.
   always_comb begin
-    logic [2:0] candidate;
+    logic [3:0] candidate;
     logic       found;
     for (int b = 0; b < DIR_BANKS; b++) begin
       bank_winner[b] = 3'd0;
       found = 1'b0;
       for (int step = 1; step <= SOURCES; step++) begin
-        candidate = bank_pointer[b] + 3'(step);
-        if (candidate >= 3'(SOURCES))
-          candidate = candidate - 3'(SOURCES);
-        if (!found && head_target[candidate][b]) begin
+        candidate = {1'b0, bank_pointer[b]} + 4'(step);
+        if (candidate >= 4'(SOURCES))
+          candidate = candidate - 4'(SOURCES);
+        if (!found && head_target[candidate[2:0]][b]) begin
           found = 1'b1;
-          bank_winner[b] = candidate;
+          bank_winner[b] = candidate[2:0];
         end
       end
       bank_grant[b] = found && bank_ready[b];
@@ -77,7 +80,7 @@ module tsc_dir_xbar #(
   always_comb begin
     for (int b = 0; b < DIR_BANKS; b++) begin
       bank_valid[b] = bank_grant[b];
-      bank_look[b] = request_look[bank_winner[b]][0];
+      bank_look[b] = request_head[bank_winner[b]];
       bank_source[b] = bank_winner[b];
     end
   end
@@ -94,47 +97,38 @@ module tsc_dir_xbar #(
   end
 
   // request queue update
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++)
-      source_ready[s] = !request_valid[s][1];
-  end
-
   for (genvar s = 0; s < SOURCES; s++) begin : g_request
     logic       push;
-    logic [1:0] kept;
-    logic       slot;
+    logic       write;
+    logic       keeps_one;
+    logic       next_read;
     logic       head_valid;
     logic [2:0] head_bank;
 
+    assign source_ready[s] = !request_count[s][1];
     assign push = source_valid[s] && source_ready[s];
-    assign kept = source_pop[s] ? {1'b0, request_valid[s][1]} : request_valid[s];
-    assign slot = kept[0];
-    assign head_valid = kept[0] || push;
+    assign write = request_read[s] ^ (request_count[s] != 2'd0);
+    assign request_head[s] = request_look[s][request_read[s]];
 
-    always_comb begin
-      if (kept[0] && source_pop[s])
-        head_bank = request_look[s][1].bank;
-      else if (kept[0])
-        head_bank = request_look[s][0].bank;
-      else
-        head_bank = source_look[s].bank;
-    end
+    // the next head stays in the queue or is the one pushed now
+    assign keeps_one = (request_count[s] == 2'd2) || ((request_count[s] == 2'd1) && !source_pop[s]);
+    assign next_read = request_read[s] ^ source_pop[s];
+    assign head_valid = keeps_one || push;
+    assign head_bank = keeps_one ? request_look[s][next_read].bank : source_look[s].bank;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        request_valid[s] <= 2'b00;
+        request_count[s] <= 2'd0;
+        request_read[s] <= 1'b0;
       end else begin
-        request_valid[s] <= kept;
-        if (push)
-          request_valid[s][slot] <= 1'b1;
+        request_count[s] <= request_count[s] + {1'b0, push} - {1'b0, source_pop[s]};
+        request_read[s] <= next_read;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (source_pop[s])
-        request_look[s][0] <= request_look[s][1];
       if (push)
-        request_look[s][slot] <= source_look[s];
+        request_look[s][write] <= source_look[s];
     end
 
     // decode the bank of the next head so that the gate terms are registers
@@ -154,8 +148,9 @@ module tsc_dir_xbar #(
       bank_coming = bank_coming | head_target[s];
   end
 
-  // answer queues toward the sources, two deep
-  logic [SOURCES-1:0][1:0]            out_valid;
+  // answer queues toward the sources
+  logic [SOURCES-1:0][1:0]            out_count;
+  logic [SOURCES-1:0]                 out_read;
   answer_t                            out_answer [SOURCES][2];
 
   // per-source answer arbiters
@@ -176,7 +171,7 @@ module tsc_dir_xbar #(
           source_winner[s] = candidate;
         end
       end
-      source_grant[s] = found && !out_valid[s][1];
+      source_grant[s] = found && !out_count[s][1];
     end
   end
 
@@ -200,33 +195,29 @@ module tsc_dir_xbar #(
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_answer
-    logic       pop;
-    logic [1:0] kept;
-    logic       slot;
+    logic pop;
+    logic write;
 
-    assign pop = out_valid[s][0] && source_answer_ready[s];
-    assign kept = pop ? {1'b0, out_valid[s][1]} : out_valid[s];
-    assign slot = kept[0];
+    assign pop = (out_count[s] != 2'd0) && source_answer_ready[s];
+    assign write = out_read[s] ^ (out_count[s] != 2'd0);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        out_valid[s] <= 2'b00;
+        out_count[s] <= 2'd0;
+        out_read[s] <= 1'b0;
       end else begin
-        out_valid[s] <= kept;
-        if (source_grant[s])
-          out_valid[s][slot] <= 1'b1;
+        out_count[s] <= out_count[s] + {1'b0, source_grant[s]} - {1'b0, pop};
+        out_read[s] <= out_read[s] ^ pop;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop)
-        out_answer[s][0] <= out_answer[s][1];
       if (source_grant[s])
-        out_answer[s][slot] <= bank_answer[source_winner[s]];
+        out_answer[s][write] <= bank_answer[source_winner[s]];
     end
 
-    assign source_answer_valid[s] = out_valid[s][0];
-    assign source_answer[s] = out_answer[s][0];
+    assign source_answer_valid[s] = (out_count[s] != 2'd0);
+    assign source_answer[s] = out_answer[s][out_read[s]];
   end
 
 endmodule
