@@ -70,7 +70,7 @@ module tsc_core_port #(
   logic        pop;
   logic [1:0]  queue_count_next;
 
-  assign req_ready = ready_q && !rst;
+  assign req_ready = ready_q;
   assign push      = req_valid && req_ready;
 
   assign queue_count_next = queue_count + 2'(push) - 2'(pop);
@@ -245,10 +245,10 @@ module tsc_core_port #(
   end
 
   assign answer_ready = answer_ready_q;
-  assign rsp_valid    = rsp_valid_q && !rst;
-  assign rsp_tag      = rst ? '0 : rsp_q.tag;
-  assign rsp_hit      = rsp_q.hit && !rst;
-  assign rsp_slice    = rst ? '0 : rsp_q.slice;
+  assign rsp_valid    = rsp_valid_q;
+  assign rsp_tag      = rsp_q.tag;
+  assign rsp_hit      = rsp_q.hit;
+  assign rsp_slice    = rsp_q.slice;
 
   // Fill stage: output register and two spare slots, one credit a slot
 
@@ -303,11 +303,11 @@ module tsc_core_port #(
   end
 
   assign beat_credit = credit_q;
-  assign fill_valid  = fill_valid_q && !rst;
-  assign fill_tensor = rst ? '0 : fill_q.tensor;
-  assign fill_slice  = rst ? '0 : fill_q.slice;
-  assign fill_beat   = rst ? '0 : fill_q.beat;
-  assign fill_data   = rst ? '0 : fill_q.data;
+  assign fill_valid  = fill_valid_q;
+  assign fill_tensor = fill_q.tensor;
+  assign fill_slice  = fill_q.slice;
+  assign fill_beat   = fill_q.beat;
+  assign fill_data   = fill_q.data;
 
   // Gate: anything held, any answer still to come, and the next edge's loads
 

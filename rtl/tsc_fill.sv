@@ -60,7 +60,7 @@ module tsc_fill #(
   logic         ready_q;
   logic         accept;
 
-  assign mc_fill_ready = ready_q && !rst;
+  assign mc_fill_ready = ready_q;
   assign accept        = mc_fill_valid && mc_fill_ready;
 
   always_ff @(posedge clk) begin
@@ -332,9 +332,9 @@ module tsc_fill #(
     end
   end
 
-  assign l2w_valid = l2_valid_q && !rst;
-  assign l2w_addr  = rst ? '0 : l2_addr_q;
-  assign l2w_data  = rst ? '0 : l2_data_q;
+  assign l2w_valid = l2_valid_q;
+  assign l2w_addr  = l2_addr_q;
+  assign l2w_data  = l2_data_q;
 
   // the input register loads the gated part on the next edge
   assign gate_enable = rst || in_valid_q || busy_q;

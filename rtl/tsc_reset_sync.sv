@@ -1,20 +1,22 @@
 // Reset synchronizer
-module tsc_reset_sync (
+module tsc_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   output logic rst
 );
 
-  logic [1:0] stage;
+  logic [STAGES-1:0] stage;
 
-  // assert at once, release on the second edge after the pin
+  // assert at once, release on the last of STAGES edges after the pin
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      stage <= 2'b00;
+      stage <= '0;
     else
-      stage <= {stage[0], 1'b1};
+      stage <= STAGES'({stage, 1'b1});
   end
 
-  assign rst = ~stage[1];
+  assign rst = ~stage[STAGES-1];
 
 endmodule

@@ -134,7 +134,7 @@ module tsc_tracker #(
   assign credit_valid  = credit_valid_q;
   assign credit_entry  = credit_entry_q;
   assign entries_used  = entries_used_q;
-  assign mc_done_ready = done_ready_q && !rst;
+  assign mc_done_ready = done_ready_q;
 
   // Gated part: entry table, memory-controller requests and completions
 
@@ -331,12 +331,12 @@ module tsc_tracker #(
     completion_entry_q <= finish_pick;
   end
 
-  assign mc_req_valid    = req_valid_q && !rst;
-  assign mc_req_write    = req_write_q && !rst;
-  assign mc_req_tensor   = rst ? '0 : req_tensor_q;
-  assign mc_req_slice    = rst ? '0 : req_slice_q;
-  assign mc_req_l2_slice = rst ? '0 : req_l2_slice_q;
-  assign mc_req_entry    = rst ? '0 : req_entry_q;
+  assign mc_req_valid    = req_valid_q;
+  assign mc_req_write    = req_write_q;
+  assign mc_req_tensor   = req_tensor_q;
+  assign mc_req_slice    = req_slice_q;
+  assign mc_req_l2_slice = req_l2_slice_q;
+  assign mc_req_entry    = req_entry_q;
 
   assign completion           = completion_q;
   assign fill_done_event      = fill_done_q;

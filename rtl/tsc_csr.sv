@@ -1,0 +1,150 @@
+// Control and status registers
+module tsc_csr #(
+  parameter int DIR_BANKS = 8
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  // one access at a time from the bridge
+  input  logic                req_valid,
+  input  tsc_pkg::csr_req_t   req,
+  output logic                rsp_valid,
+  output tsc_pkg::csr_rsp_t   rsp,
+
+  input  tsc_pkg::events_t    events,
+  input  tsc_pkg::status_t    status,
+  output logic [3:0]          distance,
+  output logic [3:0]          cores,
+  output logic                irq
+);
+
+  import tsc_pkg::*;
+
+  // word addresses
+  localparam logic [9:0] WORD_ID            = 10'h000;
+  localparam logic [9:0] WORD_CTRL          = 10'h001;
+  localparam logic [9:0] WORD_STATUS        = 10'h002;
+  localparam logic [9:0] WORD_IRQ_STATUS    = 10'h003;
+  localparam logic [9:0] WORD_IRQ_ENABLE    = 10'h004;
+  localparam logic [9:0] WORD_CNT_HIT       = 10'h008;
+  localparam logic [9:0] WORD_CNT_MISS      = 10'h009;
+  localparam logic [9:0] WORD_CNT_FILL      = 10'h00a;
+  localparam logic [9:0] WORD_CNT_WRITEBACK = 10'h00b;
+  localparam logic [9:0] WORD_CNT_SET_FULL  = 10'h00c;
+  localparam logic [9:0] WORD_CNT_ERROR     = 10'h00d;
+  localparam logic [9:0] WORD_CNT_EXPIRY    = 10'h00e;
+
+  localparam int COUNTERS = 7;
+  localparam logic [7:0] VERSION = 8'd1;
+
+  logic [3:0]  distance_q;
+  logic [3:0]  cores_q;
+  logic [6:0]  irq_status;
+  logic [6:0]  irq_enable;
+  logic [31:0] count [COUNTERS];
+  logic        irq_q;
+  logic        rsp_valid_q;
+  csr_rsp_t    rsp_q;
+
+  // increments of each counter this cycle
+  logic [31:0] step [COUNTERS];
+
+  assign step[0] = 32'(events.hit);
+  assign step[1] = 32'(events.miss);
+  assign step[2] = 32'(events.fill_done);
+  assign step[3] = 32'(events.writeback_done);
+  assign step[4] = 32'(events.set_full);
+  assign step[5] = 32'(events.desc_error) + 32'(events.consume_error) + 32'(events.req_errors) + 32'(events.mc_errors);
+  assign step[6] = 32'(events.expiry);
+
+  // interrupt causes this cycle
+  logic [6:0] cause;
+
+  assign cause = {events.mc_error, events.req_error, events.desc_error, events.count_overflow, events.expiry,
+                  events.consume_error, events.set_full};
+
+  // decode the access
+  logic        write;
+  logic        mapped;
+  logic [31:0] read_data;
+
+  assign write = req_valid && req.write;
+
+  always_comb begin
+    mapped    = 1'b1;
+    read_data = '0;
+    case (req.word)
+      WORD_ID:            read_data = {20'd0, 4'(DIR_BANKS), VERSION};
+      WORD_CTRL:          read_data = {20'd0, cores_q, 4'd0, distance_q};
+      WORD_STATUS:        read_data = {13'd0, status.set_waiting, status.release_empty, status.desc_empty,
+                                       status.entries_used, status.flushing, status.initializing, status.layer};
+      WORD_IRQ_STATUS:    read_data = {25'd0, irq_status};
+      WORD_IRQ_ENABLE:    read_data = {25'd0, irq_enable};
+      WORD_CNT_HIT:       read_data = count[0];
+      WORD_CNT_MISS:      read_data = count[1];
+      WORD_CNT_FILL:      read_data = count[2];
+      WORD_CNT_WRITEBACK: read_data = count[3];
+      WORD_CNT_SET_FULL:  read_data = count[4];
+      WORD_CNT_ERROR:     read_data = count[5];
+      WORD_CNT_EXPIRY:    read_data = count[6];
+      default:            mapped = 1'b0;
+    endcase
+  end
+
+  // next interrupt state: a cause in the same cycle as its clear wins
+  logic [6:0] irq_status_next;
+  logic [6:0] irq_enable_next;
+
+  always_comb begin
+    irq_status_next = irq_status;
+    irq_enable_next = irq_enable;
+    if (write && req.word == WORD_IRQ_STATUS)
+      irq_status_next = irq_status & ~req.wdata[6:0];
+    if (write && req.word == WORD_IRQ_ENABLE)
+      irq_enable_next = req.wdata[6:0];
+    irq_status_next = irq_status_next | cause;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      distance_q  <= 4'd2;
+      cores_q     <= 4'hf;
+      irq_status  <= '0;
+      irq_enable  <= '0;
+      irq_q       <= 1'b0;
+      rsp_valid_q <= 1'b0;
+      rsp_q       <= '0;
+      for (int i = 0; i < COUNTERS; i++)
+        count[i] <= '0;
+    end else begin
+      if (write && req.word == WORD_CTRL) begin
+        distance_q <= req.wdata[3:0];
+        cores_q    <= req.wdata[11:8];
+      end
+      irq_status <= irq_status_next;
+      irq_enable <= irq_enable_next;
+      irq_q      <= |(irq_status_next & irq_enable_next);
+
+      // a write clears a counter, and this cycle's events still count
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (write && req.word == WORD_CNT_HIT + 10'(i))
+          count[i] <= step[i];
+        else
+          count[i] <= count[i] + step[i];
+      end
+
+      rsp_valid_q <= req_valid;
+      if (req_valid) begin
+        rsp_q.error <= !mapped;
+        rsp_q.rdata <= req.write || !mapped ? 32'd0 : read_data;
+      end
+    end
+  end
+
+  assign rsp_valid = rsp_valid_q;
+  assign rsp       = rsp_q;
+  assign distance  = distance_q;
+  assign cores     = cores_q;
+  assign irq       = irq_q;
+
+endmodule
