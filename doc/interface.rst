@@ -375,9 +375,10 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released inside the block two ``clk``
 edges after the pin, so it spans at least two edges. While it is asserted every
-``clk`` output is 0, so no stream accepts or offers a transfer, and all
-directory, tracker, fill, queue and register state is cleared. The SRAM contents
-are kept.
+``_valid`` and ``_ready`` output of the ``clk`` domain is 0, so no stream accepts
+or offers a transfer, and all directory, tracker, fill, queue and register state
+is cleared. Data outputs carry no meaning while their ``_valid`` is 0. The SRAM
+contents are kept.
 
 After the release the block does two things at once. It writes every lifetime
 record free, which takes 128 cycles, and it raises ``mc_flush_valid``. Until the
