@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/pnr.mk
 
 SIGNOFF_CONFIG = signoff/kasese_tsc.toml
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
@@ -20,10 +21,10 @@ bench:
 
 # Constraints and taps of the placed design
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
 
 signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+	$(SIGNOFF)
 
 # Floorplan and scan targets of the placed design, and the bad case that must fail
 check-floorplan: place check-floorplan-case
@@ -41,12 +42,14 @@ check-floorplan-case:
 	@echo "check-floorplan-case: failed as expected"
 
 # Picture of the placed design
+# The cells show only at a large size, so the picture is drawn at 1200 pixels and then shrunk.
 picture: place
-	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash -threads 4 scripts/layout_image.tcl
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(LAYOUT_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/layout_image.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	convert $(LAYOUT_DIR)/placed_full.png -resize 900x -colors 32 runs/placed.png
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early

@@ -23,12 +23,14 @@ save_stage 4_place
 # Report timing at the slow corner
 estimate_parasitics -placement
 set report $results/4_place_timing.rpt
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts "place: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
-puts "place: hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 report_tns
 report_wns
 report_worst_slack -min
 report_design_area
+puts [format "place: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, cell area %.0f um2" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [expr {[rsz::design_area] * 1e12}]]

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 # List the reset synchronizers' flops, which keep their asynchronous reset
 set report [open $results/2_scan_plain.txt w]
 foreach name [lsort $plain] {
-  puts $report $name
+  puts $report [string map {\\ ""} $name]
 }
 close $report
 puts "scan_swap: $swapped flops swapped, [llength $plain] asynchronous-reset flops left plain (2_scan_plain.txt)"
