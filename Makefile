@@ -8,7 +8,7 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
-.PHONY: all model bench early signoff ci check-floorplan check-floorplan-case picture
+.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture
 
 all: place
 
@@ -48,10 +48,8 @@ picture: place
 	  openroad -exit -no_init -no_splash -threads 4 scripts/layout_image.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	convert $(LAYOUT_DIR)/placed_full.png -resize 900x -colors 32 runs/placed.png
 
-ci:
+# Continuous integration, in this order; make -k goes on past a failure
+ci-signoff:
 	$(SIGNOFF) --only lock,design,bench
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) equivalence
-	$(MAKE) check-floorplan
+
+ci: ci-signoff synth place early equivalence check-floorplan
