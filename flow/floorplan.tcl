@@ -10,7 +10,6 @@ link_design kasese_tsc
 read_timing_setup
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
   if {[set row_site [$lib findSite $site]] ne "NULL"} {
@@ -38,9 +37,8 @@ foreach inst [$block getInsts] {
 # row grid and the M4 track grid, and SRAMs flush with the north edge keep their pins on track.
 set grid_step [expr {8 * $row_height}]
 set core_target [expr {($cell_area + $sram_area) / $utilization}]
-set die_ratio $outline_ratio
-set margin_sum [expr {2 * $core_margin * ($die_ratio - 1)}]
-set core_height [expr {(-$margin_sum + sqrt($margin_sum * $margin_sum + 4 * $die_ratio * $core_target)) / (2 * $die_ratio)}]
+set margin_sum [expr {2 * $core_margin * ($outline_ratio - 1)}]
+set core_height [expr {(-$margin_sum + sqrt($margin_sum * $margin_sum + 4 * $outline_ratio * $core_target)) / (2 * $outline_ratio)}]
 set core_height [expr {round($core_height / $grid_step) * $grid_step}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -233,6 +231,13 @@ proc srams_of {master} {
   return [lsort -dictionary $found]
 }
 
+# Check the count of each kind, with 8 or 4 directory banks
+foreach {master counts} {fakeram_256x64 {8 4} fakeregfile_128x64 4 fakeregfile_64x64 4} {
+  if {[llength [srams_of $master]] ni $counts} {
+    error "found [llength [srams_of $master]] SRAMs of $master, not [join $counts { or }]"
+  }
+}
+
 proc place_pair {west east x y channel} {
   set width [expr {[[[[ord::get_db_block] findInst $west] getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   place_macro -macro_name $west -location [list $x $y] -orientation MY -exact
@@ -259,15 +264,16 @@ proc group_x {centre width} {
 }
 
 # Place the directory SRAMs along the north edge
-# Four mirrored pairs, pins facing a channel that holds both banks' logic; pairs meet back to back.
+# Mirrored pairs, pins facing a channel that holds both banks' logic; pairs meet back to back.
 set directory [srams_of fakeram_256x64]
+set pairs [expr {[llength $directory] / 2}]
 set ram_width [expr {[[[$block findInst [lindex $directory 0]] getMaster] getWidth] / double($dbu)}]
 set ram_height [expr {[[[$block findInst [lindex $directory 0]] getMaster] getHeight] / double($dbu)}]
-set pair_width [expr {$core_width / 4}]
+set pair_width [expr {$core_width / $pairs}]
 set ram_y [expr {$core_uy - $ram_height}]
-for {set pair 0} {$pair < 4} {incr pair} {
+for {set pair 0} {$pair < $pairs} {incr pair} {
   set x [snap_down [expr {$core_lx + $pair * $pair_width}] $core_lx $site_width]
-  set next [expr {$pair == 3 ? $core_ux : [snap_down [expr {$core_lx + ($pair + 1) * $pair_width}] $core_lx $site_width]}]
+  set next [expr {$pair == $pairs - 1 ? $core_ux : [snap_down [expr {$core_lx + ($pair + 1) * $pair_width}] $core_lx $site_width]}]
   set channel [expr {$next - $x - 2 * $ram_width}]
   place_pair [lindex $directory [expr {2 * $pair}]] [lindex $directory [expr {2 * $pair + 1}]] $x $ram_y $channel
 }
@@ -299,11 +305,6 @@ set life_y [snap_down [expr {($core_ly + $core_uy) / 2 - $life_height}] $core_ly
 set x [place_pair [lindex $lifetime 0] [lindex $lifetime 1] $x $life_y $small_channel]
 place_pair [lindex $lifetime 2] [lindex $lifetime 3] $x $life_y $small_channel
 
-foreach master $sram_masters {
-  if {[llength [srams_of $master]] != [dict get {fakeram_256x64 8 fakeregfile_128x64 4 fakeregfile_64x64 4} $master]} {
-    error "expected SRAMs of $master are missing: [srams_of $master]"
-  }
-}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
