@@ -56,7 +56,18 @@ set_port_budget $outside 415 desc_*
 set_port_budget $outside 300 l2w_*
 
 # hclk interface
-set_port_budget [at_mean_arrival hclk] 1500 ahb_*
+set hclk_outside [at_mean_arrival hclk]
+set_port_budget $hclk_outside 1500 ahb_*
+
+# Give the scan ports the tester's budget on the clock of their chain, so that
+# they count as constrained. Chains 0 to 30 hold the clk flops and chain 31 the
+# hclk flops. The false paths below take the ports out of timing in this mode.
+set clk_chain_ports {}
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend clk_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_port_budget $outside 2000 $clk_chain_ports
+set_port_budget $hclk_outside 2000 {scan_in[31] scan_out[31]}
 
 # The AHB bridge sends each access to clk as a toggle with held address and data,
 # through two-flop synchronizers. Bound the crossing to one clk period so the held
