@@ -31,8 +31,8 @@ foreach library $libraries {
 close $record
 
 # Bar the platform's congested cells and the scan flops, which layout swaps in.
-# DFFHQx4 is barred because it has no scan twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*}
+# DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 # keep every register under its own name and polarity for the equivalence checks
 set_design_rules -same_polarity
@@ -57,9 +57,6 @@ read_rtl -top kasese_tsc -parameter DIR_BANKS=$option(-banks) {*}$files
 # constraints of the functional mode
 read_sdc -read_dir /opt/signoff $option(-sdc)
 
-# keep the instantiated clock gates and scan clock muxes as written
-set_dont_touch [get_cells -quiet {u_gate_* u_scan_mux_*}]
-
 # synthesize, keeping the stages for eqcheck
 puts "synth: synthesizing"
 synthesize -stages $out/stages
@@ -67,7 +64,7 @@ synthesize -stages $out/stages
 # reports and netlist
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
-report_checks -path_count 20 > $out/paths.txt
+report_estimate -path_count 20 > $out/estimate.txt
 write_register_record $out/registers.tsv
 write_netlist $out/kasese_tsc.v
 puts "synth: wrote $out/kasese_tsc.v"
