@@ -3,15 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc scan_flops_of {clock} {
-  set flops {}
+proc registers_of {clock} {
+  set found {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend flops $inst
-    }
+    lappend found [sta::sta_to_db_inst $cell]
   }
-  return $flops
+  return $found
 }
 
 proc output_net {inst} {
@@ -86,7 +83,7 @@ proc driving_register {iterm} {
       return ""
     }
     set master [[$driver getMaster] getName]
-    if {[info exists ::domain_of([$driver getName])] || [regexp {^DFF} $master]} {
+    if {[info exists ::clock_of([$driver getName])] || [regexp {^(DFF|SDF)} $master]} {
       return $driver
     }
     if {![regexp {^(BUF|INV|HB)} $master]} {
@@ -97,14 +94,18 @@ proc driving_register {iterm} {
   return ""
 }
 
-# Group the scan flops by clock domain
+# Group the registers and the scan flops by clock domain
 set domains {clk 31 hclk 1}
 foreach {clock count} $domains {
-  foreach inst [scan_flops_of $clock] {
-    if {[info exists domain_of([$inst getName])]} {
-      error "[$inst getName] is clocked by both $domain_of([$inst getName]) and $clock"
+  foreach inst [registers_of $clock] {
+    set name [$inst getName]
+    if {[info exists clock_of($name)]} {
+      error "$name is clocked by both $clock_of($name) and $clock"
     }
-    set domain_of([$inst getName]) $clock
+    set clock_of($name) $clock
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set domain_of($name) $clock
+    }
   }
 }
 set unclocked 0
@@ -127,18 +128,19 @@ foreach name [array names domain_of] {
   set source [driving_register [$inst findITerm D]]
   if {$source ne ""} {
     set source_name [$source getName]
-    if {![info exists domain_of($source_name)] || $domain_of($source_name) ne $domain_of($name)} {
+    if {![info exists clock_of($source_name)] || $clock_of($source_name) ne $domain_of($name)} {
       set first_stage($name) 1
     }
   }
 }
-puts "scan_stitch: [array size first_stage] first synchronizer stages"
+puts "scan_stitch: [array size first_stage] first synchronizer stages, none at the end of a chain: [lsort [string map {\\ {}} [array names first_stage]]]"
 
 # Cut each domain into bands of equal count from south to north
 # Each chain runs east along the lower half of its band and back west along the upper half, so both
 # ends lie near the scan ports on the west edge.
 set chain 0
 set lengths {}
+set listing [open $results/4_scan_chains.txt w]
 foreach {clock count} $domains {
   set flops {}
   foreach name [array names domain_of] {
@@ -187,7 +189,14 @@ foreach {clock count} $domains {
     }
     $out_port connect $previous
     lappend lengths [llength $names]
+
+    # List the chain from scan_in to scan_out for the shift test
+    puts $listing "chain $chain $clock [llength $names]"
+    foreach name $names {
+      puts $listing "  [string map {\\ {}} $name]"
+    }
     incr chain
   }
 }
-puts "scan_stitch: $chain chains, lengths $lengths"
+close $listing
+puts "scan_stitch: $chain chains, lengths $lengths (4_scan_chains.txt)"
