@@ -30,7 +30,7 @@ module tsc_ahb_bridge (
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
-  // Signals that cross, each held by its own side
+  // Crossing signals
 
   // hclk to clk
   logic        req_toggle;
@@ -104,7 +104,7 @@ module tsc_ahb_bridge (
   assign launch   = hstate == H_PEND && !bus_rst && !hrst && !down_s && !hold && !hold_ack_s;
   assign answered = hstate == H_WAIT && !down_s && ack_toggle_s != ack_seen;
 
-  // the clk side answers the hclk reset once it has finished or dropped the old access
+  // hold accesses until the clk side has finished or dropped the old one
   always_ff @(posedge hclk) begin
     if (hrst)
       hold <= 1'b1;
@@ -118,7 +118,7 @@ module tsc_ahb_bridge (
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
     end else if (bus_rst || hstate == H_IDLE || hstate == H_ERROR2) begin
-      // a data phase ends here, and the next access may start
+      // end the data phase and take the next access
       if (take && legal) begin
         hstate      <= H_PEND;
         hreadyout_q <= 1'b0;
@@ -172,7 +172,7 @@ module tsc_ahb_bridge (
       held_wdata <= ahb_hwdata;
     end
 
-    // follow the ack toggle while the other side may still move it, then count answers
+    // follow the ack toggle until the crossing settles, then count answers
     if (hrst || hold || down_s)
       ack_seen <= ack_toggle_s;
     else if (answered)

@@ -59,7 +59,7 @@ module tsc_core_port #(
   localparam logic [1:0] OP_CONSUME   = 2'd1;
   localparam logic [1:0] OP_LAYER_END = 2'd2;
 
-  // Request queue on the ungated clock: two entries, so a request a cycle is taken
+  // Request queue on the ungated clock
 
   logic [31:0] queue_data [2];
   logic        queue_first;
@@ -186,7 +186,7 @@ module tsc_core_port #(
   assign hit_event       = hit_q;
   assign miss_event      = miss_q;
 
-  // Answer stage: output register and four spare slots
+  // Answer stage with four spare slots
 
   typedef struct packed {
     logic [7:0]  tag;
@@ -211,7 +211,7 @@ module tsc_core_port #(
   assign rsp_in.hit   = answer.status == ANS_HIT;
   assign rsp_in.slice = answer.status == ANS_HIT ? answer.l2_slice : 12'd0;
 
-  // the ready pin only moves the stage
+  // let the ready pin move the stage only
   assign rsp_advance   = !rsp_valid_q || rsp_ready;
   assign rsp_pop       = rsp_advance && rsp_held != 3'd0;
   assign rsp_push      = answer_taken && !(rsp_advance && rsp_held == 3'd0);
@@ -230,7 +230,7 @@ module tsc_core_port #(
         rsp_first <= rsp_first + 2'd1;
       rsp_held <= rsp_held_next;
 
-      // room for one more answer after this edge
+      // accept one more answer if it has room
       answer_ready_q <= 3'(rsp_valid_next) + rsp_held_next < 3'd5;
     end
   end
@@ -250,7 +250,7 @@ module tsc_core_port #(
   assign rsp_hit      = rsp_q.hit;
   assign rsp_slice    = rsp_q.slice;
 
-  // Fill stage: output register and two spare slots, one credit a slot
+  // Fill stage with two spare slots
 
   typedef struct packed {
     logic [9:0]   tensor;
@@ -272,7 +272,7 @@ module tsc_core_port #(
 
   assign fill_in = '{tensor: beat_tensor, slice: beat_slice, beat: beat_beat, data: beat_data};
 
-  // the ready pin only moves the stage
+  // let the ready pin move the stage only
   assign fill_advance = !fill_valid_q || fill_ready;
   assign fill_pop     = fill_advance && fill_held != 2'd0;
   assign fill_push    = beat_valid && !(fill_advance && fill_held == 2'd0);
@@ -309,7 +309,7 @@ module tsc_core_port #(
   assign fill_beat   = fill_q.beat;
   assign fill_data   = fill_q.data;
 
-  // Gate: anything held, any answer still to come, and the next edge's loads
+  // Gate term
 
   logic busy_q;
 

@@ -46,7 +46,7 @@ module tsc_csr #(
   logic        rsp_valid_q;
   csr_rsp_t    rsp_q;
 
-  // increments of each counter this cycle
+  // count this cycle's events
   logic [31:0] step [COUNTERS];
 
   assign step[0] = 32'(events.hit);
@@ -91,7 +91,7 @@ module tsc_csr #(
     endcase
   end
 
-  // next interrupt state: a cause in the same cycle as its clear wins
+  // set causes after clears, so a cause in the clearing cycle stays
   logic [6:0] irq_status_next;
   logic [6:0] irq_enable_next;
 
@@ -125,7 +125,7 @@ module tsc_csr #(
       irq_enable <= irq_enable_next;
       irq_q      <= |(irq_status_next & irq_enable_next);
 
-      // a write clears a counter, and this cycle's events still count
+      // restart a written counter at this cycle's events
       for (int i = 0; i < COUNTERS; i++) begin
         if (write && req.word == WORD_CNT_HIT + 10'(i))
           count[i] <= step[i];

@@ -14,7 +14,7 @@ module tsc_fill #(
   input  logic [4:0]          mc_fill_beat,
   input  logic [255:0]        mc_fill_data,
 
-  // tracker, of whose lookups only some fields are used here
+  // tracker lookups, partly used
   output logic [4:0]          info_entry,
   /* verilator lint_off UNUSEDSIGNAL */
   input  tsc_pkg::fill_info_t info,
@@ -51,7 +51,7 @@ module tsc_fill #(
   localparam int SLOTS = FILL_SLOTS;
   localparam int DESTS = CORES + 1;
 
-  // Input register on the ungated clock, data on the gated one
+  // Input register
 
   logic         in_valid_q;
   logic [4:0]   in_entry_q;
@@ -91,7 +91,7 @@ module tsc_fill #(
   assign drop_error  = in_valid_q && !info.expect_fill && !flushing;
   assign beat_stored = store;
 
-  // Buffer: data in the SRAMs, entry, beat and destinations in flops
+  // Beat buffer
 
   logic [6:0]   write_ptr;
   logic [6:0]   read_ptr;
@@ -123,7 +123,7 @@ module tsc_fill #(
     end
   end
 
-  // Credits: one a slot of each destination's output stage, destination 0 is L2
+  // Destination credits, L2 first
 
   logic [1:0]       credits [DESTS];
   logic [DESTS-1:0] credit_back;
@@ -145,7 +145,7 @@ module tsc_fill #(
 
   assign read = head_valid && (&dest_ok);
 
-  // Slots of the beats each destination still holds, oldest first
+  // Track the slots each destination holds
 
   logic [5:0] held_slot [DESTS][4];
   logic [1:0] held_first [DESTS];
@@ -175,7 +175,7 @@ module tsc_fill #(
 
   assign retire = taken_span != 7'd0;
 
-  // Buffer pointers, credits and the registered read
+  // Advance pointers and credits
 
   logic         out_valid_q;
   logic [3:0]   out_mask_q;
@@ -192,7 +192,7 @@ module tsc_fill #(
   logic         busy_q;
   logic         busy_next;
 
-  // L2 output stage signals used by the busy term
+  // L2 stage state used by the gate term
   logic         l2_valid_q;
   logic [1:0]   l2_held;
 
@@ -256,10 +256,11 @@ module tsc_fill #(
       gone_entry_q <= slot_entry[retire_ptr[5:0]];
   end
 
-  // ready for one more beat when the buffer can still take the one in the input register
+  // Raise ready while the buffer can still take the beat in the input register. The register leaves
+  // reset high, because the top holds the pin low in reset and flushed beats must be taken at once.
   always_ff @(posedge clk) begin
     if (rst)
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
     else
       ready_q <= fill_count_next + 7'(accept) < 7'(SLOTS);
   end
@@ -275,7 +276,7 @@ module tsc_fill #(
   assign beat_gone_entry = gone_entry_q;
   assign mc_error_event  = error_q;
 
-  // L2 write stage: output register and two spare slots
+  // L2 write stage with two spare slots
 
   logic [15:0]  l2_addr_in;
   logic [15:0]  l2_addr_q;
@@ -295,7 +296,7 @@ module tsc_fill #(
     assign l2_addr_in = {out_l2_slice_q[10:0], out_beat_q};
   end
 
-  // the ready pin only moves the stage
+  // let the ready pin move the stage only
   assign l2_advance  = !l2_valid_q || l2w_ready;
   assign l2_bypass   = l2_advance && l2_held == 2'd0;
   assign l2_pop      = l2_advance && l2_held != 2'd0;
@@ -336,7 +337,7 @@ module tsc_fill #(
   assign l2w_addr  = l2_addr_q;
   assign l2w_data  = l2_data_q;
 
-  // the input register loads the gated part on the next edge
+  // open the gate for a beat in the input register
   assign gate_enable = rst || in_valid_q || busy_q;
 
 endmodule

@@ -50,7 +50,7 @@ module tsc_tracker #(
 
   localparam int BEATS = (DIR_BANKS == 8) ? 16 : 32;
 
-  // Ungated part: credits, the start register and the done input register
+  // Ungated credits and input registers
 
   logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] free_next;
@@ -64,13 +64,12 @@ module tsc_tracker #(
   track_start_t       start_q;
   logic               done_valid_q;
   logic [4:0]         done_entry_q;
-  logic               done_ready_q;
 
-  // gated state that the ungated part reads
+  // gated state read by the ungated part
   completion_t        completion_q;
   logic [4:0]         completion_entry_q;
 
-  // free entries after this edge
+  // find the free entries after this edge
   always_comb begin
     free_next = free;
     if (credit_take)
@@ -110,7 +109,6 @@ module tsc_tracker #(
       credit_entry_q <= '0;
       start_valid_q  <= 1'b0;
       done_valid_q   <= 1'b0;
-      done_ready_q   <= 1'b0;
     end else begin
       free           <= free_next;
       credits_free   <= credits_free - 6'(credit_take) + 6'(credit_return) + 6'(completion_q.valid);
@@ -119,7 +117,6 @@ module tsc_tracker #(
       credit_entry_q <= credit_pick;
       start_valid_q  <= start_valid;
       done_valid_q   <= mc_done_valid && mc_done_ready;
-      done_ready_q   <= 1'b1;
     end
   end
 
@@ -134,9 +131,10 @@ module tsc_tracker #(
   assign credit_valid  = credit_valid_q;
   assign credit_entry  = credit_entry_q;
   assign entries_used  = entries_used_q;
-  assign mc_done_ready = done_ready_q;
+  // take every done
+  assign mc_done_ready = 1'b1;
 
-  // Gated part: entry table, memory-controller requests and completions
+  // Gated entry table, requests and completions
 
   logic [ENTRIES-1:0] filling;
   logic [ENTRIES-1:0] writing;
@@ -161,7 +159,7 @@ module tsc_tracker #(
   logic               error_q;
   logic               busy_q;
 
-  // lookups of the entry table
+  // look up the entry table
   always_comb begin
     info.expect_fill = filling[info_entry] && issued[info_entry] && (arrived[info_entry] < 6'(BEATS));
     info.tensor      = tensor[info_entry];
@@ -176,7 +174,7 @@ module tsc_tracker #(
     read_info.mask        = mask[read_entry];
   end
 
-  // request issue
+  // issue requests
   logic [4:0] req_pick;
   logic       req_any;
   logic       req_load;
@@ -196,7 +194,7 @@ module tsc_tracker #(
   assign req_taken = req_valid_q && mc_req_ready;
   assign req_load  = !req_valid_q && req_any && !flushing;
 
-  // completions found this cycle
+  // find this cycle's completions
   logic               gone_last;
   logic               done_ok;
   logic               done_error;
@@ -229,7 +227,7 @@ module tsc_tracker #(
     end
   end
 
-  // next values of the state bits
+  // update the state bits
   logic [ENTRIES-1:0] filling_next;
   logic [ENTRIES-1:0] writing_next;
   logic [ENTRIES-1:0] req_pending_next;
@@ -299,7 +297,7 @@ module tsc_tracker #(
     end
   end
 
-  // entry payload and counters
+  // load the payload and count beats
   always_ff @(posedge gclk) begin
     if (start_valid_q) begin
       tensor[start_q.entry]   <= start_q.tensor;
@@ -343,7 +341,7 @@ module tsc_tracker #(
   assign writeback_done_event = writeback_done_q;
   assign mc_error_event       = error_q;
 
-  // the done register and the start register each load the gated part on the next edge
+  // open the gate for a start or a done waiting in the ungated registers
   assign gate_enable = rst || start_valid_q || done_valid_q || busy_q;
 
   // Checks

@@ -10,7 +10,7 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // write a whole row, or read into the output register; idle cycles hold rd_out
+  // write a whole row or read one, and hold rd_out otherwise
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in)

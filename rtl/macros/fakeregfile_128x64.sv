@@ -19,7 +19,7 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
-  // registered read; idle cycles hold rdata_out
+  // read a row, and hold rdata_out otherwise
   always_ff @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];
