@@ -414,7 +414,6 @@ module kasese_tsc #(
   logic [DIR_BANKS-1:0][2:0]     bank_answer_source;
   logic [DIR_BANKS-1:0]          bank_coming;
   logic [DIR_BANKS-1:0]          bank_gate;
-  logic [DIR_BANKS-1:0]          bank_clearing;
 
   tsc_dir_xbar #(
     .DIR_BANKS (DIR_BANKS)
@@ -457,7 +456,6 @@ module kasese_tsc #(
       .answer        (bank_answer[b]),
       .answer_source (bank_answer_source[b]),
       .completion    (completion),
-      .clearing      (bank_clearing[b]),
       .gate_enable   (bank_gate[b])
     );
   end
@@ -492,11 +490,11 @@ module kasese_tsc #(
   logic [3:0]           result_wait;
   logic [3:0]           result_mismatch;
   logic [3:0]           result_release;
-  logic [3:0]           result_expired;
+  logic [3:0][1:0]      result_expired;
   logic [3:0]           result_consume_error;
   logic [3:0][9:0]      result_tensor;
-  kind_t [3:0]          result_kind;
-  logic [3:0][11:0]     result_slices;
+  kind_t [3:0][1:0]     result_kind;
+  logic [3:0][1:0][11:0] result_slices;
   logic [3:0]           life_initializing;
   logic [3:0]           life_gate;
   logic                 intake_flush_valid;
@@ -560,7 +558,6 @@ module kasese_tsc #(
     .result_kind          (result_kind),
     .result_slices        (result_slices),
     .life_initializing    (life_initializing),
-    .dir_clearing         (|bank_clearing),
     .mc_flush_valid       (intake_flush_valid),
     .mc_flush_ready       (mc_flush_ready),
     .flushing             (flushing),

@@ -20,7 +20,6 @@ module tsc_dir_bank #(
   // completion bus
   input  tsc_pkg::completion_t  completion,
 
-  output logic                  clearing,
   output logic                  gate_enable
 );
 
@@ -100,7 +99,9 @@ module tsc_dir_bank #(
   assign completion_set = completion.l2_slice[8:1];
   assign completion_way = completion.l2_slice[0];
 
-  // Clear every row after reset, because the SRAM keeps the live bits.
+  // Clear every row after reset, because the SRAM keeps the live bits. The
+  // 256 cycles outlast the lifetime initialization, so lookups wait in the
+  // crossbar until the bank is clear.
   logic       clear_active;
   logic [7:0] clear_set;
 
@@ -114,8 +115,6 @@ module tsc_dir_bank #(
         clear_active <= 1'b0;
     end
   end
-
-  assign clearing = clear_active;
 
   // stage advance, from registers only
   logic d2_advance;

@@ -58,13 +58,12 @@ module tsc_intake #(
   input  logic [3:0]                       result_wait,
   input  logic [3:0]                       result_mismatch,
   input  logic [3:0]                       result_release,
-  input  logic [3:0]                       result_expired,
+  input  logic [3:0][1:0]                  result_expired,
   input  logic [3:0]                       result_consume_error,
   input  logic [3:0][9:0]                  result_tensor,
-  input  tsc_pkg::kind_t [3:0]             result_kind,
-  input  logic [3:0][11:0]                 result_slices,
+  input  tsc_pkg::kind_t [3:0][1:0]        result_kind,
+  input  logic [3:0][1:0][11:0]            result_slices,
   input  logic [3:0]                       life_initializing,
-  input  logic                             dir_clearing,
 
   // memory-controller flush after reset
   output logic                             mc_flush_valid,
@@ -90,38 +89,46 @@ module tsc_intake #(
   localparam int BANK_BITS = $clog2(DIR_BANKS);
   localparam logic [12:0] MAX_SLICES = (DIR_BANKS == 8) ? 13'd4096 : 13'd2048;
   localparam int QUEUE_DEPTH = 4;
-  localparam int RELEASE_DEPTH = 8;
+  localparam int RELEASE_DEPTH = 16;
 
   // flush and accept gating
   logic flush_pending;
+  logic flush_done;
   logic init_running;
 
+  // Raise mc_flush_valid one edge after the flush starts, when the fill path
+  // and the tracker already take every beat and done.
+  assign flush_done = mc_flush_valid && mc_flush_ready;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       flush_pending <= 1'b1;
-    else if (mc_flush_ready)
-      flush_pending <= 1'b0;
+      mc_flush_valid <= 1'b0;
+    end else begin
+      mc_flush_valid <= flush_pending && !flush_done;
+      if (flush_done)
+        flush_pending <= 1'b0;
+    end
   end
 
-  // The lifetime banks write every record free and the directory banks clear
-  // every row after reset.
+  // A directory bank that still clears its rows holds its lookups in the
+  // crossbar, so only the lifetime banks keep the ports closed.
   always_ff @(posedge clk) begin
     if (rst)
       init_running <= 1'b1;
     else
-      init_running <= (|life_initializing) || dir_clearing;
+      init_running <= |life_initializing;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       accepting <= 1'b0;
     else
-      accepting <= !init_running && !flush_pending && !(|life_initializing) && !dir_clearing;
+      accepting <= !init_running && !flush_pending && !(|life_initializing);
   end
 
-  assign mc_flush_valid = flush_pending;
   assign flushing = flush_pending;
-  assign initializing = init_running;
+  assign initializing = |life_initializing;
 
   // descriptor queue
   typedef struct packed {
@@ -245,11 +252,11 @@ module tsc_intake #(
   logic        outcome_wait;
   logic        outcome_mismatch;
   logic        outcome_release;
-  logic        outcome_expired;
+  logic [1:0]  outcome_expired;
   logic        outcome_consume_error;
   logic [9:0]  outcome_tensor;
-  kind_t       outcome_kind;
-  logic [11:0] outcome_slices;
+  kind_t [1:0] outcome_kind;
+  logic [1:0][11:0] outcome_slices;
 
   always_comb begin
     outcome_activated = |(result_valid & result_activated);
@@ -258,13 +265,14 @@ module tsc_intake #(
     outcome_wait = |(result_valid & result_wait);
     outcome_mismatch = |(result_valid & result_mismatch);
     outcome_release = |(result_valid & result_release);
-    outcome_expired = |(result_valid & result_expired);
+    outcome_expired = 2'b00;
     outcome_consume_error = |(result_valid & result_consume_error);
     outcome_tensor = '0;
-    outcome_kind = KIND_FETCH;
+    outcome_kind = '0;
     outcome_slices = '0;
     for (int k = 0; k < 4; k++) begin
       if (result_valid[k]) begin
+        outcome_expired = result_expired[k];
         outcome_tensor = result_tensor[k];
         outcome_kind = result_kind[k];
         outcome_slices = result_slices[k];
@@ -538,36 +546,58 @@ module tsc_intake #(
   } release_t;
 
   release_t   release_entry [RELEASE_DEPTH];
-  logic [2:0] release_read;
-  logic [2:0] release_write;
-  logic [3:0] release_queued;
-  logic       release_push;
+  logic [3:0] release_read;
+  logic [3:0] release_write;
+  logic [4:0] release_queued;
+  logic [1:0] release_push;
   logic       release_pop;
   release_t   release_head;
+  release_t   pushed [2];
 
-  assign release_push = outcome_release || outcome_expired;
+  // A consume adds the record it emptied, a sweep each record of its row that
+  // expired.
+  always_comb begin
+    logic h;
+    h = 1'b0;
+    release_push = 2'b00;
+    pushed[0] = '0;
+    pushed[1] = '0;
+    if (outcome_release) begin
+      release_push = 2'b01;
+      pushed[0].tensor = outcome_tensor;
+      pushed[0].kind = outcome_kind[outcome_tensor[2]];
+      pushed[0].slices = outcome_slices[outcome_tensor[2]];
+    end else if (outcome_expired != 2'b00) begin
+      release_push = outcome_expired[0] && outcome_expired[1] ? 2'b11 : 2'b01;
+      for (int n = 0; n < 2; n++) begin
+        h = (n == 1) || !outcome_expired[0];
+        pushed[n].tensor = {outcome_tensor[9:3], h, outcome_tensor[1:0]};
+        pushed[n].kind = outcome_kind[h];
+        pushed[n].slices = outcome_slices[h];
+      end
+    end
+  end
+
   assign release_head = release_entry[release_read];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_read <= 3'd0;
-      release_write <= 3'd0;
-      release_queued <= 4'd0;
+      release_read <= 4'd0;
+      release_write <= 4'd0;
+      release_queued <= 5'd0;
     end else begin
-      if (release_push)
-        release_write <= release_write + 3'd1;
+      release_write <= release_write + {3'd0, release_push[0]} + {3'd0, release_push[1]};
       if (release_pop)
-        release_read <= release_read + 3'd1;
-      release_queued <= release_queued + {3'd0, release_push} - {3'd0, release_pop};
+        release_read <= release_read + 4'd1;
+      release_queued <= release_queued + {4'd0, release_push[0]} + {4'd0, release_push[1]} - {4'd0, release_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_push) begin
-      release_entry[release_write].tensor <= outcome_tensor;
-      release_entry[release_write].kind <= outcome_kind;
-      release_entry[release_write].slices <= outcome_slices;
-    end
+    if (release_push[0])
+      release_entry[release_write] <= pushed[0];
+    if (release_push[1])
+      release_entry[release_write + 4'd1] <= pushed[1];
   end
 
   // Start a walk only after the expansion of the same tensor has been
@@ -575,8 +605,8 @@ module tsc_intake #(
   logic release_start;
   logic release_finished;
 
-  assign release_claims_prefetch = !release_active && (release_queued != 4'd0) && prefetch_active && (prefetch_tensor == release_head.tensor);
-  assign release_start = !release_active && (release_queued != 4'd0) && !(prefetch_active && (prefetch_tensor == release_head.tensor));
+  assign release_claims_prefetch = !release_active && (release_queued != 5'd0) && prefetch_active && (prefetch_tensor == release_head.tensor);
+  assign release_start = !release_active && (release_queued != 5'd0) && !(prefetch_active && (prefetch_tensor == release_head.tensor));
   assign release_pop = release_start;
   assign release_finished = release_active && (release_next == release_total) && (release_outstanding == 8'd0);
   assign want_release_end = release_finished;
@@ -605,7 +635,7 @@ module tsc_intake #(
     end
   end
 
-  assign release_empty = (release_queued == 4'd0) && !release_active;
+  assign release_empty = (release_queued == 5'd0) && !release_active;
 
   // layer ends
   logic [3:0] marks;
@@ -636,37 +666,43 @@ module tsc_intake #(
     end
   end
 
-  // expiry sweep over every record after each advance
-  logic [10:0] sweep_remaining;
-  logic [9:0]  sweep_position;
+  // Sweep every row of every bank from the first after each advance. A sweep
+  // takes about 512 cycles, and an advance during a sweep starts it again,
+  // which visits every row with the newer layer.
+  logic       sweep_running;
+  logic [8:0] sweep_position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep_remaining <= 11'd0;
-      sweep_position <= 10'd0;
-    end else begin
-      if (grant_sweep)
-        sweep_position <= sweep_position + 10'd1;
-      if (layer_advance)
-        sweep_remaining <= 11'd1024;
-      else if (grant_sweep)
-        sweep_remaining <= sweep_remaining - 11'd1;
+      sweep_running <= 1'b0;
+      sweep_position <= 9'd0;
+    end else if (layer_advance) begin
+      sweep_running <= 1'b1;
+      sweep_position <= 9'd0;
+    end else if (grant_sweep) begin
+      sweep_position <= sweep_position + 9'd1;
+      if (sweep_position == 9'd511)
+        sweep_running <= 1'b0;
     end
   end
 
-  // Consumes and sweeps may each add a release, so they go only while the
+  // A consume may add one release and a sweep two, so they go only while the
   // release queue has room for every such operation in flight.
-  logic [3:0] may_release;
-  logic [2:0] releases_in_flight;
-  logic       release_room;
+  logic [3:0][1:0] reserved;
+  logic [4:0]      reserved_total;
+  logic [5:0]      release_need;
+  logic            consume_room;
+  logic            sweep_room;
 
   always_comb begin
-    releases_in_flight = 3'd0;
+    reserved_total = 5'd0;
     for (int i = 0; i < 4; i++)
-      releases_in_flight = releases_in_flight + {2'd0, may_release[i]};
+      reserved_total = reserved_total + {3'd0, reserved[i]};
   end
 
-  assign release_room = ({1'b0, release_queued} + {2'd0, releases_in_flight}) < 5'(RELEASE_DEPTH);
+  assign release_need = {1'b0, release_queued} + {1'b0, reserved_total};
+  assign consume_room = release_need < 6'(RELEASE_DEPTH);
+  assign sweep_room = release_need < 6'(RELEASE_DEPTH - 1);
 
   // pick one lifetime operation a cycle
   logic [3:0] consume_request;
@@ -693,8 +729,8 @@ module tsc_intake #(
 
   assign grant_release_end = want_release_end;
   assign grant_register = !grant_release_end && want_register;
-  assign grant_consume = !grant_release_end && !want_register && consume_found && release_room;
-  assign grant_sweep = !grant_release_end && !want_register && !consume_found && (sweep_remaining != 11'd0) && release_room && accepting;
+  assign grant_consume = !grant_release_end && !want_register && consume_found && consume_room;
+  assign grant_sweep = !grant_release_end && !want_register && !consume_found && sweep_running && sweep_room && accepting;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
@@ -710,9 +746,9 @@ module tsc_intake #(
 
   always_ff @(posedge clk) begin
     if (rst)
-      may_release <= 4'd0;
+      reserved <= '0;
     else
-      may_release <= {may_release[2:0], grant_consume || grant_sweep};
+      reserved <= {reserved[2:0], {grant_sweep, grant_consume}};
   end
 
   // lifetime operation register
@@ -726,7 +762,7 @@ module tsc_intake #(
     else if (grant_consume)
       operation_tensor = cons[consume_core].tensor;
     else
-      operation_tensor = sweep_position;
+      operation_tensor = {sweep_position[8:2], 1'b0, sweep_position[1:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -750,6 +786,16 @@ module tsc_intake #(
     life_slices <= head.slices[11:0] - 12'd1;
   end
 
+  // Count the expiries of a row one a cycle, because the counter takes one.
+  logic [4:0] expiry_backlog;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      expiry_backlog <= 5'd0;
+    else
+      expiry_backlog <= expiry_backlog + {4'd0, outcome_expired[0]} + {4'd0, outcome_expired[1]} - {4'd0, expiry_backlog != 5'd0};
+  end
+
   // events
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -761,7 +807,7 @@ module tsc_intake #(
     end else begin
       set_full_event <= full_answer;
       consume_error_event <= outcome_consume_error;
-      expiry_event <= outcome_expired;
+      expiry_event <= (expiry_backlog != 5'd0);
       count_overflow_event <= outcome_overflow;
       desc_error_event <= head_drop || (head_issued && outcome_mismatch);
     end

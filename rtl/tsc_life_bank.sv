@@ -3,7 +3,8 @@ module tsc_life_bank (
   input  logic                 clk,
   input  logic                 rst,
 
-  // operation from the intake, one of the four kinds
+  // operation from the intake, one of the four kinds; a sweep checks both
+  // records of the row
   input  logic                 op_valid,
   input  logic                 op_register,
   input  logic                 op_consume,
@@ -26,11 +27,11 @@ module tsc_life_bank (
   output logic                 result_wait,
   output logic                 result_mismatch,
   output logic                 result_release,
-  output logic                 result_expired,
+  output logic [1:0]           result_expired,
   output logic                 result_consume_error,
   output logic [9:0]           result_tensor,
-  output tsc_pkg::kind_t       result_kind,
-  output logic [11:0]          result_slices,
+  output tsc_pkg::kind_t [1:0] result_kind,
+  output logic [1:0][11:0]     result_slices,
 
   output logic                 initializing,
   output logic                 gate_enable
@@ -139,21 +140,13 @@ module tsc_life_bank (
   logic [63:0] write_data;
   logic [63:0] write_mask;
   logic [63:0] read_data;
-  logic        l2_write;
-  record_t     l2_new;
+  logic [1:0]  l2_write;
+  record_t     row_new [2];
 
-  assign write_enable = init_active || (l2_valid && l2_write);
+  assign write_enable = init_active || (l2_valid && (|l2_write));
   assign write_row = init_active ? init_row : l2_tensor[9:3];
-  assign write_data = init_active ? 64'd0 : {l2_new, l2_new};
-
-  always_comb begin
-    if (init_active)
-      write_mask = {64{1'b1}};
-    else if (l2_tensor[2])
-      write_mask = {{32{1'b1}}, 32'd0};
-    else
-      write_mask = {32'd0, {32{1'b1}}};
-  end
+  assign write_data = init_active ? 64'd0 : {row_new[1], row_new[0]};
+  assign write_mask = init_active ? {64{1'b1}} : {{32{l2_write[1]}}, {32{l2_write[0]}}};
 
   tsc_sram_tp128x64 u_sram (
     .clk   (clk),
@@ -166,37 +159,43 @@ module tsc_life_bank (
     .rdata (read_data)
   );
 
-  // Keep the last record written, because the read in L1 cannot see a write
+  // Keep the last records written, because the read in L1 cannot see a write
   // made on the same edge.
-  logic       written_valid;
-  logic [7:0] written_index;
-  record_t    written_record;
+  logic [1:0] written_valid;
+  logic [6:0] written_row;
+  record_t    written_record [2];
 
   always_ff @(posedge clk) begin
     if (rst)
-      written_valid <= 1'b0;
+      written_valid <= 2'b00;
     else
-      written_valid <= l2_valid && l2_write;
+      written_valid <= l2_valid ? l2_write : 2'b00;
   end
 
   always_ff @(posedge clk) begin
-    if (l2_valid && l2_write) begin
-      written_index <= l2_tensor[9:2];
-      written_record <= l2_new;
+    if (l2_valid) begin
+      written_row <= l2_tensor[9:3];
+      written_record[0] <= row_new[0];
+      written_record[1] <= row_new[1];
     end
   end
 
-  // select the half and bypass
+  // take both records of the row, from the SRAM or the last write
+  record_t records [2];
   record_t record;
+  logic    half;
 
   always_comb begin
-    if (written_valid && (written_index == l2_tensor[9:2]))
-      record = written_record;
-    else if (l2_tensor[2])
-      record = read_data[63:32];
-    else
-      record = read_data[31:0];
+    for (int h = 0; h < 2; h++) begin
+      if (written_valid[h] && (written_row == l2_tensor[9:3]))
+        records[h] = written_record[h];
+      else
+        records[h] = read_data[32*h +: 32];
+    end
   end
+
+  assign half = l2_tensor[2];
+  assign record = records[half];
 
   // update the record
   logic [8:0] count_sum;
@@ -204,34 +203,33 @@ module tsc_life_bank (
   logic       count_zero;
   logic [7:0] last_later;
   logic       active;
-  logic       behind;
+  record_t    l2_new;
+  logic       target_write;
 
   assign active = (record.state == STATE_ACTIVE);
   assign count_sum = {1'b0, record.count} + {1'b0, l2_count};
   assign count_less = record.count - 8'd1;
   assign count_zero = (count_less == 8'd0);
   assign last_later = layer_behind(record.last, l2_last) ? l2_last : record.last;
-  assign behind = layer_behind(record.last, layer);
 
-  logic outcome_activated;
-  logic outcome_reused;
-  logic outcome_overflow;
-  logic outcome_wait;
-  logic outcome_mismatch;
-  logic outcome_release;
-  logic outcome_expired;
-  logic outcome_consume_error;
+  logic       outcome_activated;
+  logic       outcome_reused;
+  logic       outcome_overflow;
+  logic       outcome_wait;
+  logic       outcome_mismatch;
+  logic       outcome_release;
+  logic [1:0] outcome_expired;
+  logic       outcome_consume_error;
 
   always_comb begin
     l2_new = record;
-    l2_write = 1'b0;
+    target_write = 1'b0;
     outcome_activated = 1'b0;
     outcome_reused = 1'b0;
     outcome_overflow = 1'b0;
     outcome_wait = 1'b0;
     outcome_mismatch = 1'b0;
     outcome_release = 1'b0;
-    outcome_expired = 1'b0;
     outcome_consume_error = 1'b0;
 
     if (l2_register) begin
@@ -243,7 +241,7 @@ module tsc_life_bank (
         l2_new.count = l2_count;
         l2_new.last = l2_last;
         l2_new.slices = l2_slices;
-        l2_write = 1'b1;
+        target_write = 1'b1;
         outcome_activated = 1'b1;
       end else if ((record.kind != l2_kind) || (record.slices != l2_slices)) begin
         outcome_mismatch = 1'b1;
@@ -252,7 +250,7 @@ module tsc_life_bank (
       end else begin
         l2_new.count = count_sum[7:0];
         l2_new.last = last_later;
-        l2_write = 1'b1;
+        target_write = 1'b1;
         outcome_reused = 1'b1;
       end
     end
@@ -260,7 +258,7 @@ module tsc_life_bank (
     if (l2_consume) begin
       if (active) begin
         l2_new.count = count_less;
-        l2_write = 1'b1;
+        target_write = 1'b1;
         if (count_zero) begin
           l2_new.state = STATE_RELEASING;
           outcome_release = 1'b1;
@@ -273,13 +271,20 @@ module tsc_life_bank (
     if (l2_release_end) begin
       l2_new.state = STATE_FREE;
       l2_new.count = 8'd0;
-      l2_write = 1'b1;
+      target_write = 1'b1;
     end
+  end
 
-    if (l2_sweep && active && behind) begin
-      l2_new.state = STATE_RELEASING;
-      l2_write = 1'b1;
-      outcome_expired = 1'b1;
+  // expire every active record of the row whose last use is behind
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      outcome_expired[h] = l2_sweep && (records[h].state == STATE_ACTIVE) && layer_behind(records[h].last, layer);
+      row_new[h] = records[h];
+      if (outcome_expired[h])
+        row_new[h].state = STATE_RELEASING;
+      else if (!l2_sweep && (half == 1'(h)))
+        row_new[h] = l2_new;
+      l2_write[h] = outcome_expired[h] || (target_write && (half == 1'(h)));
     end
   end
 
@@ -302,8 +307,10 @@ module tsc_life_bank (
       result_expired <= outcome_expired;
       result_consume_error <= outcome_consume_error;
       result_tensor <= l2_tensor;
-      result_kind <= record.kind;
-      result_slices <= record.slices;
+      result_kind[0] <= records[0].kind;
+      result_kind[1] <= records[1].kind;
+      result_slices[0] <= records[0].slices;
+      result_slices[1] <= records[1].slices;
     end
   end
 
