@@ -57,9 +57,7 @@
       "tests/tb_ahb_master.sv",
       "tests/tb_kasese_tsc.sv"
     ],
-    "inc": [
-      "tests"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -67,8 +65,16 @@
       "+test=lookup_rate",
       "+test=latency",
       "+test=reset_clk",
-      "+test=reset_hclk"
-    ]
+      "+test=reset_hclk",
+      "+test=regs",
+      "+test=set_conflict",
+      "+test=park",
+      "+test=credits",
+      "+test=quiet_core",
+      "+test=layers",
+      "+test=release"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/tsc_ref.py",
@@ -79,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

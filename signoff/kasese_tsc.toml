@@ -31,6 +31,49 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# resets, asserted at the pin and released through two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage", "u_reset_sync_core_*.stage", "u_reset_sync_desc.stage", "u_reset_sync_gate.stage", "u_reset_sync_l2w.stage", "u_reset_sync_mc.stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and each clk region releases it through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_bridge.u_hreset_sync.stage"]
+modes = ["func"]
+reason = "hresetn is asynchronous at the pin and the AHB bridge releases it through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "the reset synchronizers are left out of the chains, and the tester holds both resets released while scan_clk shifts"
+
+# AHB bridge, hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.req_toggle", "u_ahb_bridge.hold", "u_ahb_bridge.down_ack"]
+reason = "the request toggle, the hclk reset level and the acknowledge of the clk reset level reach clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.held_write", "u_ahb_bridge.held_word", "u_ahb_bridge.held_wdata"]
+reason = "the access is held in hclk while its request toggle crosses, and clk loads it only once the synchronized toggle has changed"
+
+# AHB bridge and interrupt, clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.ack_toggle", "u_ahb_bridge.down", "u_ahb_bridge.hold_ack", "u_csr.irq_q"]
+reason = "the answer toggle, the clk reset level, the acknowledge of the hclk reset level and the interrupt reach hclk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.answer_error", "u_ahb_bridge.answer_rdata"]
+reason = "the answer is held in clk while its toggle crosses, and hclk reads it only once the synchronized toggle has changed"
+
 # scan added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
