@@ -77,6 +77,7 @@ Not checked
 -----------
 
 No clock tree was built, so skew, latency and the port budgets from the mean
-clock arrival are not in these figures. Hold is at the slow corner only. No
-global route was run; the placer's own estimate put the top 5% of the
-horizontal routing demand at 1.03 of capacity.
+clock arrival are not in these figures. Hold is at the slow corner only. A
+trial global route left 115 tracks over capacity on 114 gcell edges, nearly
+all on M6, with the tightest spot at (162, 71) um near the top of the lifetime
+SRAMs. Detailed routing was not run.
