@@ -50,5 +50,6 @@ Not checked
 -----------
 
 No clock tree, no hold at the fast corner and no detailed routing. The trial
-global route put 112 tracks over capacity, 109 of them on M6, with no gcell
-over 100% of what detailed routing can fill.
+global route put 112 tracks over capacity, 109 of them on M6. Its tightest
+gcell, at (50, 58) um beside the fill buffer, reached 109% of what detailed
+routing can fill, and under 0.05% of the die was above 100%.
