@@ -25,13 +25,21 @@ set threads 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # floorplan
+# The margin and halo are 8 rows, a step that lies on both the row grid and the M4 track grid. The
+# halo leaves the SRAM pins free for the router, and hold buffers stand just outside it.
 set utilization 0.62
 set outline_ratio 2.0
 set core_margin 2.16
 set macro_halo 2.16
 set min_row_width 14.0
+
+# Keep 40 rows under the fill buffer for the memory-controller and core 0 port registers
 set south_band 10.8
+
+# Leave M1 to the cells' pins; M8 and M9 carry power only
 set signal_layers M2-M7
+
+# Put a tap every 50 um in each row, offset by half a step in the next, so no cell is over 25 um from one
 set tap_distance 25
 
 # pins
