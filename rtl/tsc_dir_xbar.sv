@@ -44,28 +44,28 @@ module tsc_dir_xbar #(
   logic [SOURCES-1:0][DIR_BANKS-1:0]  head_target;
 
   // per-bank request arbiters
-  logic [DIR_BANKS-1:0][2:0]          bank_pointer;
+  logic [DIR_BANKS-1:0][SOURCES-1:0]  bank_mask;
   logic [DIR_BANKS-1:0][2:0]          bank_winner;
   logic [DIR_BANKS-1:0]               bank_grant;
   logic [SOURCES-1:0]                 source_pop;
 
-  // Search from the source after the last winner.
+  // Round robin: the mask holds the sources after the last winner, and the
+  // lowest request among them wins, or else the lowest of all.
   always_comb begin
-    logic [3:0] candidate;
-    logic       found;
+    logic [SOURCES-1:0] requests;
+    logic [SOURCES-1:0] masked;
+    logic [SOURCES-1:0] pick;
     for (int b = 0; b < DIR_BANKS; b++) begin
+      for (int s = 0; s < SOURCES; s++)
+        requests[s] = head_target[s][b];
+      masked = requests & bank_mask[b];
+      pick = (masked != '0) ? masked : requests;
       bank_winner[b] = 3'd0;
-      found = 1'b0;
-      for (int step = 1; step <= SOURCES; step++) begin
-        candidate = {1'b0, bank_pointer[b]} + 4'(step);
-        if (candidate >= 4'(SOURCES))
-          candidate = candidate - 4'(SOURCES);
-        if (!found && head_target[candidate[2:0]][b]) begin
-          found = 1'b1;
-          bank_winner[b] = candidate[2:0];
-        end
+      for (int s = SOURCES - 1; s >= 0; s--) begin
+        if (pick[s])
+          bank_winner[b] = 3'(s);
       end
-      bank_grant[b] = found && bank_ready[b];
+      bank_grant[b] = (requests != '0) && bank_ready[b];
     end
   end
 
@@ -87,11 +87,13 @@ module tsc_dir_xbar #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_pointer <= '0;
+      bank_mask <= '0;
     end else begin
       for (int b = 0; b < DIR_BANKS; b++) begin
-        if (bank_grant[b])
-          bank_pointer[b] <= bank_winner[b];
+        if (bank_grant[b]) begin
+          for (int s = 0; s < SOURCES; s++)
+            bank_mask[b][s] <= (s > int'(bank_winner[b]));
+        end
       end
     end
   end
@@ -153,25 +155,26 @@ module tsc_dir_xbar #(
   logic [SOURCES-1:0]                 out_read;
   answer_t                            out_answer [SOURCES][2];
 
-  // per-source answer arbiters
-  logic [SOURCES-1:0][BANK_BITS-1:0]  source_pointer;
+  // per-source answer arbiters, round robin as above
+  logic [SOURCES-1:0][DIR_BANKS-1:0]  source_mask;
   logic [SOURCES-1:0][BANK_BITS-1:0]  source_winner;
   logic [SOURCES-1:0]                 source_grant;
 
   always_comb begin
-    logic [BANK_BITS-1:0] candidate;
-    logic                 found;
+    logic [DIR_BANKS-1:0] requests;
+    logic [DIR_BANKS-1:0] masked;
+    logic [DIR_BANKS-1:0] pick;
     for (int s = 0; s < SOURCES; s++) begin
+      for (int b = 0; b < DIR_BANKS; b++)
+        requests[b] = bank_answer_valid[b] && (bank_answer_source[b] == 3'(s));
+      masked = requests & source_mask[s];
+      pick = (masked != '0) ? masked : requests;
       source_winner[s] = '0;
-      found = 1'b0;
-      for (int step = 1; step <= DIR_BANKS; step++) begin
-        candidate = source_pointer[s] + BANK_BITS'(step);
-        if (!found && bank_answer_valid[candidate] && (bank_answer_source[candidate] == 3'(s))) begin
-          found = 1'b1;
-          source_winner[s] = candidate;
-        end
+      for (int b = DIR_BANKS - 1; b >= 0; b--) begin
+        if (pick[b])
+          source_winner[s] = BANK_BITS'(b);
       end
-      source_grant[s] = found && !out_count[s][1];
+      source_grant[s] = (requests != '0) && !out_count[s][1];
     end
   end
 
@@ -185,11 +188,13 @@ module tsc_dir_xbar #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      source_pointer <= '0;
+      source_mask <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        if (source_grant[s])
-          source_pointer[s] <= source_winner[s];
+        if (source_grant[s]) begin
+          for (int b = 0; b < DIR_BANKS; b++)
+            source_mask[s][b] <= (b > int'(source_winner[s]));
+        end
       end
     end
   end

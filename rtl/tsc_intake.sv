@@ -219,6 +219,7 @@ module tsc_intake #(
   logic [3:0]  prefetch_mask;
   logic [12:0] prefetch_total;
   logic [12:0] prefetch_next;
+  logic        prefetch_left;
   logic [7:0]  prefetch_outstanding;
   logic        prefetch_cancel;
   logic        prefetch_full;
@@ -234,6 +235,7 @@ module tsc_intake #(
   kind_t       release_kind;
   logic [12:0] release_total;
   logic [12:0] release_next;
+  logic        release_left;
   logic [7:0]  release_outstanding;
 
   // lifetime operation requests
@@ -336,8 +338,8 @@ module tsc_intake #(
   look_req_t  prefetch_look;
   logic [7:0] release_count [DIR_BANKS];
 
-  assign release_wants = release_active && (release_next != release_total) && ((release_kind != KIND_PRODUCE) || credit_valid);
-  assign prefetch_wants = prefetch_active && !prefetch_cancel && !prefetch_full && !prefetch_blocked && (prefetch_next != prefetch_total) && ((prefetch_kind != KIND_FETCH) || credit_valid);
+  assign release_wants = release_active && release_left && ((release_kind != KIND_PRODUCE) || credit_valid);
+  assign prefetch_wants = prefetch_active && !prefetch_cancel && !prefetch_full && !prefetch_blocked && prefetch_left && ((prefetch_kind != KIND_FETCH) || credit_valid);
 
   assign look_load = !look_valid || look_ready;
   assign release_issue = look_load && release_wants;
@@ -464,7 +466,7 @@ module tsc_intake #(
   logic        full_answer;
 
   assign full_answer = answer_prefetch && (answer.status == ANS_FULL);
-  assign prefetch_done = prefetch_active && !prefetch_full && !prefetch_blocked && (prefetch_next == prefetch_total) && (prefetch_outstanding == 8'd0);
+  assign prefetch_done = prefetch_active && !prefetch_full && !prefetch_blocked && !prefetch_left && (prefetch_outstanding == 8'd0);
   assign prefetch_rewind = prefetch_active && prefetch_full && !prefetch_cancel && (prefetch_outstanding == 8'd0);
   assign prefetch_unblock = prefetch_blocked && (release_count[prefetch_wait_bank] != prefetch_wait_sample);
 
@@ -518,10 +520,13 @@ module tsc_intake #(
       prefetch_mask <= head.mask;
       prefetch_total <= head.slices;
       prefetch_next <= 13'd0;
+      prefetch_left <= 1'b1;
     end else if (prefetch_rewind) begin
       prefetch_next <= {1'b0, prefetch_wait_slice};
+      prefetch_left <= 1'b1;
     end else if (prefetch_issue) begin
       prefetch_next <= prefetch_next + 13'd1;
+      prefetch_left <= (prefetch_next + 13'd1 != prefetch_total);
     end
   end
 
@@ -608,7 +613,7 @@ module tsc_intake #(
   assign release_claims_prefetch = !release_active && (release_queued != 5'd0) && prefetch_active && (prefetch_tensor == release_head.tensor);
   assign release_start = !release_active && (release_queued != 5'd0) && !(prefetch_active && (prefetch_tensor == release_head.tensor));
   assign release_pop = release_start;
-  assign release_finished = release_active && (release_next == release_total) && (release_outstanding == 8'd0);
+  assign release_finished = release_active && !release_left && (release_outstanding == 8'd0);
   assign want_release_end = release_finished;
 
   always_ff @(posedge clk) begin
@@ -630,8 +635,10 @@ module tsc_intake #(
       release_kind <= release_head.kind;
       release_total <= {1'b0, release_head.slices} + 13'd1;
       release_next <= 13'd0;
+      release_left <= 1'b1;
     end else if (release_issue) begin
       release_next <= release_next + 13'd1;
+      release_left <= (release_next + 13'd1 != release_total);
     end
   end
 
