@@ -57,9 +57,14 @@ read_rtl -top kasese_tsc -parameter DIR_BANKS=$option(-banks) {*}$files
 # constraints of the functional mode
 read_sdc -read_dir /opt/signoff $option(-sdc)
 
+# Count no clock tree above the regional gates. Before the tree the SDC's port
+# budgets name only the clock, and an estimated tree would take its depth off
+# every output budget, which sign-off counts from the mean arrival instead.
+set_layout_estimate -figures {latency 0 latency_growth 0}
+
 # synthesize, keeping the stages for eqcheck
 puts "synth: synthesizing"
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # reports and netlist
 report_results > $out/results.txt
