@@ -54,8 +54,15 @@ module tsc_dir_bank #(
   look_req_t   d2_look;
   logic [2:0]  d2_source;
   logic [1:0]  d2_busy_base;
+  logic        d2_from_update;
+  logic        d2_from_buffer;
   logic        hold_valid;
   logic [63:0] hold_row;
+
+  // D2 outcome
+  logic        d2_leaves;
+  logic        d2_row_write;
+  logic        park_write;
 
   // D3 state update
   logic        update_valid;
@@ -265,15 +272,24 @@ module tsc_dir_bank #(
       d2_busy_base <= state_busy;
   end
 
+  // Compare D1's set with the rows that D3 and the write buffer will hold in
+  // D1's first D2 cycle, so that D2 selects its row from flops.
+  always_ff @(posedge clk) begin
+    if (d1_advance) begin
+      d2_from_update <= d2_leaves && d2_row_write && (d2_look.set == d1_look.set);
+      d2_from_buffer <= update_valid ? (update_set == d1_look.set) : (buffer_valid && (buffer_set == d1_look.set));
+    end
+  end
+
   // resolve the row: hold register, D3, write buffer, SRAM
   logic [63:0] d2_row;
 
   always_comb begin
     if (hold_valid)
       d2_row = hold_row;
-    else if (update_valid && (update_set == d2_look.set))
+    else if (d2_from_update)
       d2_row = update_row;
-    else if (buffer_valid && (buffer_set == d2_look.set))
+    else if (d2_from_buffer)
       d2_row = buffer_row;
     else
       d2_row = sram_rdata;
@@ -299,7 +315,7 @@ module tsc_dir_bank #(
   // resolve busy: D1 search, D3 update, completion bypass
   always_comb begin
     state_busy = d2_busy_base;
-    if (update_valid && update_busy && (update_set == d2_look.set))
+    if (d2_from_update && update_valid && update_busy)
       state_busy[update_way] = 1'b1;
     if (completion_here && (completion_set == d2_look.set))
       state_busy[completion_way] = 1'b0;
@@ -341,7 +357,6 @@ module tsc_dir_bank #(
   ans_status_t d2_status;
   logic        d2_way;
   logic        d2_located;
-  logic        d2_row_write;
   logic        d2_busy;
   tag_t        d2_way_tag;
   logic [63:0] d2_merged_row;
@@ -420,9 +435,6 @@ module tsc_dir_bank #(
   end
 
   // D3 state update register
-  logic d2_leaves;
-  logic park_write;
-
   assign d2_leaves = d2_advance && !d2_park;
   assign park_write = d2_advance && d2_park;
 

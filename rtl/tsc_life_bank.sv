@@ -140,13 +140,17 @@ module tsc_life_bank (
   logic [63:0] write_data;
   logic [63:0] write_mask;
   logic [63:0] read_data;
-  logic [1:0]  l2_write;
   record_t     row_new [2];
 
-  assign write_enable = init_active || (l2_valid && (|l2_write));
+  // Every operation writes its record back, changed or not, and a sweep its
+  // whole row, so that the write enable and mask come from flops.
+  logic [1:0] row_written;
+
+  assign row_written = l2_sweep ? 2'b11 : {l2_tensor[2], !l2_tensor[2]};
+  assign write_enable = init_active || l2_valid;
   assign write_row = init_active ? init_row : l2_tensor[9:3];
   assign write_data = init_active ? 64'd0 : {row_new[1], row_new[0]};
-  assign write_mask = init_active ? {64{1'b1}} : {{32{l2_write[1]}}, {32{l2_write[0]}}};
+  assign write_mask = init_active ? {64{1'b1}} : {{32{row_written[1]}}, {32{row_written[0]}}};
 
   tsc_sram_tp128x64 u_sram (
     .clk   (clk),
@@ -169,7 +173,7 @@ module tsc_life_bank (
     if (rst)
       written_valid <= 2'b00;
     else
-      written_valid <= l2_valid ? l2_write : 2'b00;
+      written_valid <= l2_valid ? row_written : 2'b00;
   end
 
   always_ff @(posedge clk) begin
@@ -204,7 +208,6 @@ module tsc_life_bank (
   logic [7:0] last_later;
   logic       active;
   record_t    l2_new;
-  logic       target_write;
 
   assign active = (record.state == STATE_ACTIVE);
   assign count_sum = {1'b0, record.count} + {1'b0, l2_count};
@@ -223,7 +226,6 @@ module tsc_life_bank (
 
   always_comb begin
     l2_new = record;
-    target_write = 1'b0;
     outcome_activated = 1'b0;
     outcome_reused = 1'b0;
     outcome_overflow = 1'b0;
@@ -241,7 +243,6 @@ module tsc_life_bank (
         l2_new.count = l2_count;
         l2_new.last = l2_last;
         l2_new.slices = l2_slices;
-        target_write = 1'b1;
         outcome_activated = 1'b1;
       end else if ((record.kind != l2_kind) || (record.slices != l2_slices)) begin
         outcome_mismatch = 1'b1;
@@ -250,7 +251,6 @@ module tsc_life_bank (
       end else begin
         l2_new.count = count_sum[7:0];
         l2_new.last = last_later;
-        target_write = 1'b1;
         outcome_reused = 1'b1;
       end
     end
@@ -258,7 +258,6 @@ module tsc_life_bank (
     if (l2_consume) begin
       if (active) begin
         l2_new.count = count_less;
-        target_write = 1'b1;
         if (count_zero) begin
           l2_new.state = STATE_RELEASING;
           outcome_release = 1'b1;
@@ -271,7 +270,6 @@ module tsc_life_bank (
     if (l2_release_end) begin
       l2_new.state = STATE_FREE;
       l2_new.count = 8'd0;
-      target_write = 1'b1;
     end
   end
 
@@ -284,7 +282,6 @@ module tsc_life_bank (
         row_new[h].state = STATE_RELEASING;
       else if (!l2_sweep && (half == 1'(h)))
         row_new[h] = l2_new;
-      l2_write[h] = outcome_expired[h] || (target_write && (half == 1'(h)));
     end
   end
 

@@ -23,9 +23,12 @@ def run(name, command):
     print(f"lint: {name}", flush=True)
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900)
     output = (result.stdout + result.stderr).strip()
-    findings = [line for line in output.splitlines() if line.startswith(("%Warning", "%Error", "ERROR", "Error"))]
+    findings = [line for line in output.splitlines()
+                if line.startswith(("%Warning", "%Error", "ERROR", "Error")) or ": error:" in line or ": warning:" in line]
     if result.returncode != 0 or findings:
-        print(output)
+        for line in output.splitlines():
+            if line.startswith(("%", " ")) or "error" in line.lower() or "warning" in line.lower():
+                print(line)
         print(f"lint: {name} failed ({len(findings)} findings, exit {result.returncode})")
         return False
     print(f"lint: {name} clean")
@@ -63,7 +66,7 @@ def main():
                       ["verilator", "--lint-only", *warnings, f"-GDIR_BANKS={banks}",
                        "--top-module", args.top, waivers, *names])
         script = f"read_slang -G DIR_BANKS={banks} --top {args.top} {' '.join(names)}; hierarchy -check -top {args.top}"
-        passed &= run(f"yosys read_slang at DIR_BANKS = {banks}", ["yosys", "-q", "-p", script])
+        passed &= run(f"yosys read_slang at DIR_BANKS = {banks}", ["yosys", "-p", script])
 
     print("lint: PASS" if passed else "lint: FAIL")
     return 0 if passed else 1
