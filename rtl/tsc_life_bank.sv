@@ -163,22 +163,18 @@ module tsc_life_bank (
     .rdata (read_data)
   );
 
-  // Keep the last records written, because the read in L1 cannot see a write
-  // made on the same edge.
-  logic [1:0] written_valid;
-  logic [6:0] written_row;
+  // Keep the records written on the edge of the L1 read, which the read cannot
+  // see, and decide in L1 whether L2 takes them.
+  logic [1:0] bypass;
   record_t    written_record [2];
 
   always_ff @(posedge clk) begin
-    if (rst)
-      written_valid <= 2'b00;
-    else
-      written_valid <= l2_valid ? row_written : 2'b00;
+    for (int h = 0; h < 2; h++)
+      bypass[h] <= l2_valid && row_written[h] && (l2_tensor[9:3] == l1_tensor[9:3]);
   end
 
   always_ff @(posedge clk) begin
     if (l2_valid) begin
-      written_row <= l2_tensor[9:3];
       written_record[0] <= row_new[0];
       written_record[1] <= row_new[1];
     end
@@ -191,7 +187,7 @@ module tsc_life_bank (
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      if (written_valid[h] && (written_row == l2_tensor[9:3]))
+      if (bypass[h])
         records[h] = written_record[h];
       else
         records[h] = read_data[32*h +: 32];
