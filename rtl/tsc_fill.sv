@@ -160,20 +160,18 @@ module tsc_fill #(
 
   // Retire beats that every destination has taken
 
-  logic [6:0] pending;
-  logic [6:0] taken_span;
-  logic       retire;
+  // A destination's oldest held slot is never behind the retire pointer, so the slot at the retire
+  // pointer can go once it has been read and is no destination's oldest. Equality replaces a search
+  // for the nearest held slot, which took over twenty gates.
+  logic [DESTS-1:0] holds_retire;
+  logic             retire;
 
   always_comb begin
-    taken_span = read_ptr - retire_ptr;
-    for (int d = 0; d < DESTS; d++) begin
-      pending = {1'b0, held_slot[d][held_first[d]] - retire_ptr[5:0]};
-      if (held_first[d] != held_next[d] && pending < taken_span)
-        taken_span = pending;
-    end
+    for (int d = 0; d < DESTS; d++)
+      holds_retire[d] = held_first[d] != held_next[d] && held_slot[d][held_first[d]] == retire_ptr[5:0];
   end
 
-  assign retire = taken_span != 7'd0;
+  assign retire = read_ptr != retire_ptr && holds_retire == '0;
 
   // Advance pointers and credits
 
@@ -188,7 +186,6 @@ module tsc_fill #(
   logic [4:0]   gone_entry_q;
   logic         error_q;
   logic [6:0]   fill_count;
-  logic [6:0]   fill_count_next;
   logic         busy_q;
   logic         busy_next;
 
@@ -196,11 +193,11 @@ module tsc_fill #(
   logic         l2_valid_q;
   logic [1:0]   l2_held;
 
-  assign fill_count      = write_ptr - retire_ptr;
-  assign fill_count_next = fill_count + 7'(store) - 7'(retire);
+  assign fill_count = write_ptr - retire_ptr;
 
+  // A retiring beat keeps the gate open itself, so the count after this edge need not be formed.
   always_comb begin
-    busy_next = fill_count_next != 7'd0 || read || retire || drop_error || l2_valid_q || l2_held != 2'd0;
+    busy_next = fill_count != 7'd0 || store || read || retire || drop_error || l2_valid_q || l2_held != 2'd0;
     for (int d = 0; d < DESTS; d++)
       busy_next = busy_next || held_first[d] != held_next[d] || (read && head_dests[d]);
   end
@@ -258,11 +255,30 @@ module tsc_fill #(
 
   // Raise ready while the buffer can still take the beat in the input register. The register leaves
   // reset high, because the top holds the pin low in reset and flushed beats must be taken at once.
+  // The count moves by -1 to +2 on this edge, so each outcome is compared ahead of the late terms.
+  logic [3:0] room;
+  logic       ready_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      room[k] = fill_count < 7'(SLOTS + 1 - k);
+    case ({store, accept, retire})
+      3'b001:  ready_next = room[0];
+      3'b000,
+      3'b011,
+      3'b101:  ready_next = room[1];
+      3'b010,
+      3'b100,
+      3'b111:  ready_next = room[2];
+      default: ready_next = room[3];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= 1'b1;
     else
-      ready_q <= fill_count_next + 7'(accept) < 7'(SLOTS);
+      ready_q <= ready_next;
   end
 
   assign out_valid       = out_valid_q;
