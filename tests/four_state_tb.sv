@@ -1,0 +1,429 @@
+// Four-state reset testbench
+`timescale 1ns/1ps
+module four_state_tb;
+
+  localparam real CLK_NS = 0.833;
+  localparam real HCLK_NS = 3.333;
+  localparam int REPORTS = 12;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    #0.1;
+    forever #(CLK_NS / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.3;
+    forever #(HCLK_NS / 2.0) hclk = ~hclk;
+  end
+
+  // every input is driven to a known value from the start
+  logic         rst_n = 1'b1;
+  logic         hresetn = 1'b1;
+  logic         desc_valid = 1'b0;
+  logic [127:0] desc_data = '0;
+  logic [3:0]   req_valid = '0;
+  logic [31:0]  req_data [4] = '{default: '0};
+  logic [3:0]   rsp_ready = 4'b0111;
+  logic [3:0]   fill_ready = 4'b0111;
+  logic         mc_req_ready = 1'b1;
+  logic         mc_fill_valid = 1'b0;
+  logic [4:0]   mc_fill_entry = '0;
+  logic [4:0]   mc_fill_beat = '0;
+  logic [255:0] mc_fill_data = '0;
+  logic         mc_done_valid = 1'b0;
+  logic [4:0]   mc_done_entry = '0;
+  logic         mc_flush_ready = 1'b0;
+  logic         l2w_ready = 1'b1;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready = 1'b1;
+
+  wire          desc_ready;
+  wire  [3:0]   req_ready;
+  wire  [3:0]   rsp_valid;
+  wire  [3:0]   fill_valid;
+  wire          mc_req_valid;
+  wire          mc_req_write;
+  wire  [4:0]   mc_req_entry;
+  wire          mc_fill_ready;
+  wire          mc_done_ready;
+  wire          mc_flush_valid;
+  wire          l2w_valid;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+  wire          ahb_irq;
+  wire  [31:0]  scan_out;
+
+  kasese_tsc dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .scan_clk          (1'b0),
+    .scan_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (32'h0),
+    .scan_out          (scan_out),
+    .desc_valid        (desc_valid),
+    .desc_ready        (desc_ready),
+    .desc_data         (desc_data),
+    .core0_req_valid   (req_valid[0]),
+    .core0_req_ready   (req_ready[0]),
+    .core0_req_data    (req_data[0]),
+    .core0_rsp_valid   (rsp_valid[0]),
+    .core0_rsp_ready   (rsp_ready[0]),
+    .core0_rsp_tag     (),
+    .core0_rsp_hit     (),
+    .core0_rsp_slice   (),
+    .core0_fill_valid  (fill_valid[0]),
+    .core0_fill_ready  (fill_ready[0]),
+    .core0_fill_tensor (),
+    .core0_fill_slice  (),
+    .core0_fill_beat   (),
+    .core0_fill_data   (),
+    .core1_req_valid   (req_valid[1]),
+    .core1_req_ready   (req_ready[1]),
+    .core1_req_data    (req_data[1]),
+    .core1_rsp_valid   (rsp_valid[1]),
+    .core1_rsp_ready   (rsp_ready[1]),
+    .core1_rsp_tag     (),
+    .core1_rsp_hit     (),
+    .core1_rsp_slice   (),
+    .core1_fill_valid  (fill_valid[1]),
+    .core1_fill_ready  (fill_ready[1]),
+    .core1_fill_tensor (),
+    .core1_fill_slice  (),
+    .core1_fill_beat   (),
+    .core1_fill_data   (),
+    .core2_req_valid   (req_valid[2]),
+    .core2_req_ready   (req_ready[2]),
+    .core2_req_data    (req_data[2]),
+    .core2_rsp_valid   (rsp_valid[2]),
+    .core2_rsp_ready   (rsp_ready[2]),
+    .core2_rsp_tag     (),
+    .core2_rsp_hit     (),
+    .core2_rsp_slice   (),
+    .core2_fill_valid  (fill_valid[2]),
+    .core2_fill_ready  (fill_ready[2]),
+    .core2_fill_tensor (),
+    .core2_fill_slice  (),
+    .core2_fill_beat   (),
+    .core2_fill_data   (),
+    .core3_req_valid   (req_valid[3]),
+    .core3_req_ready   (req_ready[3]),
+    .core3_req_data    (req_data[3]),
+    .core3_rsp_valid   (rsp_valid[3]),
+    .core3_rsp_ready   (rsp_ready[3]),
+    .core3_rsp_tag     (),
+    .core3_rsp_hit     (),
+    .core3_rsp_slice   (),
+    .core3_fill_valid  (fill_valid[3]),
+    .core3_fill_ready  (fill_ready[3]),
+    .core3_fill_tensor (),
+    .core3_fill_slice  (),
+    .core3_fill_beat   (),
+    .core3_fill_data   (),
+    .mc_req_valid      (mc_req_valid),
+    .mc_req_ready      (mc_req_ready),
+    .mc_req_write      (mc_req_write),
+    .mc_req_tensor     (),
+    .mc_req_slice      (),
+    .mc_req_l2_slice   (),
+    .mc_req_entry      (mc_req_entry),
+    .mc_fill_valid     (mc_fill_valid),
+    .mc_fill_ready     (mc_fill_ready),
+    .mc_fill_entry     (mc_fill_entry),
+    .mc_fill_beat      (mc_fill_beat),
+    .mc_fill_data      (mc_fill_data),
+    .mc_done_valid     (mc_done_valid),
+    .mc_done_ready     (mc_done_ready),
+    .mc_done_entry     (mc_done_entry),
+    .mc_flush_valid    (mc_flush_valid),
+    .mc_flush_ready    (mc_flush_ready),
+    .l2w_valid         (l2w_valid),
+    .l2w_ready         (l2w_ready),
+    .l2w_addr          (),
+    .l2w_data          (),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_irq           (ahb_irq)
+  );
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+  int errors = 0;
+  int clk_samples = 0;
+  int hclk_samples = 0;
+  bit clk_checking = 1'b0;
+  bit hclk_checking = 1'b0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= REPORTS)
+      $display("four_state_tb: FAIL %s at %0.3f ns", text, $realtime);
+  endfunction
+
+  function automatic string unknown_names(input logic [17:0] bits);
+    string names [18] = '{"desc_ready", "core0_req_ready", "core1_req_ready", "core2_req_ready", "core3_req_ready",
+                          "core0_rsp_valid", "core1_rsp_valid", "core2_rsp_valid", "core3_rsp_valid",
+                          "core0_fill_valid", "core1_fill_valid", "core2_fill_valid", "core3_fill_valid",
+                          "mc_req_valid", "mc_fill_ready", "mc_done_ready", "mc_flush_valid", "l2w_valid"};
+    string text = "";
+    for (int i = 0; i < 18; i++)
+      if ($isunknown(bits[17 - i]))
+        text = {text, " ", names[i]};
+    return text;
+  endfunction
+
+  // read every control output in the middle of each cycle of its clock
+  always @(negedge clk) begin
+    logic [17:0] controls;
+    controls = {desc_ready, req_ready[0], req_ready[1], req_ready[2], req_ready[3],
+                rsp_valid[0], rsp_valid[1], rsp_valid[2], rsp_valid[3],
+                fill_valid[0], fill_valid[1], fill_valid[2], fill_valid[3],
+                mc_req_valid, mc_fill_ready, mc_done_ready, mc_flush_valid, l2w_valid};
+    if (clk_checking) begin
+      clk_samples++;
+      if ($isunknown(controls))
+        fail($sformatf("X or Z on%s", unknown_names(controls)));
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (hclk_checking) begin
+      hclk_samples++;
+      if ($isunknown(ahb_hreadyout))
+        fail("X or Z on ahb_hreadyout");
+      if ($isunknown(ahb_hresp))
+        fail("X or Z on ahb_hresp");
+      if ($isunknown(ahb_irq))
+        fail("X or Z on ahb_irq");
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Memory controller
+  // ------------------------------------------------------------------
+
+  int requests [$];
+  int flush_delay = 12;
+  int flushes = 0;
+
+  // take every request and answer each flush after flush_delay cycles
+  always @(posedge clk) begin
+    if (mc_req_valid === 1'b1 && mc_req_ready && mc_req_write === 1'b0)
+      requests.push_back(int'(mc_req_entry));
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (mc_flush_valid === 1'b1 && !mc_flush_ready) begin
+        repeat (flush_delay) @(posedge clk);
+        #(CLK_NS * 0.1);
+        mc_flush_ready = 1'b1;
+        @(posedge clk);
+        #(CLK_NS * 0.1);
+        mc_flush_ready = 1'b0;
+        flushes++;
+      end
+    end
+  end
+
+  // offer one beat and hold it until it is taken, or give up after limit cycles
+  task automatic send_beat(input int entry, input int beat, input int limit);
+    #(CLK_NS * 0.1);
+    mc_fill_valid = 1'b1;
+    mc_fill_entry = 5'(entry);
+    mc_fill_beat = 5'(beat);
+    mc_fill_data = {8{32'(entry * 256 + beat)}};
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (mc_fill_ready === 1'b1)
+        break;
+    end
+    #(CLK_NS * 0.1);
+    mc_fill_valid = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stimulus
+  // ------------------------------------------------------------------
+
+  task automatic wait_desc_ready(input string where);
+    for (int i = 0; i < 1000; i++) begin
+      @(posedge clk);
+      if (desc_ready === 1'b1)
+        return;
+    end
+    fail($sformatf("desc_ready still low 1000 cycles after %s", where));
+  endtask
+
+  task automatic send_desc(input int tensor, input logic [3:0] mask, input int slices);
+    #(CLK_NS * 0.1);
+    desc_valid = 1'b1;
+    desc_data = '0;
+    desc_data[9:0] = 10'(tensor);
+    desc_data[13:10] = mask;
+    desc_data[21:14] = 8'd1;
+    desc_data[29:22] = 8'd0;
+    desc_data[37:30] = 8'd4;
+    desc_data[50:38] = 13'(slices);
+    do
+      @(posedge clk);
+    while (desc_ready !== 1'b1);
+    #(CLK_NS * 0.1);
+    desc_valid = 1'b0;
+  endtask
+
+  task automatic lookup(input int core, input int tensor, input int slice, input int tag);
+    #(CLK_NS * 0.1);
+    req_valid[core] = 1'b1;
+    req_data[core] = {8'(tag), 12'(slice), 10'(tensor), 2'd0};
+    do
+      @(posedge clk);
+    while (req_ready[core] !== 1'b1);
+    #(CLK_NS * 0.1);
+    req_valid[core] = 1'b0;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address);
+    @(posedge hclk);
+    #(HCLK_NS * 0.1);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    #(HCLK_NS * 0.1);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    for (int i = 0; i < 200; i++) begin
+      @(posedge hclk);
+      if (ahb_hreadyout === 1'b1)
+        return;
+    end
+    fail($sformatf("no answer to the read of 0x%03x", address));
+  endtask
+
+  // Assert rst_n part way into a cycle, hold it over edges, and release it just after an edge
+  task automatic clk_reset(input int edges);
+    #(CLK_NS * 0.4);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(CLK_NS * 0.05);
+    rst_n = 1'b1;
+  endtask
+
+  initial begin
+    real watchdog_us;
+    watchdog_us = 50.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("four_state_tb: FAIL watchdog after %0.1f us", watchdog_us);
+        $fatal(1, "watchdog");
+      end
+    join_none
+
+    // the SRAM models must start unknown, or the run proves nothing about them
+    #0.01;
+    if (!$isunknown(dut.g_dir[0].u_dir_bank.u_sram.u_mem.mem[0]) ||
+        !$isunknown(dut.g_life[0].u_life_bank.u_sram.u_mem.mem[0]) ||
+        !$isunknown(dut.u_fill.g_buffer[0].u_mem.u_mem.mem[0]))
+      fail("an SRAM model starts with known contents, so this simulator is not four-state here");
+    else
+      $display("four_state_tb: SRAM models start unknown");
+
+    // assert both resets, then check from two edges of each clock on
+    #0.04;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        clk_checking = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        hclk_checking = 1'b1;
+      end
+    join
+    $display("four_state_tb: checking the control outputs from %0.3f ns", $realtime);
+    repeat (10) @(posedge clk);
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    @(posedge clk);
+    #(CLK_NS * 0.05);
+    rst_n = 1'b1;
+    $display("four_state_tb: resets released at %0.3f ns", $realtime);
+
+    // idle banks through the flush and the lifetime initialization
+    wait_desc_ready("the first reset");
+    ahb_read(12'h008);
+    $display("four_state_tb: ready at %0.3f ns after %0d flush", $realtime, flushes);
+
+    // a fetch for cores 0 to 2, and half of its first slice from the controller; core 3 stays quiet
+    send_desc(5, 4'b0111, 2);
+    for (int i = 0; i < 200 && requests.size() == 0; i++)
+      @(posedge clk);
+    if (requests.size() == 0)
+      fail("no fill request for the descriptor");
+    else begin
+      for (int beat = 0; beat < 9; beat++)
+        send_beat(requests[0], beat, 50);
+      $display("four_state_tb: 9 beats of entry %0d taken, clk reset with the fill in flight at %0.3f ns",
+               requests[0], $realtime);
+    end
+
+    // second reset with beats still arriving, which the flush must take and drop
+    fork
+      clk_reset(3);
+      begin
+        #(CLK_NS * 0.2);
+        for (int beat = 9; beat < 12; beat++)
+          send_beat(requests.size() > 0 ? requests[0] : 0, beat, 6);
+      end
+    join
+    requests.delete();
+    wait_desc_ready("the second reset");
+    $display("four_state_tb: ready again at %0.3f ns after %0d flushes", $realtime, flushes);
+
+    // lookups that miss, and a quiet stretch with every bank idle
+    for (int core = 0; core < 3; core++)
+      lookup(core, 5, core, 10 + core);
+    ahb_read(12'h000);
+    repeat (300) @(posedge clk);
+
+    $display("four_state_tb: %0d clk and %0d hclk samples of the control outputs", clk_samples, hclk_samples);
+    if (flushes != 2)
+      fail($sformatf("%0d flushes answered, 2 expected", flushes));
+    if (errors == 0) begin
+      $display("four_state_tb: PASS no control output was X or Z");
+      $finish;
+    end
+    $display("four_state_tb: %0d failures", errors);
+    $error("control outputs unknown after reset");
+    $finish;
+  end
+
+endmodule
