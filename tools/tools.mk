@@ -18,6 +18,8 @@ $(SYNTH_DIR)/kasese_tsc.v: tools/synth.tcl constraints/func.sdc rtl/files.f $(RT
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -E '^synth:|FLOW-04[0-2]' $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/time.txt
 
+$(SYNTH_DIR)/liberty.txt: $(SYNTH_DIR)/kasese_tsc.v
+
 # Equivalence of a netlist with the RTL. eqcheck refuses links and inputs in its
 # working folder, so it runs in the real build folder with its inputs in in/.
 # SCAN=1 is for a netlist with stitched chains: scan_en is held at 0 and scan_out
