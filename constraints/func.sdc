@@ -70,8 +70,9 @@ set_port_budget $outside 2000 $clk_chain_ports
 set_port_budget $hclk_outside 2000 {scan_in[31] scan_out[31]}
 
 # The AHB bridge sends each access to clk as a toggle with held address and data,
-# through two-flop synchronizers. Bound the crossing to one clk period so the held
-# data has settled before the synchronized toggle is seen.
+# and the hclk reset level and its acknowledge go the same way, through two-flop
+# synchronizers. Bound the crossing to one clk period so the held data has
+# settled before the synchronized toggle is seen.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Check no hold from hclk to clk, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
