@@ -50,16 +50,39 @@ module tsc_tracker #(
 
   localparam int BEATS = (DIR_BANKS == 8) ? 16 : 32;
 
+  // lowest set bit, by a prefix OR
+  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] seen;
+    seen = bits;
+    for (int step = 1; step < ENTRIES; step *= 2)
+      seen = seen | (seen << step);
+    return bits & ~(seen << 1);
+  endfunction
+
+  function automatic logic [4:0] index_of(input logic [ENTRIES-1:0] one);
+    logic [4:0] index;
+    index = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (one[i])
+        index = index | 5'(i);
+    return index;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] decode(input logic valid, input logic [4:0] index);
+    logic [ENTRIES-1:0] one;
+    one = '0;
+    one[index] = valid;
+    return one;
+  endfunction
+
   // Ungated credits and input registers
 
   logic [ENTRIES-1:0] free;
-  logic [ENTRIES-1:0] free_next;
   logic [5:0]         credits_free;
   logic [5:0]         entries_used_q;
   logic               credit_valid_q;
   logic [4:0]         credit_entry_q;
-  logic [4:0]         credit_pick;
-  logic               credit_any;
+  logic [ENTRIES-1:0] credit_one_q;
   logic               start_valid_q;
   track_start_t       start_q;
   logic               done_valid_q;
@@ -67,38 +90,26 @@ module tsc_tracker #(
 
   // gated state read by the ungated part
   completion_t        completion_q;
-  logic [4:0]         completion_entry_q;
+  logic [ENTRIES-1:0] completion_one_q;
 
-  // find the free entries after this edge
-  always_comb begin
-    free_next = free;
-    if (credit_take)
-      free_next[credit_entry_q] = 1'b0;
-    if (credit_return)
-      free_next[credit_return_entry] = 1'b1;
-    if (completion_q.valid)
-      free_next[completion_entry_q] = 1'b1;
-  end
+  // The take comes late from the intake, so both outcomes are formed from registers first and the
+  // take only selects between them. The next credit is picked from the free vector as it stands, so
+  // an entry returned or completed on this edge is offered one cycle later.
+  logic [ENTRIES-1:0] free_kept;
+  logic [ENTRIES-1:0] free_taken;
+  logic [ENTRIES-1:0] free_left;
+  logic [ENTRIES-1:0] pick_kept;
+  logic [ENTRIES-1:0] pick_taken;
+  logic [5:0]         used_kept;
+  logic [5:0]         credits_kept;
 
-  // pick the lowest free entry as the next credit
-  always_comb begin
-    credit_pick = '0;
-    credit_any  = 1'b0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (free_next[i]) begin
-        credit_pick = 5'(i);
-        credit_any  = 1'b1;
-      end
-    end
-  end
-
-  function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] bits);
-    logic [5:0] total;
-    total = '0;
-    for (int i = 0; i < ENTRIES; i++)
-      total = total + 6'(bits[i]);
-    return total;
-  endfunction
+  assign free_kept    = free | decode(credit_return, credit_return_entry) | completion_one_q;
+  assign free_taken   = free_kept & ~credit_one_q;
+  assign free_left    = free & ~credit_one_q;
+  assign pick_kept    = lowest_one(free);
+  assign pick_taken   = lowest_one(free_left);
+  assign used_kept    = entries_used_q - 6'(credit_return) - 6'(completion_q.valid);
+  assign credits_kept = credits_free + 6'(credit_return) + 6'(completion_q.valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,14 +118,25 @@ module tsc_tracker #(
       entries_used_q <= '0;
       credit_valid_q <= 1'b1;
       credit_entry_q <= '0;
+      credit_one_q   <= ENTRIES'(1);
       start_valid_q  <= 1'b0;
       done_valid_q   <= 1'b0;
     end else begin
-      free           <= free_next;
-      credits_free   <= credits_free - 6'(credit_take) + 6'(credit_return) + 6'(completion_q.valid);
-      entries_used_q <= 6'(ENTRIES) - count_ones(free_next);
-      credit_valid_q <= credit_any;
-      credit_entry_q <= credit_pick;
+      if (credit_take) begin
+        free           <= free_taken;
+        credits_free   <= credits_kept - 6'd1;
+        entries_used_q <= used_kept + 6'd1;
+        credit_valid_q <= free_left != '0;
+        credit_entry_q <= index_of(pick_taken);
+        credit_one_q   <= pick_taken;
+      end else begin
+        free           <= free_kept;
+        credits_free   <= credits_kept;
+        entries_used_q <= used_kept;
+        credit_valid_q <= free != '0;
+        credit_entry_q <= index_of(pick_kept);
+        credit_one_q   <= pick_kept;
+      end
       start_valid_q  <= start_valid;
       done_valid_q   <= mc_done_valid && mc_done_ready;
     end
@@ -140,7 +162,8 @@ module tsc_tracker #(
   logic [ENTRIES-1:0] writing;
   logic [ENTRIES-1:0] req_pending;
   logic [ENTRIES-1:0] issued;
-  logic [ENTRIES-1:0] done_pending;
+  logic [ENTRIES-1:0] expecting;
+  logic [ENTRIES-1:0] finished;
   logic [5:0]         arrived [ENTRIES];
   logic [5:0]         gone [ENTRIES];
   logic [9:0]         tensor [ENTRIES];
@@ -161,7 +184,7 @@ module tsc_tracker #(
 
   // look up the entry table
   always_comb begin
-    info.expect_fill = filling[info_entry] && issued[info_entry] && (arrived[info_entry] < 6'(BEATS));
+    info.expect_fill = expecting[info_entry];
     info.tensor      = tensor[info_entry];
     info.slice       = slice[info_entry];
     info.l2_slice    = l2_slice[info_entry];
@@ -174,56 +197,54 @@ module tsc_tracker #(
     read_info.mask        = mask[read_entry];
   end
 
-  // issue requests
-  logic [4:0] req_pick;
-  logic       req_any;
-  logic       req_load;
-  logic       req_taken;
+  // issue requests, lowest entry first
+  logic [ENTRIES-1:0] req_one;
+  logic               req_load;
+  logic               req_taken;
+  logic [9:0]         req_tensor;
+  logic [11:0]        req_slice;
+  logic [11:0]        req_l2_slice;
 
-  always_comb begin
-    req_pick = '0;
-    req_any  = 1'b0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (req_pending[i]) begin
-        req_pick = 5'(i);
-        req_any  = 1'b1;
-      end
-    end
-  end
-
+  assign req_one   = lowest_one(req_pending);
   assign req_taken = req_valid_q && mc_req_ready;
-  assign req_load  = !req_valid_q && req_any && !flushing;
+  assign req_load  = !req_valid_q && req_pending != '0 && !flushing;
 
-  // find this cycle's completions
-  logic               gone_last;
+  // Finished entries wait one cycle in a register, and the completion bus takes the lowest of them.
+  // This keeps the beat departure from the fill path off the completion select.
+  logic [ENTRIES-1:0] stored_one;
+  logic [ENTRIES-1:0] gone_one;
+  logic [ENTRIES-1:0] gone_last;
   logic               done_ok;
   logic               done_error;
-  logic [ENTRIES-1:0] finish;
-  logic [4:0]         finish_pick;
+  logic [ENTRIES-1:0] finish_one;
   logic               finish_any;
 
-  assign gone_last  = beat_gone && (gone[beat_gone_entry] == 6'(BEATS - 1));
+  assign stored_one = decode(beat_stored, info_entry);
+  assign gone_one   = decode(beat_gone, beat_gone_entry);
   assign done_ok    = done_valid_q && !flushing && writing[done_entry_q] && issued[done_entry_q]
-                      && !done_pending[done_entry_q];
+                      && !finished[done_entry_q];
   assign done_error = done_valid_q && !flushing && !done_ok;
+  assign finish_one = lowest_one(finished);
+  assign finish_any = finished != '0;
 
   always_comb begin
-    finish = done_pending;
-    if (gone_last)
-      finish[beat_gone_entry] = 1'b1;
-    if (done_ok)
-      finish[done_entry_q] = 1'b1;
+    for (int i = 0; i < ENTRIES; i++)
+      gone_last[i] = gone_one[i] && gone[i] == 6'(BEATS - 1);
   end
 
-  // put the lowest finished entry on the completion bus
+  // select the payloads by one-hot AND-OR
+  logic [11:0] finish_l2_slice;
+
   always_comb begin
-    finish_pick = '0;
-    finish_any  = 1'b0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (finish[i]) begin
-        finish_pick = 5'(i);
-        finish_any  = 1'b1;
-      end
+    req_tensor      = '0;
+    req_slice       = '0;
+    req_l2_slice    = '0;
+    finish_l2_slice = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      req_tensor      = req_tensor | ({10{req_one[i]}} & tensor[i]);
+      req_slice       = req_slice | ({12{req_one[i]}} & slice[i]);
+      req_l2_slice    = req_l2_slice | ({12{req_one[i]}} & l2_slice[i]);
+      finish_l2_slice = finish_l2_slice | ({12{finish_one[i]}} & l2_slice[i]);
     end
   end
 
@@ -232,25 +253,15 @@ module tsc_tracker #(
   logic [ENTRIES-1:0] writing_next;
   logic [ENTRIES-1:0] req_pending_next;
   logic [ENTRIES-1:0] issued_next;
-  logic [ENTRIES-1:0] done_pending_next;
+  logic [ENTRIES-1:0] expecting_next;
+  logic [ENTRIES-1:0] finished_next;
 
   always_comb begin
-    filling_next      = filling;
-    writing_next      = writing;
-    req_pending_next  = req_pending;
-    issued_next       = issued;
-    done_pending_next = finish;
-
-    if (req_taken)
-      issued_next[req_entry_q] = 1'b1;
-    if (req_load)
-      req_pending_next[req_pick] = 1'b0;
-
-    if (finish_any) begin
-      done_pending_next[finish_pick] = 1'b0;
-      filling_next[finish_pick]      = 1'b0;
-      writing_next[finish_pick]      = 1'b0;
-    end
+    filling_next     = filling & ~finish_one;
+    writing_next     = writing & ~finish_one;
+    req_pending_next = req_pending & ~(req_load ? req_one : '0);
+    issued_next      = issued | decode(req_taken, req_entry_q);
+    finished_next    = (finished & ~finish_one) | gone_last | decode(done_ok, done_entry_q);
 
     if (start_valid_q) begin
       filling_next[start_q.entry]     = !start_q.write;
@@ -258,6 +269,11 @@ module tsc_tracker #(
       req_pending_next[start_q.entry] = 1'b1;
       issued_next[start_q.entry]      = 1'b0;
     end
+
+    // a beat stored on this edge leaves room for one fewer
+    for (int i = 0; i < ENTRIES; i++)
+      expecting_next[i] = filling_next[i] && issued_next[i]
+                          && (stored_one[i] ? arrived[i] < 6'(BEATS - 1) : arrived[i] < 6'(BEATS));
   end
 
   always_ff @(posedge gclk) begin
@@ -266,34 +282,40 @@ module tsc_tracker #(
       writing          <= '0;
       req_pending      <= '0;
       issued           <= '0;
-      done_pending     <= '0;
+      expecting        <= '0;
+      finished         <= '0;
       req_valid_q      <= 1'b0;
       completion_q     <= '0;
+      completion_one_q <= '0;
       fill_done_q      <= 1'b0;
       writeback_done_q <= 1'b0;
       error_q          <= 1'b0;
       busy_q           <= 1'b0;
     end else begin
-      filling      <= filling_next;
-      writing      <= writing_next;
-      req_pending  <= req_pending_next;
-      issued       <= issued_next;
-      done_pending <= done_pending_next;
+      filling     <= filling_next;
+      writing     <= writing_next;
+      req_pending <= req_pending_next;
+      issued      <= issued_next;
+      expecting   <= expecting_next;
+      finished    <= finished_next;
 
       if (req_load)
         req_valid_q <= 1'b1;
       else if (req_taken)
         req_valid_q <= 1'b0;
 
-      completion_q.valid <= finish_any;
-      completion_q.write <= writing[finish_pick];
-      completion_q.l2_slice <= l2_slice[finish_pick];
-      fill_done_q      <= finish_any && filling[finish_pick];
-      writeback_done_q <= finish_any && writing[finish_pick];
-      error_q          <= done_error;
+      completion_q.valid    <= finish_any;
+      completion_q.write    <= (writing & finish_one) != '0;
+      completion_q.l2_slice <= finish_l2_slice;
+      completion_one_q      <= finish_one;
+      fill_done_q           <= (filling & finish_one) != '0;
+      writeback_done_q      <= (writing & finish_one) != '0;
+      error_q               <= done_error;
 
-      busy_q <= (|filling_next) || (|req_pending_next) || (|done_pending_next) || finish_any || done_error
-                || (req_load || (req_valid_q && !req_taken));
+      // A request taken on this edge keeps the gate open one more cycle, which keeps the ready pin
+      // off this term.
+      busy_q <= filling_next != '0 || req_pending_next != '0 || finished_next != '0 || finish_any || done_error
+                || req_load || req_valid_q;
     end
   end
 
@@ -311,22 +333,20 @@ module tsc_tracker #(
         arrived[i] <= '0;
         gone[i]    <= '0;
       end else begin
-        if (beat_stored && info_entry == 5'(i))
+        if (stored_one[i])
           arrived[i] <= arrived[i] + 6'd1;
-        if (beat_gone && beat_gone_entry == 5'(i))
+        if (gone_one[i])
           gone[i] <= gone[i] + 6'd1;
       end
     end
 
     if (req_load) begin
-      req_write_q    <= writing[req_pick];
-      req_tensor_q   <= tensor[req_pick];
-      req_slice_q    <= slice[req_pick];
-      req_l2_slice_q <= l2_slice[req_pick];
-      req_entry_q    <= req_pick;
+      req_write_q    <= (writing & req_one) != '0;
+      req_tensor_q   <= req_tensor;
+      req_slice_q    <= req_slice;
+      req_l2_slice_q <= req_l2_slice;
+      req_entry_q    <= index_of(req_one);
     end
-
-    completion_entry_q <= finish_pick;
   end
 
   assign mc_req_valid    = req_valid_q;
@@ -342,7 +362,7 @@ module tsc_tracker #(
   assign mc_error_event       = error_q;
 
   // open the gate for a start or a done waiting in the ungated registers
-  assign gate_enable = rst || start_valid_q || done_valid_q || busy_q;
+  assign gate_enable = start_valid_q || done_valid_q || busy_q;
 
   // Checks
 
@@ -350,6 +370,8 @@ module tsc_tracker #(
     if (!rst) begin
       assert (int'(credits_free) + int'(entries_used) == ENTRIES)
         else $error("tracker credits: %0d free + %0d used is not %0d", credits_free, entries_used, ENTRIES);
+      assert (int'(entries_used) == ENTRIES - $countones(free))
+        else $error("tracker counts %0d used but %0d entries are not free", entries_used, ENTRIES - $countones(free));
       assert (!credit_take || credit_valid)
         else $error("tracker credit taken while none is free");
       assert (!credit_return || !free[credit_return_entry])
