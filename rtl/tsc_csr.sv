@@ -46,22 +46,28 @@ module tsc_csr #(
   logic        rsp_valid_q;
   csr_rsp_t    rsp_q;
 
-  // count this cycle's events
-  logic [31:0] step [COUNTERS];
+  // Register the event counts and interrupt causes first, because they come from every unit and the
+  // counter adders leave no time for the wires. Every event is counted one cycle later.
+  logic [3:0] step_q [COUNTERS];
+  logic [6:0] cause_q;
 
-  assign step[0] = 32'(events.hit);
-  assign step[1] = 32'(events.miss);
-  assign step[2] = 32'(events.fill_done);
-  assign step[3] = 32'(events.writeback_done);
-  assign step[4] = 32'(events.set_full);
-  assign step[5] = 32'(events.desc_error) + 32'(events.consume_error) + 32'(events.req_errors) + 32'(events.mc_errors);
-  assign step[6] = 32'(events.expiry);
-
-  // interrupt causes this cycle
-  logic [6:0] cause;
-
-  assign cause = {events.mc_error, events.req_error, events.desc_error, events.count_overflow, events.expiry,
-                  events.consume_error, events.set_full};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < COUNTERS; i++)
+        step_q[i] <= '0;
+      cause_q <= '0;
+    end else begin
+      step_q[0] <= 4'(events.hit);
+      step_q[1] <= 4'(events.miss);
+      step_q[2] <= 4'(events.fill_done);
+      step_q[3] <= 4'(events.writeback_done);
+      step_q[4] <= 4'(events.set_full);
+      step_q[5] <= 4'(events.desc_error) + 4'(events.consume_error) + 4'(events.req_errors) + 4'(events.mc_errors);
+      step_q[6] <= 4'(events.expiry);
+      cause_q   <= {events.mc_error, events.req_error, events.desc_error, events.count_overflow, events.expiry,
+                    events.consume_error, events.set_full};
+    end
+  end
 
   // decode the access
   logic        write;
@@ -102,7 +108,7 @@ module tsc_csr #(
       irq_status_next = irq_status & ~req.wdata[6:0];
     if (write && req.word == WORD_IRQ_ENABLE)
       irq_enable_next = req.wdata[6:0];
-    irq_status_next = irq_status_next | cause;
+    irq_status_next = irq_status_next | cause_q;
   end
 
   always_ff @(posedge clk) begin
@@ -125,12 +131,12 @@ module tsc_csr #(
       irq_enable <= irq_enable_next;
       irq_q      <= |(irq_status_next & irq_enable_next);
 
-      // restart a written counter at this cycle's events
+      // restart a written counter at this cycle's increment
       for (int i = 0; i < COUNTERS; i++) begin
         if (write && req.word == WORD_CNT_HIT + 10'(i))
-          count[i] <= step[i];
+          count[i] <= 32'(step_q[i]);
         else
-          count[i] <= count[i] + step[i];
+          count[i] <= count[i] + 32'(step_q[i]);
       end
 
       rsp_valid_q <= req_valid;
