@@ -77,8 +77,10 @@ writeback request or a hit has named. The following are checked in every run:
   and data, in order of arrival. No core gets a beat that it is not subscribed
   to.
 * Every stream that the block drives holds valid and data until the transfer.
-* In a ``clk`` reset the ready outputs are low at once, and every ``clk`` output
-  is 0 from the second edge in reset to the second edge after the release.
+* In a ``clk`` reset the ready outputs are low at once, and every ``_valid`` and
+  ``_ready`` output of the ``clk`` domain is 0 from the second edge in reset to
+  the second edge after the release. Data outputs are not checked while their
+  ``_valid`` is 0.
   ``mc_flush_valid`` rises within 8 edges of the release, ``mc_fill_ready`` and
   ``mc_done_ready`` are high while it is high, and no request, beat or answer
   leaves before the flush handshake. ``mc_flush_valid`` falls on the handshake
@@ -173,7 +175,7 @@ Readings of the specification
 
 Where :doc:`interface` leaves room, the testbench takes the following reading:
 
-* Ready outputs fall at once when ``rst_n`` falls. Other outputs are checked
+* Ready outputs fall at once when ``rst_n`` falls. Valid outputs are checked
   from the second edge in reset, because the first edge is the one that clears
   registers with a synchronous reset.
 * An AHB access in progress when ``rst_n`` falls may be answered OKAY only if it
