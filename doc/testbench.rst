@@ -30,128 +30,103 @@ minutes and the twelve runs together take about one second.
 Models
 ------
 
-================  ===========================  ==================================================
-Model             File                         Behaviour
-================  ===========================  ==================================================
-Memory            ``tests/tb_mem_ctrl.sv``     Takes fill and writeback requests, with random
-controller                                     ``mc_req_ready``. Returns the 16 beats of a fill in
-                                               a random order after a random latency, interleaved
-                                               with other entries. Beat data is a fixed function
-                                               of tensor, slice and beat. Answers a writeback on
-                                               ``mc_done`` after a random latency. After a ``clk``
-                                               reset it keeps delivering what was in flight, then
-                                               answers the flush. Beats and dones can be held, and
-                                               beats and dones that no entry expects can be sent.
-L2                ``tests/tb_kasese_tsc.sv``   65,536 beats written through ``l2w``, with random
-                                               ``l2w_ready`` in some runs.
-Cores             ``tests/tb_kasese_tsc.sv``   A request queue per core with tags taken from the
-                                               free ones, and answer and fill readys that can be
-                                               random, held low or always high.
-AHB master        ``tests/tb_ahb_master.sv``   Pipelined AHB-Lite master. Idle cycles carry IDLE
-                                               transfers or transfers to another slave.
-================  ===========================  ==================================================
+==.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
 
-Checks in every run
--------------------
+   * - Run
+     - What it does
+     - Rows
+   * - workload
+     - 16 fetch tensors with a produce and a scratch tensor and lookups from
+       every core, then reuse, descriptors entering as the layer advances,
+       consumes, writebacks and lookups of everything under random
+       back-pressure on every stream, then an idle window of 1,200 cycles.
+       Prints ``fill_cycles_per_slice`` over 128 slices of saturated fill and
+       the busy and idle windows for power.
+     - R16 (8 banks only)
+   * - lookup_rate
+     - Four cores look up bank 0 back to back (hits and misses). Prints
+       ``bank_lookups_per_cycle`` over 512 cycles. Then prefetch, produce and
+       scratch allocation under the same load.
+     - R12
+   * - latency
+     - One beat with every destination ready, then each other beat alone, then
+       a slice with cores 1 and 3 out of ``CTRL.CORES``. Prints
+       ``fill_latency_cycles`` and checks 4 at every destination.
+     -
+   * - reset_clk
+     - Six ``clk`` resets (40, 1 and 4 cycles, after odd and even access
+       counts) in mid-traffic with fills, a release with writebacks, lookups
+       and an AHB write in progress, core 3 quiet in three of them. Requests on
+       every stream in the first cycle after each reset, among them a
+       descriptor for the tensor whose release was cut. Old beats and dones
+       arrive during every flush and are dropped, no register write is
+       replayed, and the old tensors are gone.
+     - R7, R8, R9, R10
+   * - reset_hclk
+     - Nine ``hresetn`` pulses of 1 to 4 cycles cutting a counter clear, a read
+       or a ``CTRL`` write, with hit and fill traffic on ``clk``. An access in
+       the first ``hclk`` cycle after each reset must return ``ID``. Each cut
+       access takes effect at most once.
+     - S6
+   * - regs
+     - Reset values, read-only and unlisted bits, ERROR for every bad size and
+       address with no effect, back-to-back accesses, W1C, counter clear,
+       ``ahb_irq``, descriptor, request, consume and controller errors, tracker
+       entries, and the initializing and flushing bits.
+     -
+   * - set_conflict
+     - Consecutive lookups of one set from six tensor pairs of every kind mix,
+       a 512-slice tensor with a three-tensor layer, a slice waiting for a full
+       set (``STATUS``, ``SET_FULL``, the queue behind it blocked), and ten
+       races of a release walk or a writeback done against the full answer.
+     - R1, R4, S4
+   * - park
+     - The completion of a fill moved from 10 cycles before to 7 after busy
+       lookups from every core, valid lookups passing busy ones in the same
+       bank, twelve core lookups and a reuse on one busy slice, and answer
+       stalls on core 0 while pairs of allocations share a set.
+     - R2, R6, R12, S1
+   * - credits
+     - A lone 64-slice produce tensor and three scratch tensors ahead of fetch
+       tensors, 40 reuses, and 64 writebacks beside new fills.
+     - R5
+   * - quiet_core
+     - Each core sends one lookup and goes quiet through its own fill, silent
+       subscribers, slow cores, and a stalled core holding at most 64 beats.
+     - R3
+   * - layers
+     - The prefetch window, late descriptors and one queued 127 layers ahead, a
+       second layer end from one core, ``CTRL.CORES`` with two cores and written
+       mid-layer, the expiry sweep, the wrap from 255 to 0 with tensors across
+       it and a reuse that extends the last-use layer, and a count overflow of
+       200 + 100 references.
+     - R11, S2, S5
+   * - release
+     - Consumes during the expansion of fetch and produce tensors, a
+       4,096-slice tensor that fills every way of L2, a consume and a
+       descriptor during its release walk, lookups and a reuse during
+       writebacks, consumes in the same and in consecutive cycles, and reuse
+       during expansion.
+     - S3
 
-The scoreboard follows descriptors, consumes, layer ends, fills and writebacks
-as the block sees them at its ports. It holds each tensor's record and each
-slice's state, and it knows the L2 slice of every slice that a fill request, a
-writeback request or a hit has named. The following are checked in every run:
+Figures
+-------
 
-* Every lookup is answered exactly once with its tag, within 4,000 cycles.
-* A hit names an L2 slice in the slice's own bank and set, the same one for as
-  long as the slice lives. No two live slices are answered with one L2 slice. A
-  fetch slice hits only after its fill has completed, and the L2 model then holds
-  its 16 beats at that L2 slice. A miss answers slice 0.
-* A lookup whose answer the specification fixes must get it: a hit for a slice of
-  a settled active tensor or a slice that is live in the model, a miss for a free
-  tensor or a slice number beyond the tensor. A lookup taken after a fill request
-  of its slice may not miss, and one taken after a writeback request may not be
-  answered before the done.
-* A fill request names a free entry and the slice's bank and set, for a fetch
-  tensor that has issued and a slice that is not live. A writeback request is
-  for a produce tensor under release, once per slice, at the slice's L2 slice.
-* Each beat taken on ``mc_fill`` leaves on ``l2w`` and on the fill stream of each
-  core in the consumer mask and in ``CTRL.CORES``, with the right address, fields
-  and data, in order of arrival. No core gets a beat that it is not subscribed
-  to.
-* Every stream that the block drives holds valid and data until the transfer.
-* In a ``clk`` reset the ready outputs are low at once, and every ``_valid`` and
-  ``_ready`` output of the ``clk`` domain is 0 from the second edge in reset to
-  the second edge after the release. Data outputs are not checked while their
-  ``_valid`` is 0.
-  ``mc_flush_valid`` rises within 8 edges of the release, ``mc_fill_ready`` and
-  ``mc_done_ready`` are high while it is high, and no request, beat or answer
-  leaves before the flush handshake. ``mc_flush_valid`` falls on the handshake
-  and stays low. ``desc_ready`` and the core request readys stay low for 128
-  cycles and until the handshake.
-* In an ``hclk`` reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` and ``ahb_irq``
-  are 0 from the second ``hclk`` edge on. Every ERROR response takes two cycles.
-* Whenever the testbench waits for the block to go idle, ``STATUS`` must show the
-  model's layer, no initializing, flushing, tracker entry or waiting slice, and
-  empty queues. Every slice of an active fetch tensor must then have been filled,
-  and every produce slice of a released tensor written back once.
-* At the end of each run, and at checkpoints within it, every counter and
-  ``IRQ_STATUS`` must equal the scoreboard's counts, and ``ahb_irq`` must follow
-  the enabled bits.
+The runs print these figures, which the sign-off reads as ``bench_NAME``:
 
-Runs
-----
-
-==============  ====================================================================  ====================
-Run             What it does                                                          Rows
-==============  ====================================================================  ====================
-workload        16 fetch tensors with a produce and a scratch tensor, lookups from    R16 (8 banks only)
-                every core, then reuse, descriptors entering as the layer advances,
-                consumes, writebacks and lookups of everything under random
-                back-pressure on every stream, then an idle window of 1,200 cycles.
-                Prints ``fill_cycles_per_slice`` over 128 slices of saturated fill
-                and the busy and idle windows for power.
-lookup_rate     Four cores look up bank 0 back to back (hits and misses). Prints      R12
-                ``bank_lookups_per_cycle`` over 512 cycles. Then prefetch,
-                produce and scratch allocation under the same load.
-latency         One beat with every destination ready, then each other beat alone,    
-                then a slice with cores 1 and 3 out of ``CTRL.CORES``. Prints
-                ``fill_latency_cycles`` and checks 4 at every destination.
-reset_clk       Six ``clk`` resets (40, 1 and 4 cycles, after odd and even access     R7, R8, R9, R10
-                counts) in mid-traffic with fills, writebacks, lookups and an AHB
-                write in progress. Requests on every stream in the first cycle
-                after each reset, old beats and dones delivered during the flush,
-                no replayed register write, the old tensors gone.
-reset_hclk      Nine ``hresetn`` pulses of 1 to 4 cycles cutting a counter clear,     S6
-                a read or a ``CTRL`` write, with hit and fill traffic on ``clk``.
-                An access in the first ``hclk`` cycle after each reset must return
-                ``ID``. Each cut access takes effect at most once.
-regs            Reset values, read-only and unlisted bits, ERROR for every bad size
-                and address with no effect, back-to-back accesses, W1C, counter
-                clear, ``ahb_irq``, descriptor, request, consume and controller
-                errors, tracker entries and the initializing and flushing bits.
-set_conflict    Consecutive lookups of one set from six tensor pairs of every kind    R1, R4, S4
-                mix, a 512-slice tensor with a three-tensor layer, a slice waiting
-                for a full set (``STATUS``, ``SET_FULL``, the queue behind it
-                blocked), and ten races of a release walk or a writeback done
-                against the full answer.
-park            The completion of a fill moved from before to after busy lookups     R2, R6, R12, S1
-                from every core, valid lookups passing busy ones in the same bank,
-                twelve core lookups and a reuse on one busy slice, and answer
-                stalls on core 0 while pairs of allocations share a set.
-credits         A lone 64-slice produce tensor and three scratch tensors before       R5
-                fetch tensors, 40 reuses, 64 writebacks beside new fills.
-quiet_core      Each core sends one lookup and goes quiet through its own fill,       R3
-                silent subscribers, slow cores, and a stalled core holding at most
-                64 beats.
-layers          The prefetch window, late descriptors, a second layer end from one    R11, S2, S5
-                core, ``CTRL.CORES`` with two cores and written mid-layer, the
-                expiry sweep, the wrap from 255 to 0 with tensors across it and a
-                reuse that extends the last-use layer, and a count overflow of
-                200 + 100 references.
-release         Consumes during the expansion of fetch and produce tensors, a         S3
-                4,096-slice tensor that fills every way of L2, a consume and a
-                descriptor during its release walk, lookups and a reuse during
-                writebacks, consumes in the same and consecutive cycles, and reuse
-                during expansion.
-==============  ====================================================================  ====================
+==========================  ============  ===========  ===========================
+Figure                      Run           Goal         Measured on the current RTL
+==========================  ============  ===========  ===========================
+``fill_cycles_per_slice``   workload      at most 16   16.0
+``bank_lookups_per_cycle``  lookup_rate   at least 1   1.0
+``fill_latency_cycles``     latency       at most 5    4
+``load_start_ns``,          workload                   the saturated fill window
+``load_end_ns``                                        of 128 slices
+``idle_start_ns``,          workload                   1,200 idle cycles at the end
+``idle_end_ns``
+==========================  ============  ===========  ===========================
 
 Review rows not covered
 -----------------------
