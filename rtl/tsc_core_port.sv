@@ -235,12 +235,17 @@ module tsc_core_port #(
     end
   end
 
+  // The ready pin comes late and drives every bit of the stage, so it only enables the output
+  // register. Each answer is also written to the spare slot at the tail, which is free or being
+  // popped on the same edge, and counts as held only when it was not taken straight to the output.
+  response_t rsp_next;
+
+  assign rsp_next = rsp_held != 3'd0 ? rsp_spare[rsp_first] : rsp_in;
+
   always_ff @(posedge gclk) begin
-    if (rsp_pop)
-      rsp_q <= rsp_spare[rsp_first];
-    else if (rsp_advance && answer_taken)
-      rsp_q <= rsp_in;
-    if (rsp_push)
+    if (rsp_advance && (rsp_held != 3'd0 || answer_taken))
+      rsp_q <= rsp_next;
+    if (answer_taken)
       rsp_spare[rsp_first + rsp_held[1:0]] <= rsp_in;
   end
 
@@ -293,12 +298,15 @@ module tsc_core_port #(
     end
   end
 
+  // keep the ready pin to the output register enable, as for answers
+  beat_t fill_next;
+
+  assign fill_next = fill_held != 2'd0 ? fill_spare[fill_first] : fill_in;
+
   always_ff @(posedge gclk) begin
-    if (fill_pop)
-      fill_q <= fill_spare[fill_first];
-    else if (fill_advance && beat_valid)
-      fill_q <= fill_in;
-    if (fill_push)
+    if (fill_advance && (fill_held != 2'd0 || beat_valid))
+      fill_q <= fill_next;
+    if (beat_valid)
       fill_spare[fill_first ^ fill_held[0]] <= fill_in;
   end
 
