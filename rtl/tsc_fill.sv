@@ -123,6 +123,32 @@ module tsc_fill #(
     end
   end
 
+  // Keep the head slot in registers, so the read decision and the table lookup for the head start
+  // from flops instead of a 64-way select. The slot after the head is selected ahead, and a beat
+  // stored into the head's place on this edge goes straight in.
+  logic [4:0] head_entry_q;
+  logic [4:0] head_beat_q;
+  logic [3:0] head_mask_q;
+  logic [6:0] after_ptr;
+  logic       store_at_head;
+  logic       store_at_after;
+
+  assign after_ptr      = read_ptr + 7'd1;
+  assign store_at_head  = store && write_ptr == read_ptr;
+  assign store_at_after = store && write_ptr == after_ptr;
+
+  always_ff @(posedge gclk) begin
+    if (read ? store_at_after : store_at_head) begin
+      head_entry_q <= in_entry_q;
+      head_beat_q  <= in_beat_q;
+      head_mask_q  <= info.mask & cores_enabled;
+    end else if (read) begin
+      head_entry_q <= slot_entry[after_ptr[5:0]];
+      head_beat_q  <= slot_beat[after_ptr[5:0]];
+      head_mask_q  <= slot_mask[after_ptr[5:0]];
+    end
+  end
+
   // Destination credits, L2 first
 
   logic [1:0]       credits [DESTS];
@@ -134,8 +160,8 @@ module tsc_fill #(
 
   assign credit_back = {core_credit, l2_taken_q};
   assign head_valid  = read_ptr != write_ptr;
-  assign head_dests  = {slot_mask[read_ptr[5:0]], 1'b1};
-  assign read_entry  = slot_entry[read_ptr[5:0]];
+  assign head_dests  = {head_mask_q, 1'b1};
+  assign read_entry  = head_entry_q;
 
   // read the head beat when every destination it goes to has room
   always_comb begin
@@ -247,7 +273,7 @@ module tsc_fill #(
       out_tensor_q   <= read_info.tensor;
       out_slice_q    <= read_info.slice;
       out_l2_slice_q <= read_info.l2_slice;
-      out_beat_q     <= slot_beat[read_ptr[5:0]];
+      out_beat_q     <= head_beat_q;
     end
     if (retire)
       gone_entry_q <= slot_entry[retire_ptr[5:0]];
