@@ -5,16 +5,11 @@ import argparse
 import glob
 import os
 import re
-import subprocess
 import sys
-import time
 
-LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
-VT_FLAVOURS = ["RVT", "LVT", "SLVT"]
-PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-CLOCK_GATE = re.compile(r"^ICG")
+import gate_sim
+
 PEEKS = 20
-SETTLE_SHIFTS = 4
 
 
 def say(message):
@@ -22,26 +17,7 @@ def say(message):
 
 
 def stop(message):
-    say("FAIL " + message)
-    sys.exit(1)
-
-
-def run(command, log_path, timeout, what):
-    start = time.time()
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        stop("%s did not finish within %d s, see %s" % (what, timeout, log_path))
-    except OSError as error:
-        stop("cannot start %s: %s" % (what, error))
-    if result.returncode != 0:
-        with open(log_path) as log:
-            tail = log.read().splitlines()[-15:]
-        for line in tail:
-            print("    " + line)
-        stop("%s exited with %d, see %s" % (what, result.returncode, log_path))
-    say("%s took %.0f s" % (what, time.time() - start))
+    gate_sim.fail_and_exit("scan_shift", message)
 
 
 def read_chains(path):
@@ -60,23 +36,6 @@ def read_chains(path):
             else:
                 stop("%s line %d cannot be read: %s" % (path, number, line.rstrip()))
     return chains
-
-
-def read_netlist(path):
-    # Take each instance's master and pin connections from a flat netlist that write_verilog wrote
-    instances = {}
-    with open(path) as netlist:
-        text = netlist.read()
-    if not re.search(r"^module kasese_tsc\b", text, re.M):
-        stop("%s holds no module kasese_tsc" % path)
-    pattern = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
-    for match in pattern.finditer(text):
-        master, name, body = match.groups()
-        if master in ("module", "input", "output", "wire", "assign", "inout"):
-            continue
-        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body))
-        instances[name.lstrip("\\")] = (master, pins)
-    return instances
 
 
 def check_listing(chains, domains, instances):
@@ -114,50 +73,6 @@ def check_listing(chains, domains, instances):
     return len(seen)
 
 
-def write_cell_models(build, lib_dir, masters):
-    # Build models from the typical Liberty of every Vt, and add what read_liberty leaves out
-    libs = []
-    for group in LIBRARY_GROUPS:
-        for vt in VT_FLAVOURS:
-            found = sorted(glob.glob(os.path.join(lib_dir, "asap7sc7p5t_%s_%s_TT_nldm_*.lib*" % (group, vt))))
-            found = [path for path in found if "250407" not in path]
-            if not found:
-                stop("no typical %s %s Liberty in %s" % (group, vt, lib_dir))
-            libs.append(found[0])
-    lib_copies = os.path.join(build, "liberty")
-    os.makedirs(lib_copies, exist_ok=True)
-    script = ""
-    for path in libs:
-        copy = os.path.join(lib_copies, os.path.basename(path).replace(".gz", ""))
-        if not os.path.exists(copy):
-            reader = ["zcat", path] if path.endswith(".gz") else ["cat", path]
-            with open(copy, "w") as out:
-                subprocess.run(reader, stdout=out, check=True)
-        script += "read_liberty -ignore_miss_func %s; " % copy
-    cells = os.path.join(build, "cells.v")
-    script += "write_verilog -noattr %s" % cells
-    run(["yosys", "-q", "-p", script], os.path.join(build, "cells.log"), 300, "cell models")
-
-    with open(cells) as models:
-        modelled = set(re.findall(r"^module (\S+?)\s*\(", models.read(), re.M))
-    extra = []
-    for master in sorted(masters):
-        if master in modelled:
-            continue
-        if CLOCK_GATE.match(master):
-            extra += ["module %s (input CLK, input ENA, input SE, output GCLK);" % master,
-                      "  reg open;",
-                      "  always @* if (!CLK) open = ENA | SE;",
-                      "  assign GCLK = CLK & open;",
-                      "endmodule", ""]
-        elif PHYSICAL_ONLY.match(master):
-            extra += ["module %s;" % master, "endmodule", ""]
-    extra_path = os.path.join(build, "extra_cells.v")
-    with open(extra_path, "w") as out:
-        out.write("\n".join(extra))
-    return [cells, extra_path], modelled
-
-
 def write_peek(build, chains):
     # Read every chain's flops in listed order, first flop leftmost
     lines = ["task automatic peek_chains(input int shift);"]
@@ -166,8 +81,10 @@ def write_peek(build, chains):
                           for position, flop in enumerate(chain["flops"]))
         lines.append('  $display("PEEK %%0d %d %%b", shift, {%s});' % (chain["index"], names))
     lines.append("endtask")
-    with open(os.path.join(build, "scan_peek.svh"), "w") as out:
+    path = os.path.join(build, "scan_peek.svh")
+    with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
+    return path
 
 
 def find_delay(inputs, outputs, parity, shifts):
@@ -186,8 +103,7 @@ def main():
     parser.add_argument("--bench", default="tests/scan_shift_tb.sv")
     parser.add_argument("--macros", nargs="*", default=sorted(glob.glob("rtl/macros/fake*.sv")),
                         help="SRAM models")
-    parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                          "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--lib-dir", default=gate_sim.default_lib_dir())
     parser.add_argument("--domains", default="clk=31,hclk=1", help="chains on each clock")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each of build and run")
@@ -207,40 +123,27 @@ def main():
     # read the listing and the netlist
     say("reading %s and %s" % (args.chains, args.netlist))
     chains = read_chains(args.chains)
-    instances = read_netlist(args.netlist)
+    instances = gate_sim.read_netlist(args.netlist)
     flops = check_listing(chains, domains, instances)
     lengths = [chain["length"] for chain in chains]
     say("%d instances, %d chains of %d to %d flops, %d flops in all"
         % (len(instances), len(chains), min(lengths), max(lengths), flops))
 
-    # models of every master in the netlist
+    # models of every master in the netlist, and the flop readings in listed order
     masters = {master for master, pins in instances.values()}
-    models, modelled = write_cell_models(build, args.lib_dir, masters)
-    for path in args.macros:
-        with open(path) as model:
-            modelled |= set(re.findall(r"^module (\w+)", model.read(), re.M))
-    missing = sorted(master for master in masters
-                     if master not in modelled and not CLOCK_GATE.match(master) and not PHYSICAL_ONLY.match(master))
-    if missing:
-        stop("no model for %s" % ", ".join(missing))
-    write_peek(build, chains)
+    models = gate_sim.write_cell_models(build, args.lib_dir, masters, args.macros, say)
+    peek = write_peek(build, chains)
 
     # build and run
-    obj = os.path.join(build, "obj")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING",
-               "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps",
-               "--top-module", "scan_shift_tb", "-Mdir", obj, "-j", str(args.threads), "-I" + build,
-               os.path.abspath(args.bench), os.path.abspath(args.netlist)] + models + \
-              [os.path.abspath(path) for path in args.macros]
-    say("building the simulation in %s" % obj)
-    run(command, os.path.join(build, "build.log"), args.timeout, "build")
-
-    shifts = max(lengths) + PEEKS + SETTLE_SHIFTS + 40
+    sources = [os.path.abspath(args.bench), os.path.abspath(args.netlist)] + models
+    binary = gate_sim.verilate(build, "scan_shift_tb", sources, ["-Wno-PINMISSING", "-I" + build],
+                               args.threads, args.timeout, say, inputs=[peek])
+    shifts = max(lengths) + 3 * PEEKS
     peek_from = shifts - PEEKS
     log_path = os.path.join(build, "run.log")
     say("shifting %d times, reading the flops on the last %d" % (shifts, PEEKS))
-    run([os.path.join(obj, "Vscan_shift_tb"), "+verilator+rand+reset+2", "+verilator+seed+%d" % args.seed,
-         "+shifts=%d" % shifts, "+peek_from=%d" % peek_from], log_path, args.timeout, "run")
+    gate_sim.run([binary, "+verilator+rand+reset+2", "+verilator+seed+%d" % args.seed,
+                  "+shifts=%d" % shifts, "+peek_from=%d" % peek_from], log_path, args.timeout, "run", say)
 
     # gather scan_in and scan_out of each shift, and the flops of the last shifts
     inputs = [[] for _ in chains]
@@ -321,4 +224,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except gate_sim.Failure as error:
+        stop(str(error))
