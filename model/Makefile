@@ -14,9 +14,9 @@ BANK = DEADLOCK=off $(RUN) $(MODEL)/bank_pipeline.m
 SLICE_LIVENESS = RESETS=0 BOTH_CORES=false CHECK_LIVENESS=true
 BANK_LIVENESS = SOURCES=3 PARK_SLOTS=2 CHECK_LIVENESS=true
 
-.PHONY: model model-slice model-bank model-faults model-cases
+.PHONY: model model-slice model-bank model-faults model-cases reference
 
-model: model-slice model-bank
+model: model-slice model-bank reference
 
 model-slice:
 	$(SLICE) slice_protocol pass
@@ -36,7 +36,7 @@ model-faults:
 	$(SLICE) fault_layer_gate "not active|holds its slice" FIX_LAYER_GATE=false
 	$(SLICE) fault_credit_return "free credits plus entries in use" FIX_CREDIT_RETURN=false
 	$(SLICE) fault_compiler_rule "deadlock" BREAK_COMPILER_RULE=true
-	$(SLICE) fault_release_counter_liveness "liveness property" $(SLICE_LIVENESS) FIX_RELEASE_COUNTER=false
+	DEADLOCK=off $(RUN) $(MODEL)/slice_protocol.m fault_release_counter_liveness "liveness property" $(SLICE_LIVENESS) FIX_RELEASE_COUNTER=false
 	$(BANK) fault_r1_forward "present|live way|hold one tag" CHECK_LIVENESS=false FIX_R1_FORWARD=false
 	$(BANK) fault_r2_park "waits on a fill in flight" CHECK_LIVENESS=false FIX_R2_PARK_IN_D2=false
 	$(BANK) fault_r12_grant "park slots overflow" CHECK_LIVENESS=false FIX_R12_GRANT=false
@@ -60,3 +60,21 @@ model-cases: model-faults
 	$(TRIM) $(BUILD)/fault_r2_park.log --title "bank pipeline: park slot written at the end of D3" --switch FIX_R2_PARK_IN_D2=false > $(CASES)/model_r2_park.txt
 	$(TRIM) $(BUILD)/fault_r12_grant.log --title "bank pipeline: grant while any park slot is free" --switch FIX_R12_GRANT=false > $(CASES)/model_r12_grant.txt
 	$(TRIM) $(BUILD)/fault_hold_row.log --title "bank pipeline: held D2 without the row hold register" --switch FIX_HOLD_ROW=false > $(CASES)/model_hold_row.txt
+
+# Reference model self-test, which every injected fault must make fail
+REFERENCE = python3 $(MODEL)/tsc_ref.py
+REFERENCE_FAULTS = wrong-serial wrong-window hash-placement no-overflow-hold \
+	no-release-cancel credit-leak no-retry
+
+reference:
+	mkdir -p $(BUILD)
+	$(REFERENCE) --selftest
+	@for fault in $(REFERENCE_FAULTS); do \
+	    $(REFERENCE) --selftest --inject $$fault > $(BUILD)/reference_$$fault.log; \
+	    status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -q " failed$$" $(BUILD)/reference_$$fault.log; then \
+	        echo "reference --inject $$fault: FAIL, the self-test did not fail (exit $$status)"; \
+	        exit 1; \
+	    fi; \
+	    echo "reference --inject $$fault: self-test failed as expected, $$(tail -1 $(BUILD)/reference_$$fault.log)"; \
+	done

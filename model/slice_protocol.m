@@ -224,6 +224,13 @@ begin
          & (walk.kind = FETCH | any_free_credit());
 end;
 
+-- A waiting slice holds back the rest of its tensor and every later descriptor.
+function slice_waits(): boolean;
+begin
+  return exists t: tensor_t do exists s: slice_t do
+    waiting[t][s] | retry[t][s] endexists endexists;
+end;
+
 function ready_park(): boolean;
 begin
   return exists p: park_t do park[p].lookup.valid & park[p].ready endexists;
@@ -587,6 +594,7 @@ endruleset;
 
 rule "issue descriptor"
   next_issue < LAYERS & next_issue <= current_layer() + DISTANCE & !expander.active
+  & !slice_waits()
   & life[program[next_issue].tensor].state != RELEASING
   & !(FIX_COUNT_HOLD & life[program[next_issue].tensor].state = ACTIVE
       & life[program[next_issue].tensor].count + mask_count(next_issue) > COUNT_MAX)
@@ -612,7 +620,7 @@ begin
 end;
 
 rule "expand slice"
-  expander.active & !release_issuable() & !intake_request.valid
+  expander.active & !release_issuable() & !intake_request.valid & !slice_waits()
   & ((expander.kind = PRODUCE & FIX_CREDIT_RETURN) | any_free_credit())
 ==>
 begin
