@@ -62,7 +62,8 @@ Models
        every stream in the first cycle after each reset, among them a
        descriptor for the tensor whose release was cut. Old beats and dones
        arrive during every flush and are dropped, no register write is
-       replayed, and the old tensors are gone.
+       replayed, and the old tensors are gone. Then a one-cycle reset of an
+       idle block with valid slices in every bank.
      - R7, R8, R9, R10
    * - reset_hclk
      - Nine ``hresetn`` pulses of 1 to 4 cycles cutting a counter clear, a read
@@ -84,9 +85,11 @@ Models
      - R1, R4, S4
    * - park
      - The completion of a fill moved from 10 cycles before to 7 after busy
-       lookups from every core, valid lookups passing busy ones in the same
-       bank, twelve core lookups and a reuse on one busy slice, and answer
-       stalls on core 0 while pairs of allocations share a set.
+       lookups from every core, in even and odd banks. In every bank, parked
+       lookups that stay parked while another fill in the bank completes.
+       Valid lookups passing busy ones in the same bank, twelve core lookups
+       and a reuse on one busy slice, and answer stalls on core 0 while pairs
+       of allocations share a set.
      - R2, R6, R12, S1
    * - credits
      - A lone 64-slice produce tensor and three scratch tensors ahead of fetch
@@ -99,12 +102,14 @@ Models
    * - layers
      - The prefetch window, late descriptors and one queued 127 layers ahead, a
        second layer end from one core, ``CTRL.CORES`` with two cores and written
-       mid-layer, the expiry sweep, the wrap from 255 to 0 with tensors across
-       it and a reuse that extends the last-use layer, and a count overflow of
-       200 + 100 references.
+       mid-layer, the expiry sweep with two records of one lifetime row and
+       reuses that move the last-use layer earlier or later, two records of
+       one row released by consumes in one cycle, the wrap from 255 to 0 with
+       tensors across it, and a count overflow of 200 + 100 references.
      - R11, S2, S5
    * - release
-     - Consumes during the expansion of fetch and produce tensors, a
+     - Consumes during the expansion of fetch and produce tensors, eight more
+       at moving points of the expansion with the tracker full, a
        4,096-slice tensor that fills every way of L2, a consume and a
        descriptor during its release walk, lookups and a reuse during
        writebacks, consumes in the same and in consecutive cycles, and reuse
