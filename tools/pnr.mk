@@ -44,10 +44,71 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum
 	@echo "layout: $*, log in $(LAYOUT_DIR)/$*.log"
 	@/usr/bin/time -f "layout: $* took %e s, %M KB" -o $(LAYOUT_DIR)/$*.time \
 	  $(PNR) $(STAGE_SCRIPT_$*) > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; rm -f $@; exit 1; }
-	@grep -h -E '^(floorplan|scan_swap|scan_stitch|place):' $(LAYOUT_DIR)/$*.log || true
+	@grep -h -E '^(floorplan|scan_swap|scan_stitch|place|route|eco):' $(LAYOUT_DIR)/$*.log || true
 	@cat $(LAYOUT_DIR)/$*.time
 
 .PRECIOUS: $(LAYOUT_DIR)/%.sum $(LAYOUT_DIR)/%.odb
+
+# Routing and the routed ECO
+.PHONY: route eco gds views
+
+route: $(LAYOUT_DIR)/6_route.odb
+eco: $(LAYOUT_DIR)/7_eco.odb
+
+STAGE_INPUTS_6_route = $(FLOW_COMMON) flow/route.tcl $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SDC)
+STAGE_INPUTS_7_eco = $(FLOW_COMMON) flow/eco.tcl $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SDC)
+
+STAGE_SCRIPT_6_route = flow/route.tcl
+STAGE_SCRIPT_7_eco = flow/eco.tcl
+
+$(LAYOUT_DIR)/6_route.sum: $(LAYOUT_DIR)/5_cts.odb
+$(LAYOUT_DIR)/7_eco.sum: $(LAYOUT_DIR)/6_route.odb
+$(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef: $(LAYOUT_DIR)/7_eco.odb
+
+# GDS streamed from the ECO stage's DEF
+gds: $(LAYOUT_DIR)/7_eco.gds
+
+$(LAYOUT_DIR)/7_eco.gds: $(LAYOUT_DIR)/7_eco.def flow/gds.py flow/settings.tcl
+	@echo "layout: GDS, log in $(LAYOUT_DIR)/7_eco_gds.log"
+	@/usr/bin/time -f "layout: GDS took %e s, %M KB" -o $(LAYOUT_DIR)/7_eco_gds.time \
+	  klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=kasese_tsc \
+	  > $(LAYOUT_DIR)/7_eco_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/7_eco_gds.log; rm -f $@; exit 1; }
+	@grep -h '^gds:' $(LAYOUT_DIR)/7_eco_gds.log
+	@cat $(LAYOUT_DIR)/7_eco_gds.time
+
+# Hand-off views, each Liberty file from a session with its corner alone
+VIEWS_DIR ?= build/views
+VIEW_INPUTS = $(FLOW_COMMON) flow/views.tcl $(LAYOUT_DIR)/7_eco.odb
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/kasese_tsc.,odb def gds spef)
+
+views: $(VIEWS_DIR)/kasese_tsc.lef $(VIEWS_DIR)/kasese_tsc_func.sdc $(VIEWS_DIR)/kasese_tsc_shift.sdc \
+  $(VIEWS_DIR)/kasese_tsc_ss.lib $(VIEWS_DIR)/kasese_tsc_ff.lib $(VIEW_COPIES)
+
+define view_part
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: $(1), log in $(VIEWS_DIR)/$(1).log"
+	@FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW=$(1) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/$(1).log; rm -f $@; exit 1; }
+endef
+
+$(VIEWS_DIR)/kasese_tsc.lef: $(VIEW_INPUTS)
+	$(call view_part,physical)
+
+$(VIEWS_DIR)/kasese_tsc_func.sdc: $(VIEW_INPUTS) constraints/func.sdc
+	$(call view_part,func)
+
+$(VIEWS_DIR)/kasese_tsc_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc
+	$(call view_part,shift)
+
+$(VIEWS_DIR)/kasese_tsc_ss.lib: $(VIEW_INPUTS) $(LAYOUT_DIR)/7_eco.spef $(LAYOUT_SDC)
+	$(call view_part,slow)
+
+$(VIEWS_DIR)/kasese_tsc_ff.lib: $(VIEW_INPUTS) $(LAYOUT_DIR)/7_eco.spef $(LAYOUT_SDC)
+	$(call view_part,fast)
+
+$(VIEW_COPIES): $(VIEWS_DIR)/kasese_tsc.%: $(LAYOUT_DIR)/7_eco.%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # Equivalence of the synthesized netlist, by a name free of the tool's
 .PHONY: equivalence
