@@ -9,6 +9,7 @@ PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
 .PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture
+.PHONY: check-route check-route-case
 
 all: place
 
@@ -23,8 +24,13 @@ bench:
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
 
-signoff: place
-	$(SIGNOFF)
+# Own scripts that sign-off leaves to the project, as make targets run after it
+SIGNOFF_SCRIPTS =
+
+# Every stage to the GDS, then sign-off and the own scripts; a failure of either fails the target
+signoff: gds
+	@status=0; $(SIGNOFF) -D layout=$(LAYOUT_DIR) || status=1; \
+	$(if $(strip $(SIGNOFF_SCRIPTS)),$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1;) exit $$status
 
 # Floorplan and scan targets of the placed design, and the bad case that must fail
 check-floorplan: place check-floorplan-case
@@ -40,6 +46,22 @@ check-floorplan-case:
 	@test $$(grep -c -E "orientation E|out of the listed order" $(LAYOUT_DIR)/bad_floorplan.txt) -eq 2 || \
 	  { cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check-floorplan-case: failed for other reasons"; exit 1; }
 	@echo "check-floorplan-case: failed as expected"
+
+# Route stage reports against the pending list, and the bad case that must fail
+check-route: route check-route-case
+	python3 scripts/check_route.py --results $(LAYOUT_DIR) --pending signoff/pending
+
+check-route-case:
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "check-route-case: tests/cases/bad_route must fail"
+	@if python3 scripts/check_route.py --results tests/cases/bad_route --pending tests/cases/bad_route/pending \
+	    > $(LAYOUT_DIR)/bad_route.txt 2>&1; then \
+	  cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: the bad case passed"; exit 1; fi
+	@grep '^check_route: FAIL' $(LAYOUT_DIR)/bad_route.txt
+	@test "$$(grep '^check_route: FAIL' $(LAYOUT_DIR)/bad_route.txt | cut -d' ' -f3 | tr -d ':' | tr '\n' ' ')" = \
+	  "constraints unconstrained router_drc unrouted supply_pins grid_VSS macros slack " || \
+	  { cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: failed for other reasons"; exit 1; }
+	@echo "check-route-case: failed as expected"
 
 # Picture of the placed design
 # The cells show only at a large size, so the picture is drawn at 1200 pixels and then shrunk.

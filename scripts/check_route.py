@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Routed layout check"""
+
+import argparse
+import fnmatch
+import pathlib
+import re
+import sys
+
+DESIGN = "kasese_tsc"
+
+
+def read(folder, name):
+    path = folder / name
+    if not path.is_file():
+        raise FileNotFoundError(f"{path} is missing")
+    return path.read_text()
+
+
+def number(text, pattern, source):
+    match = re.search(pattern, text, re.MULTILINE)
+    if not match:
+        raise ValueError(f"{source} has no line matching '{pattern}'")
+    return match.group(1)
+
+
+def listed(text, heading):
+    """Return the indented names under a heading line of a report."""
+    names = []
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        if line.startswith(heading):
+            for item in lines[index + 1:]:
+                if not item.startswith("  "):
+                    break
+                names.append(item.strip())
+    return names
+
+
+def pending_checks(path):
+    """Return the sign-off checks that the pending list holds open for this design."""
+    checks = set()
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        parts = fields[0].split(":")
+        if len(parts) >= 2 and fnmatch.fnmatchcase(DESIGN, parts[0]):
+            checks.add(parts[1])
+    return checks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", required=True, type=pathlib.Path, help="layout folder of the route stage")
+    parser.add_argument("--pending", required=True, type=pathlib.Path, help="signoff/pending")
+    args = parser.parse_args()
+
+    failures = []
+    passes = 0
+
+    def judge(name, fault, detail):
+        nonlocal passes
+        if fault:
+            failures.append(name)
+            print(f"check_route: FAIL {name}: {detail}", flush=True)
+        else:
+            passes += 1
+            print(f"check_route: pass {name}: {detail}", flush=True)
+
+    def run(name, step):
+        try:
+            step()
+        except (OSError, ValueError) as error:
+            judge(name, True, f"cannot be judged, {error}")
+
+    open_checks = pending_checks(args.pending)
+    print(f"check_route: {args.results}, pending checks: {' '.join(sorted(open_checks)) or 'none'}", flush=True)
+
+    # Constraints that name nothing or fail to read
+    def constraints():
+        text = read(args.results, "6_route_sdc.log")
+        messages = [line for line in text.splitlines() if re.search(r"WARNING|ERROR|Error|Warning", line)]
+        judge("constraints", messages, f"{len(messages)} messages while reading the SDC" +
+              "".join(f"\n    {line}" for line in messages[:20]))
+
+    # Endpoints that no clock reaches, and registers without a clock
+    def endpoints():
+        text = read(args.results, "6_route_constraints.rpt")
+        heading = "unconstrained endpoints without false paths:"
+        count = int(number(text, rf"^{heading} (\d+)", "6_route_constraints.rpt"))
+        names = listed(text, heading)
+        judge("unconstrained", count > 0, f"{count} endpoints" + "".join(f"\n    {name}" for name in names[:20]))
+        match = re.search(r"There (?:are|is) (\d+) unclocked register", text)
+        unclocked = int(match.group(1)) if match else 0
+        judge("unclocked", unclocked > 0, f"{unclocked} register or latch pins without a clock")
+
+    # Router violations, unless routing is pending
+    def router():
+        text = read(args.results, "6_route_drc.rpt")
+        count = len(re.findall(r"^violation type:", text, re.MULTILINE))
+        kinds = sorted(set(re.findall(r"^violation type: (.*)$", text, re.MULTILINE)))
+        held = count > 0 and "routing" in open_checks
+        judge("router_drc", count > 0 and not held,
+              f"{count} violations" + (f" ({', '.join(kinds)})" if kinds else "") +
+              (", listed as pending" if held else ""))
+
+    # Global route overflow
+    def overflow():
+        path = args.results / "6_route_congestion.rpt"
+        count = len(re.findall(r"^violation type:", path.read_text(), re.MULTILINE)) if path.is_file() else 0
+        judge("overflow", count > 0, f"{count} gcell edges over capacity")
+
+    # Layout report of the route stage
+    def layout():
+        text = read(args.results, "6_route_layout.rpt")
+        source = "6_route_layout.rpt"
+        unrouted = int(number(text, r"^unrouted nets: (\d+)", source))
+        judge("unrouted", unrouted > 0, f"{unrouted} nets" +
+              "".join(f"\n    {name}" for name in listed(text, "unrouted nets:")[:20]))
+        loose = int(number(text, r"^unconnected supply pins: (\d+)", source))
+        judge("supply_pins", loose > 0, f"{loose} supply pins on no supply net" +
+              "".join(f"\n    {name}" for name in listed(text, "unconnected supply pins:")[:20]))
+        for net in ("VDD", "VSS"):
+            state = number(text, rf"^power grid {net}: (.*)$", source)
+            judge(f"grid_{net}", state != "connected", state)
+        illegal = int(number(text, r"^macros: \d+, illegal: (\d+)", source))
+        judge("macros", illegal > 0, f"{illegal} illegal macros" +
+              "".join(f"\n    {line}" for line in listed(text, "macros:")))
+        placement = number(text, r"^placement: (.*)$", source)
+        judge("placement", placement != "legal", placement)
+        antennas = int(number(text, r"^antenna violations: (\d+)", source))
+        held = antennas > 0 and "antenna" in open_checks
+        judge("antenna", antennas > 0 and not held, f"{antennas} violations" + (", listed as pending" if held else ""))
+
+    # Slack after routing, unless slack is pending
+    def slack():
+        text = read(args.results, "6_route_timing.rpt")
+        setup = float(number(text, r"^worst slack max (\S+)", "6_route_timing.rpt"))
+        hold = float(number(text, r"^worst slack min (\S+)", "6_route_timing.rpt"))
+        negative = setup < 0 or hold < 0
+        held = negative and "slack" in open_checks
+        judge("slack", negative and not held,
+              f"setup WNS {setup:.1f} ps, hold WNS {hold:.1f} ps" + (", listed as pending" if held else ""))
+
+    for name, step in (("constraints", constraints), ("unconstrained", endpoints), ("router_drc", router),
+                       ("overflow", overflow), ("layout", layout), ("slack", slack)):
+        run(name, step)
+
+    print(f"check_route: {passes} passed, {len(failures)} failed", flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
