@@ -155,9 +155,10 @@ module kasese_tsc #(
     .rst   (gate_rst)
   );
 
-  // Force every clk output to 0 while the reset is asserted, because the
-  // output registers clear only on the next edge. Each interface has its own
-  // synchronizer beside its pins, so that the release reaches them in time.
+  // Force the valid and ready outputs low while the reset is asserted, because
+  // the output registers clear only on the next edge. Each interface has its
+  // own synchronizer beside its pins, so that the release reaches them in
+  // time. Data outputs come straight from their registers.
   logic       mc_rst;
   logic       desc_rst;
   logic       l2w_rst;
@@ -792,14 +793,14 @@ module kasese_tsc #(
   assign core_fill_ready[0] = core0_fill_ready;
   assign core0_req_ready = core_run[0] && core_req_ready[0];
   assign core0_rsp_valid = core_run[0] && core_rsp_valid[0];
-  assign core0_rsp_tag = {8{core_run[0]}} & core_rsp_tag[0];
-  assign core0_rsp_hit = core_run[0] && core_rsp_hit[0];
-  assign core0_rsp_slice = {12{core_run[0]}} & core_rsp_slice[0];
+  assign core0_rsp_tag = core_rsp_tag[0];
+  assign core0_rsp_hit = core_rsp_hit[0];
+  assign core0_rsp_slice = core_rsp_slice[0];
   assign core0_fill_valid = core_run[0] && core_fill_valid[0];
-  assign core0_fill_tensor = {10{core_run[0]}} & core_fill_tensor[0];
-  assign core0_fill_slice = {12{core_run[0]}} & core_fill_slice[0];
-  assign core0_fill_beat = {5{core_run[0]}} & core_fill_beat[0];
-  assign core0_fill_data = {256{core_run[0]}} & core_fill_data[0];
+  assign core0_fill_tensor = core_fill_tensor[0];
+  assign core0_fill_slice = core_fill_slice[0];
+  assign core0_fill_beat = core_fill_beat[0];
+  assign core0_fill_data = core_fill_data[0];
 
   assign core_req_valid[1] = core1_req_valid;
   assign core_req_data[1] = core1_req_data;
@@ -807,14 +808,14 @@ module kasese_tsc #(
   assign core_fill_ready[1] = core1_fill_ready;
   assign core1_req_ready = core_run[1] && core_req_ready[1];
   assign core1_rsp_valid = core_run[1] && core_rsp_valid[1];
-  assign core1_rsp_tag = {8{core_run[1]}} & core_rsp_tag[1];
-  assign core1_rsp_hit = core_run[1] && core_rsp_hit[1];
-  assign core1_rsp_slice = {12{core_run[1]}} & core_rsp_slice[1];
+  assign core1_rsp_tag = core_rsp_tag[1];
+  assign core1_rsp_hit = core_rsp_hit[1];
+  assign core1_rsp_slice = core_rsp_slice[1];
   assign core1_fill_valid = core_run[1] && core_fill_valid[1];
-  assign core1_fill_tensor = {10{core_run[1]}} & core_fill_tensor[1];
-  assign core1_fill_slice = {12{core_run[1]}} & core_fill_slice[1];
-  assign core1_fill_beat = {5{core_run[1]}} & core_fill_beat[1];
-  assign core1_fill_data = {256{core_run[1]}} & core_fill_data[1];
+  assign core1_fill_tensor = core_fill_tensor[1];
+  assign core1_fill_slice = core_fill_slice[1];
+  assign core1_fill_beat = core_fill_beat[1];
+  assign core1_fill_data = core_fill_data[1];
 
   assign core_req_valid[2] = core2_req_valid;
   assign core_req_data[2] = core2_req_data;
@@ -822,14 +823,14 @@ module kasese_tsc #(
   assign core_fill_ready[2] = core2_fill_ready;
   assign core2_req_ready = core_run[2] && core_req_ready[2];
   assign core2_rsp_valid = core_run[2] && core_rsp_valid[2];
-  assign core2_rsp_tag = {8{core_run[2]}} & core_rsp_tag[2];
-  assign core2_rsp_hit = core_run[2] && core_rsp_hit[2];
-  assign core2_rsp_slice = {12{core_run[2]}} & core_rsp_slice[2];
+  assign core2_rsp_tag = core_rsp_tag[2];
+  assign core2_rsp_hit = core_rsp_hit[2];
+  assign core2_rsp_slice = core_rsp_slice[2];
   assign core2_fill_valid = core_run[2] && core_fill_valid[2];
-  assign core2_fill_tensor = {10{core_run[2]}} & core_fill_tensor[2];
-  assign core2_fill_slice = {12{core_run[2]}} & core_fill_slice[2];
-  assign core2_fill_beat = {5{core_run[2]}} & core_fill_beat[2];
-  assign core2_fill_data = {256{core_run[2]}} & core_fill_data[2];
+  assign core2_fill_tensor = core_fill_tensor[2];
+  assign core2_fill_slice = core_fill_slice[2];
+  assign core2_fill_beat = core_fill_beat[2];
+  assign core2_fill_data = core_fill_data[2];
 
   assign core_req_valid[3] = core3_req_valid;
   assign core_req_data[3] = core3_req_data;
@@ -837,14 +838,14 @@ module kasese_tsc #(
   assign core_fill_ready[3] = core3_fill_ready;
   assign core3_req_ready = core_run[3] && core_req_ready[3];
   assign core3_rsp_valid = core_run[3] && core_rsp_valid[3];
-  assign core3_rsp_tag = {8{core_run[3]}} & core_rsp_tag[3];
-  assign core3_rsp_hit = core_run[3] && core_rsp_hit[3];
-  assign core3_rsp_slice = {12{core_run[3]}} & core_rsp_slice[3];
+  assign core3_rsp_tag = core_rsp_tag[3];
+  assign core3_rsp_hit = core_rsp_hit[3];
+  assign core3_rsp_slice = core_rsp_slice[3];
   assign core3_fill_valid = core_run[3] && core_fill_valid[3];
-  assign core3_fill_tensor = {10{core_run[3]}} & core_fill_tensor[3];
-  assign core3_fill_slice = {12{core_run[3]}} & core_fill_slice[3];
-  assign core3_fill_beat = {5{core_run[3]}} & core_fill_beat[3];
-  assign core3_fill_data = {256{core_run[3]}} & core_fill_data[3];
+  assign core3_fill_tensor = core_fill_tensor[3];
+  assign core3_fill_slice = core_fill_slice[3];
+  assign core3_fill_beat = core_fill_beat[3];
+  assign core3_fill_data = core_fill_data[3];
   // Gate enables are ORs of registered terms. A completion names its bank in
   // registered bits of the bus, so the bank's term is decoded from them.
   always_comb begin
@@ -896,19 +897,19 @@ module kasese_tsc #(
   assign events.req_errors = req_error_count;
   assign events.mc_errors = {1'b0, tracker_mc_error_event} + {1'b0, fill_mc_error_event};
 
-  // outputs forced to 0 in reset
+  // valid and ready outputs forced low in reset
   assign desc_ready = desc_run && intake_desc_ready;
   assign mc_flush_valid = mc_run && intake_flush_valid;
   assign mc_req_valid = mc_run && tracker_mc_req_valid;
-  assign mc_req_write = mc_run && tracker_mc_req_write;
-  assign mc_req_tensor = {10{mc_run}} & tracker_mc_req_tensor;
-  assign mc_req_slice = {12{mc_run}} & tracker_mc_req_slice;
-  assign mc_req_l2_slice = {12{mc_run}} & tracker_mc_req_l2_slice;
-  assign mc_req_entry = {5{mc_run}} & tracker_mc_req_entry;
+  assign mc_req_write = tracker_mc_req_write;
+  assign mc_req_tensor = tracker_mc_req_tensor;
+  assign mc_req_slice = tracker_mc_req_slice;
+  assign mc_req_l2_slice = tracker_mc_req_l2_slice;
+  assign mc_req_entry = tracker_mc_req_entry;
   assign mc_fill_ready = mc_run && fill_mc_fill_ready;
   assign mc_done_ready = mc_run && tracker_mc_done_ready;
   assign l2w_valid = l2w_run && fill_l2w_valid;
-  assign l2w_addr = {16{l2w_run}} & fill_l2w_addr;
-  assign l2w_data = {256{l2w_run}} & fill_l2w_data;
+  assign l2w_addr = fill_l2w_addr;
+  assign l2w_data = fill_l2w_data;
 
 endmodule
