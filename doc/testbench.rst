@@ -133,6 +133,34 @@ Figure                      Run           Goal         Measured on the current R
 ``idle_end_ns``
 ==========================  ============  ===========  ===========================
 
+Model counterexamples
+---------------------
+
+Each counterexample of the Murphi models in ``tests/cases/model_*.txt`` is
+replayed at the ports as a directed case. The run prints ``case NAME`` where the
+case starts.
+
+==========================  ============  ==================================================
+Trace                       Run           Directed case
+==========================  ============  ==================================================
+model_compiler_rule         set_conflict  Four produce slices on place 1800, two at a time
+model_count_hold            layers        200 + 100 references on one tensor
+model_credit_return         credits       A lone produce tensor ahead of a fetch tensor
+model_hold_row              park          Answer stalls while allocations to one set drain
+model_layer_gate            layers        Core 1 ends the layer and consumes a reuse that
+                                          belongs to the next layer
+model_life_init             reset_clk     A record cut in its release, described again in the
+                                          first cycle after the reset, freed by one consume
+model_mc_flush              reset_clk     Old beats and dones in every flush
+model_r12_grant             park          A release lookup among busy core lookups
+model_r1_forward            park          Lookups from every core right behind an allocation
+model_r2_park               park          The other way of the set released, taken again and
+                                          released just before the busy lookups
+model_release_cancel        release       Consumes during the expansion of their tensor
+model_release_counter       set_conflict  Release walks and writeback dones against the full
+                                          answer
+==========================  ============  ==================================================
+
 Review rows not covered
 -----------------------
 
@@ -168,4 +196,6 @@ Where :doc:`interface` leaves room, the testbench takes the following reading:
 * The expiry sweep after an advance compares with the new current layer.
 * "At most 64 beats are held" counts every beat taken while a subscribed core
   takes none.
-* ``CNT_SET_FULL`` counts a slice once for each time it finds its set full.
+* ``CNT_SET_FULL`` counts each time a prefetch slice finds its set full, so a
+  slice whose retry comes before the way is free counts again. Where that
+  depends on when the block retries, the testbench accepts a range.
