@@ -24,8 +24,9 @@ exits non-zero when any run fails.
    BENCH_ARGS=+verbose scripts/run_bench.sh     # print every transfer
 
 A run is chosen with ``+test=NAME``. ``+watchdog_us=N`` moves the watchdog of a
-run, which is 400 us of simulated time by default. The build takes about three
-minutes and the twelve runs together take about one second.
+run, which is 60 us of simulated time by default, against 17 us for the longest
+run. The build takes about five minutes and the twelve runs together take about
+two seconds.
 
 Models
 ------
