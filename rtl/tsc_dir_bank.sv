@@ -97,14 +97,24 @@ module tsc_dir_bank #(
   logic [63:0] sram_wdata;
   logic [63:0] sram_rdata;
 
-  // completion for this bank
+  // Register the completion for this bank before any use, because the bus
+  // crosses the die from the tracker. Every use below sees the same late copy,
+  // so a lookup still cannot park after its completion has passed.
   logic        completion_here;
   logic [7:0]  completion_set;
   logic        completion_way;
 
-  assign completion_here = completion.valid && (completion.l2_slice[11:9] == BANK_INDEX);
-  assign completion_set = completion.l2_slice[8:1];
-  assign completion_way = completion.l2_slice[0];
+  always_ff @(posedge clk) begin
+    if (rst)
+      completion_here <= 1'b0;
+    else
+      completion_here <= completion.valid && (completion.l2_slice[11:9] == BANK_INDEX);
+  end
+
+  always_ff @(posedge clk) begin
+    completion_set <= completion.l2_slice[8:1];
+    completion_way <= completion.l2_slice[0];
+  end
 
   // Clear every row after reset, because the SRAM keeps the live bits. The
   // 256 cycles outlast the lifetime initialization, so lookups wait in the
@@ -555,7 +565,7 @@ module tsc_dir_bank #(
   end
 
   // clock gate terms of this region
-  assign gate_enable = clear_active || d1_valid || d2_valid || update_valid || buffer_valid || (queue_count != 2'd0) || (|park_valid);
+  assign gate_enable = clear_active || d1_valid || d2_valid || update_valid || buffer_valid || (queue_count != 2'd0) || (|park_valid) || completion_here;
 
   // checks
   logic [PARK_SLOTS-1:0] park_waits_on_busy;
