@@ -40,8 +40,8 @@ model-faults:
 	$(BANK) fault_r1_forward "present|live way|hold one tag" CHECK_LIVENESS=false FIX_R1_FORWARD=false
 	$(BANK) fault_r2_park "waits on a fill in flight" CHECK_LIVENESS=false FIX_R2_PARK_IN_D2=false
 	$(BANK) fault_r12_grant "park slots overflow" CHECK_LIVENESS=false FIX_R12_GRANT=false
-	$(BANK) fault_hold_row "hold one tag|SRAM row matches" CHECK_LIVENESS=false FIX_HOLD_ROW=false
-	$(BANK) fault_r2_park_liveness "liveness property" $(BANK_LIVENESS) FIX_R2_PARK_IN_D2=false CHECK_PARK_WAIT=false
+	$(BANK) fault_hold_row "hold one tag|SRAM row matches|present" CHECK_LIVENESS=false FIX_HOLD_ROW=false
+	$(BANK) fault_r2_park_liveness "liveness property" $(BANK_LIVENESS) SOURCES=2 FIX_R2_PARK_IN_D2=false CHECK_PARK_WAIT=false
 
 # Trim the fault runs' traces into testbench cases
 TRIM = python3 $(MODEL)/trim_trace.py

@@ -42,7 +42,7 @@ done
 
 # Generate and compile the verifier
 echo "$name: generating verifier ($*)"
-if ! rumur --deadlock-detection "$deadlock" --threads "$threads" \
+if ! rumur --deadlock-detection "$deadlock" --threads "$threads" --counterexample-trace full \
         --output "$build/$name.c" "$source" >"$build/$name.rumur.log" 2>&1; then
     cat "$build/$name.rumur.log"
     echo "$name: FAIL, rumur rejected the model"
