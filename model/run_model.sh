@@ -1,10 +1,13 @@
 #!/bin/sh
 # Model check run
-#
-# run_model.sh MODEL NAME EXPECT [CONST=VALUE ...]
-# EXPECT is "pass", or a pattern (grep -E) that the counterexample must report.
 
 set -u
+
+if [ $# -lt 3 ]; then
+    echo "usage: run_model.sh MODEL NAME pass|PATTERN [CONSTANT=VALUE ...]" >&2
+    echo "PATTERN (grep -E) must appear in the counterexample of a run that must fail" >&2
+    exit 2
+fi
 
 model=$1
 name=$2
@@ -19,7 +22,7 @@ cc=${CC:-cc}
 
 for tool in rumur "$cc" timeout; do
     if ! command -v "$tool" >/dev/null 2>&1; then
-        echo "$name: FAIL, $tool is not installed (apt-get install rumur)"
+        echo "$name: FAIL, $tool is not installed"
         exit 1
     fi
 done

@@ -16,9 +16,6 @@ TENSORS = 1024
 FETCH, PRODUCE, SCRATCH = 0, 1, 2
 LOOKUP, CONSUME, LAYER_END = 0, 1, 2
 
-IRQ_BITS = ("SET_FULL", "CONSUME_ERROR", "EXPIRY", "COUNT_OVERFLOW",
-            "DESC_ERROR", "REQ_ERROR", "MC_ERROR")
-
 FAULTS = {
     "wrong-serial": "layers compared as plain numbers",
     "wrong-window": "prefetch window without the late rule",
@@ -142,9 +139,7 @@ class TscModel:
         self.banks = banks
         self.fault = fault
         self.max_slices = SETS * WAYS * banks
-        self.records = [Record() for _ in range(TENSORS)]
         self.clk_reset()
-        self.flushing = False
 
     # Reset of the clk domain
 
@@ -576,6 +571,7 @@ def check_fetch_and_produce(fault):
     model = new_model(fault)
     model.descriptor(Descriptor(5, 0b0011, 2, 0, 0, 4, FETCH).encode())
     model.descriptor(Descriptor(9, 0b0100, 1, 0, 0, 3, PRODUCE).encode())
+    model.descriptor(Descriptor(12, 0b1000, 1, 0, 0, 2, SCRATCH).encode())
     fills = [r for r in model.mc_requests if not r[1]]
     if len(fills) != 4:
         errors.append(f"{len(fills)} fill requests for a 4-slice fetch tensor")
@@ -589,11 +585,12 @@ def check_fetch_and_produce(fault):
     for core in (0, 1):
         model.core_request(core, core_word(CONSUME, 5))
     model.core_request(2, core_word(CONSUME, 9))
+    model.core_request(3, core_word(CONSUME, 12))
     writebacks = [r for r in model.mc_requests if r[1]]
     if len(writebacks) != 3:
-        errors.append(f"{len(writebacks)} writebacks for a 3-slice produce tensor")
+        errors.append(f"{len(writebacks)} writebacks for a 3-slice produce and a scratch tensor")
     complete_requests(model)
-    for tensor in (5, 9):
+    for tensor in (5, 9, 12):
         if model.records[tensor].state != "free" or model.live_slices(tensor):
             errors.append(f"tensor {tensor} not freed")
     errors += model.invariant_errors()
