@@ -239,7 +239,11 @@ no entry, both ways taken    The slice waits in the intake, counts in
 
 A waiting slice blocks the rest of its tensor and every later descriptor, and
 does not hold the crossbar. A way freed between the lookup and its "full"
-answer is seen, so the slice retries at once.
+answer is seen, so the slice retries at once. The block counts the ways freed in
+each bank (releases and writeback completions) in an 8-bit counter that the
+lookup samples when it is issued. At most 32 writebacks and the few releases
+already in the bank pipelines can complete while one lookup is in flight, so the
+counter cannot wrap in that time.
 
 Fills
 ~~~~~
@@ -293,8 +297,16 @@ record that is not active is dropped, sets ``CONSUME_ERROR`` and counts in
 
 A layer end from core k marks core k done with the current layer. Once every core
 in ``CTRL.CORES`` is marked, the current layer advances by one and the marks
-clear. A second layer end from a core that is already marked waits at its port
-until the layer advances.
+clear. Every request from a core that is already marked, a second layer end
+included, waits at its port until the layer advances, because it belongs to the
+next layer.
+
+After an advance, lookups and consumes from every core wait at their ports while
+the head of the descriptor queue is due (its first-use layer is the current one
+or late), so that no core sees a tensor of the new layer before its descriptor
+has updated the lifetime record. A head that waits for a count overflow does not
+hold the cores, because only their consumes can make room. Layer ends are never
+held by this rule.
 
 Each advance starts an expiry sweep over all records. An active record whose
 last-use layer is behind the current layer is released as if its count had
@@ -312,6 +324,9 @@ the fill completes. When every slice has been looked up the record becomes free.
 If the tensor that the expander is working on enters the release queue, the
 expander drops the rest of that tensor, and the release starts once the
 expander's lookups of that tensor have been answered.
+
+A ``clk`` reset drops every lookup in flight without an answer, so the cores
+must be reset with the block or restart their lookups after it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
