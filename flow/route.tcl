@@ -53,7 +53,8 @@ write_db $results/6_1_global.odb
 
 # Stop on overflow, which the congestion report lists by gcell edge
 if {[file exists $congestion_report]} {
-  set overflow [regexp -all {violation type} [read [set channel [open $congestion_report]]]]
+  set channel [open $congestion_report]
+  set overflow [regexp -all {violation type} [read $channel]]
   close $channel
   if {$overflow > 0} {
     error "global route left $overflow gcell edges over capacity, listed in $congestion_report"
@@ -73,8 +74,8 @@ report_worst_slack -min
 detailed_route -output_drc $results/6_route_drc.rpt -verbose 1
 
 # Fill the rows
-# Plain fillers go in after routing. Decap cells are left out, because their M1 can meet the
-# router's pin access.
+# Plain fillers go in after routing. Decap cells are left out, since cells added after routing can
+# break the spacing to the wires.
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 filler_placement $fill_masters
 global_connect

@@ -9,9 +9,17 @@ estimate. Area is that of all cells and SRAMs, taps and buffers included.
 Overflow is from a trial global route of the placed design (M2 to M7, 0.25
 layer adjustment), in gcell tracks over capacity.
 
+The routing rows ran on a trial clock tree, or on the clock stage's own trial
+tree where the record says so, with propagated clocks. Their timing is on
+extracted wires (route-01 on global-route estimates), their overflow is that of
+the route stage's own global route, and DRC counts the router's violations left.
+
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
 Run                     Stage        WNS (ps)   TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)   Record
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
 place-01                placement    -168.1     -38,096      +9.3        115       n/a    22,013       :doc:`place_01`
 place-02                placement    -120.9     -26,975      +13.7       112       n/a    22,412       :doc:`place_02`
+route-01                routing      -55.1      n/a          +4.3        73        707    22,539       :doc:`route_01`
+route-02                routing      -44.2      -1,195       +3.3        0         0      22,539       :doc:`route_02`
+eco-01                  ECO          -144.7     -29,798      -50.6       0         244    22,646       :doc:`eco_01`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
