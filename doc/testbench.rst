@@ -31,7 +31,79 @@ two seconds.
 Models
 ------
 
-==.. list-table::
+================  ===========================  ==================================================
+Model             File                         Behaviour
+================  ===========================  ==================================================
+Memory            ``tests/tb_mem_ctrl.sv``     Takes fill and writeback requests, with random
+controller                                     ``mc_req_ready``. Returns the 16 beats of a fill in
+                                               a random order after a random latency, interleaved
+                                               with other entries. Beat data is a fixed function
+                                               of tensor, slice and beat. Answers a writeback on
+                                               ``mc_done`` after a random latency. After a ``clk``
+                                               reset it keeps delivering what was in flight, then
+                                               answers the flush. Beats and dones can be held, and
+                                               beats and dones that no entry expects can be sent.
+L2                ``tests/tb_kasese_tsc.sv``   65,536 beats written through ``l2w``, with random
+                                               ``l2w_ready`` in some runs.
+Cores             ``tests/tb_kasese_tsc.sv``   A request queue per core with tags taken from the
+                                               free ones, and answer and fill readys that can be
+                                               random, held low or always high.
+AHB master        ``tests/tb_ahb_master.sv``   Pipelined AHB-Lite master. Idle cycles carry IDLE
+                                               transfers or transfers to another slave.
+================  ===========================  ==================================================
+
+Checks in every run
+-------------------
+
+The scoreboard follows descriptors, consumes, layer ends, fills and writebacks
+as the block sees them at its ports. It holds each tensor's record and each
+slice's state, and it knows the L2 slice of every slice that a fill request, a
+writeback request or a hit has named. The following are checked in every run:
+
+* Every lookup is answered exactly once with its tag, within 4,000 cycles.
+* A hit names an L2 slice in the slice's own bank and set, the same one for as
+  long as the slice lives. No two live slices are answered with one L2 slice. A
+  fetch slice hits only after its fill has completed, and the L2 model then holds
+  its 16 beats at that L2 slice. A miss answers slice 0.
+* A lookup whose answer the specification fixes must get it: a hit for a slice of
+  a settled active tensor or a slice that is live in the model, a miss for a free
+  tensor or a slice number beyond the tensor. A lookup taken after a fill request
+  of its slice may not miss, and one taken after a writeback request may not be
+  answered before the done.
+* A fill request names a free entry and the slice's bank and set, for a fetch
+  tensor that has issued and a slice that is not live. A writeback request is
+  for a produce tensor under release, once per slice, at the slice's L2 slice.
+* Each beat taken on ``mc_fill`` leaves on ``l2w`` and on the fill stream of each
+  core in the consumer mask and in ``CTRL.CORES``, with the right address, fields
+  and data, in order of arrival. No core gets a beat that it is not subscribed
+  to.
+* Every stream that the block drives holds valid and data until the transfer.
+* In a ``clk`` reset the ready outputs are low at once, and every ``_valid`` and
+  ``_ready`` output of the ``clk`` domain is 0 from the second edge in reset to
+  the second edge after the release. Data outputs are not checked while their
+  ``_valid`` is 0.
+* After a ``clk`` reset, ``mc_flush_valid`` rises within 8 edges of the
+  release, ``mc_fill_ready`` and
+  ``mc_done_ready`` are high while it is high, and no request, beat or answer
+  leaves before the flush handshake. ``mc_flush_valid`` falls on the handshake
+  and stays low. ``desc_ready`` and the core request readys stay low for 128
+  cycles and until the handshake.
+* In an ``hclk`` reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` and ``ahb_irq``
+  are 0 from the second ``hclk`` edge on. Every ERROR response takes two cycles.
+* No valid, ready or AHB control output is unknown once the reset has acted. This
+  check only bites in a four-state simulator.
+* Whenever the testbench waits for the block to go idle, ``STATUS`` must show the
+  model's layer, no initializing, flushing, tracker entry or waiting slice, and
+  empty queues. Every slice of an active fetch tensor must then have been filled,
+  and every produce slice of a released tensor written back once.
+* At the end of each run, and at checkpoints within it, every counter and
+  ``IRQ_STATUS`` must equal the scoreboard's counts, and ``ahb_irq`` must follow
+  the enabled bits.
+
+Runs
+----
+
+.. list-table::
    :header-rows: 1
    :widths: 14 66 20
 
@@ -165,7 +237,7 @@ model_release_counter       set_conflict  Release walks and writeback dones agai
 Review rows not covered
 -----------------------
 
-The runs cover the rows named in the table above. The following are not covered
+The runs cover the rows named in the table of runs. The following are not covered
 by the testbench:
 
 * R5, the credit invariant. The testbench cannot see credits at the ports. It
