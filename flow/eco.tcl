@@ -15,21 +15,47 @@ puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $h
 # Open the routes for edits
 remove_fillers
 global_route -start_incremental
-set cells_before [llength [$block getInsts]]
+
+# Note each cell's master and place
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 
 # Repair hold on the extracted wires
-# Setup misses come from logic depth and go back to the RTL, so the round leaves setup alone.
-# Each end that meets hold is left as it is, so a clean design comes through unchanged.
+# Setup misses come from logic depth and go back to the RTL, so the round leaves setup alone, and a
+# design that meets hold comes through unchanged.
 if {$hold_before < 0} {
-  repair_timing -hold -hold_missed_only -skip_cell_moves
+  repair_timing -hold
 }
 
 # Legalize new and resized cells
 detailed_placement
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# Take the wires off the nets of every added, resized or moved cell
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)]
+      && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
 
 # Route the touched nets
-# The repair takes the wires off the nets that it changes, and routing goes on from the rest.
 global_route -end_incremental
 set drc_report $results/7_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1

@@ -27,7 +27,10 @@ The buffers went into the bottom rows beside the south pins, where every M2
 and M3 track already carries a port net, and the router found no room for
 them. A second route of the nets with violations, from scratch, halved the
 opens but added shorts. A routed ECO serves a few dozen hold cells, not the
-hold repair of a whole clock tree.
+hold repair of a whole clock tree. The same held on the trial tree, which meets
+hold: asked for 4 ps of hold margin in a scratch copy of the stage, the repair
+put 536 buffers into the same bottom rows, and 178 opens were left after both
+routes.
 
 Fix
 ---
