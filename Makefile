@@ -74,4 +74,5 @@ picture: place
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench
 
-ci: ci-signoff synth place early equivalence check-floorplan
+# The route stage and its check join once the clock tree stage is in the flow, which they start from
+ci: ci-signoff synth place early equivalence check-floorplan $(if $(STAGE_SCRIPT_5_cts),route check-route)
