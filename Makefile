@@ -75,4 +75,4 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench
 
 # The route stage and its check join once the clock tree stage is in the flow, which they start from
-ci: ci-signoff synth place early equivalence check-floorplan $(if $(STAGE_SCRIPT_5_cts),route check-route)
+ci: ci-signoff synth place early equivalence check-floorplan check-route-case $(if $(STAGE_SCRIPT_5_cts),route check-route)
