@@ -89,7 +89,9 @@ module tsc_tracker #(
   logic [4:0]         done_entry_q;
 
   // gated state read by the ungated part
-  completion_t        completion_q;
+  logic               completion_valid_q;
+  logic               completion_write_q;
+  logic [11:0]        completion_l2_slice_q;
   logic [ENTRIES-1:0] completion_one_q;
 
   // The take comes late from the intake, so both outcomes are formed from registers first and the
@@ -100,16 +102,21 @@ module tsc_tracker #(
   logic [ENTRIES-1:0] free_left;
   logic [ENTRIES-1:0] pick_kept;
   logic [ENTRIES-1:0] pick_taken;
-  logic [5:0]         used_kept;
-  logic [5:0]         credits_kept;
+  logic [5:0]         used_next;
+  logic [5:0]         credits_next;
 
   assign free_kept    = free | decode(credit_return, credit_return_entry) | completion_one_q;
   assign free_taken   = free_kept & ~credit_one_q;
   assign free_left    = free & ~credit_one_q;
   assign pick_kept    = lowest_one(free);
   assign pick_taken   = lowest_one(free_left);
-  assign used_kept    = entries_used_q - 6'(credit_return) - 6'(completion_q.valid);
-  assign credits_kept = credits_free + 6'(credit_return) + 6'(completion_q.valid);
+
+  // The counts take a credit one cycle after the take, from a register, because synthesis folds a
+  // late take into the carry chain of the counters.
+  logic take_q;
+
+  assign used_next    = entries_used_q + 6'(take_q) - 6'(credit_return) - 6'(completion_valid_q);
+  assign credits_next = credits_free - 6'(take_q) + 6'(credit_return) + 6'(completion_valid_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,24 +126,24 @@ module tsc_tracker #(
       credit_valid_q <= 1'b1;
       credit_entry_q <= '0;
       credit_one_q   <= ENTRIES'(1);
+      take_q         <= 1'b0;
       start_valid_q  <= 1'b0;
       done_valid_q   <= 1'b0;
     end else begin
       if (credit_take) begin
         free           <= free_taken;
-        credits_free   <= credits_kept - 6'd1;
-        entries_used_q <= used_kept + 6'd1;
         credit_valid_q <= free_left != '0;
         credit_entry_q <= index_of(pick_taken);
         credit_one_q   <= pick_taken;
       end else begin
         free           <= free_kept;
-        credits_free   <= credits_kept;
-        entries_used_q <= used_kept;
         credit_valid_q <= free != '0;
         credit_entry_q <= index_of(pick_kept);
         credit_one_q   <= pick_kept;
       end
+      take_q         <= credit_take;
+      credits_free   <= credits_next;
+      entries_used_q <= used_next;
       start_valid_q  <= start_valid;
       done_valid_q   <= mc_done_valid && mc_done_ready;
     end
@@ -285,7 +292,7 @@ module tsc_tracker #(
       expecting        <= '0;
       finished         <= '0;
       req_valid_q      <= 1'b0;
-      completion_q     <= '0;
+      completion_valid_q <= 1'b0;
       completion_one_q <= '0;
       fill_done_q      <= 1'b0;
       writeback_done_q <= 1'b0;
@@ -304,18 +311,16 @@ module tsc_tracker #(
       else if (req_taken)
         req_valid_q <= 1'b0;
 
-      completion_q.valid    <= finish_any;
-      completion_q.write    <= (writing & finish_one) != '0;
-      completion_q.l2_slice <= finish_l2_slice;
+      completion_valid_q    <= finish_any;
       completion_one_q      <= finish_one;
       fill_done_q           <= (filling & finish_one) != '0;
       writeback_done_q      <= (writing & finish_one) != '0;
       error_q               <= done_error;
 
-      // A request taken on this edge keeps the gate open one more cycle, which keeps the ready pin
-      // off this term.
-      busy_q <= filling_next != '0 || req_pending_next != '0 || finished_next != '0 || finish_any || done_error
-                || req_load || req_valid_q;
+      // Form the gate term from registers only. It covers everything the next state can hold, and
+      // keeps the gate open one cycle longer after the last entry leaves.
+      busy_q <= filling != '0 || req_pending != '0 || finished != '0 || req_valid_q || start_valid_q
+                || done_valid_q;
     end
   end
 
@@ -349,6 +354,13 @@ module tsc_tracker #(
     end
   end
 
+  // The bus data means nothing without valid, so it takes no reset, which keeps the shared reset
+  // off the payload select.
+  always_ff @(posedge gclk) begin
+    completion_write_q    <= (writing & finish_one) != '0;
+    completion_l2_slice_q <= finish_l2_slice;
+  end
+
   assign mc_req_valid    = req_valid_q;
   assign mc_req_write    = req_write_q;
   assign mc_req_tensor   = req_tensor_q;
@@ -356,7 +368,9 @@ module tsc_tracker #(
   assign mc_req_l2_slice = req_l2_slice_q;
   assign mc_req_entry    = req_entry_q;
 
-  assign completion           = completion_q;
+  assign completion.valid     = completion_valid_q;
+  assign completion.write     = completion_write_q;
+  assign completion.l2_slice  = completion_l2_slice_q;
   assign fill_done_event      = fill_done_q;
   assign writeback_done_event = writeback_done_q;
   assign mc_error_event       = error_q;
@@ -370,8 +384,9 @@ module tsc_tracker #(
     if (!rst) begin
       assert (int'(credits_free) + int'(entries_used) == ENTRIES)
         else $error("tracker credits: %0d free + %0d used is not %0d", credits_free, entries_used, ENTRIES);
-      assert (int'(entries_used) == ENTRIES - $countones(free))
-        else $error("tracker counts %0d used but %0d entries are not free", entries_used, ENTRIES - $countones(free));
+      assert (int'(entries_used) + int'(take_q) == ENTRIES - $countones(free))
+        else $error("tracker counts %0d used and %0d taken but %0d entries are not free", entries_used, take_q,
+                    ENTRIES - $countones(free));
       assert (!credit_take || credit_valid)
         else $error("tracker credit taken while none is free");
       assert (!credit_return || !free[credit_return_entry])
