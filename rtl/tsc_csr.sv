@@ -69,6 +69,20 @@ module tsc_csr #(
     end
   end
 
+  // Add the increment to the low bits only, and let their carry select the upper bits or the upper
+  // bits plus one, which are formed at the same time.
+  logic [31:0] count_next [COUNTERS];
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [4:0]  low;
+      logic [27:0] high;
+      low  = {1'b0, count[i][3:0]} + {1'b0, step_q[i]};
+      high = count[i][31:4] + 28'd1;
+      count_next[i] = {low[4] ? high : count[i][31:4], low[3:0]};
+    end
+  end
+
   // decode the access
   logic        write;
   logic        mapped;
@@ -136,7 +150,7 @@ module tsc_csr #(
         if (write && req.word == WORD_CNT_HIT + 10'(i))
           count[i] <= 32'(step_q[i]);
         else
-          count[i] <= count[i] + 32'(step_q[i]);
+          count[i] <= count_next[i];
       end
 
       rsp_valid_q <= req_valid;
