@@ -332,7 +332,7 @@ module tsc_core_port #(
                 || (fill_valid_q && fill_ready);
   end
 
-  assign gate_enable = rst || queue_any_q || busy_q || beat_coming;
+  assign gate_enable = queue_any_q || busy_q || beat_coming;
 
   // Checks
 

@@ -380,6 +380,6 @@ module tsc_fill #(
   assign l2w_data  = l2_data_q;
 
   // open the gate for a beat in the input register
-  assign gate_enable = rst || in_valid_q || busy_q;
+  assign gate_enable = in_valid_q || busy_q;
 
 endmodule
