@@ -134,7 +134,10 @@ module tsc_life_bank (
 
   assign initializing = init_active;
 
-  // SRAM, read in L1 and written at the end of L2
+  // The SRAM reads on the edge that loads L1, straight from the operation
+  // register, and the row is registered at the end of L1. L2 thus starts from
+  // flops and not from the SRAM's late clock-to-output. It is written at the
+  // end of L2.
   logic        write_enable;
   logic [6:0]  write_row;
   logic [63:0] write_data;
@@ -158,19 +161,31 @@ module tsc_life_bank (
     .waddr (write_row),
     .wdata (write_data),
     .wmask (write_mask),
-    .re    (l1_valid),
-    .raddr (l1_tensor[9:3]),
+    .re    (op_valid),
+    .raddr (op_tensor[9:3]),
     .rdata (read_data)
   );
 
-  // Keep the records written on the edge of the L1 read, which the read cannot
-  // see, and decide in L1 whether L2 takes them.
-  logic [1:0] bypass;
-  record_t    written_record [2];
+  // The read misses two writes: the one on its own edge and the one at the
+  // end of L1. Keep the last record written, take the first into the L1 row
+  // register and the second into L2, each decided a cycle ahead.
+  logic [1:0]  bypass_read;
+  logic [1:0]  bypass;
+  record_t     written_record [2];
+  logic [63:0] read_row;
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++)
+    for (int h = 0; h < 2; h++) begin
+      bypass_read[h] <= l2_valid && row_written[h] && (l2_tensor[9:3] == op_tensor[9:3]);
       bypass[h] <= l2_valid && row_written[h] && (l2_tensor[9:3] == l1_tensor[9:3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l1_valid) begin
+      for (int h = 0; h < 2; h++)
+        read_row[32*h +: 32] <= bypass_read[h] ? written_record[h] : read_data[32*h +: 32];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -180,7 +195,7 @@ module tsc_life_bank (
     end
   end
 
-  // take both records of the row, from the SRAM or the last write
+  // take both records of the row, from the L1 row register or the last write
   record_t records [2];
   record_t record;
   logic    half;
@@ -190,7 +205,7 @@ module tsc_life_bank (
       if (bypass[h])
         records[h] = written_record[h];
       else
-        records[h] = read_data[32*h +: 32];
+        records[h] = read_row[32*h +: 32];
     end
   end
 
