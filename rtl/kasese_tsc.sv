@@ -409,10 +409,9 @@ module kasese_tsc #(
   logic [DIR_BANKS-1:0]          bank_valid;
   look_req_t [DIR_BANKS-1:0]     bank_look;
   logic [DIR_BANKS-1:0][2:0]     bank_source;
-  logic [DIR_BANKS-1:0]          bank_answer_valid;
+  logic [DIR_BANKS-1:0][SOURCES-1:0] bank_answer_request;
   logic [DIR_BANKS-1:0]          bank_answer_ready;
   answer_t [DIR_BANKS-1:0]       bank_answer;
-  logic [DIR_BANKS-1:0][2:0]     bank_answer_source;
   logic [DIR_BANKS-1:0]          bank_coming;
   logic [DIR_BANKS-1:0]          bank_gate;
 
@@ -431,10 +430,9 @@ module kasese_tsc #(
     .bank_valid          (bank_valid),
     .bank_look           (bank_look),
     .bank_source         (bank_source),
-    .bank_answer_valid   (bank_answer_valid),
+    .bank_answer_request (bank_answer_request),
     .bank_answer_ready   (bank_answer_ready),
     .bank_answer         (bank_answer),
-    .bank_answer_source  (bank_answer_source),
     .bank_coming         (bank_coming)
   );
 
@@ -452,10 +450,9 @@ module kasese_tsc #(
       .in_valid      (bank_valid[b]),
       .in_look       (bank_look[b]),
       .in_source     (bank_source[b]),
-      .answer_valid  (bank_answer_valid[b]),
-      .answer_ready  (bank_answer_ready[b]),
-      .answer        (bank_answer[b]),
-      .answer_source (bank_answer_source[b]),
+      .answer_request (bank_answer_request[b]),
+      .answer_ready   (bank_answer_ready[b]),
+      .answer         (bank_answer[b]),
       .completion    (completion),
       .gate_enable   (bank_gate[b])
     );

@@ -11,11 +11,10 @@ module tsc_dir_bank #(
   input  tsc_pkg::look_req_t    in_look,
   input  logic [2:0]            in_source,
 
-  // answer queue head, popped by the crossbar
-  output logic                  answer_valid,
+  // answer queue head, popped by the crossbar, and the source it goes to
+  output logic [tsc_pkg::SOURCES-1:0] answer_request,
   input  logic                  answer_ready,
   output tsc_pkg::answer_t      answer,
-  output logic [2:0]            answer_source,
 
   // completion bus
   input  tsc_pkg::completion_t  completion,
@@ -53,7 +52,6 @@ module tsc_dir_bank #(
   logic        d2_valid;
   look_req_t   d2_look;
   logic [2:0]  d2_source;
-  logic [1:0]  d2_busy_base;
   logic        d2_from_update;
   logic        d2_from_buffer;
   logic        hold_valid;
@@ -62,6 +60,8 @@ module tsc_dir_bank #(
   // D2 outcome
   logic        d2_leaves;
   logic        d2_row_write;
+  logic        d2_way;
+  logic        d2_busy;
   logic        park_write;
 
   // D3 state update
@@ -81,7 +81,7 @@ module tsc_dir_bank #(
   logic [1:0]  queue_count;
   logic        queue_read;
   answer_t     queue_answer [2];
-  logic [2:0]  queue_source [2];
+  logic [SOURCES-1:0] queue_to [2];
 
   // park slots
   logic [PARK_SLOTS-1:0] park_valid;
@@ -151,24 +151,24 @@ module tsc_dir_bank #(
   assign d1_advance = d1_wants_read && !buffer_drain;
   assign d1_can_load = !d1_valid || d1_advance;
 
-  // park slot accounting
-  logic [2:0] park_free_count;
-  logic [1:0] lookups_in_flight;
+  // Grant only while every lookup in D1 and D2 still has a slot to park in.
+  // The ready toward the crossbar is built from flags registered with the
+  // slots: open to lookups with at least one, two or three slots free, and
+  // the write buffer blocking D1's read.
+  logic [3:1] park_room;
   logic       any_woken;
+  logic       buffer_blocked;
 
   always_comb begin
-    park_free_count = 3'd0;
-    for (int i = 0; i < PARK_SLOTS; i++) begin
-      if (!park_valid[i])
-        park_free_count = park_free_count + 3'd1;
-    end
+    if (d1_valid && d2_valid)
+      in_ready = park_room[3] && !queue_count[1] && !buffer_blocked;
+    else if (d1_valid)
+      in_ready = park_room[2] && !buffer_blocked;
+    else if (d2_valid)
+      in_ready = park_room[2];
+    else
+      in_ready = park_room[1];
   end
-
-  assign lookups_in_flight = {1'b0, d1_valid} + {1'b0, d2_valid};
-  assign any_woken = |park_woken;
-
-  // Grant only while every lookup in D1 and D2 still has a slot to park in.
-  assign in_ready = d1_can_load && !any_woken && !clear_active && (park_free_count > {1'b0, lookups_in_flight});
 
   // pick the woken slot to re-enter and the free slot to park in
   logic                 reenter;
@@ -257,36 +257,63 @@ module tsc_dir_bank #(
     end
   end
 
-  // Look the set up among the busy entries in D1, with this cycle's update and
-  // completion applied, because the search is too slow to share D2 with the
-  // SRAM. A held D2 keeps its own result current the same way.
-  logic [1:0] d1_busy;
+  // Look the set up among the busy entries in D1, because the search is too
+  // slow to share D2 with the SRAM. The ways that D3 and D2 mark busy and the
+  // way that a completion frees in this cycle are registered beside the search
+  // result and merged in D2, in the order in which they happen. A held D2
+  // keeps its own result current.
+  logic [1:0] d1_busy_found;
+  logic [1:0] d1_busy_update;
+  logic [1:0] d1_busy_freed;
+  logic [1:0] d1_busy_ahead;
+  logic [1:0] d2_busy_found;
+  logic [1:0] d2_busy_update;
+  logic [1:0] d2_busy_freed;
+  logic [1:0] d2_busy_ahead;
   logic [1:0] state_busy;
+  logic       d2_same_set;
 
   always_comb begin
-    d1_busy = 2'b00;
+    d1_busy_found = 2'b00;
     for (int e = 0; e < ENTRIES; e++) begin
       if (entry_busy[e] && (entry_set[e] == d1_look.set))
-        d1_busy[entry_way[e]] = 1'b1;
+        d1_busy_found[entry_way[e]] = 1'b1;
     end
+  end
+
+  assign d2_same_set = (d2_look.set == d1_look.set);
+
+  always_comb begin
+    d1_busy_update = 2'b00;
+    d1_busy_freed = 2'b00;
+    d1_busy_ahead = 2'b00;
     if (update_valid && update_busy && (update_set == d1_look.set))
-      d1_busy[update_way] = 1'b1;
+      d1_busy_update[update_way] = 1'b1;
     if (completion_here && (completion_set == d1_look.set))
-      d1_busy[completion_way] = 1'b0;
+      d1_busy_freed[completion_way] = 1'b1;
+    if (d2_leaves && d2_row_write && d2_busy && d2_same_set)
+      d1_busy_ahead[d2_way] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (d1_advance)
-      d2_busy_base <= d1_busy;
-    else
-      d2_busy_base <= state_busy;
+    if (d1_advance) begin
+      d2_busy_found <= d1_busy_found;
+      d2_busy_update <= d1_busy_update;
+      d2_busy_freed <= d1_busy_freed;
+      d2_busy_ahead <= d1_busy_ahead;
+    end else begin
+      d2_busy_found <= state_busy;
+      d2_busy_update <= 2'b00;
+      d2_busy_freed <= 2'b00;
+      d2_busy_ahead <= 2'b00;
+    end
   end
 
   // Compare D1's set with the rows that D3 and the write buffer will hold in
   // D1's first D2 cycle, so that D2 selects its row from flops.
   always_ff @(posedge clk) begin
     if (d1_advance) begin
-      d2_from_update <= d2_leaves && d2_row_write && (d2_look.set == d1_look.set);
+      d2_from_update <= d2_leaves && d2_row_write && d2_same_set;
       d2_from_buffer <= update_valid ? (update_set == d1_look.set) : (buffer_valid && (buffer_set == d1_look.set));
     end
   end
@@ -322,11 +349,9 @@ module tsc_dir_bank #(
       hold_row <= d2_row;
   end
 
-  // resolve busy: D1 search, D3 update, completion bypass
+  // resolve busy: D1 search and its updates, then the completion bypass
   always_comb begin
-    state_busy = d2_busy_base;
-    if (d2_from_update && update_valid && update_busy)
-      state_busy[update_way] = 1'b1;
+    state_busy = ((d2_busy_found | d2_busy_update) & ~d2_busy_freed) | d2_busy_ahead;
     if (completion_here && (completion_set == d2_look.set))
       state_busy[completion_way] = 1'b0;
   end
@@ -365,9 +390,7 @@ module tsc_dir_bank #(
   tag_t        released_tag;
   logic        d2_park;
   ans_status_t d2_status;
-  logic        d2_way;
   logic        d2_located;
-  logic        d2_busy;
   tag_t        d2_way_tag;
   logic [63:0] d2_merged_row;
 
@@ -499,6 +522,14 @@ module tsc_dir_bank #(
     end
   end
 
+  // a full buffer and a row arriving in D3 take D1's SRAM cycle
+  always_ff @(posedge clk) begin
+    if (rst)
+      buffer_blocked <= 1'b0;
+    else
+      buffer_blocked <= (update_valid || (buffer_valid && !buffer_drain)) && d2_leaves && d2_row_write;
+  end
+
   always_ff @(posedge clk) begin
     if (update_valid) begin
       buffer_set <= update_set;
@@ -524,35 +555,87 @@ module tsc_dir_bank #(
     end
   end
 
+  logic [SOURCES-1:0] d2_to;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++)
+      d2_to[s] = (d2_source == 3'(s));
+  end
+
   always_ff @(posedge clk) begin
     if (d2_advance) begin
       queue_answer[queue_write] <= d2_answer;
-      queue_source[queue_write] <= d2_source;
+      queue_to[queue_write] <= d2_to;
     end
   end
 
-  assign answer_valid = (queue_count != 2'd0);
+  // Register the head's request, one-hot by source, so that the crossbar's
+  // arbiters start from flops. Both outcomes of the pop are prepared and the
+  // crossbar's ready only selects. The two agree on an empty queue, which the
+  // crossbar never pops.
+  logic [SOURCES-1:0] request_popped;
+  logic [SOURCES-1:0] request_kept;
+
+  always_comb begin
+    if (queue_count == 2'd2)
+      request_popped = queue_to[!queue_read];
+    else
+      request_popped = d2_leaves ? d2_to : '0;
+    if (queue_count == 2'd0)
+      request_kept = d2_leaves ? d2_to : '0;
+    else
+      request_kept = answer_request;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      answer_request <= '0;
+    else
+      answer_request <= answer_ready ? request_popped : request_kept;
+  end
+
   assign answer = queue_answer[queue_read];
-  assign answer_source = queue_source[queue_read];
 
   // park slots
+  logic [PARK_SLOTS-1:0] park_valid_next;
+  logic [PARK_SLOTS-1:0] park_woken_next;
+  logic [2:0]            park_free_next;
+
+  always_comb begin
+    park_valid_next = park_valid;
+    park_woken_next = park_woken;
+    for (int i = 0; i < PARK_SLOTS; i++) begin
+      if (park_valid[i] && !park_woken[i] && completion_here && (completion_set == park_look[i].set) && (completion_way == park_way[i]))
+        park_woken_next[i] = 1'b1;
+    end
+    if (reenter) begin
+      park_valid_next[reenter_slot] = 1'b0;
+      park_woken_next[reenter_slot] = 1'b0;
+    end
+    if (park_write) begin
+      park_valid_next[park_slot] = 1'b1;
+      park_woken_next[park_slot] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    park_free_next = 3'd0;
+    for (int i = 0; i < PARK_SLOTS; i++)
+      park_free_next = park_free_next + {2'd0, !park_valid_next[i]};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       park_valid <= '0;
       park_woken <= '0;
+      park_room <= 3'b000;
+      any_woken <= 1'b0;
     end else begin
-      for (int i = 0; i < PARK_SLOTS; i++) begin
-        if (park_valid[i] && !park_woken[i] && completion_here && (completion_set == park_look[i].set) && (completion_way == park_way[i]))
-          park_woken[i] <= 1'b1;
-      end
-      if (reenter) begin
-        park_valid[reenter_slot] <= 1'b0;
-        park_woken[reenter_slot] <= 1'b0;
-      end
-      if (park_write) begin
-        park_valid[park_slot] <= 1'b1;
-        park_woken[park_slot] <= 1'b0;
-      end
+      park_valid <= park_valid_next;
+      park_woken <= park_woken_next;
+      for (int k = 1; k <= 3; k++)
+        park_room[k] <= (park_free_next >= 3'(k)) && !(|park_woken_next) && !(clear_active && (clear_set != 8'd255));
+      any_woken <= |park_woken_next;
     end
   end
 

@@ -21,11 +21,10 @@ module tsc_dir_xbar #(
   output tsc_pkg::look_req_t [DIR_BANKS-1:0]           bank_look,
   output logic [DIR_BANKS-1:0][2:0]                    bank_source,
 
-  // answer queue heads of the banks
-  input  logic [DIR_BANKS-1:0]                         bank_answer_valid,
+  // answer queue heads of the banks, each a request to one source
+  input  logic [DIR_BANKS-1:0][tsc_pkg::SOURCES-1:0]   bank_answer_request,
   output logic [DIR_BANKS-1:0]                         bank_answer_ready,
   input  tsc_pkg::answer_t [DIR_BANKS-1:0]             bank_answer,
-  input  logic [DIR_BANKS-1:0][2:0]                    bank_answer_source,
 
   // registered request for bank k at a crossbar input, for its gate
   output logic [DIR_BANKS-1:0]                         bank_coming
@@ -40,48 +39,56 @@ module tsc_dir_xbar #(
   logic [SOURCES-1:0][1:0]            request_count;
   logic [SOURCES-1:0]                 request_read;
   look_req_t                          request_look [SOURCES][2];
+  logic [DIR_BANKS-1:0]               request_target [SOURCES][2];
   look_req_t [SOURCES-1:0]            request_head;
   logic [SOURCES-1:0][DIR_BANKS-1:0]  head_target;
 
   // per-bank request arbiters
   logic [DIR_BANKS-1:0][SOURCES-1:0]  bank_mask;
-  logic [DIR_BANKS-1:0][2:0]          bank_winner;
-  logic [DIR_BANKS-1:0]               bank_grant;
+  logic [DIR_BANKS-1:0][SOURCES-1:0]  bank_winner;
   logic [SOURCES-1:0]                 source_pop;
 
   // Round robin: the mask holds the sources after the last winner, and the
-  // lowest request among them wins, or else the lowest of all.
+  // lowest request among them wins, or else the lowest of all. Winners are
+  // kept one-hot, so that the pops and the selects need no encoder.
   always_comb begin
     logic [SOURCES-1:0] requests;
     logic [SOURCES-1:0] masked;
-    logic [SOURCES-1:0] pick;
+    logic [SOURCES-1:0] first_masked;
+    logic [SOURCES-1:0] first_request;
+    logic               seen_masked;
+    logic               seen_request;
     for (int b = 0; b < DIR_BANKS; b++) begin
       for (int s = 0; s < SOURCES; s++)
         requests[s] = head_target[s][b];
       masked = requests & bank_mask[b];
-      pick = (masked != '0) ? masked : requests;
-      bank_winner[b] = 3'd0;
-      for (int s = SOURCES - 1; s >= 0; s--) begin
-        if (pick[s])
-          bank_winner[b] = 3'(s);
+      seen_masked = 1'b0;
+      seen_request = 1'b0;
+      for (int s = 0; s < SOURCES; s++) begin
+        first_masked[s] = masked[s] && !seen_masked;
+        first_request[s] = requests[s] && !seen_request;
+        seen_masked = seen_masked || masked[s];
+        seen_request = seen_request || requests[s];
       end
-      bank_grant[b] = (requests != '0) && bank_ready[b];
+      bank_winner[b] = seen_masked ? first_masked : first_request;
+      bank_valid[b] = seen_request && bank_ready[b];
     end
   end
 
   always_comb begin
     source_pop = '0;
-    for (int b = 0; b < DIR_BANKS; b++) begin
-      if (bank_grant[b])
-        source_pop[bank_winner[b]] = 1'b1;
-    end
+    for (int b = 0; b < DIR_BANKS; b++)
+      source_pop = source_pop | (bank_winner[b] & {SOURCES{bank_ready[b]}});
   end
 
   always_comb begin
     for (int b = 0; b < DIR_BANKS; b++) begin
-      bank_valid[b] = bank_grant[b];
-      bank_look[b] = request_head[bank_winner[b]];
-      bank_source[b] = bank_winner[b];
+      bank_look[b] = '0;
+      bank_source[b] = 3'd0;
+      for (int s = 0; s < SOURCES; s++) begin
+        bank_look[b] = bank_look[b] | (request_head[s] & {$bits(look_req_t){bank_winner[b][s]}});
+        bank_source[b] = bank_source[b] | (3'(s) & {3{bank_winner[b][s]}});
+      end
     end
   end
 
@@ -90,9 +97,9 @@ module tsc_dir_xbar #(
       bank_mask <= '0;
     end else begin
       for (int b = 0; b < DIR_BANKS; b++) begin
-        if (bank_grant[b]) begin
+        if (bank_valid[b]) begin
           for (int s = 0; s < SOURCES; s++)
-            bank_mask[b][s] <= (s > int'(bank_winner[b]));
+            bank_mask[b][s] <= (bank_winner[b] & ((SOURCES'(1) << s) - SOURCES'(1))) != '0;
         end
       end
     end
@@ -100,23 +107,21 @@ module tsc_dir_xbar #(
 
   // request queue update
   for (genvar s = 0; s < SOURCES; s++) begin : g_request
-    logic       push;
-    logic       write;
-    logic       keeps_one;
-    logic       next_read;
-    logic       head_valid;
-    logic [2:0] head_bank;
+    logic                 push;
+    logic                 write;
+    logic [DIR_BANKS-1:0] push_target;
+    logic [DIR_BANKS-1:0] stay_target;
+    logic [DIR_BANKS-1:0] pop_target;
 
     assign source_ready[s] = !request_count[s][1];
     assign push = source_valid[s] && source_ready[s];
     assign write = request_read[s] ^ (request_count[s] != 2'd0);
     assign request_head[s] = request_look[s][request_read[s]];
 
-    // the next head stays in the queue or is the one pushed now
-    assign keeps_one = (request_count[s] == 2'd2) || ((request_count[s] == 2'd1) && !source_pop[s]);
-    assign next_read = request_read[s] ^ source_pop[s];
-    assign head_valid = keeps_one || push;
-    assign head_bank = keeps_one ? request_look[s][next_read].bank : source_look[s].bank;
+    always_comb begin
+      for (int b = 0; b < DIR_BANKS; b++)
+        push_target[b] = (source_look[s].bank[BANK_BITS-1:0] == BANK_BITS'(b));
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -124,23 +129,35 @@ module tsc_dir_xbar #(
         request_read[s] <= 1'b0;
       end else begin
         request_count[s] <= request_count[s] + {1'b0, push} - {1'b0, source_pop[s]};
-        request_read[s] <= next_read;
+        request_read[s] <= request_read[s] ^ source_pop[s];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (push)
+      if (push) begin
         request_look[s][write] <= source_look[s];
+        request_target[s][write] <= push_target;
+      end
     end
 
-    // decode the bank of the next head so that the gate terms are registers
+    // Prepare the next head's bank for both outcomes of this cycle's grant,
+    // so that the pop only selects between them.
+    always_comb begin
+      if (request_count[s] == 2'd0)
+        stay_target = push ? push_target : '0;
+      else
+        stay_target = head_target[s];
+      if (request_count[s] == 2'd2)
+        pop_target = request_target[s][!request_read[s]];
+      else
+        pop_target = push ? push_target : '0;
+    end
+
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst)
         head_target[s] <= '0;
-      end else begin
-        for (int b = 0; b < DIR_BANKS; b++)
-          head_target[s][b] <= head_valid && (head_bank[BANK_BITS-1:0] == BANK_BITS'(b));
-      end
+      else
+        head_target[s] <= source_pop[s] ? pop_target : stay_target;
     end
   end
 
@@ -155,35 +172,39 @@ module tsc_dir_xbar #(
   logic [SOURCES-1:0]                 out_read;
   answer_t                            out_answer [SOURCES][2];
 
-  // per-source answer arbiters, round robin as above
+  // per-source answer arbiters, round robin and one-hot as above
   logic [SOURCES-1:0][DIR_BANKS-1:0]  source_mask;
-  logic [SOURCES-1:0][BANK_BITS-1:0]  source_winner;
+  logic [SOURCES-1:0][DIR_BANKS-1:0]  source_winner;
   logic [SOURCES-1:0]                 source_grant;
 
   always_comb begin
     logic [DIR_BANKS-1:0] requests;
     logic [DIR_BANKS-1:0] masked;
-    logic [DIR_BANKS-1:0] pick;
+    logic [DIR_BANKS-1:0] first_masked;
+    logic [DIR_BANKS-1:0] first_request;
+    logic                 seen_masked;
+    logic                 seen_request;
     for (int s = 0; s < SOURCES; s++) begin
       for (int b = 0; b < DIR_BANKS; b++)
-        requests[b] = bank_answer_valid[b] && (bank_answer_source[b] == 3'(s));
+        requests[b] = bank_answer_request[b][s];
       masked = requests & source_mask[s];
-      pick = (masked != '0) ? masked : requests;
-      source_winner[s] = '0;
-      for (int b = DIR_BANKS - 1; b >= 0; b--) begin
-        if (pick[b])
-          source_winner[s] = BANK_BITS'(b);
+      seen_masked = 1'b0;
+      seen_request = 1'b0;
+      for (int b = 0; b < DIR_BANKS; b++) begin
+        first_masked[b] = masked[b] && !seen_masked;
+        first_request[b] = requests[b] && !seen_request;
+        seen_masked = seen_masked || masked[b];
+        seen_request = seen_request || requests[b];
       end
-      source_grant[s] = (requests != '0) && !out_count[s][1];
+      source_winner[s] = seen_masked ? first_masked : first_request;
+      source_grant[s] = seen_request && !out_count[s][1];
     end
   end
 
   always_comb begin
     bank_answer_ready = '0;
-    for (int s = 0; s < SOURCES; s++) begin
-      if (source_grant[s])
-        bank_answer_ready[source_winner[s]] = 1'b1;
-    end
+    for (int s = 0; s < SOURCES; s++)
+      bank_answer_ready = bank_answer_ready | (source_winner[s] & {DIR_BANKS{!out_count[s][1]}});
   end
 
   always_ff @(posedge clk) begin
@@ -193,18 +214,25 @@ module tsc_dir_xbar #(
       for (int s = 0; s < SOURCES; s++) begin
         if (source_grant[s]) begin
           for (int b = 0; b < DIR_BANKS; b++)
-            source_mask[s][b] <= (b > int'(source_winner[s]));
+            source_mask[s][b] <= (source_winner[s] & ((DIR_BANKS'(1) << b) - DIR_BANKS'(1))) != '0;
         end
       end
     end
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_answer
-    logic pop;
-    logic write;
+    logic    pop;
+    logic    write;
+    answer_t selected;
 
     assign pop = (out_count[s] != 2'd0) && source_answer_ready[s];
     assign write = out_read[s] ^ (out_count[s] != 2'd0);
+
+    always_comb begin
+      selected = '0;
+      for (int b = 0; b < DIR_BANKS; b++)
+        selected = selected | (bank_answer[b] & {$bits(answer_t){source_winner[s][b]}});
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -218,7 +246,7 @@ module tsc_dir_xbar #(
 
     always_ff @(posedge clk) begin
       if (source_grant[s])
-        out_answer[s][write] <= bank_answer[source_winner[s]];
+        out_answer[s][write] <= selected;
     end
 
     assign source_answer_valid[s] = (out_count[s] != 2'd0);
