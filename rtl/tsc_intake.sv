@@ -120,11 +120,18 @@ module tsc_intake #(
       init_running <= |life_initializing;
   end
 
+  // A second copy of accepting drives the intake's own logic, because the
+  // port copy fans out to the four core ports.
+  logic accepting_here;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       accepting <= 1'b0;
-    else
+      accepting_here <= 1'b0;
+    end else begin
       accepting <= !init_running && !flush_pending && !(|life_initializing);
+      accepting_here <= !init_running && !flush_pending && !(|life_initializing);
+    end
   end
 
   assign flushing = flush_pending;
@@ -175,7 +182,7 @@ module tsc_intake #(
       if (queue_pop)
         queue_read <= queue_read + 2'd1;
       queue_count <= queue_count_next;
-      desc_ready <= accepting && (queue_count_next < 3'(QUEUE_DEPTH));
+      desc_ready <= accepting_here && (queue_count_next < 3'(QUEUE_DEPTH));
     end
   end
 
@@ -217,7 +224,8 @@ module tsc_intake #(
   logic [9:0]  prefetch_tensor;
   kind_t       prefetch_kind;
   logic [3:0]  prefetch_mask;
-  logic [12:0] prefetch_total;
+  logic [12:0] prefetch_last;
+  logic [10:0] prefetch_place;
   logic [12:0] prefetch_next;
   logic        prefetch_left;
   logic [7:0]  prefetch_outstanding;
@@ -227,13 +235,15 @@ module tsc_intake #(
   logic [7:0]  prefetch_wait_sample;
   logic        prefetch_blocked;
   logic [BANK_BITS-1:0] prefetch_wait_bank;
+  logic [7:0]  prefetch_wait_set;
 
   // release walker
   logic        release_claims_prefetch;
   logic        release_active;
   logic [9:0]  release_tensor;
   kind_t       release_kind;
-  logic [12:0] release_total;
+  logic [11:0] release_last;
+  logic [10:0] release_place;
   logic [12:0] release_next;
   logic        release_left;
   logic [7:0]  release_outstanding;
@@ -267,25 +277,31 @@ module tsc_intake #(
     outcome_wait = |(result_valid & result_wait);
     outcome_mismatch = |(result_valid & result_mismatch);
     outcome_release = |(result_valid & result_release);
-    outcome_expired = 2'b00;
     outcome_consume_error = |(result_valid & result_consume_error);
+
+    // at most one bank answers a cycle, so the fields are ORed
+    outcome_expired = 2'b00;
     outcome_tensor = '0;
     outcome_kind = '0;
     outcome_slices = '0;
     for (int k = 0; k < 4; k++) begin
-      if (result_valid[k]) begin
-        outcome_expired = result_expired[k];
-        outcome_tensor = result_tensor[k];
-        outcome_kind = result_kind[k];
-        outcome_slices = result_slices[k];
-      end
+      outcome_expired = outcome_expired | (result_expired[k] & {2{result_valid[k]}});
+      outcome_tensor = outcome_tensor | (result_tensor[k] & {10{result_valid[k]}});
+      outcome_kind = outcome_kind | (result_kind[k] & {4{result_valid[k]}});
+      outcome_slices = outcome_slices | (result_slices[k] & {24{result_valid[k]}});
     end
   end
 
-  // head sequence
-  logic consume_of_head;
+  // head sequence, with each core's consume compared ahead of the grant
+  logic       consume_of_head;
+  logic [3:0] consume_names_head;
 
-  assign consume_of_head = grant_consume && (cons[consume_core].tensor == head.tensor);
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      consume_names_head[k] = (cons[k].tensor == head.tensor);
+  end
+
+  assign consume_of_head = grant_consume && consume_names_head[consume_core];
   assign want_register = (head_state == HEAD_REGISTER);
 
   always_ff @(posedge clk) begin
@@ -346,13 +362,10 @@ module tsc_intake #(
   assign prefetch_issue = look_load && !release_wants && prefetch_wants;
   assign credit_take = (release_issue && (release_kind == KIND_PRODUCE)) || (prefetch_issue && (prefetch_kind == KIND_FETCH));
 
-  // place the slices
-  logic [10:0] release_place;
-  logic [10:0] prefetch_place;
-
-  assign release_place = slice_place(release_tensor, release_next[11:0], DIR_BANKS);
-  assign prefetch_place = slice_place(prefetch_tensor, prefetch_next[11:0], DIR_BANKS);
-
+  // The walks keep the place of their next slice in a register, which steps
+  // with the slice number, so that the lookup register needs no adder. At 4
+  // banks the carry into bit 10 is never read. A rewind takes the place from
+  // the bank and set of the full answer it returns to.
   always_comb begin
     release_look.op = LOOK_RELEASE;
     release_look.tensor = release_tensor;
@@ -518,15 +531,18 @@ module tsc_intake #(
       prefetch_tensor <= head.tensor;
       prefetch_kind <= head.kind;
       prefetch_mask <= head.mask;
-      prefetch_total <= head.slices;
+      prefetch_last <= head.slices - 13'd1;
       prefetch_next <= 13'd0;
+      prefetch_place <= slice_place(head.tensor, 12'd0, DIR_BANKS);
       prefetch_left <= 1'b1;
     end else if (prefetch_rewind) begin
       prefetch_next <= {1'b0, prefetch_wait_slice};
+      prefetch_place <= 11'({prefetch_wait_set, prefetch_wait_bank});
       prefetch_left <= 1'b1;
     end else if (prefetch_issue) begin
       prefetch_next <= prefetch_next + 13'd1;
-      prefetch_left <= (prefetch_next + 13'd1 != prefetch_total);
+      prefetch_place <= prefetch_place + 11'd1;
+      prefetch_left <= (prefetch_next != prefetch_last);
     end
   end
 
@@ -535,6 +551,7 @@ module tsc_intake #(
       prefetch_wait_slice <= answer.slice;
       prefetch_wait_sample <= answer.tag;
       prefetch_wait_bank <= answer.l2_slice[BANK_BITS+8:9];
+      prefetch_wait_set <= answer.l2_slice[8:1];
     end
   end
 
@@ -554,6 +571,7 @@ module tsc_intake #(
   logic [3:0] release_read;
   logic [3:0] release_write;
   logic [4:0] release_queued;
+  logic [4:0] release_queued_next;
   logic [1:0] release_push;
   logic       release_pop;
   release_t   release_head;
@@ -584,6 +602,7 @@ module tsc_intake #(
   end
 
   assign release_head = release_entry[release_read];
+  assign release_queued_next = release_queued + {4'd0, release_push[0]} + {4'd0, release_push[1]} - {4'd0, release_pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -594,7 +613,7 @@ module tsc_intake #(
       release_write <= release_write + {3'd0, release_push[0]} + {3'd0, release_push[1]};
       if (release_pop)
         release_read <= release_read + 4'd1;
-      release_queued <= release_queued + {4'd0, release_push[0]} + {4'd0, release_push[1]} - {4'd0, release_pop};
+      release_queued <= release_queued_next;
     end
   end
 
@@ -633,12 +652,14 @@ module tsc_intake #(
     if (release_start) begin
       release_tensor <= release_head.tensor;
       release_kind <= release_head.kind;
-      release_total <= {1'b0, release_head.slices} + 13'd1;
+      release_last <= release_head.slices;
       release_next <= 13'd0;
+      release_place <= slice_place(release_head.tensor, 12'd0, DIR_BANKS);
       release_left <= 1'b1;
     end else if (release_issue) begin
       release_next <= release_next + 13'd1;
-      release_left <= (release_next + 13'd1 != release_total);
+      release_place <= release_place + 11'd1;
+      release_left <= (release_next[11:0] != release_last);
     end
   end
 
@@ -654,7 +675,7 @@ module tsc_intake #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       layer_end_request[k] = cons_valid[k] && cons[k].layer_end;
-      layer_end_accept[k] = layer_end_request[k] && !marks[k] && accepting;
+      layer_end_accept[k] = layer_end_request[k] && !marks[k] && accepting_here;
     end
   end
 
@@ -694,22 +715,22 @@ module tsc_intake #(
   end
 
   // A consume may add one release and a sweep two, so they go only while the
-  // release queue has room for every such operation in flight.
-  logic [3:0][1:0] reserved;
-  logic [4:0]      reserved_total;
-  logic [5:0]      release_need;
+  // release queue has room for every such operation in flight. The room is
+  // registered from the next counts, so that the grants start from flops.
+  logic [2:0][1:0] reserved;
+  logic [3:0][1:0] reserved_next;
+  logic [4:0]      reserved_total_next;
+  logic [5:0]      release_need_next;
   logic            consume_room;
   logic            sweep_room;
 
   always_comb begin
-    reserved_total = 5'd0;
+    reserved_total_next = 5'd0;
     for (int i = 0; i < 4; i++)
-      reserved_total = reserved_total + {3'd0, reserved[i]};
+      reserved_total_next = reserved_total_next + {3'd0, reserved_next[i]};
   end
 
-  assign release_need = {1'b0, release_queued} + {1'b0, reserved_total};
-  assign consume_room = release_need < 6'(RELEASE_DEPTH);
-  assign sweep_room = release_need < 6'(RELEASE_DEPTH - 1);
+  assign release_need_next = {1'b0, release_queued_next} + {1'b0, reserved_total_next};
 
   // pick one lifetime operation a cycle
   logic [3:0] consume_request;
@@ -718,7 +739,7 @@ module tsc_intake #(
 
   always_comb begin
     for (int k = 0; k < 4; k++)
-      consume_request[k] = cons_valid[k] && !cons[k].layer_end && accepting;
+      consume_request[k] = cons_valid[k] && !cons[k].layer_end && accepting_here;
   end
 
   always_comb begin
@@ -737,7 +758,7 @@ module tsc_intake #(
   assign grant_release_end = want_release_end;
   assign grant_register = !grant_release_end && want_register;
   assign grant_consume = !grant_release_end && !want_register && consume_found && consume_room;
-  assign grant_sweep = !grant_release_end && !want_register && !consume_found && sweep_running && sweep_room && accepting;
+  assign grant_sweep = !grant_release_end && !want_register && !consume_found && sweep_running && sweep_room && accepting_here;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
@@ -751,11 +772,18 @@ module tsc_intake #(
       consume_pointer <= consume_core;
   end
 
+  assign reserved_next = {reserved[2:0], {grant_sweep, grant_consume}};
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       reserved <= '0;
-    else
-      reserved <= {reserved[2:0], {grant_sweep, grant_consume}};
+      consume_room <= 1'b1;
+      sweep_room <= 1'b1;
+    end else begin
+      reserved <= reserved_next[2:0];
+      consume_room <= release_need_next < 6'(RELEASE_DEPTH);
+      sweep_room <= release_need_next < 6'(RELEASE_DEPTH - 1);
+    end
   end
 
   // lifetime operation register
