@@ -405,15 +405,15 @@ module kasese_tsc #(
   answer_t [SOURCES-1:0]         source_answer;
 
   // crossbar to banks
-  logic [DIR_BANKS-1:0]          bank_ready;
-  logic [DIR_BANKS-1:0]          bank_valid;
-  look_req_t [DIR_BANKS-1:0]     bank_look;
-  logic [DIR_BANKS-1:0][2:0]     bank_source;
+  logic [DIR_BANKS-1:0]              bank_ready;
+  logic [DIR_BANKS-1:0]              bank_valid;
+  look_req_t [DIR_BANKS-1:0]         bank_look;
+  logic [DIR_BANKS-1:0][2:0]         bank_source;
   logic [DIR_BANKS-1:0][SOURCES-1:0] bank_answer_request;
-  logic [DIR_BANKS-1:0]          bank_answer_ready;
-  answer_t [DIR_BANKS-1:0]       bank_answer;
-  logic [DIR_BANKS-1:0]          bank_coming;
-  logic [DIR_BANKS-1:0]          bank_gate;
+  logic [DIR_BANKS-1:0]              bank_answer_ready;
+  answer_t [DIR_BANKS-1:0]           bank_answer;
+  logic [DIR_BANKS-1:0]              bank_coming;
+  logic [DIR_BANKS-1:0]              bank_gate;
 
   tsc_dir_xbar #(
     .DIR_BANKS (DIR_BANKS)
@@ -444,17 +444,17 @@ module kasese_tsc #(
     tsc_dir_bank #(
       .BANK (b)
     ) u_dir_bank (
-      .clk           (dir_clock[b]),
-      .rst           (rst),
-      .in_ready      (bank_ready[b]),
-      .in_valid      (bank_valid[b]),
-      .in_look       (bank_look[b]),
-      .in_source     (bank_source[b]),
+      .clk            (dir_clock[b]),
+      .rst            (rst),
+      .in_ready       (bank_ready[b]),
+      .in_valid       (bank_valid[b]),
+      .in_look        (bank_look[b]),
+      .in_source      (bank_source[b]),
       .answer_request (bank_answer_request[b]),
       .answer_ready   (bank_answer_ready[b]),
       .answer         (bank_answer[b]),
-      .completion    (completion),
-      .gate_enable   (bank_gate[b])
+      .completion     (completion),
+      .gate_enable    (bank_gate[b])
     );
   end
 

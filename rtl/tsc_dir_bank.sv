@@ -2,24 +2,24 @@
 module tsc_dir_bank #(
   parameter int BANK = 0
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
+  input  logic                        clk,
+  input  logic                        rst,
 
   // granted lookup from the crossbar
-  output logic                  in_ready,
-  input  logic                  in_valid,
-  input  tsc_pkg::look_req_t    in_look,
-  input  logic [2:0]            in_source,
+  output logic                        in_ready,
+  input  logic                        in_valid,
+  input  tsc_pkg::look_req_t          in_look,
+  input  logic [2:0]                  in_source,
 
   // answer queue head, popped by the crossbar, and the source it goes to
   output logic [tsc_pkg::SOURCES-1:0] answer_request,
-  input  logic                  answer_ready,
-  output tsc_pkg::answer_t      answer,
+  input  logic                        answer_ready,
+  output tsc_pkg::answer_t            answer,
 
   // completion bus
-  input  tsc_pkg::completion_t  completion,
+  input  tsc_pkg::completion_t        completion,
 
-  output logic                  gate_enable
+  output logic                        gate_enable
 );
 
   import tsc_pkg::*;
