@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/poppy.mk
 
 SIGNOFF_CONFIG = signoff/kasese_tsc.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
@@ -76,3 +77,75 @@ ci-signoff:
 
 # The route stage and its check join once the clock tree stage is in the flow, which they start from
 ci: ci-signoff synth place early equivalence check-floorplan check-route-case $(if $(STAGE_SCRIPT_5_cts),route check-route)
+
+# Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
+# CHECK_STAGE names the layout stage whose database, DEF and netlist are checked.
+CHECKS_DIR = build/checks
+CHECK_STAGE ?= 4_place
+CHECK_ODB = $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+CHECK_DEF = $(LAYOUT_DIR)/$(CHECK_STAGE).def
+CHECK_NETLIST = $(CHECKS_DIR)/$(CHECK_STAGE).v
+SCAN_CHAINS = $(LAYOUT_DIR)/4_scan_chains.txt
+UTILIZATION_MAX ?= 72
+
+.PHONY: own-checks own-checks-cases scan-shift scan-shift-case four-state four-state-case idle-power \
+  idle-power-case vt-share vt-share-case utilization utilization-case
+
+own-checks: scan-shift four-state idle-power vt-share utilization own-checks-cases
+
+own-checks-cases: scan-shift-case four-state-case idle-power-case vt-share-case utilization-case
+
+# A bad case passes only if its check fails with the reason given.
+# expect_failure: target, command, reason (an extended regular expression), lines of reason (default: any)
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@echo "$(1): the bad case must fail"
+	@if $(2) > $(CHECKS_DIR)/$(1).txt 2>&1; then \
+	  cat $(CHECKS_DIR)/$(1).txt; echo "$(1): the bad case passed"; exit 1; fi
+	@grep -E "$(3)" $(CHECKS_DIR)/$(1).txt || { cat $(CHECKS_DIR)/$(1).txt; echo "$(1): failed for another reason"; exit 1; }
+	$(if $(4),@test $$(grep -c -E "$(3)" $(CHECKS_DIR)/$(1).txt) -eq $(4) || \
+	  { echo "$(1): $(4) lines of the reason expected"; exit 1; })
+	@echo "$(1): failed as expected"
+endef
+
+$(CHECK_NETLIST): $(CHECK_ODB) scripts/write_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_ODB=$< CHECK_NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(CHECKS_DIR)/$(CHECK_STAGE)_netlist.log 2>&1 || \
+	  { tail -20 $(CHECKS_DIR)/$(CHECK_STAGE)_netlist.log; rm -f $@; exit 1; }
+	@echo "checks: netlist of $(CHECK_STAGE) in $@"
+
+scan-shift: $(CHECK_NETLIST)
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS_DIR)/scan_shift
+
+scan-shift-case:
+	$(call expect_failure,scan-shift-case,python3 scripts/scan_shift.py tests/cases/bad_scan.v \
+	  --chains tests/cases/bad_scan_chains.txt --build $(CHECKS_DIR)/scan_shift_case,FAIL chain (5|12) ,2)
+
+four-state:
+	python3 scripts/four_state.py --sim '$(FOUR_STATE_SIM)' --build $(CHECKS_DIR)/four_state
+
+four-state-case:
+	$(call expect_failure,four-state-case,python3 scripts/four_state.py --sim '$(FOUR_STATE_SIM)' \
+	  --patch tests/cases/no_rsp_reset.patch --build $(CHECKS_DIR)/four_state_case,FAIL X or Z on core0_rsp_valid)
+
+idle-power: $(CHECK_NETLIST)
+	python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) --pnr '$(PNR)' --build $(CHECKS_DIR)/idle_power
+
+# The bad case takes the workload's dump from the idle-power build folder, and runs the workload first if needed
+idle-power-case: $(CHECK_NETLIST)
+	$(call expect_failure,idle-power-case,python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) \
+	  --pnr '$(PNR)' --windows tests/cases/busy_idle.txt --build $(CHECKS_DIR)/idle_power,FAIL idle power is .* of load,1)
+
+vt-share: $(CHECK_ODB)
+	python3 scripts/vt_share.py $(CHECK_DEF) --max 35
+
+vt-share-case:
+	$(call expect_failure,vt-share-case,python3 scripts/vt_share.py tests/cases/mostly_slvt.v --max 35,FAIL SLVT share 60.0 %,1)
+
+utilization: $(CHECK_ODB)
+	python3 scripts/utilization.py $(FLOORPLAN_DEF) --min 61 --max 63
+	python3 scripts/utilization.py $(CHECK_DEF) --max $(UTILIZATION_MAX)
+
+utilization-case:
+	$(call expect_failure,utilization-case,python3 scripts/utilization.py tests/cases/full_core.def \
+	  --max $(UTILIZATION_MAX),FAIL utilization 90.00 % is above,1)

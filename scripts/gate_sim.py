@@ -1,5 +1,6 @@
 """Gate-level simulation helpers"""
 
+import fcntl
 import glob
 import hashlib
 import os
@@ -147,6 +148,17 @@ def verilate(build, top, sources, options, threads, timeout, say, inputs=()):
     with open(stamp_path, "w") as out:
         out.write(stamp + "\n")
     return binary
+
+
+def lock(build, say):
+    # Hold the build folder for this run, since a parallel make can start two checks on one folder
+    handle = open(os.path.join(build, "lock"), "w")
+    try:
+        fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+    except BlockingIOError:
+        say("waiting for another run in %s" % build)
+        fcntl.flock(handle, fcntl.LOCK_EX)
+    return handle
 
 
 def fail_and_exit(prefix, message):

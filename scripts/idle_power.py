@@ -180,6 +180,7 @@ def main():
             stop("missing file %s" % path)
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
+    build_lock = gate_sim.lock(build, say)
 
     # activity of the workload on the netlist
     with open(args.design) as design_file:

@@ -119,6 +119,7 @@ def main():
         domains[clock] = int(count)
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
+    build_lock = gate_sim.lock(build, say)
 
     # read the listing and the netlist
     say("reading %s and %s" % (args.chains, args.netlist))
