@@ -50,7 +50,6 @@ module tsc_ahb_bridge (
   // hclk side
 
   logic hrst;
-  logic bus_rst;
   logic ack_toggle_s;
   logic down_s;
   logic hold_ack_s;
@@ -60,16 +59,6 @@ module tsc_ahb_bridge (
     .clk   (hclk),
     .rst_n (hresetn),
     .rst   (hrst)
-  );
-
-  // The bus side is released one edge after the pin, with the master, so that an access in the
-  // first hclk cycle after hresetn rises is taken. It is then held until the crossing is settled.
-  tsc_reset_sync #(
-    .STAGES (1)
-  ) u_hreset_sync_bus (
-    .clk   (hclk),
-    .rst_n (hresetn),
-    .rst   (bus_rst)
   );
 
   tsc_sync #(.WIDTH(4)) u_sync_hclk (
@@ -90,19 +79,36 @@ module tsc_ahb_bridge (
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
+  logic        hrst_q;
+  logic        taken;
+  logic        early;
+  logic        waiting;
   logic        ack_seen;
   logic        pend_write;
   logic [9:0]  pend_word;
-  logic        take;
-  logic        legal;
+  logic        pend_legal;
+  logic        access;
   logic        launch;
   logic        answered;
 
-  // an access is sampled where the previous data phase ends
-  assign take     = ahb_hsel && ahb_htrans inside {HTRANS_NONSEQ, HTRANS_SEQ} && ahb_hready && hreadyout_q;
-  assign legal    = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00 && !down_s;
-  assign launch   = hstate == H_PEND && !bus_rst && !hrst && !down_s && !hold && !hold_ack_s;
+  assign access   = ahb_hsel && ahb_htrans inside {HTRANS_NONSEQ, HTRANS_SEQ} && ahb_hready;
+  assign early    = taken && hrst_q;
+  assign waiting  = taken || hstate == H_PEND;
+  assign launch   = waiting && !hrst && pend_legal && !down_s && !hold && !hold_ack_s;
   assign answered = hstate == H_WAIT && !down_s && ack_toggle_s != ack_seen;
+
+  // The address phase goes into registers without reset, so that an access in the first hclk cycle
+  // after hresetn rises is kept although hrst is released one edge later. An access seen on the
+  // first edge of a reset is dropped, because the master has abandoned it.
+  always_ff @(posedge hclk) begin
+    hrst_q <= hrst;
+    taken  <= access && !(hrst && !hrst_q);
+    if (access) begin
+      pend_write <= ahb_hwrite;
+      pend_word  <= ahb_haddr[11:2];
+      pend_legal <= ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
+    end
+  end
 
   // hold accesses until the clk side has finished or dropped the old one
   always_ff @(posedge hclk) begin
@@ -112,35 +118,23 @@ module tsc_ahb_bridge (
       hold <= 1'b0;
   end
 
+  // An access taken while hrst is still asserted moves to H_PEND instead of being reset.
   always_ff @(posedge hclk) begin
-    if (bus_rst && !take) begin
+    if (hrst && !early) begin
       hstate      <= H_IDLE;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
-    end else if (bus_rst || hstate == H_IDLE || hstate == H_ERROR2) begin
-      // end the data phase and take the next access
-      if (take && legal) begin
-        hstate      <= H_PEND;
-        hreadyout_q <= 1'b0;
-        hresp_q     <= 1'b0;
-      end else if (take) begin
-        hstate      <= H_ERROR1;
-        hreadyout_q <= 1'b0;
-        hresp_q     <= 1'b1;
+    end else if (waiting) begin
+      hreadyout_q <= 1'b0;
+      if (!hrst && (!pend_legal || down_s)) begin
+        hstate  <= H_ERROR1;
+        hresp_q <= 1'b1;
       end else begin
-        hstate  <= H_IDLE;
+        hstate  <= launch ? H_WAIT : H_PEND;
         hresp_q <= 1'b0;
       end
     end else begin
       case (hstate)
-        H_PEND: begin
-          if (down_s) begin
-            hstate  <= H_ERROR1;
-            hresp_q <= 1'b1;
-          end else if (launch) begin
-            hstate <= H_WAIT;
-          end
-        end
         H_WAIT: begin
           if (down_s || (answered && answer_error)) begin
             hstate  <= H_ERROR1;
@@ -150,9 +144,14 @@ module tsc_ahb_bridge (
             hreadyout_q <= 1'b1;
           end
         end
-        default: begin
+        H_ERROR1: begin
           hstate      <= H_ERROR2;
           hreadyout_q <= 1'b1;
+        end
+        default: begin
+          hstate      <= H_IDLE;
+          hreadyout_q <= 1'b1;
+          hresp_q     <= 1'b0;
         end
       endcase
     end
@@ -161,10 +160,6 @@ module tsc_ahb_bridge (
   // These registers keep their values through the hclk reset, so that the clk side never sees a
   // toggle or address change under an access it is still serving.
   always_ff @(posedge hclk) begin
-    if (take) begin
-      pend_write <= ahb_hwrite;
-      pend_word  <= ahb_haddr[11:2];
-    end
     if (launch) begin
       req_toggle <= !req_toggle;
       held_write <= pend_write;
@@ -184,10 +179,12 @@ module tsc_ahb_bridge (
     down_ack <= down_s;
   end
 
-  assign ahb_hreadyout = hreadyout_q || bus_rst;
-  assign ahb_hresp     = hresp_q && !bus_rst;
+  // While hrst is asserted the outputs read idle, at once from the synchronizer's asynchronous
+  // assert, except in the first data phase cycle of an access taken after hresetn rose.
+  assign ahb_hreadyout = hrst ? !early : hreadyout_q && !taken;
+  assign ahb_hresp     = hresp_q && !hrst;
   assign ahb_hrdata    = hrdata_q;
-  assign ahb_irq       = irq_s && !bus_rst;
+  assign ahb_irq       = irq_s && !hrst;
 
   // clk side
 
