@@ -159,7 +159,8 @@ Runs
    * - park
      - The completion of a fill moved from 10 cycles before to 7 after busy
        lookups from every core, in even and odd banks. In every bank, parked
-       lookups that stay parked while another fill in the bank completes.
+       lookups that stay parked while another fill in the bank completes, and
+       two busy slices on different sets completed one at a time.
        Valid lookups passing busy ones in the same bank, twelve core lookups
        and a reuse on one busy slice, and answer stalls on core 0 while pairs
        of allocations share a set.
@@ -178,7 +179,9 @@ Runs
        mid-layer, the expiry sweep with two records of one lifetime row and
        reuses that move the last-use layer earlier or later, two records of
        one row released by consumes in one cycle, the wrap from 255 to 0 with
-       tensors across it, and a count overflow of 200 + 100 references.
+       tensors across it, a count overflow of 200 + 100 references, and a reuse
+       of 255 that waits on overflow until its tensor is consumed to zero and
+       released.
      - R11, S2, S5
    * - release
      - Consumes during the expansion of fetch and produce tensors, eight more
