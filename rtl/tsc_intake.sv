@@ -91,6 +91,20 @@ module tsc_intake #(
   localparam int QUEUE_DEPTH = 4;
   localparam int RELEASE_DEPTH = 16;
 
+  // Step an outstanding-lookup count. Both neighbours are formed from the
+  // count alone, so that the late issue and answer only select.
+  function automatic logic [7:0] step_count(input logic [7:0] count, input logic up, input logic down);
+    logic [7:0] above;
+    logic [7:0] below;
+    above = count + 8'd1;
+    below = count - 8'd1;
+    if (up && !down)
+      return above;
+    if (down && !up)
+      return below;
+    return count;
+  endfunction
+
   // flush and accept gating
   logic flush_pending;
   logic flush_done;
@@ -256,6 +270,8 @@ module tsc_intake #(
   logic        grant_consume;
   logic        grant_sweep;
   logic [1:0]  consume_core;
+  logic [3:0]  consume_pick;
+  logic        consume_may;
 
   // result of the lifetime banks, one a cycle
   logic        outcome_activated;
@@ -301,7 +317,7 @@ module tsc_intake #(
       consume_names_head[k] = (cons[k].tensor == head.tensor);
   end
 
-  assign consume_of_head = grant_consume && consume_names_head[consume_core];
+  assign consume_of_head = consume_may && ((consume_pick & consume_names_head) != 4'd0);
   assign want_register = (head_state == HEAD_REGISTER);
 
   always_ff @(posedge clk) begin
@@ -491,7 +507,7 @@ module tsc_intake #(
       prefetch_full <= 1'b0;
       prefetch_blocked <= 1'b0;
     end else begin
-      prefetch_outstanding <= prefetch_outstanding + {7'd0, prefetch_issue} - {7'd0, answer_prefetch};
+      prefetch_outstanding <= step_count(prefetch_outstanding, prefetch_issue, answer_prefetch);
 
       // start on the head's outcome
       if (head_issued && !outcome_mismatch) begin
@@ -640,7 +656,7 @@ module tsc_intake #(
       release_active <= 1'b0;
       release_outstanding <= 8'd0;
     end else begin
-      release_outstanding <= release_outstanding + {7'd0, release_issue} - {7'd0, answer_release};
+      release_outstanding <= step_count(release_outstanding, release_issue, answer_release);
       if (release_start)
         release_active <= 1'b1;
       if (grant_release_end)
@@ -716,21 +732,41 @@ module tsc_intake #(
 
   // A consume may add one release and a sweep two, so they go only while the
   // release queue has room for every such operation in flight. The room is
-  // registered from the next counts, so that the grants start from flops.
+  // registered for the next cycle, so that the grants start from flops. It is
+  // compared from the counts before this cycle's grant and pop, which then
+  // only pick the limit.
   logic [2:0][1:0] reserved;
-  logic [3:0][1:0] reserved_next;
-  logic [4:0]      reserved_total_next;
-  logic [5:0]      release_need_next;
+  logic [5:0]      release_base;
+  logic [17:13]    release_below;
+  logic            consume_room_next;
+  logic            sweep_room_next;
   logic            consume_room;
   logic            sweep_room;
 
   always_comb begin
-    reserved_total_next = 5'd0;
-    for (int i = 0; i < 4; i++)
-      reserved_total_next = reserved_total_next + {3'd0, reserved_next[i]};
+    release_base = {1'b0, release_queued} + {5'd0, release_push[0]} + {5'd0, release_push[1]};
+    for (int i = 0; i < 3; i++)
+      release_base = release_base + {4'd0, reserved[i]};
   end
 
-  assign release_need_next = {1'b0, release_queued_next} + {1'b0, reserved_total_next};
+  always_comb begin
+    for (int limit = 13; limit <= 17; limit++)
+      release_below[limit] = (release_base < 6'(limit));
+  end
+
+  // the limit is the depth, plus a pop, less this cycle's grant
+  always_comb begin
+    if (grant_sweep) begin
+      consume_room_next = release_pop ? release_below[RELEASE_DEPTH - 1] : release_below[RELEASE_DEPTH - 2];
+      sweep_room_next = release_pop ? release_below[RELEASE_DEPTH - 2] : release_below[RELEASE_DEPTH - 3];
+    end else if (grant_consume) begin
+      consume_room_next = release_pop ? release_below[RELEASE_DEPTH] : release_below[RELEASE_DEPTH - 1];
+      sweep_room_next = release_pop ? release_below[RELEASE_DEPTH - 1] : release_below[RELEASE_DEPTH - 2];
+    end else begin
+      consume_room_next = release_pop ? release_below[RELEASE_DEPTH + 1] : release_below[RELEASE_DEPTH];
+      sweep_room_next = release_pop ? release_below[RELEASE_DEPTH] : release_below[RELEASE_DEPTH - 1];
+    end
+  end
 
   // pick one lifetime operation a cycle
   logic [3:0] consume_request;
@@ -742,27 +778,36 @@ module tsc_intake #(
       consume_request[k] = cons_valid[k] && !cons[k].layer_end && accepting_here;
   end
 
+  // The consume pick is one-hot, the first request after the pointer, so
+  // that the readys back to the cores need no encoder.
   always_comb begin
     logic [1:0] candidate;
-    consume_core = 2'd0;
-    consume_found = 1'b0;
+    logic       seen;
+    consume_pick = 4'd0;
+    seen = 1'b0;
     for (int step = 1; step <= 4; step++) begin
       candidate = consume_pointer + 2'(step);
-      if (!consume_found && consume_request[candidate]) begin
-        consume_found = 1'b1;
-        consume_core = candidate;
-      end
+      consume_pick[candidate] = consume_request[candidate] && !seen;
+      seen = seen || consume_request[candidate];
     end
   end
 
+  always_comb begin
+    consume_core = 2'd0;
+    for (int k = 0; k < 4; k++)
+      consume_core = consume_core | (2'(k) & {2{consume_pick[k]}});
+  end
+
+  assign consume_found = |consume_request;
+  assign consume_may = !want_release_end && !want_register && consume_room;
   assign grant_release_end = want_release_end;
   assign grant_register = !grant_release_end && want_register;
-  assign grant_consume = !grant_release_end && !want_register && consume_found && consume_room;
+  assign grant_consume = consume_may && consume_found;
   assign grant_sweep = !grant_release_end && !want_register && !consume_found && sweep_running && sweep_room && accepting_here;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
-      cons_ready[k] = layer_end_accept[k] || (grant_consume && (consume_core == 2'(k)));
+      cons_ready[k] = layer_end_accept[k] || (consume_may && consume_pick[k]);
   end
 
   always_ff @(posedge clk) begin
@@ -772,17 +817,15 @@ module tsc_intake #(
       consume_pointer <= consume_core;
   end
 
-  assign reserved_next = {reserved[2:0], {grant_sweep, grant_consume}};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= '0;
       consume_room <= 1'b1;
       sweep_room <= 1'b1;
     end else begin
-      reserved <= reserved_next[2:0];
-      consume_room <= release_need_next < 6'(RELEASE_DEPTH);
-      sweep_room <= release_need_next < 6'(RELEASE_DEPTH - 1);
+      reserved <= {reserved[1:0], {grant_sweep, grant_consume}};
+      consume_room <= consume_room_next;
+      sweep_room <= sweep_room_next;
     end
   end
 
@@ -795,7 +838,8 @@ module tsc_intake #(
     else if (grant_register)
       operation_tensor = head.tensor;
     else if (grant_consume)
-      operation_tensor = cons[consume_core].tensor;
+      operation_tensor = (cons[0].tensor & {10{consume_pick[0]}}) | (cons[1].tensor & {10{consume_pick[1]}}) |
+                         (cons[2].tensor & {10{consume_pick[2]}}) | (cons[3].tensor & {10{consume_pick[3]}});
     else
       operation_tensor = {sweep_position[8:2], 1'b0, sweep_position[1:0]};
   end
