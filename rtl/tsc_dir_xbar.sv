@@ -42,6 +42,7 @@ module tsc_dir_xbar #(
   logic [DIR_BANKS-1:0]               request_target [SOURCES][2];
   look_req_t [SOURCES-1:0]            request_head;
   logic [SOURCES-1:0][DIR_BANKS-1:0]  head_target;
+  logic [SOURCES-1:0][DIR_BANKS-1:0]  coming_target;
 
   // per-bank request arbiters
   logic [DIR_BANKS-1:0][SOURCES-1:0]  bank_mask;
@@ -153,18 +154,23 @@ module tsc_dir_xbar #(
         pop_target = push ? push_target : '0;
     end
 
+    // A copy of the head's bank drives the gate terms, so that the arbiters'
+    // flops do not carry the wire to the regional gates.
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst) begin
         head_target[s] <= '0;
-      else
+        coming_target[s] <= '0;
+      end else begin
         head_target[s] <= source_pop[s] ? pop_target : stay_target;
+        coming_target[s] <= source_pop[s] ? pop_target : stay_target;
+      end
     end
   end
 
   always_comb begin
     bank_coming = '0;
     for (int s = 0; s < SOURCES; s++)
-      bank_coming = bank_coming | head_target[s];
+      bank_coming = bank_coming | coming_target[s];
   end
 
   // answer queues toward the sources
@@ -221,12 +227,14 @@ module tsc_dir_xbar #(
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_answer
-    logic    pop;
-    logic    write;
-    answer_t selected;
+    logic       pop;
+    logic       write;
+    logic [1:0] count_next;
+    answer_t    selected;
 
     assign pop = (out_count[s] != 2'd0) && source_answer_ready[s];
     assign write = out_read[s] ^ (out_count[s] != 2'd0);
+    assign count_next = out_count[s] + {1'b0, source_grant[s]} - {1'b0, pop};
 
     always_comb begin
       selected = '0;
@@ -234,13 +242,17 @@ module tsc_dir_xbar #(
         selected = selected | (bank_answer[b] & {$bits(answer_t){source_winner[s][b]}});
     end
 
+    // The valid toward the source is a flop of its own, not a decode of the
+    // count, because it reaches into the source's logic.
     always_ff @(posedge clk) begin
       if (rst) begin
         out_count[s] <= 2'd0;
         out_read[s] <= 1'b0;
+        source_answer_valid[s] <= 1'b0;
       end else begin
-        out_count[s] <= out_count[s] + {1'b0, source_grant[s]} - {1'b0, pop};
+        out_count[s] <= count_next;
         out_read[s] <= out_read[s] ^ pop;
+        source_answer_valid[s] <= (count_next != 2'd0);
       end
     end
 
@@ -249,7 +261,6 @@ module tsc_dir_xbar #(
         out_answer[s][write] <= selected;
     end
 
-    assign source_answer_valid[s] = (out_count[s] != 2'd0);
     assign source_answer[s] = out_answer[s][out_read[s]];
   end
 
