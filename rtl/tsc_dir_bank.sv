@@ -99,10 +99,13 @@ module tsc_dir_bank #(
 
   // Register the completion for this bank before any use, because the bus
   // crosses the die from the tracker. Every use below sees the same late copy,
-  // so a lookup still cannot park after its completion has passed.
+  // so a lookup still cannot park after its completion has passed. A second
+  // copy of the set and way serves the search of the busy entries alone.
   logic        completion_here;
   logic [7:0]  completion_set;
   logic        completion_way;
+  logic [7:0]  freeing_set;
+  logic        freeing_way;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -114,6 +117,8 @@ module tsc_dir_bank #(
   always_ff @(posedge clk) begin
     completion_set <= completion.l2_slice[8:1];
     completion_way <= completion.l2_slice[0];
+    freeing_set <= completion.l2_slice[8:1];
+    freeing_way <= completion.l2_slice[0];
   end
 
   // Clear every row after reset, because the SRAM keeps the live bits. The
@@ -496,7 +501,7 @@ module tsc_dir_bank #(
       entry_busy <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (completion_here && (entry_set[e] == completion_set) && (entry_way[e] == completion_way))
+        if (completion_here && (entry_set[e] == freeing_set) && (entry_way[e] == freeing_way))
           entry_busy[e] <= 1'b0;
       end
       if (update_valid && update_busy)
