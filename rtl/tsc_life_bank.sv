@@ -223,7 +223,7 @@ module tsc_life_bank (
   assign active = (record.state == STATE_ACTIVE);
   assign count_sum = {1'b0, record.count} + {1'b0, l2_count};
   assign count_less = record.count - 8'd1;
-  assign count_zero = (count_less == 8'd0);
+  assign count_zero = (record.count == 8'd1);
   assign last_later = layer_behind(record.last, l2_last) ? l2_last : record.last;
 
   logic       outcome_activated;
