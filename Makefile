@@ -9,7 +9,7 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
-.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture
+.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture clock-report clock-report-case
 .PHONY: check-route check-route-case
 
 all: place
@@ -64,6 +64,32 @@ check-route-case:
 	  { cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: failed for other reasons"; exit 1; }
 	@echo "check-route-case: failed as expected"
 
+# Clock latency, skew and taps by region, on the tree stage's parasitic estimate
+# Its wires have the same resistance and capacitance at every corner, so the typical corner reads the
+# slow one's file.
+CTS_DEF = $(LAYOUT_DIR)/5_cts.def
+CLOCK_REPORT = python3 scripts/clock_report.py
+
+clock-report: cts clock-report-case
+	$(CLOCK_REPORT) --def $(CTS_DEF) --spef slow=$(LAYOUT_DIR)/5_cts_slow.spef --spef fast=$(LAYOUT_DIR)/5_cts_fast.spef \
+	  --spef typical=$(LAYOUT_DIR)/5_cts_slow.spef --out $(LAYOUT_DIR)/clock_report
+
+# Figures that miss five targets, and a layout that cannot be read, must both fail
+clock-report-case:
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "clock-report-case: tests/cases/clock_report_missed.json must miss its targets"
+	@if $(CLOCK_REPORT) --judge tests/cases/clock_report_missed.json > $(LAYOUT_DIR)/clock_report_missed.txt 2>&1; then \
+	  cat $(LAYOUT_DIR)/clock_report_missed.txt; echo "clock-report-case: the missed figures passed"; exit 1; fi
+	@grep "^MISSED" $(LAYOUT_DIR)/clock_report_missed.txt
+	@test $$(grep -c "^MISSED" $(LAYOUT_DIR)/clock_report_missed.txt) -eq 5 || \
+	  { cat $(LAYOUT_DIR)/clock_report_missed.txt; echo "clock-report-case: missed other targets"; exit 1; }
+	@echo "clock-report-case: tests/cases/clock_report_cut.def must fail to read"
+	@$(CLOCK_REPORT) --def tests/cases/clock_report_cut.def --corners fast --out $(LAYOUT_DIR)/clock_report_cut \
+	  > $(LAYOUT_DIR)/clock_report_cut.txt 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ]; then cat $(LAYOUT_DIR)/clock_report_cut.txt; echo "clock-report-case: exit $$status, not 2"; exit 1; fi
+	@grep "FAILED" $(LAYOUT_DIR)/clock_report_cut.txt | head -1
+	@echo "clock-report-case: failed as expected"
+
 # Picture of the placed design
 # The cells show only at a large size, so the picture is drawn at 1200 pixels and then shrunk.
 picture: place
@@ -76,7 +102,7 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench
 
 # The route stage and its check join once the clock tree stage is in the flow, which they start from
-ci: ci-signoff synth place early equivalence check-floorplan check-route-case $(if $(STAGE_SCRIPT_5_cts),route check-route)
+ci: ci-signoff synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-route)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked.

@@ -53,3 +53,26 @@ set strap_m5 {width 0.12 pitch 10.8 offset 2.7}
 set strap_m8 {width 1.6 pitch 10.8 offset 2.7}
 set strap_m9 {width 1.6 pitch 21.6 offset 5.4}
 set sram_strap_m5 {width 0.12 pitch 2.16 offset 0.54}
+
+# clock tree
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set typical_libs [string map {_SS_ _TT_} $slow_libs]
+set root_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_layers M6-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Estimate clock wires between M5 and M6 (kohm and fF per um), where the leaf trees run. The
+# platform's 0.051 kohm/um would make every tree slower than it routes.
+array set clock_wire_rc {resistance 0.0156 capacitance 0.174}
+
+# Regions whose registers lie in far groups, and the number of groups
+set branch_groups {fill 2 ungated 3}
+
+# Pad a leaf tree that is more than 12 ps early, since a pad adds 22 to 35 ps and the sizes of the
+# last pad and the tree's first buffer make up the rest
+set pad_buffer BUFx4_ASAP7_75t_L
+set pad_threshold 12.0
+set tuning_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set hold_margin 5.0

@@ -1,0 +1,502 @@
+# Clock tree
+
+source [file join [file dirname [info script]] kit.tcl]
+
+# Load the slow and fast corners
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $results/4_place.odb
+read_timing_setup
+
+# Leave scan_en free, so that repair sees the shift paths and pads their hold
+unset_case_analysis [get_ports scan_en]
+
+set_wire_rc -clock -resistance $clock_wire_rc(resistance) -capacitance $clock_wire_rc(capacitance)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+foreach lib [[ord::get_db] getLibs] {
+  if {[set row_site [$lib findSite $site]] ne "NULL"} {
+    break
+  }
+}
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Centre of a pin, or of its cell where that is a standard cell
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Move a point out of every SRAM and its halo, to the nearest side inside the core
+proc clear_of_blocks {point} {
+  lassign $point x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set lx [expr {[$box xMin] / double($dbu) - $::macro_halo - 0.5}]
+    set ly [expr {[$box yMin] / double($dbu) - $::macro_halo - 0.5}]
+    set ux [expr {[$box xMax] / double($dbu) + $::macro_halo + 0.5}]
+    set uy [expr {[$box yMax] / double($dbu) + $::macro_halo + 0.5}]
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} {
+      continue
+    }
+    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
+                 [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
+    foreach move [lsort -real -index 0 $moves] {
+      lassign $move distance new_x new_y
+      if {$new_x > $::core_lx && $new_x < $::core_ux && $new_y > $::core_ly && $new_y < $::core_uy} {
+        set x $new_x
+        set y $new_y
+        break
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Put an instance's centre at a point, on the row and site grid
+proc place_centre {inst point} {
+  lassign $point x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set lx [expr {$x - [$master getWidth] / 2.0 / $dbu}]
+  set ly [expr {$y - [$master getHeight] / 2.0 / $dbu}]
+  set lx [expr {$::core_lx + round(($lx - $::core_lx) / $::site_width) * $::site_width}]
+  set ly [expr {$::core_ly + round(($ly - $::core_ly) / $::row_height) * $::row_height}]
+  $inst setLocation [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Add a buffer between a driver's net and some of its loads
+proc add_buffer {name master point driver_net loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  place_centre $inst $point
+  lappend ::trunk_cells $inst
+  return $inst
+}
+
+# Split loads into groups along x, by k-means from evenly spaced starts
+proc split_by_x {loads count} {
+  set xs [lmap iterm $loads {lindex [iterm_location $iterm] 0}]
+  set sorted [lsort -real $xs]
+  set centres {}
+  for {set group 0} {$group < $count} {incr group} {
+    lappend centres [lindex $sorted [expr {int(($group + 0.5) * [llength $sorted] / $count)}]]
+  }
+  for {set round 0} {$round < 50} {incr round} {
+    set sums [lrepeat $count 0.0]
+    set sizes [lrepeat $count 0]
+    set members [lrepeat $count {}]
+    foreach iterm $loads x $xs {
+      set best 0
+      for {set group 1} {$group < $count} {incr group} {
+        if {abs($x - [lindex $centres $group]) < abs($x - [lindex $centres $best])} {
+          set best $group
+        }
+      }
+      lset sums $best [expr {[lindex $sums $best] + $x}]
+      lset sizes $best [expr {[lindex $sizes $best] + 1}]
+      lset members $best [concat [lindex $members $best] [list $iterm]]
+    }
+    set moved [lmap sum $sums size $sizes {expr {$sum / max($size, 1)}}]
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  return $members
+}
+
+# Drive each group of loads through a buffer of its own, behind one buffer beside the driver
+proc add_branches {name net point groups} {
+  set head [add_buffer clk_${name} $::trunk_buffer [clear_of_blocks $point] $net [concat {*}$groups]]
+  set head_net [[$head findITerm Y] getNet]
+  lappend ::trunk_nets $head_net
+  set branches {}
+  set index 0
+  foreach group $groups {
+    lappend branches [add_buffer clk_${name}_$index $::trunk_buffer [clear_of_blocks [centroid $group]] $head_net $group]
+    incr index
+  }
+  return $branches
+}
+
+# Collect the register and SRAM clock pins below a clock net
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [loads_of $current] {
+      if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[output_of [$iterm getInst]] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Late arrival at the slow corner, in ps
+proc late_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Mean late arrival of a tree's registers and SRAMs, from an even sample of at most 64
+proc leaf_mean {inst} {
+  set sinks [clock_sinks [[output_of $inst] getNet]]
+  set step [expr {max(1, [llength $sinks] / 64)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+    set sum [expr {$sum + [late_arrival [lindex $sinks $index]]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc report_leaves {} {
+  foreach inst $::leaf_drivers {
+    set arrivals [lmap iterm [clock_sinks [[output_of $inst] getNet]] {late_arrival $iterm}]
+    set input [expr {[[$inst getMaster] getName] eq $::trunk_buffer ? "A" : "CLK"}]
+    puts [format "cts: %-20s %5d sinks, late arrival %6.1f to %6.1f ps, mean %6.1f, at its input %6.1f" \
+      [string map {u_gate_ "" .u_icg ""} [$inst getName]] [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [late_arrival [$inst findITerm $input]]]
+  }
+}
+
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    puts [format "cts: %s, %s corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+set trunk_cells {}
+set trunk_nets {}
+
+# Find the regional gates and where their loads lie
+set gate_names {}
+foreach {kind count} {dir 8 life 4 core 4} {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend gate_names ${kind}_$index
+  }
+}
+lappend gate_names fill
+foreach name $gate_names {
+  set gate($name) [find_inst u_gate_$name.u_icg]
+  set gate_point($name) [clear_of_blocks [centroid [loads_of [[$gate($name) findITerm GCLK] getNet]]]]
+}
+
+# Move the scan clock mux to the clk pin
+set mux [find_inst u_scan_mux_clk.u_mux]
+set clk_box [[$block findBTerm clk] getBBox]
+set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $dbu}]
+place_centre $mux [list $clk_x [expr {$core_ly + 2 * $row_height}]]
+set root_net [[$mux findITerm Y] getNet]
+
+# Place each gate at the middle of its registers and SRAMs
+foreach name $gate_names {
+  place_centre $gate($name) $gate_point($name)
+}
+
+# Branch the regions that lie in far groups
+# The fill region holds the fill buffer, tracker and memory-controller port in the west and the L2
+# write registers in the east. The ungated registers lie in the CSR, crossbar and intake groups.
+set leaf_drivers {}
+foreach name $gate_names {
+  if {![dict exists $branch_groups $name]} {
+    lappend leaf_drivers $gate($name)
+  }
+}
+dict for {name count} $branch_groups {
+  if {$name eq "ungated"} {
+    set net $root_net
+    set loads [loads_of $root_net]
+    foreach gate_name $gate_names {
+      set loads [lsearch -all -inline -not -exact $loads [$gate($gate_name) findITerm CLK]]
+    }
+    set point [centroid $loads]
+  } else {
+    set net [[$gate($name) findITerm GCLK] getNet]
+    set loads [loads_of $net]
+    set point [iterm_location [$gate($name) findITerm GCLK]]
+    lappend trunk_nets $net
+  }
+  lappend leaf_drivers {*}[add_branches $name $net $point [split_by_x $loads $count]]
+}
+
+# Build the ribs and the spine from the gates down to the clk pin
+# Each rib buffer sits at the middle of its gates, the north one on the spine. The spine buffer
+# feeds the three ribs and the ungated tap, so every gate is three buffers below the mux.
+set ribs {
+  south_west {fill core_0 core_1}
+  south_east {core_2 core_3 life_0 life_1 life_2 life_3}
+  north {dir_0 dir_1 dir_2 dir_3 dir_4 dir_5 dir_6 dir_7}
+}
+set spine_loads [list [[find_inst clk_ungated] findITerm A]]
+foreach {rib members} $ribs {
+  set loads [lmap name $members {$gate($name) findITerm CLK}]
+  lassign [centroid $loads] x y
+  if {$rib eq "north"} {
+    set x $clk_x
+  }
+  set rib_buffer [add_buffer clk_rib_$rib $trunk_buffer [clear_of_blocks [list $x $y]] $root_net $loads]
+  lappend trunk_nets [[$rib_buffer findITerm Y] getNet]
+  lappend spine_loads [$rib_buffer findITerm A]
+}
+lassign [centroid $spine_loads] spine_x spine_y
+set spine [add_buffer clk_spine $trunk_buffer [clear_of_blocks [list $clk_x $spine_y]] $root_net $spine_loads]
+set root [add_buffer clk_root $root_buffer [list $clk_x [expr {$core_ly + 6 * $row_height}]] $root_net \
+            [list [$spine findITerm A]]]
+lappend trunk_nets $root_net [[$root findITerm Y] getNet] [[$spine findITerm Y] getNet]
+
+# Buffer scan_clk on its way from the west edge to the clk mux
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_head [add_buffer clk_scan $root_buffer [clear_of_blocks [iterm_location [lindex [loads_of $scan_net] 0]]] \
+                 $scan_net [loads_of $scan_net]]
+lassign [iterm_location [$mux findITerm B1]] mux_x mux_y
+lassign [iterm_location [output_of $scan_head]] head_x head_y
+add_buffer clk_scan_east $root_buffer [clear_of_blocks [list [expr {($mux_x + $head_x) / 2}] [expr {($mux_y + $head_y) / 2}]]] \
+  [[output_of $scan_head] getNet] [list [$mux findITerm B1]]
+
+foreach inst $trunk_cells {
+  puts [format "cts: %-20s %-22s at %6.1f %6.1f" [$inst getName] [[$inst getMaster] getName] {*}[iterm_location [$inst findITerm A]]]
+}
+
+# Legalize the trunk and the gates, then hold them
+global_connect
+detailed_placement
+foreach inst [concat $trunk_cells [list $mux] [lmap name $gate_names {set gate($name)}]] {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+}
+foreach net $trunk_nets {
+  set_dont_touch [$net getName]
+}
+
+# Route the trunk on M6 and M7 at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers $trunk_layers [$net getName]
+}
+
+# Build the leaf trees below the gates, the branches and the hclk mux
+set leaf_nets [lmap inst $leaf_drivers {[[output_of $inst] getNet] getName}]
+lappend leaf_nets [[[output_of [find_inst u_scan_mux_hclk.u_mux]] getNet] getName]
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -no_gate_clones
+
+# Time the tree as built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_leaves
+
+# Pad the early leaf trees up to the latest
+# A pad stands right behind its gate or branch buffer, so a gate's clock pin keeps its early arrival.
+# Pads go in one a round, while a tree is more than the threshold early.
+set latest [tcl::mathfunc::max {*}[lmap inst $leaf_drivers {leaf_mean $inst}]]
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach inst $leaf_drivers {
+    if {$latest - [leaf_mean $inst] < $pad_threshold} {
+      continue
+    }
+    set output [output_of $inst]
+    if {[info exists pads($inst)]} {
+      set output [output_of [lindex $pads($inst) end]]
+    }
+    set net [$output getNet]
+    set name clk_pad_[string map {u_gate_ "" .u_icg "" clk_ ""} [$inst getName]]_[llength [lindex [array get pads $inst] 1]]
+    lappend pads($inst) [add_buffer $name $pad_buffer [iterm_location $output] $net [loads_of $net]]
+    incr added
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  if {$added == 0} {
+    break
+  }
+}
+
+# Size the last pad and the first buffer of the tree to meet the latest, each in turn
+proc tune_size {inst cell latest} {
+  set best {}
+  foreach master $::tuning_buffers {
+    replace_cell [$cell getName] $master
+    set miss [expr {abs([leaf_mean $inst] - $latest)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $master $miss]
+    }
+  }
+  replace_cell [$cell getName] [lindex $best 0]
+  return [lindex $best 1]
+}
+
+foreach inst $leaf_drivers {
+  set cells {}
+  set output [output_of $inst]
+  if {[info exists pads($inst)]} {
+    lappend cells [lindex $pads($inst) end]
+    set output [output_of [lindex $pads($inst) end]]
+  }
+  set first [loads_of [$output getNet]]
+  if {[llength $first] == 1 && [regexp {^BUF} [[[[lindex $first 0] getInst] getMaster] getName]]} {
+    lappend cells [[lindex $first 0] getInst]
+  }
+  if {[llength $cells] == 0} {
+    continue
+  }
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach cell $cells {
+      set miss [tune_size $inst $cell $latest]
+    }
+  }
+  puts [format "cts: %-20s %d pads, %s sized, %.1f ps from %.1f" [string map {u_gate_ "" .u_icg ""} [$inst getName]] \
+    [llength [lindex [array get pads $inst] 1]] [join [lmap cell $cells {[$cell getMaster] getName}] " and "] $miss $latest]
+}
+detailed_placement
+foreach inst [array names pads] {
+  foreach pad $pads($inst) {
+    $pad setPlacementStatus FIRM
+  }
+}
+
+# Keep the tree as balanced through repair
+foreach mux_name {u_scan_mux_clk.u_mux u_scan_mux_hclk.u_mux} {
+  set_dont_touch $mux_name
+  set nets [list [[output_of [find_inst $mux_name]] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    set_dont_touch [$net getName]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+        set_dont_touch [$inst getName]
+        lappend nets [[output_of $inst] getNet]
+      }
+    }
+  }
+}
+
+# Time the finished tree, with scan_en free again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_slack "after the tree"
+
+# Repair load and slew, then setup and hold at both corners
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement -spef_file $results/5_cts.spef
+report_slack "after repair"
+report_leaves
+save_stage 5_cts
+
+# Report the buffer tree of scan_en
+set nets [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+set pins 0
+set depth 0
+set widest 0
+while {[llength $nets] > 0} {
+  incr depth
+  set next {}
+  foreach net $nets {
+    set loads [loads_of $net]
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach iterm $loads {
+      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+        lappend next [[output_of [$iterm getInst]] getNet]
+      } else {
+        incr pins
+      }
+    }
+  }
+  set nets $next
+}
+puts "cts: scan_en reaches $pins pins through $buffers buffers and inverters, $depth levels deep, fanout $widest at most"
+
+# Report timing at both corners
+set report $results/5_cts_timing.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
