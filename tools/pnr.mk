@@ -10,23 +10,26 @@ export FLOW_RESULTS = $(LAYOUT_DIR)
 export FLOW_NETLIST = $(LAYOUT_NETLIST)
 export FLOW_SDC = $(LAYOUT_SDC)
 
-.PHONY: floorplan scan pdn place FORCE
+.PHONY: floorplan scan pdn place cts FORCE
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan: $(LAYOUT_DIR)/2_scan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/4_place.odb
+cts: $(LAYOUT_DIR)/5_cts.odb
 
 # Inputs of each stage, the database of the stage before included
 STAGE_INPUTS_1_floorplan = $(FLOW_COMMON) flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 STAGE_INPUTS_2_scan = $(FLOW_COMMON) flow/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC)
 STAGE_INPUTS_3_pdn = $(FLOW_COMMON) flow/pdn.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC)
 STAGE_INPUTS_4_place = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC)
+STAGE_INPUTS_5_cts = $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC)
 
 STAGE_SCRIPT_1_floorplan = flow/floorplan.tcl
 STAGE_SCRIPT_2_scan = flow/scan_swap.tcl
 STAGE_SCRIPT_3_pdn = flow/pdn.tcl
 STAGE_SCRIPT_4_place = flow/place.tcl
+STAGE_SCRIPT_5_cts = flow/cts.tcl
 
 # A stage's checksum file changes only when the content of its inputs or the tool's version does,
 # so a stage reruns on a changed input and never on a touched one.
@@ -39,12 +42,13 @@ $(LAYOUT_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST)
 $(LAYOUT_DIR)/2_scan.sum: $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/3_pdn.sum: $(LAYOUT_DIR)/2_scan.odb
 $(LAYOUT_DIR)/4_place.sum: $(LAYOUT_DIR)/3_pdn.odb
+$(LAYOUT_DIR)/5_cts.sum: $(LAYOUT_DIR)/4_place.odb
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum
 	@echo "layout: $*, log in $(LAYOUT_DIR)/$*.log"
 	@/usr/bin/time -f "layout: $* took %e s, %M KB" -o $(LAYOUT_DIR)/$*.time \
 	  $(PNR) $(STAGE_SCRIPT_$*) > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; rm -f $@; exit 1; }
-	@grep -h -E '^(floorplan|scan_swap|scan_stitch|place|route|eco):' $(LAYOUT_DIR)/$*.log || true
+	@grep -h -E '^(floorplan|scan_swap|scan_stitch|place|cts|route|eco):' $(LAYOUT_DIR)/$*.log || true
 	@cat $(LAYOUT_DIR)/$*.time
 
 .PRECIOUS: $(LAYOUT_DIR)/%.sum $(LAYOUT_DIR)/%.odb
