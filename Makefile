@@ -9,7 +9,7 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
-.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture clock-report clock-report-case
+.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture clock-report clock-report-case clock-picture
 .PHONY: check-route check-route-case
 
 all: place
@@ -89,6 +89,10 @@ clock-report-case:
 	  if [ $$status -ne 2 ]; then cat $(LAYOUT_DIR)/clock_report_cut.txt; echo "clock-report-case: exit $$status, not 2"; exit 1; fi
 	@grep "FAILED" $(LAYOUT_DIR)/clock_report_cut.txt | head -1
 	@echo "clock-report-case: failed as expected"
+
+# Picture of the clock trunk, the gates and the registers of each region
+clock-picture: cts
+	python3 scripts/clock_picture.py --def $(CTS_DEF) --png runs/clock_tree.png --width 1000
 
 # Picture of the placed design
 # The cells show only at a large size, so the picture is drawn at 1200 pixels and then shrunk.

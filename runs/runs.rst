@@ -9,6 +9,11 @@ estimate. Area is that of all cells and SRAMs, taps and buffers included.
 Overflow is from a trial global route of the placed design (M2 to M7, 0.25
 layer adjustment), in gcell tracks over capacity.
 
+The clock tree rows give the timing after the clock stage's own repair, with
+propagated clocks and wires estimated by the stage, at the slow corner; hold is
+met at the fast corner too, as each record shows. Their skew and latency come
+from ``make clock-report``.
+
 The routing rows ran on a trial clock tree, or on the clock stage's own trial
 tree where the record says so, with propagated clocks. Their timing is on
 extracted wires (route-01 on global-route estimates), their overflow is that of
@@ -19,6 +24,8 @@ Run                     Stage        WNS (ps)   TNS (ps)     Hold (ps)   Overflo
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
 place-01                placement    -168.1     -38,096      +9.3        115       n/a    22,013       :doc:`place_01`
 place-02                placement    -120.9     -26,975      +13.7       112       n/a    22,412       :doc:`place_02`
+cts-01                  clock tree   -42.2      -688         +8.0        n/a       n/a    23,069       :doc:`cts_01`
+cts-02                  clock tree   +4.0       0            +25.5       n/a       n/a    22,916       :doc:`cts_02`
 route-01                routing      -55.1      n/a          +4.3        73        707    22,539       :doc:`route_01`
 route-02                routing      -44.2      -1,195       +3.3        0         0      22,539       :doc:`route_02`
 eco-01                  ECO          -144.7     -29,798      -50.6       0         244    22,646       :doc:`eco_01`
