@@ -9,7 +9,7 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
-.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture clock-report clock-report-case clock-picture
+.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture clock-report clock-report-routed clock-report-case clock-picture
 .PHONY: check-route check-route-case
 
 all: place
@@ -73,6 +73,13 @@ CLOCK_REPORT = python3 scripts/clock_report.py
 clock-report: cts clock-report-case
 	$(CLOCK_REPORT) --def $(CTS_DEF) --spef slow=$(LAYOUT_DIR)/5_cts_slow.spef --spef fast=$(LAYOUT_DIR)/5_cts_fast.spef \
 	  --spef typical=$(LAYOUT_DIR)/5_cts_slow.spef --out $(LAYOUT_DIR)/clock_report
+
+# The same on the routed layout, whose one extraction serves every corner
+ROUTED_SPEF = $(LAYOUT_DIR)/6_route.spef
+
+clock-report-routed: route clock-report-case
+	$(CLOCK_REPORT) --def $(LAYOUT_DIR)/6_route.def --spef slow=$(ROUTED_SPEF) --spef fast=$(ROUTED_SPEF) \
+	  --spef typical=$(ROUTED_SPEF) --out $(LAYOUT_DIR)/clock_report_routed
 
 # Figures that miss five targets, and a layout that cannot be read, must both fail
 clock-report-case:
