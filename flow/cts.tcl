@@ -60,7 +60,7 @@ proc loads_of {net} {
   return $loads
 }
 
-# Centre of a pin, or of its cell where that is a standard cell
+# Locate a pin, or its cell where that is a standard cell
 proc iterm_location {iterm} {
   set box [[$iterm getInst] getBBox]
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -204,12 +204,12 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Late arrival at the slow corner, in ps
+# Read the late arrival at the slow corner, in ps
 proc late_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
-# Mean late arrival of a tree's registers and SRAMs, from an even sample of at most 64
+# Average the late arrival of a tree's registers and SRAMs over an even sample of at most 64
 proc leaf_mean {inst} {
   set sinks [clock_sinks [[output_of $inst] getNet]]
   set step [expr {max(1, [llength $sinks] / 64)}]

@@ -26,7 +26,6 @@ LINES = {
     "done": re.compile(r"done$"),
 }
 OPENSTA_SETUP = re.compile(rf"^\s*({NUMBER}) setup skew$")
-# A trace line reads: clk_skew: SOURCE ^ LATENCY -> TARGET ^ LATENCY crpr = CRPR skew = SKEW
 TOLERANCE = 0.0015
 
 
@@ -73,6 +72,7 @@ class Corner:
         if current is None or (skew > current[0] if check == "setup" else skew < current[0]):
             self.worst[(scope, check)] = (skew, source, target, crpr)
 
+    # Read one traced pair: clk_skew: SOURCE ^ LATENCY -> TARGET ^ LATENCY crpr = CRPR skew = SKEW
     def read_pair(self, fields):
         if len(fields) != 14 or fields[0] != "clk_skew:" or fields[4] != "->" or fields[8] != "crpr" or fields[11] != "skew":
             raise ReportError(f"{self.name}: unread skew trace: {' '.join(fields)}")
@@ -225,7 +225,7 @@ def check_corner(corner):
             for check in ("setup", "hold"):
                 if (scope, check) not in corner.worst:
                     raise ReportError(f"{corner.name}: no {check} pairs on {scope}")
-        # The timer's own setup figure is the largest of either sign; the trace must agree with it.
+        # Check the trace against the timer's own setup figure, the largest of either sign
         largest = max(abs(corner.worst[("clk", "setup")][0]), abs(corner.lowest_setup))
         if "clk" not in corner.opensta_setup or abs(largest - abs(corner.opensta_setup["clk"])) > 0.01:
             raise ReportError(f"{corner.name}: the traced setup skew {largest:.3f} differs from the timer's "

@@ -26,7 +26,7 @@ source $platform/setRC.tcl
 if {$::env(CLOCK_REPORT_SPEF) ne ""} {
   read_spef $::env(CLOCK_REPORT_SPEF)
   puts "clock_report: parasitics $::env(CLOCK_REPORT_SPEF)"
-  # Constant and unloaded nets may go without parasitics, but no net of a clock
+  # Allow constant and unloaded nets without parasitics, but no clock net
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set unannotated 0
   foreach line [split $annotation "\n"] {
