@@ -71,7 +71,24 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Route in detail
+# A call can stop with a few knots left in one spot. A further call starts from the wires that
+# are there and reroutes only around the markers, so up to two more are made before giving up.
+proc count_route_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $markers
+}
+
 detailed_route -output_drc $results/6_route_drc.rpt -verbose 1
+for {set call 2} {$call <= 3 && [count_route_markers $results/6_route_drc.rpt] > 0} {incr call} {
+  puts "route: [count_route_markers $results/6_route_drc.rpt] router markers left, detailed route call $call"
+  detailed_route -output_drc $results/6_route_drc.rpt -verbose 1
+}
+puts "route: [count_route_markers $results/6_route_drc.rpt] router markers after detailed routing"
 
 # Fill the rows
 # Plain fillers go in after routing. Decap cells are left out, since cells added after routing can
