@@ -272,6 +272,10 @@ Where :doc:`interface` leaves room, the testbench takes the following reading:
 * The expiry sweep after an advance compares with the new current layer.
 * "At most 64 beats are held" counts every beat taken while a subscribed core
   takes none.
+* "A lookup that waits on a busy entry does not stop later lookups" holds while
+  the bank has a free park slot. The testbench parks at most three lookups in a
+  bank when it checks that later lookups pass, and more only when it checks that
+  every lookup is answered in the end.
 * ``CNT_SET_FULL`` counts each time a prefetch slice finds its set full, so a
   slice whose retry comes before the way is free counts again. Where that
   depends on when the block retries, the testbench accepts a range.
