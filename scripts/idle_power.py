@@ -112,7 +112,21 @@ def simulate(args, build):
             print("    " + line)
         stop("the workload run fails on the netlist, see %s" % log_path)
     say("workload run passes on the netlist: %s" % " ".join(command[1:]))
-    return vcd, log_path
+    return vcd, log_path, {(name, master) for name, (master, pins) in instances.items()}
+
+
+def compare_instances(path, netlist_instances):
+    # The run's netlist and the database must hold the same instances of the same masters
+    database = set()
+    with open(path) as listing:
+        for line in listing:
+            name, master = line.split()
+            database.add((name.replace("\\", ""), master))
+    differ = database ^ netlist_instances
+    if differ:
+        stop("the netlist (%d instances) and the database (%d) are not of one layout: %d names or masters differ, "
+             "such as %s" % (len(netlist_instances), len(database), len(differ),
+                             " ".join(sorted(name for name, master in differ)[:3])))
 
 
 def window_power(args, build, name, begin, end, vcd, scope):
@@ -123,7 +137,8 @@ def window_power(args, build, name, begin, end, vcd, scope):
                 "POWER_ODB": os.path.abspath(args.odb), "POWER_SDC": os.path.abspath(args.sdc),
                 "POWER_SPEF": os.path.abspath(args.spef) if args.spef else "",
                 "POWER_SCOPE": scope, "POWER_BEGIN": str(begin), "POWER_END": str(end),
-                "POWER_VCD": vcd, "POWER_REPORT": report})
+                "POWER_VCD": vcd, "POWER_REPORT": report,
+                "POWER_INSTANCES": os.path.join(build, "instances_%s.txt" % name)})
     if os.path.exists(report):
         os.remove(report)
     log_path = os.path.join(build, "power_%s.log" % name)
@@ -185,7 +200,7 @@ def main():
     # activity of the workload on the netlist
     with open(args.design) as design_file:
         period_ns = json.load(design_file)["clocks"][0]["period_ns"]
-    vcd, run_log = simulate(args, build)
+    vcd, run_log, netlist_instances = simulate(args, build)
     window_file = args.windows or run_log
     figures = read_figures(window_file)
     steps_per_ns, last_step, size = dump_span(vcd)
@@ -202,6 +217,7 @@ def main():
         say("%s window %.3f to %.3f ns (%.0f cycles)" % (name, start_ns, end_ns, (end_ns - start_ns) / period_ns))
         groups, annotated, pins = window_power(args, build, name, round(start_ns * steps_per_ns),
                                                round(end_ns * steps_per_ns), vcd, SCOPE)
+        compare_instances(os.path.join(build, "instances_%s.txt" % name), netlist_instances)
         if annotated < args.min_annotated:
             stop("only %.1f %% of %d pins have activity from the dump, at least %.1f %% needed"
                  % (annotated, pins, args.min_annotated))

@@ -5,6 +5,13 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(POWER_ODB)
+
+# List the instances, so that the netlist of the run can be compared with the database
+set listing [open $::env(POWER_INSTANCES) w]
+foreach inst [[ord::get_db_block] getInsts] {
+  puts $listing "[$inst getName] [[$inst getMaster] getName]"
+}
+close $listing
 read_sdc $::env(POWER_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
