@@ -463,6 +463,8 @@ module kasese_tsc #(
   logic [3:0]           cons_valid;
   logic [3:0]           cons_ready;
   consume_t [3:0]       cons;
+  logic [3:0]           layer_advanced;
+  logic [3:0]           descriptor_due;
   logic                 credit_valid;
   logic [4:0]           credit_entry;
   logic                 credit_take;
@@ -518,6 +520,8 @@ module kasese_tsc #(
     .cons_valid           (cons_valid),
     .cons_ready           (cons_ready),
     .cons                 (cons),
+    .layer_advanced       (layer_advanced),
+    .descriptor_due       (descriptor_due),
     .look_valid           (source_valid[0]),
     .look_ready           (source_ready[0]),
     .look                 (source_look[0]),
@@ -768,6 +772,8 @@ module kasese_tsc #(
       .cons_valid      (cons_valid[k]),
       .cons_ready      (cons_ready[k]),
       .cons            (cons[k]),
+      .layer_advanced  (layer_advanced[k]),
+      .descriptor_due  (descriptor_due[k]),
       .beat_valid      (out_valid && out_mask[k]),
       .beat_tensor     (out_tensor),
       .beat_slice      (out_slice),

@@ -38,6 +38,10 @@ module tsc_core_port #(
   input  logic                cons_ready,
   output tsc_pkg::consume_t   cons,
 
+  // layer holds from the intake
+  input  logic                layer_advanced,
+  input  logic                descriptor_due,
+
   // fill beats
   input  logic                beat_valid,
   input  logic [9:0]          beat_tensor,
@@ -69,6 +73,7 @@ module tsc_core_port #(
   logic        push;
   logic        pop;
   logic [1:0]  queue_count_next;
+  logic        hold_next;
 
   assign req_ready = ready_q;
   assign push      = req_valid && req_ready;
@@ -86,7 +91,7 @@ module tsc_core_port #(
         queue_first <= !queue_first;
       queue_count <= queue_count_next;
       queue_any_q <= queue_count_next != 2'd0;
-      ready_q     <= accept && queue_count_next < 2'd2;
+      ready_q     <= accept && queue_count_next < 2'd2 && !(hold_next && queue_count_next != 2'd0);
     end
   end
 
@@ -105,6 +110,7 @@ module tsc_core_port #(
   logic        look_load;
   logic        cons_load;
   logic        error_load;
+  logic        head_held;
 
   assign head    = queue_data[queue_first];
   assign head_op = head[1:0];
@@ -112,10 +118,41 @@ module tsc_core_port #(
 
   assign look_free  = !look_valid || look_ready;
   assign cons_free  = !cons_valid || cons_ready;
-  assign look_load  = queue_count != 2'd0 && head_op == OP_LOOKUP && look_free;
-  assign cons_load  = queue_count != 2'd0 && (head_op == OP_CONSUME || head_op == OP_LAYER_END) && cons_free;
-  assign error_load = queue_count != 2'd0 && head_op == 2'd3;
+  assign look_load  = queue_count != 2'd0 && head_op == OP_LOOKUP && look_free && !head_held;
+  assign cons_load  = queue_count != 2'd0 && (head_op == OP_CONSUME || head_op == OP_LAYER_END) && cons_free && !head_held;
+  assign error_load = queue_count != 2'd0 && head_op == 2'd3 && !head_held;
   assign pop        = look_load || cons_load || error_load;
+
+  // Layer holds
+
+  // Hold a request that may belong to the next layer, because a consume or lookup of that layer must
+  // not reach a record before its descriptor has issued. The port sets its own flag as its layer end
+  // leaves, since the intake marks the core only on the edge that takes it.
+  logic ended;
+  logic ended_next;
+  logic end_pending;
+
+  assign end_pending = cons_valid && cons.layer_end;
+  assign head_held   = ended || (descriptor_due && (head_op == OP_LOOKUP || head_op == OP_CONSUME));
+
+  // Keep the flag through an advance that came before this port's layer end was taken.
+  always_comb begin
+    ended_next = ended;
+    if (layer_advanced && !end_pending)
+      ended_next = 1'b0;
+    if (cons_load && head_op == OP_LAYER_END)
+      ended_next = 1'b1;
+  end
+
+  // lower req_ready while a held request will sit in the queue
+  assign hold_next = ended_next || descriptor_due;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ended <= 1'b0;
+    else
+      ended <= ended_next;
+  end
 
   // Lookup and consume registers
 

@@ -19,6 +19,10 @@ module tsc_intake #(
   output logic [3:0]                       cons_ready,
   input  tsc_pkg::consume_t [3:0]          cons,
 
+  // layer holds to the core ports
+  output logic [3:0]                       layer_advanced,
+  output logic [3:0]                       descriptor_due,
+
   // lookups on crossbar source 0
   output logic                             look_valid,
   input  logic                             look_ready,
@@ -707,6 +711,43 @@ module tsc_intake #(
       layer <= layer + 8'd1;
     end else begin
       marks <= marks_next;
+    end
+  end
+
+  // After an advance, hold core lookups and consumes while the head is due, so that none of the new
+  // layer reaches a record before its descriptor has issued. The hold ends at the first head that is
+  // not due. A head waiting for a count overflow holds nothing, because only consumes can make room
+  // for it. An advance or a pop holds for the cycle in which the new layer or head is compared.
+  logic head_due;
+  logic head_overflow;
+  logic after_advance;
+
+  assign head_due = head_valid && ((head_distance == 8'd0) || head_distance[7]);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_overflow <= 1'b0;
+    else if ((head_state == HEAD_RESULT) && (outcome_activated || outcome_reused || outcome_mismatch || outcome_overflow || outcome_wait))
+      head_overflow <= outcome_overflow;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      after_advance <= 1'b0;
+    else if (layer_advance)
+      after_advance <= 1'b1;
+    else if (!head_due)
+      after_advance <= 1'b0;
+  end
+
+  // one copy of each term per core port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      layer_advanced <= 4'd0;
+      descriptor_due <= 4'd0;
+    end else begin
+      layer_advanced <= {4{layer_advance}};
+      descriptor_due <= {4{layer_advance || (after_advance && (queue_pop || (head_due && !head_overflow)))}};
     end
   end
 
