@@ -4,8 +4,8 @@ Design review
 The plan in :doc:`specification` was reviewed before design work by working
 concrete cases through it: area and pin counts, timing budgets, the clock and
 power plans, and the design's hazards. Rows R1 to R17 come from that review.
-Rows S1 to S6 come from a second reading of the revised plan. Each fix is part of
-the specification.
+Rows S1 to S6 come from a second reading of the revised plan, and row S7 from
+the slice protocol model. Each fix is part of the specification.
 
 A name such as ``+test=same_set`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
@@ -234,3 +234,19 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        been dropped and both synchronized toggles have settled.
      - ``+test=reset_hclk`` with an access in flight at the reset and one in the
        first ``hclk`` cycle after it (planned)
+   * - S7
+     - A core with no work in a layer ended it and consumed a tensor of the
+       next layer before that layer's reuse descriptor had issued. The consume
+       met a record that was releasing and was lost. In other traces such a
+       core hit a slice whose release was under way.
+     - High
+     - A core port holds every request after its own layer end until the
+       layer advances. After an advance, lookups and consumes from every port
+       wait while the descriptor queue head is due, unless it waits for a
+       count overflow. Layer ends are never held by the second rule. The
+       intake sends both hold terms from registers.
+     - ``slice_protocol.m`` with ``FIX_LAYER_GATE``, which fails on a consume
+       of a tensor that is not active when switched off, and ``+test=layers``
+       with the case ``model_layer_gate`` checking that the held requests
+       leave their ports only after the advance and the reuse's issue
+       (planned)
