@@ -1,16 +1,5 @@
 #!/usr/bin/env bash
 # Testbench runs in Verilator
-#
-# Builds tests/tb_kasese_tsc.sv against the RTL as the sign-off bench check does
-# (--binary --timing, DIR_BANKS at its default) and runs each run from the
-# project's root with +period_ns=0.833 added last. A run passes when its last
-# line is BENCH PASS and nothing printed BENCH FAIL or an error. The script
-# exits non-zero when any run fails.
-#
-#   scripts/run_bench.sh                 every run
-#   scripts/run_bench.sh park layers     some runs
-#   BENCH_ARGS=+verbose scripts/...      extra plusargs before +period_ns
-#   BENCH_FILES=list scripts/...         another RTL file list than rtl/files.f
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
