@@ -22,6 +22,7 @@ exits non-zero when any run fails.
    scripts/run_bench.sh                         # all twelve runs
    scripts/run_bench.sh park layers             # some runs
    BENCH_ARGS=+verbose scripts/run_bench.sh     # print every transfer
+   BENCH_BUILD=DIR BENCH_FILES=LIST scripts/run_bench.sh   # another build folder or RTL list
 
 A run is chosen with ``+test=NAME``. ``+watchdog_us=N`` moves the watchdog of a
 run, which is 60 us of simulated time by default, against 17 us for the longest
