@@ -116,13 +116,15 @@ ci-signoff:
 ci: ci-signoff synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-route)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
-# CHECK_STAGE names the layout stage whose database, DEF and netlist are checked.
+# CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its
+# extracted parasitics; give CHECK_SPEF empty for a stage before routing, whose wires are then estimated.
 CHECKS_DIR = build/checks
-CHECK_STAGE ?= 4_place
+CHECK_STAGE ?= 7_eco
 CHECK_ODB = $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 CHECK_DEF = $(LAYOUT_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST = $(CHECKS_DIR)/$(CHECK_STAGE).v
 SCAN_CHAINS = $(LAYOUT_DIR)/4_scan_chains.txt
+CHECK_SPEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).spef
 UTILIZATION_MAX ?= 72
 
 .PHONY: own-checks own-checks-cases scan-shift scan-shift-case four-state four-state-case idle-power \
@@ -165,13 +167,15 @@ four-state-case:
 	$(call expect_failure,four-state-case,python3 scripts/four_state.py --sim '$(FOUR_STATE_SIM)' \
 	  --patch tests/cases/no_rsp_reset.patch --build $(CHECKS_DIR)/four_state_case,FAIL X or Z on core0_rsp_valid)
 
-idle-power: $(CHECK_NETLIST)
-	python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) --pnr '$(PNR)' --build $(CHECKS_DIR)/idle_power
+idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
+	python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --build $(CHECKS_DIR)/idle_power
 
 # The bad case takes the workload's dump from the idle-power build folder, and runs the workload first if needed
-idle-power-case: $(CHECK_NETLIST)
+idle-power-case: $(CHECK_NETLIST) $(CHECK_SPEF)
 	$(call expect_failure,idle-power-case,python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) \
-	  --pnr '$(PNR)' --windows tests/cases/busy_idle.txt --build $(CHECKS_DIR)/idle_power,FAIL idle power is .* of load,1)
+	  --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --windows tests/cases/busy_idle.txt \
+	  --build $(CHECKS_DIR)/idle_power,FAIL idle power is .* of load,1)
 
 vt-share: $(CHECK_ODB)
 	python3 scripts/vt_share.py $(CHECK_DEF) --max 35

@@ -116,12 +116,13 @@ def simulate(args, build):
 
 
 def compare_instances(path, netlist_instances):
-    # The run's netlist and the database must hold the same instances of the same masters
+    # The run's netlist and the database must hold the same instances of the same masters, taps and fill aside
     database = set()
     with open(path) as listing:
         for line in listing:
             name, master = line.split()
-            database.add((name.replace("\\", ""), master))
+            if not gate_sim.PHYSICAL_ONLY.match(master):
+                database.add((name.replace("\\", ""), master))
     differ = database ^ netlist_instances
     if differ:
         stop("the netlist (%d instances) and the database (%d) are not of one layout: %d names or masters differ, "
