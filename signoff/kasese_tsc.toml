@@ -79,6 +79,17 @@ scheme = "qualified"
 from = ["u_ahb_bridge.answer_error", "u_ahb_bridge.answer_rdata"]
 reason = "the answer is held in clk while its toggle crosses, and hclk reads it only once the synchronized toggle has changed"
 
+# inputs that no register field reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an access is a NONSEQ or SEQ transfer, which ahb_htrans[1] alone tells from IDLE and BUSY, so the low bit of the transfer type is never needed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[7]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable register fields are CTRL[3:0] and [11:8] and IRQ_STATUS and IRQ_ENABLE [6:0], the RC counters clear on any written value, and unlisted bits ignore writes, so write data bit 7 and bits 31:12 are never read"
+
 # scan added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
