@@ -19,6 +19,11 @@ tree where the record says so, with propagated clocks. Their timing is on
 extracted wires (route-01 on global-route estimates), their overflow is that of
 the route stage's own global route, and DRC counts the router's violations left.
 
+The sign-off rows give the worst slack over both modes and all corners of the
+``signoff`` command, the worst hold among them (shift mode for signoff-01), and
+the markers of the kit's DRC deck. Their area is that of the cells without fill
+plus the SRAMs.
+
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
 Run                     Stage        WNS (ps)   TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)   Record
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
@@ -29,4 +34,7 @@ cts-02                  clock tree   +4.0       0            +25.5       n/a    
 route-01                routing      -55.1      n/a          +4.3        73        707    22,539       :doc:`route_01`
 route-02                routing      -44.2      -1,195       +3.3        0         0      22,539       :doc:`route_02`
 eco-01                  ECO          -144.7     -29,798      -50.6       0         244    22,646       :doc:`eco_01`
+place-03                placement    +33.0      0            +10.0       n/a       n/a    22,340       :doc:`signoff_01`
+route-03                ECO          -2.4       -2.4         +13.7       0         0      22,847       :doc:`signoff_01`
+signoff-01              sign-off     -1.7       -2.3         -222.4      0         162    22,711       :doc:`signoff_01`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
