@@ -10,7 +10,7 @@ PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
 .PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture clock-report clock-report-routed clock-report-case clock-picture
-.PHONY: check-route check-route-case
+.PHONY: check-route check-route-case equivalence-final
 
 all: place
 
@@ -110,10 +110,10 @@ picture: place
 
 # Continuous integration, in this order; make -k goes on past a failure
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 
 # The route stage and its check join once the clock tree stage is in the flow, which they start from
-ci: ci-signoff synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-route)
+ci: ci-signoff synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-route equivalence-final)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its
@@ -190,3 +190,7 @@ utilization: $(CHECK_ODB)
 utilization-case:
 	$(call expect_failure,utilization-case,python3 scripts/utilization.py tests/cases/full_core.def \
 	  --max $(UTILIZATION_MAX),FAIL utilization 90.00 % is above,1)
+
+# Equivalence of the last netlist of the flow, with its stitched scan chains held in functional mode
+equivalence-final: $(CHECK_NETLIST)
+	$(MAKE) equivalence NETLIST=$(CHECK_NETLIST) SCAN=1
