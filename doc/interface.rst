@@ -298,15 +298,21 @@ record that is not active is dropped, sets ``CONSUME_ERROR`` and counts in
 A layer end from core k marks core k done with the current layer. Once every core
 in ``CTRL.CORES`` is marked, the current layer advances by one and the marks
 clear. Every request from a core that is already marked, a second layer end
-included, waits at its port until the layer advances, because it belongs to the
+included, is held in its port until the layer advances, because it belongs to the
 next layer.
 
-After an advance, lookups and consumes from every core wait at their ports while
-the head of the descriptor queue is due (its first-use layer is the current one
-or late), so that no core sees a tensor of the new layer before its descriptor
-has updated the lifetime record. A head that waits for a count overflow does not
-hold the cores, because only their consumes can make room. Layer ends are never
-held by this rule.
+After an advance, lookups and consumes from every core are held in their ports
+while the head of the descriptor queue is due (its first-use layer is the current
+one or late), so that no core sees a tensor of the new layer before its
+descriptor has updated the lifetime record. A head that waits for a count
+overflow does not hold the cores, because only their consumes can make room.
+Layer ends are never held by this rule.
+
+A held request has no effect and gets no answer until its hold ends. The port
+has a request queue of two entries, so ``corek_req_ready`` falls once a held
+request and the one behind it have been taken. A core can therefore see one
+request accepted after its layer end, or in the cycle after an advance, that is
+then served late.
 
 Each advance starts an expiry sweep over all records. An active record whose
 last-use layer is behind the current layer is released as if its count had
