@@ -309,10 +309,10 @@ overflow does not hold the cores, because only their consumes can make room.
 Layer ends are never held by this rule.
 
 A held request has no effect and gets no answer until its hold ends. The port
-has a request queue of two entries, so ``corek_req_ready`` falls once a held
-request and the one behind it have been taken. A core can therefore see one
-request accepted after its layer end, or in the cycle after an advance, that is
-then served late.
+has a request queue of two entries, so a core can see one request accepted after
+its layer end, or in the cycle after an advance, that is then held in the queue
+and served late. ``corek_req_ready`` is low while a held request waits in the
+queue.
 
 Each advance starts an expiry sweep over all records. An active record whose
 last-use layer is behind the current layer is released as if its count had
