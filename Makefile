@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 include tools/pnr.mk
-include tools/poppy.mk
+include tools/simulator.mk
 
 SIGNOFF_CONFIG = signoff/kasese_tsc.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
