@@ -10,6 +10,14 @@ write_db $results/4_1_global.odb
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Buffer every port that switches
+buffer_ports -inputs -outputs
+
+# Buffer the inputs that case analysis holds, which buffer_ports leaves out
+foreach name {scan_en scan_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -buffer_name ${name}_port -net_name ${name}_port
+}
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
