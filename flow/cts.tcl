@@ -234,7 +234,7 @@ proc report_leaves {} {
 }
 
 proc report_slack {stage} {
-  foreach corner {slow fast} {
+  foreach corner {slow fast shift_slow shift_fast} {
     puts [format "cts: %s, %s corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
       [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
       [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
@@ -328,6 +328,28 @@ lassign [iterm_location [$mux findITerm B1]] mux_x mux_y
 lassign [iterm_location [output_of $scan_head]] head_x head_y
 add_buffer clk_scan_east $root_buffer [clear_of_blocks [list [expr {($mux_x + $head_x) / 2}] [expr {($mux_y + $head_y) / 2}]]] \
   [[output_of $scan_head] getNet] [list [$mux findITerm B1]]
+
+# Repeat the select lines from the west edge to the clk mux
+# Case analysis holds scan_mode and its inverse in every mode, so repair leaves their long wires
+# alone, and an inverter at the west edge left 0.43 ns of slew at the mux.
+foreach pin {A2 B2} {
+  set net [[$mux findITerm $pin] getNet]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver ne ""} {
+    lassign [iterm_location $driver] from_x from_y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set loads [list [$mux findITerm $pin]]
+  for {set step 3} {$step > 0} {incr step -1} {
+    set point [list [expr {$from_x + ($clk_x - $from_x) * $step / 4.0}] [expr {$from_y + ($mux_y - $from_y) * $step / 4.0}]]
+    set repeater [add_buffer scan_mode_${pin}_$step $pad_buffer [clear_of_blocks $point] $net $loads]
+    [[$repeater findITerm Y] getNet] setSigType SIGNAL
+    set loads [list [$repeater findITerm A]]
+  }
+}
 
 foreach inst $trunk_cells {
   puts [format "cts: %-20s %-22s at %6.1f %6.1f" [$inst getName] [[$inst getMaster] getName] {*}[iterm_location [$inst findITerm A]]]
@@ -432,6 +454,29 @@ foreach inst [array names pads] {
   }
 }
 
+# Pad the hclk tree up to the latest clk tree
+# In shift scan_clk drives both roots, so an early hclk tree misses hold into clk registers and
+# at scan_out[31], whose budget counts from the mean arrival.
+set hclk_mux [find_inst u_scan_mux_hclk.u_mux]
+set hclk_pads {}
+for {set round 0} {$round < 12} {incr round} {
+  if {$latest - [leaf_mean $hclk_mux] < $pad_threshold} {
+    break
+  }
+  set output [output_of $hclk_mux]
+  if {[llength $hclk_pads] > 0} {
+    set output [output_of [lindex $hclk_pads end]]
+  }
+  set net [$output getNet]
+  lappend hclk_pads [add_buffer clk_pad_hclk_$round $pad_buffer [iterm_location $output] $net [loads_of $net]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach pad $hclk_pads {
+  $pad setPlacementStatus FIRM
+}
+puts [format "cts: hclk tree %d pads, mean late arrival %.1f ps against %.1f" [llength $hclk_pads] [leaf_mean $hclk_mux] $latest]
+
 # Keep the tree as balanced through repair
 foreach mux_name {u_scan_mux_clk.u_mux u_scan_mux_hclk.u_mux} {
   set_dont_touch $mux_name
@@ -449,14 +494,23 @@ foreach mux_name {u_scan_mux_clk.u_mux u_scan_mux_hclk.u_mux} {
   }
 }
 
-# Time the finished tree, with scan_en free again
+# Time the finished tree in func, with scan_en free again, and in shift
+# Shift puts scan_clk on both roots, so the clk and hclk crossings become paths of one clock there
+# and need hold repair that func never asks for. The shift constraints count from the mean arrival,
+# so they are read again once their scenes have wires.
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+read_sdc -mode shift constraints/shift.sdc
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
 estimate_parasitics -placement
+read_sdc -mode shift constraints/shift.sdc
 report_slack "after the tree"
 
-# Repair load and slew, then setup and hold at both corners
+# Repair load and slew, then setup and hold at both corners in both modes
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -465,6 +519,16 @@ check_placement -verbose
 estimate_parasitics -placement -spef_file $results/5_cts.spef
 report_slack "after repair"
 report_leaves
+
+# Report timing at both corners
+set report $results/5_cts_timing.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
+
 save_stage 5_cts
 
 # Report the buffer tree of scan_en
@@ -491,12 +555,3 @@ while {[llength $nets] > 0} {
   set nets $next
 }
 puts "cts: scan_en reaches $pins pins through $buffers buffers and inverters, $depth levels deep, fanout $widest at most"
-
-# Report timing at both corners
-set report $results/5_cts_timing.rpt
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report
-report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area
