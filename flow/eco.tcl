@@ -2,15 +2,50 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 set clock_tree_built 1
-load_stage 6_route
+
+# Load the slow and fast corners
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $results/6_route.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
-# Time the routed design on its extracted wires
-read_spef $results/6_route.spef
+proc report_corners {stage} {
+  foreach corner {slow fast shift_slow shift_fast} {
+    puts [format "eco: %s, %s corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Time the routed design on its extracted wires in func and shift
+# One set of RC rules serves both corners. The shift constraints count from the mean arrival, so
+# they are read again once their scenes have wires.
+set_mode func
+read_sdc $::env(FLOW_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_route.spef
+}
+read_sdc $::env(FLOW_SDC)
+read_sdc -mode shift constraints/shift.sdc
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+foreach corner {shift_slow shift_fast} {
+  read_spef -corner $corner $results/6_route.spef
+}
+read_sdc -mode shift constraints/shift.sdc
+set_mode func
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+report_corners "before"
 
 # Open the routes for edits
 remove_fillers
@@ -21,11 +56,50 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair hold on the extracted wires
-# Setup misses come from logic depth and go back to the RTL, so the round leaves setup alone, and a
-# design that meets hold comes through unchanged.
-if {$hold_before < 0} {
-  repair_timing -hold
+# Keep the port nets and their buffers as routed
+# Their pins lie among the port wires at the die's edges, where a resized or added cell found no
+# access for the router.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set_dont_touch [$net getName]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [[$iterm getInst] getName]
+  }
+}
+
+# Repair setup and hold at both corners in both modes on the extracted wires
+# Sign-off's extraction reads a few ps apart from this one, so the round aims a little past zero.
+# Only the ends under that margin get cells, since the router fits a few dozen new cells into the
+# crowded bottom rows and not a thousand. A design that meets both comes through unchanged.
+set eco_margin 1.0
+if {$setup_before < $eco_margin} {
+  repair_timing -setup -setup_margin $eco_margin
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_margin} {
+  repair_timing -hold -hold_margin $eco_margin -hold_missed_only
+}
+report_corners "after repair"
+
+# Move each new cell beside its first load, to keep it clear of the full rows at the die's edges
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set box [[$load getInst] getBBox]
+          $inst setLocation [$box xMin] [$box yMin]
+          $inst setPlacementStatus PLACED
+          break
+        }
+      }
+    }
+  }
 }
 
 # Legalize new and resized cells
@@ -56,12 +130,24 @@ foreach net [dict values $nets] {
 puts "eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
 
 # Route the touched nets
+# A further call starts from the wires that are there and reroutes only around the markers, so up
+# to two more are made. Nets still left with violations then lose their wires and route once more
+# from scratch, since nets next to new cells can keep a pin without access.
+proc count_route_markers {file} {
+  set channel [open $file]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $markers
+}
+
 global_route -end_incremental
 set drc_report $results/7_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+for {set call 2} {$call <= 3 && [count_route_markers $drc_report] > 0} {incr call} {
+  puts "eco: [count_route_markers $drc_report] router markers left, detailed route call $call"
+  detailed_route -output_drc $drc_report -verbose 1
+}
 
-# Route the nets left with violations once more from scratch
-# Nets next to new cells can keep a pin without access, so their old wires go too.
 set channel [open $drc_report]
 set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
 close $channel
@@ -85,13 +171,19 @@ save_stage 7_eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/7_eco.spef
-read_spef $results/7_eco.spef
+foreach corner {slow fast shift_slow shift_fast} {
+  read_spef -corner $corner $results/7_eco.spef
+}
+read_sdc $::env(FLOW_SDC)
+read_sdc -mode shift constraints/shift.sdc
+set_mode func
 set report $results/7_eco_timing.rpt
 tee -file $report -quiet {report_worst_slack -max}
 tee -file $report -append -quiet {report_tns -max}
 tee -file $report -append -quiet {report_worst_slack -min}
 tee -file $report -append -quiet {report_tns -min}
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end}
+report_corners "after"
 puts [format "eco: after, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, cell area %.0f um2" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [expr {[rsz::design_area] * 1e12}]]
