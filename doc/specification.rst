@@ -12,23 +12,39 @@ tensor's slices when the count reaches zero, with a writeback request for each
 slice that the cores have written.
 
 The block is one flat level, ``kasese_tsc``, in ASAP7 at 1.2 GHz, with 16 SRAMs
-and about 82,000 cells. Because the sign-off flow handles about 110,000 cells in
+and about 85,000 cells. Because the sign-off flow handles about 110,000 cells in
 one level on this kit, no partition is hardened. A hierarchy would also split
 the IR-drop limit and the skew budget across a boundary for no gain in run time.
 
 The ports, the registers and what each request sees at the ports are given in
-:doc:`interface`. This page describes the structure behind them, its timing and
-clocking, and the floorplan.
+:doc:`interface`. A figure on this page that was measured names the record of
+its run in ``runs/``. The SRAM views are typical only, so every figure that
+rests on them, timing through an SRAM or SRAM power, is an estimate.
 
 Size and throughput
 -------------------
 
-The sizing parameter ``DIR_BANKS`` sets the number of directory banks. It is 8
-as planned, and 4 is accepted. Only these two values keep the slice size a power
-of two (512 B at 8 banks and 1 KB at 4). At 4 banks the lookup rate halves and
-about a third of the cells go. The ports keep their 8-bank widths at both
-values. If the first synthesis at 8 banks gives more than 105,000 cells, the
-bank logic is redesigned before the parameter is lowered.
+The sizing parameter ``DIR_BANKS`` sets the number of directory banks. It is 8,
+and 4 is accepted. Only these two values keep the slice size a power of two
+(512 B at 8 banks and 1 KB at 4). The ports keep their 8-bank widths at both
+values.
+
+The first synthesis at 8 banks gave 86,209 cells, well below the 105,000 at
+which the bank logic would have been redesigned before the parameter was
+lowered, so the block stays at 8 banks. Synthesis gave these counts:
+
+==================================  ==========  ==========================
+Netlist                             Cells       Record
+==================================  ==========  ==========================
+8 banks, first synthesis            86,209      ``runs/synthesis.rst``
+8 banks                             85,295      ``runs/synthesis.rst``
+4 banks, same RTL                   63,252      ``runs/synthesis.rst``
+8 banks, first sign-off run         85,030      ``runs/signoff_01.rst``
+==================================  ==========  ==========================
+
+At 4 banks the lookup rate halves and about a quarter of the cells go, not the
+third that was expected, because the lifetime banks, the fill path and the core
+ports keep their size.
 
 The block sustains one 256-bit fill beat per cycle, which fills a 512-byte slice
 in 16 cycles, and one lookup per bank per cycle. The beat rate matches the
@@ -42,19 +58,21 @@ Units and memories
 =====================  =========  ===============================  ====================================================
 Unit (module)          Instances  Memories                         Contents
 =====================  =========  ===============================  ====================================================
-``tsc_dir_bank``       8          1 x ``fakeram_256x64``           256 sets of 2 ways, one 32-bit tag per way, valid
-                                  (single port)                    and busy bits in flops, 4 park slots, write buffer
+``tsc_dir_bank``       8          1 x ``fakeram_256x64``           256 sets of 2 ways, one 32-bit tag per way with its
+                                  (single port)                    live bit, a busy table of 32 tracker entries, 4
+                                                                   park slots, write buffer, two-entry answer queue
 ``tsc_dir_xbar``       1                                           5 sources (intake, cores 0 to 3) to ``DIR_BANKS``
-                                                                   banks, and the answers back
+                                                                   banks and the answers back, two-entry queues
 ``tsc_life_bank``      4          1 x ``fakeregfile_128x64``       256 lifetime records of 32 bits, two per row,
-                                  (two port, bit mask)             with count, add and expiry sweep
+                                  (two port, bit mask)             with count, add and expiry check
 ``tsc_intake``         1                                           Descriptor queue, prefetch window, slice expander,
-                                                                   release queue, tracker credits
+                                                                   release queue, expiry sweep, tracker credits
 ``tsc_tracker``        1                                           32 entries for fills and writebacks in flight,
                                                                    memory-controller requests, completion bus
-``tsc_fill``           1          4 x ``fakeregfile_64x64``        Fill buffer of 64 beats of 256 bits, L2 write and
-                                  (two port)                       core multicast
-``tsc_core_port``      4                                           Request decode, answer queue, fill output register
+``tsc_fill``           1          4 x ``fakeregfile_64x64``        Fill buffer of 64 beats of 256 bits, L2 write
+                                  (two port)                       stage, slot credits, core multicast
+``tsc_core_port``      4                                           Request queue and layer hold, request decode,
+                                                                   answer stage, fill output stage
 ``tsc_ahb_bridge``     1                                           AHB-Lite slave on ``hclk`` and the handshake into
                                                                    the ``clk`` domain
 ``tsc_csr``            1                                           Control, status, interrupt and counter registers
@@ -87,9 +105,9 @@ A scratch tensor is allocated clean and is dropped when it is freed.
 Directory entry
 ~~~~~~~~~~~~~~~
 
-Each way of a set holds one 32-bit tag. The valid and busy bits of the ways are
-kept in flops beside the SRAM, so that completions can update them without an
-SRAM access.
+Each way of a set holds one 32-bit tag in the bank's SRAM, and the tag carries
+the way's live bit in what was a spare bit. A way holds a slice while its live
+bit is set.
 
 ==============  =====  ==================================================
 Field           Bits   Meaning
@@ -98,8 +116,17 @@ tensor          10     Tensor ID
 slice           12     Slice number within the tensor
 kind            2      Fetch, produce or scratch
 consumers       4      Consumer-core mask for the fill multicast
-spare           4      Written 0
+live            1      The way holds this slice
+spare           3      Written 0
 ==============  =====  ==================================================
+
+A way is busy while a fill or a writeback of its slice is in flight. Every busy
+way belongs to one of the tracker's 32 entries, so each bank keeps its busy
+state as a table indexed by tracker entry, with the set, the way and a busy flag
+in each of its 32 places. The table is set when D3 allocates a fetch slice or
+releases a produce slice, and cleared by the entry's completion. Valid and busy
+flops for all 512 ways of a bank would have taken the design to about 127,000
+cells, while the bank as built came to about 4,500 cells.
 
 An entry's L2 slice index is its position {bank, set, way}, 12 bits at 8 banks
 and 11 at 4. The block stores no L2 address, and no DRAM address either, because
@@ -120,8 +147,10 @@ tensor has at most 4,096 slices, one tensor puts at most two slices on one set.
 
 Two tensors meet on a set when their slice numbers differ by twice the
 difference of their IDs, modulo 2,048. The compiler chooses the tensor IDs, and
-it must keep at most two live slices on any set across the prefetch window. A
-slice that still finds its set full waits, is counted and raises the
+it must keep at most two live slices on any set. A tensor counts as live from
+its first-use layer less ``CTRL.DISTANCE`` until it is released. The slice
+protocol model showed that with this rule kept a waiting slice cannot deadlock.
+A slice that still finds its set full waits, is counted and raises the
 ``SET_FULL`` interrupt.
 
 Lifetime record
@@ -199,26 +228,39 @@ record:
 * A releasing record holds the descriptor at the head until the release ends.
 
 The expander then issues one lookup per slice. A hit reuses the slice. A miss
-allocates a free way. Fetch slices are marked busy and take a tracker entry, and
-produce and scratch slices are valid at once. If both ways are taken, the slice
-waits in the intake and retries after the next release in its bank. A waiting
-slice blocks its tensor and the rest of the queue.
+allocates a free way and writes its tag with the live bit set. A fetch slice
+also takes a tracker entry, under which its way is busy until the fill
+completes. Produce and scratch slices hit at once. If both ways are taken, the
+slice waits in the intake and retries after the next release in its bank. A
+waiting slice blocks its tensor and the rest of the queue, but not the release
+queue.
 
 A set-full answer can cross with a release of a way in the same bank. The intake
-therefore keeps a release counter for each bank, which counts the ways freed in
-that bank, writeback completions included. The counter is sampled when a lookup
-is issued. If it has changed when the set-full answer arrives, the slice retries
-at once instead of waiting for a release that may never come.
+therefore keeps an 8-bit release counter for each bank, which counts the ways
+freed in that bank, writeback completions included. A prefetch lookup carries
+the counter's value at issue in its tag field, which it does not otherwise use.
+If the counter has changed when the set-full answer arrives, the slice retries
+at once instead of waiting for a release that may never come. At most 32
+writebacks and the few releases already in the bank pipelines can complete while
+one lookup is in flight, so the counter cannot wrap in that time. The intake
+counts a completion from the bus one cycle before the banks see it, and every
+lookup reaches its bank at least two cycles after it samples the counter, so no
+lookup samples a release that its bank has not yet seen.
 
 Releases
 ~~~~~~~~
 
 The expander always serves the release queue ahead of prefetch. A waiting
 prefetch slice does not hold its crossbar port, because space comes back only
-through releases. A release looks up each slice of the tensor. Fetch and scratch
-slices are freed at once, produce slices get a writeback request and are freed
-by its completion, and a slice that is still busy with its fill is released once
-the fill completes. The walk ends by setting the record free.
+through releases. A release looks up each slice of the tensor and writes the
+way's row back with the live bit clear. Fetch and scratch slices are then free
+at once. A produce slice gets a writeback request, and its way stays busy under
+the writeback's tracker entry until the completion. A lookup of that slice waits
+meanwhile and misses once the writeback is done, so a fill of the slice is never
+requested before its writeback completes. A slice that is still busy with its
+fill is released once the fill completes. The walk ends by setting the record
+free when its lookups have been answered, so writebacks may still be in flight
+when the record becomes free.
 
 A release can overtake the expansion of the same tensor, for example when the
 expander waits for a tracker credit while the last consume arrives. The walk
@@ -237,8 +279,14 @@ travels with the lookup. The tracker therefore needs no arbitration between
 banks. The intake gets the credit back for each outcome that starts neither a
 fill nor a writeback: a hit, a busy hit, a release miss and a release that needs
 no writeback. Produce and scratch lookups reserve nothing, because they allocate
-without a fill. Free credits plus entries in use always equal 32, and the
-testbench asserts it.
+without a fill.
+
+Credits and counts come from registered state. The tracker offers the lowest
+free entry from a register, and an entry that is returned or completes is
+offered one cycle after it becomes free. The count of free credits and the
+count of entries in use step one cycle after a take, from a registered copy of
+the take, so ``STATUS`` shows a take one cycle late. Free credits plus entries
+in use equal 32 in every cycle, and the testbench asserts it.
 
 Fill
 ~~~~
@@ -249,35 +297,72 @@ number. It moves through four registers:
 #. Edge n, the edge that accepts the beat, registers it at the port.
 #. Edge n + 1 writes it into the fill buffer.
 #. Edge n + 2 reads it from the buffer.
-#. Edge n + 3 registers it at the pins of L2 write and of each subscribed core.
+#. Edge n + 3 registers it in the output stage of L2 write and of each
+   subscribed core.
 
 A beat presented in the cycle before edge n is therefore at the output pins in
-the fourth cycle after it, one cycle inside the limit of five. The longest leg
-is the buffer read to the far L2 write pins, 200 to 230 um away. A staging
-register on that leg would use the fifth cycle and leave no margin, so the leg
-is timed as one cycle (see the budgets below).
+the fourth cycle after it, so the fill latency is 4 cycles, one inside the limit
+of five. The longest leg is the buffer read to the far L2 write pins, 200 to
+230 um away. A staging register on that leg would use the fifth cycle and leave
+no margin, so the leg is timed as one cycle (see the budgets below).
 
-A beat leaves the buffer when all its destinations have taken it, and the
-departure of the last beat of a slice completes the tracker entry. The buffer
-holds 64 beats. When a destination stalls, ``mc_fill_ready`` falls after 64
-beats.
+The input register's valid, entry and beat fields and ``mc_fill_ready`` are on
+the ungated ``clk``. Its 256-bit data field is on the fill region's gated clock,
+which the tracker holds open while any entry is filling. Every beat that can be
+stored thus finds the gate open, and a beat for an entry that expects none is
+dropped anyway.
+
+Each destination, L2 and every core, has three slots: its output register and
+two spare slots behind it. The fill path counts the free slots of each
+destination in a register. A read takes one slot of L2 and of every core in the
+beat's mask, and a destination gives one back with a registered one-cycle pulse
+when its pins take a beat. The buffer reads its head beat only when every
+destination of the beat has a free slot or a pulse coming back. No ready input
+reaches this decision, and each ready pin moves only its own output stage. A
+slot taken by a read on edge r is back for a read on edge r + 3, after the
+output register, the transfer at the pins and the returned pulse. Three slots
+therefore sustain one beat a cycle, where one would allow a beat every third
+cycle.
+
+A beat counts as gone when every destination has taken it at its pins, and the
+departure of the last beat of a slice completes the tracker entry. The
+completion thus never runs ahead of the L2 write. Beats leave in arrival order,
+each once to every destination. The buffer holds 64 beats. When a destination
+stalls, ``mc_fill_ready`` falls after 64 beats.
+
+The tracker sends memory-controller requests from a register, lowest pending
+entry first. The register loads only while it is empty, so requests go out at
+most one every two cycles, against one needed every 16 cycles at the full beat
+rate.
 
 Completion bus and park slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tracker drives at most one completion per cycle onto a bus that reaches all
-banks. A fill completion makes its entry valid, and a writeback completion frees
-it.
+banks and the intake. A completion carries the write flag and the L2 slice
+index {bank, set, way}. A finished entry waits one cycle in a register before
+the completion select, which takes the lowest finished entry, so the departure
+of a beat from the fill path does not reach the select in the same cycle. A
+completion clears the busy state of its way. After a fill the way is live and
+hits, and after a writeback the way, whose live bit the release has cleared, is
+free.
 
-A lookup that finds its entry busy is written into one of its bank's 4 park
-slots at the end of D2. It re-enters the bank pipeline ahead of new grants when
-its completion passes. D2, D3 and all park slots compare the completion bus in
+Each bank registers the completion, with its own bank decoded, before any use,
+because the bus crosses the die from the tracker. The D1 search, the D2 bypass,
+the park slots and the busy table all use this one registered copy, so the
+banks see a completion one cycle after the intake does.
+
+A lookup that finds its way busy is written into one of its bank's 4 park slots
+at the end of D2. D2 and every park slot compare the registered completion in
 each cycle. A lookup therefore cannot park after its completion has gone by. A
-bank grants a new lookup only while its free park slots outnumber the lookups in
-D1 and D2, which keeps a fifth busy lookup out of full slots.
+woken lookup re-enters D1 ahead of new grants. A bank grants a new lookup only
+while its free park slots outnumber the lookups in D1 and D2 and no slot is
+woken, which keeps a fifth busy lookup out of full slots. The grant uses flags
+that are registered with the slots.
 
-Each source takes at most one answer per cycle. A bank whose answer is not taken
-holds D3 and stalls behind it.
+D2 writes its answer into a two-entry queue per bank, which the crossbar pops.
+D2 stalls while the queue is full, so the stall is known from registers. Each
+source takes at most one answer per cycle.
 
 Consume
 ~~~~~~~
@@ -292,10 +377,26 @@ Layer end and expiry
 ~~~~~~~~~~~~~~~~~~~~
 
 The current layer advances when all cores enabled in ``CTRL.CORES`` have sent
-layer end for it. Each advance starts an expiry sweep, which reads the lifetime
-rows in the banks' idle read cycles. An active record whose last-use layer is
-behind the current layer is released as if its count had reached zero, and is
-counted in ``CNT_EXPIRY`` with the ``EXPIRY`` interrupt.
+layer end for it.
+
+Requests near a layer boundary are held in the core ports, because a consume or
+lookup of the next layer must not reach a record before that layer's descriptor
+has issued. A port sets its own flag when its layer end leaves its queue, and
+then holds every request until the advance. After an advance every port holds
+its lookups and consumes while the descriptor at the queue head is due, unless
+that head waits for a count overflow, which only consumes can resolve. Layer
+ends are never held by the second rule. The intake sends both hold terms to each
+port from registers (``layer_advanced`` and ``descriptor_due``). A held request
+stays at the head of the port's two-entry request queue, and the port's request
+ready falls while it waits there. The rule at the pins is given in
+:doc:`interface`.
+
+Each advance starts an expiry sweep over the 512 lifetime rows. A sweep step
+reads one row and checks both of its records. An active record whose last-use
+layer is behind the current layer is set releasing and enters the release queue
+as if its count had reached zero. It is counted in ``CNT_EXPIRY`` with the
+``EXPIRY`` interrupt. An advance during a sweep restarts it at row 0, so every
+row is checked against the newer layer.
 
 Pipelines
 ---------
@@ -309,37 +410,62 @@ three stages:
 =====  ==========================================================================
 Stage  Work
 =====  ==========================================================================
-D1     Granted request registered, SRAM address and read enable
-D2     SRAM read, both tag compares, valid and busy with the completion bypass,
-       forwarding from D3 and the write buffer on a set match, park decision, hit
-       and victim select, registered
-D3     State update, merged 64-bit row into the one-entry write buffer, answer
-       registered
+D1     Granted or woken request registered, SRAM address and read enable,
+       search of the busy table for the set, merged with the ways that D2 and D3
+       mark busy and the way that the completion frees, registered
+D2     Row from the hold register, D3, the write buffer or the SRAM, both tag
+       compares with the live bits, busy with the completion bypass, park
+       decision, hit and victim select, answer into the answer queue
+D3     State update registered, busy table entry set and row moved into the
+       one-entry write buffer at its end
 =====  ==========================================================================
+
+The busy search compares 32 entries and is too slow to share D2 with the SRAM's
+clock-to-output, so it runs in D1 and D2 starts from its registered result.
 
 The SRAM has no write mask, so a row write carries the tags of both ways. D2
 therefore takes the row from D3 or from the write buffer when either holds its
 set. Without this forwarding two allocations to one set in consecutive cycles
-would both pick way 0 and overwrite each other. The write buffer writes the SRAM
-in the bank's next idle cycle. A second allocation while the buffer is full
-costs the bank one cycle. Lookups thus run at one per bank per cycle, and
-allocations are bounded by the tracker and the fill rate.
+would both pick way 0 and overwrite each other. Releases write the row as
+allocations do. The write buffer writes the SRAM in the bank's next idle cycle.
+A row that arrives while the buffer is full drains it at once and takes D1's
+SRAM cycle, which costs the bank one cycle. Lookups thus run at one per bank
+per cycle, and allocations are bounded by the tracker and the fill rate.
 
 When an answer stall holds D2, the write buffer may drain into the SRAM during
 the stall. The forwarded row then disappears and the SRAM output still shows the
 row from before the write. A resumed allocation could then overwrite a live tag.
 D2 therefore captures its resolved row in a hold register in the first held
-cycle and uses it until D2 advances. Completions keep updating the valid and
-busy bits of the held lookup throughout the stall.
+cycle and uses it until D2 advances. Completions keep updating the busy state of
+the held lookup throughout the stall.
+
+The SRAM keeps its contents through reset, live bits included, so stale slices
+would hit after a ``clk`` reset. After each reset every bank therefore writes
+its 256 rows to zero, one a cycle, and grants nothing meanwhile. Lookups wait in
+the crossbar until the clear ends, 256 cycles after the release of the reset.
+The clear outlasts the 128-cycle lifetime initialization, which alone decides
+when the ready outputs rise and what ``STATUS.initializing`` shows.
 
 Lifetime bank
 ~~~~~~~~~~~~~
 
-L1 registers the operation and reads the row. L2 selects the half, bypasses from
-the writes in flight so that consumes in consecutive cycles both count,
-decrements or adds, tests for zero and writes the row back through the bit mask.
-The initialization after reset and the expiry sweep use the read port in cycles
-that no operation needs.
+The intake grants one lifetime operation per cycle for the whole block, in this
+order: the end of a release walk, a descriptor issue, a consume and a sweep
+step. Consumes and sweep steps go only while the 16-entry release queue has room
+for every release that they and the operations in flight can add.
+
+The SRAM reads the row on the edge that loads L1, and the row is registered at
+the end of L1, so L2 starts from flops and not from the SRAM's late
+clock-to-output. At placement the lifetime banks had missed by up to 78 ps, on
+paths that start at the SRAM's derated clock-to-output and pass 16 gates of
+bypass, decrement and zero test (``runs/place_01.rst``). The read misses two
+writes, the one on its own edge and the one at the end of L1. The first is taken
+into the L1 row register and the second into L2, so consumes in consecutive
+cycles both count. L2 selects the half, decrements or adds, tests for zero and
+writes the record back through the bit mask. Every operation writes its record
+back, changed or not, and a sweep step its whole row, so the write enable and
+mask come from flops. After reset the bank writes its 128 rows free in 128
+cycles.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -359,20 +485,22 @@ Available for clock-to-output and logic     about 750
 ==========================================  =========
 
 The SRAM's Liberty view is typical only. Its clock-to-output of 218 ps is taken
-as 240 ps with the 10% derate. Each figure below that includes an SRAM is an
-estimate until a characterized view exists.
+as 240 ps with the 10% derate. The two paths that leave an SRAM through logic
+were estimated as follows:
 
 =======================================  ============  ===============  ==========
 Path                                     Available     Estimated use    Margin
 =======================================  ============  ===============  ==========
-D2, SRAM read to D2 register             750           240 + 430        about 80
-Lifetime L2, SRAM read to row write      750           about 650        about 100
+D2, SRAM read to D2 result               750           240 + 430        about 80
 Fill buffer read to far L2 write pins    750           about 640        about 110
 =======================================  ============  ===============  ==========
 
-D2 thus has about 510 ps after the SRAM for the compare and select logic, which
-is estimated at about 430 ps derated. Because the SRAM and the D2 register share
-a regional gate, their real OCV is below the 28 ps charged.
+The D2 figure dates from before the busy search moved to D1, so D2 now has less
+logic than estimated. Because the SRAM and the D2 registers share a regional
+gate, their real OCV is below the 28 ps charged. In the first sign-off run the
+worst functional setup slack was -1.7 ps at SS, on 2 endpoints with the worst
+at the fill input data register (``runs/signoff_01.rst``). Its timing through
+the SRAMs rests on their typical views.
 
 A regional gate sees the clock about 180 ps before the flops of its region (the
 gate and the leaf tree, derated). An enable path launched from a region's flop
@@ -409,18 +537,39 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each
 internal reset is asserted asynchronously and released two edges after its pin,
-so it spans at least two edges. The internal reset is a term of each regional
-gate's enable, which lets gated flops see those edges. The ready outputs are
-forced low by the asynchronously asserted reset, so no port accepts a transfer
-while the logic behind it is in reset.
+so it spans at least two edges.
+
+In the ``clk`` domain the shared synchronizer ``u_reset_sync`` drives the
+synchronous reset of the logic, about 19,000 loads. Two kinds of load need the
+reset sooner than it can reach them, so they have synchronizers of their own on
+``rst_n``:
+
+* The regional gate enables take their reset term from ``u_reset_sync_gate``
+  (17 loads). In the synthesis estimate the shared reset reached the gates'
+  enable pins about 175 ps late. The term lets gated flops see the reset edges.
+* The valid and ready outputs, and only these, are forced to 0 by the
+  asynchronously asserted reset: ``desc_ready``, ``mc_flush_valid``,
+  ``mc_req_valid``, ``mc_fill_ready``, ``mc_done_ready``, ``l2w_valid``, and
+  ``corek_req_ready``, ``corek_rsp_valid`` and ``corek_fill_valid``. Each is
+  gated by the synchronizer of its own interface (``u_reset_sync_mc``,
+  ``u_reset_sync_desc``, ``u_reset_sync_l2w`` and ``u_reset_sync_core_0`` to
+  ``u_reset_sync_core_3``), which is placed beside its pins. From the shared
+  synchronizer these paths missed the port budgets by about 150 to 190 ps in the
+  synthesis estimate.
+
+No port thus accepts or offers a transfer while the logic behind it is in reset.
+Data outputs are not forced. They go straight from their registers to the pins,
+as the port budgets need, and mean nothing while their valid is 0.
 
 The SRAMs keep their contents through reset. After a ``clk`` reset the block
-therefore writes all lifetime rows free, which takes 128 cycles, and keeps the
-descriptor and core request readys low until that is done. It also raises
-``mc_flush_valid``, issues no request, and takes and drops fill beats and
-completions until the memory controller answers on ``mc_flush_ready``.
-Deliveries for tracker entries from before the reset thus cannot land on reused
-entries.
+therefore writes all lifetime rows free in 128 cycles and clears the directory
+rows in 256 cycles, as described under Pipelines. It keeps the descriptor and
+core request readys low until the lifetime rows are free and the flush below is
+done. It raises ``mc_flush_valid`` one edge after the flush starts, when the
+fill path and the tracker already take every beat and done. Until the memory
+controller answers on ``mc_flush_ready`` the block issues no request and takes
+and drops fill beats and completions. Deliveries for tracker entries from before
+the reset thus cannot land on reused entries.
 
 The AHB bridge answers ERROR while the ``clk`` domain is in reset. Each reset
 reaches the other domain as a four-phase level that is held until the other side
@@ -430,51 +579,90 @@ loads its expected toggle from the other side's synchronized toggle, not from
 zero, so no access is replayed or lost. After either reset no access starts
 until the old one has finished or been dropped and both synchronized toggles
 have settled. Without that wait the first access after an ``hclk`` reset could
-take the answer of the aborted one. The port-level behaviour of each reset alone
-is given in :doc:`interface`, section Resets.
+take the answer of the aborted one.
+
+``hresetn`` passes only through the two-stage synchronizer ``u_hreset_sync``,
+whose two flops are the only asynchronous ones of the ``hclk`` domain. The
+bridge captures every address phase in registers without reset. An access in the
+first ``hclk`` cycle after ``hresetn`` rises is therefore kept, although the
+internal reset is released one edge later. The bridge holds it in wait states
+until the internal reset is released and the hold handshake with ``clk`` has
+settled, and then serves it. An address phase on the first edge of a reset is
+dropped, because the master has abandoned it. The internal reset forces
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq`` idle, except ``ahb_hreadyout``
+in the first data phase cycle of such an early access. The port-level behaviour
+of each reset alone is given in :doc:`interface`, section Resets.
 
 Clock structure
 ---------------
 
-``clk`` enters at the middle of the south edge and passes its scan mux to a root
-buffer and a buffered trunk on M6 and M7. The trunk is a spine up the centre
-line of the die with a south rib, which feeds the fill, core and lifetime gates,
-and a north rib with one tap beside each directory bank. Below the taps are 17
-regional gates, fixed by name, each with a leaf tree. The SRAM clock pins hang
-on the leaf tree of their region, not on a separate macro tree.
+``clk`` enters at the middle of the south edge. Its scan mux is placed beside the
+``clk`` pin, and a root buffer beside the mux drives a spine buffer in the
+middle of the die. The spine buffer feeds three ribs and the tap of the ungated
+registers, so every regional gate is three buffers below the mux:
 
-The ungated flops are the intake, the CSRs and the request input registers of
-the ports, about 7 to 8% of the ``clk`` flops. About 92% of the flops are thus
-behind a regional gate, against the 85% required. The ``hclk`` domain has no
-regional gate.
+==========  =====================  =============================================
+Rib         Buffer                 Gates
+==========  =====================  =============================================
+South-west  Middle of its gates    ``u_gate_fill``, ``u_gate_core_0``,
+                                   ``u_gate_core_1``
+South-east  Middle of its gates    ``u_gate_core_2``, ``u_gate_core_3``,
+                                   ``u_gate_life_0`` to ``u_gate_life_3``
+North       On the spine           ``u_gate_dir_0`` to ``u_gate_dir_7``
+==========  =====================  =============================================
+
+The trunk, from the mux to the gates, is routed on M6 and M7 at double width and
+double spacing. The 17 regional gates are fixed by name and placed at the middle
+of their regions, each with a leaf tree below it. Two groups of registers lie in
+far clusters and get one branch buffer for each cluster: the fill region (fill
+buffer, tracker and memory-controller port in the west, L2 write registers in
+the east) and the ungated registers (CSR, crossbar and intake clusters). After
+the leaf trees are built, each tree that is more than 12 ps earlier than the
+latest gets pad buffers right behind its gate or branch buffer, which keeps the
+gate clock pins early. The SRAM clock pins hang on the leaf tree of their
+region. ``scan_clk`` enters on the west edge and is buffered on its way to the
+mux. The trials that led to this structure are in ``runs/cts_01.rst``.
+
+In the netlist of the clock tree run cts-02, 17,869 of the 20,811 ``clk``
+registers (85.9%) are behind a regional gate, against the 85% required
+(``runs/cts_02.rst``). The estimate before the RTL was about 92%. The 2,942
+ungated registers (14.1%) are the intake, the crossbar, the CSRs, the request
+queues of the core ports, the tracker's free vector, credit registers and
+counts, and its start and done input registers, the fill path's input valid,
+entry, beat and ready registers, and the ``clk`` side of the AHB bridge. The
+margin over the floor is 0.9 points, and ``make clock-report`` fails when the
+share falls below 85%. The ``hclk`` domain has no regional gate.
 
 Regional gates
 ~~~~~~~~~~~~~~
 
 Each enable is an OR of registered terms, with no hash or arbitration logic. It
 covers the region's stage valids, whatever will load the region on the next
-edge, whatever the region holds for a stalled output, and the internal reset.
-The test pin of each gate takes ``scan_en``.
+edge, whatever the region holds for a stalled output, and the reset term from
+``u_reset_sync_gate``. The test pin of each gate takes ``scan_en``.
 
 =======================================  ===============================  ==================================================
 Gate                                     Region                           Enable terms
 =======================================  ===============================  ==================================================
 ``u_gate_dir_0`` to ``u_gate_dir_7``     Directory bank k and its SRAM    A registered request for bank k at any crossbar
-                                                                          input, D1, D2 or D3 valid, write buffer full, a
-                                                                          park slot in use, a completion for bank k on the
-                                                                          bus, reset
-``u_gate_life_0`` to ``u_gate_life_3``   Lifetime bank k and its SRAM     A registered operation for bank k (consume,
-                                                                          descriptor issue, release end), L1 or L2 valid,
-                                                                          initialization running, sweep running, reset
-``u_gate_core_0`` to ``u_gate_core_3``   Core port k, except its request  Registered request valid, an answer on its way
-                                         input register                   to core k, a fill beat read for core k, an answer
-                                                                          or fill output held, answer queue not empty,
+                                                                          input, a completion for bank k on the bus or in
+                                                                          the bank's register, D1, D2 or D3 valid, write
+                                                                          buffer full, answer queue not empty, a park slot
+                                                                          in use, row clear running, reset
+``u_gate_life_0`` to ``u_gate_life_3``   Lifetime bank k and its SRAM     The registered operation for bank k (descriptor
+                                                                          issue, consume, release end or sweep step), L1,
+                                                                          L2 or outcome valid, initialization running,
                                                                           reset
-``u_gate_fill``                          Fill buffer and its SRAMs,       Registered beat or completion at the
-                                         tracker, memory-controller port  memory-controller port, buffer not empty,
-                                                                          tracker entry in use or an allocation on its
-                                                                          way, request or ``l2w`` output held, flush
-                                                                          running, reset
+``u_gate_core_0`` to ``u_gate_core_3``   Core port k, except its request  Request queue not empty, lookup or consume
+                                         queue                            register held, lookups awaiting their answers, an
+                                                                          answer for core k in the crossbar, a fill beat
+                                                                          read for core k, an answer or fill beat in the
+                                                                          output stage, reset
+``u_gate_fill``                          Fill buffer and its SRAMs,       Beat in the input register, buffer or L2 write
+                                         fill input data register,        stage not empty, tracker entry in use, a start,
+                                         tracker table,                   done or credit return on its way, a walk of the
+                                         memory-controller request        intake running, a completion on the bus, flush
+                                         register                         running, reset
 =======================================  ===============================  ==================================================
 
 A bank's gate must be open on the cycle after the grant, and the grant comes
@@ -519,8 +707,27 @@ The terms are derived as follows:
   ps, and the total is the 60 ps limit. Insertion totals the 380 ps limit.
 
 Each gate taps the trunk at 30 + 25 + 100 = 155 ps nominal, or 163 ps with the
-5% late derate, within the 170 ps limit. The clock report gives the arrival at
-each ``u_gate_*`` clock pin and the skew by region.
+5% late derate, within the 170 ps limit.
+
+``make clock-report`` gives the arrival at each ``u_gate_*`` clock pin and the
+skew by region. On the routed tree of cts-02, with extracted wires, it gave
+these figures in ps (``runs/cts_02.rst``):
+
+==============================  ======  ==========  ==========
+Figure                          Limit   Slow        Fast
+==============================  ======  ==========  ==========
+Latest register or SRAM         380     350.2       219.6
+Latest gate clock pin           170     162.3       104.7
+Setup skew across regions       60      51.7        38.4
+Hold skew across regions        60      48.6        38.5
+Worst skew within a region      60      46.7        26.6
+==============================  ======  ==========  ==========
+
+Hold skew is given as a magnitude. The worst pairs across regions run between
+the ungated crossbar and the directory banks. The widest region is the ungated
+one, whose three clusters share a common point about 200 ps above their
+registers. The largest clock pin slew at the typical corner was 30.8 ps, against
+a limit of 60 ps.
 
 Floorplan
 ---------
@@ -540,9 +747,10 @@ SRAM                     Count  Size (um)         Area (um2)
 Total                    16                       7,678
 =======================  =====  ================  ==========
 
-The 82,000 cells are estimated at about 11,700 um2. At 62% the core needs
-(11,700 + 7,678) / 0.62 = 31,250 um2, which at 2:1 is 250 x 125 um. The first
-synthesis fixes the figure.
+Synthesis gave 12,449 um2 of standard cells at 8 banks (``runs/synthesis.rst``).
+At 62% the core needs (12,449 + 7,678) / 0.62 = 32,460 um2. In the first
+sign-off run the core was 255.4 x 127.4 um, and after placement, the clock tree
+and hold repair the cells filled 70.2% of it (``runs/signoff_01.rst``).
 
 Macros
 ~~~~~~
@@ -551,8 +759,8 @@ The SRAMs are placed by the data flow:
 
 * The eight directory SRAMs stand in a row along the north edge in four mirrored
   pairs (R0 and MY, never rotated). Each pair faces a shared channel that holds
-  the two banks' logic, which extends south below the SRAMs. The trunk's north
-  rib runs along this row.
+  the two banks' logic, which extends south below the SRAMs. The north rib feeds
+  the eight directory gates along this row.
 * The crossbar, tracker and intake fill the middle band, between the banks and
   the ports.
 * The four fill-buffer SRAMs sit near the south edge, between the
@@ -575,8 +783,8 @@ The south edge carries about 2,090 pins. At 8 pins per micron they would need
 take about 232 um, or 238 um with the ``clk`` gap.
 
 The fill fanout and the crossbar crowd the south band while the banks pull the
-trunk north. Each port is registered within about 20 um of its pins, and all
-outputs come straight from registers.
+trunk north. Each port is registered within about 20 um of its pins, and every
+data output comes straight from a register.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -613,9 +821,9 @@ Scan
 There are 32 scan chains. 31 balanced chains hold the ``clk`` flops and one
 holds the ``hclk`` flops, and no chain crosses a domain. Flops are swapped to
 scan flops after the floorplan and stitched by location after global placement.
-Because the reset synchronizers need flops with an asynchronous reset, they are
-left out of the chains and listed. All other flops have a synchronous reset or
-none.
+Because the reset synchronizers need flops with an asynchronous reset, the 20
+flops of the ten synchronizers are left out of the chains and listed. All other
+flops have a synchronous reset or none.
 
 Threshold voltages and power
 ----------------------------
@@ -645,8 +853,45 @@ The second (``model/bank_pipeline.m``) follows the directory bank pipeline cycle
 by cycle, with its park slots, write buffer and forwarding. What the models
 check and what they leave out is described in :doc:`models`.
 
+Each fix in the models was switched off once and gave a counterexample. This
+page takes up each of them:
+
+==========================  ==========================================================
+Model switch                Where this page takes it up
+==========================  ==========================================================
+``FIX_RELEASE_CANCEL``      The expander cancels a tensor that enters release
+                            (Releases)
+``FIX_RELEASE_COUNTER``     The 8-bit release counter per bank, with writeback
+                            completions counted (Prefetch)
+``FIX_COUNT_HOLD``          The count overflow hold (Prefetch)
+``FIX_MC_FLUSH``            The flush after each ``clk`` reset (Resets)
+``FIX_LIFE_INIT``           Every lifetime record written free after each ``clk``
+                            reset (Resets)
+``FIX_LAYER_GATE``          The two request holds in the core ports (Layer end and
+                            expiry)
+``FIX_CREDIT_RETURN``       No credit for produce and scratch lookups, and every
+                            outcome that starts nothing returns one (Tracker credits)
+``BREAK_COMPILER_RULE``     A tensor is live from its first use less the distance
+                            (Slice placement)
+``FIX_R1_FORWARD``          D2 forwards the row from D3 and the write buffer
+                            (Directory bank)
+``FIX_R2_PARK_IN_D2``       Park slots written at the end of D2 and compared every
+                            cycle (Completion bus and park slots)
+``FIX_R12_GRANT``           The grant rule on free park slots (Completion bus and
+                            park slots)
+``FIX_HOLD_ROW``            The D2 hold register (Directory bank)
+==========================  ==========================================================
+
+The models assume what the Operation section describes: a lookup of a slice
+under writeback waits and then misses, a walk may end with writebacks in flight,
+a waiting slice does not hold the release queue, and a ``clk`` reset drops every
+request in flight without an answer.
+
 The self-checking testbench is written from this page and :doc:`interface`. Its
 runs are listed in :doc:`design_review` against the cases that they cover.
+``+test=latency`` measures the fill latency and ``+test=workload`` the sustained
+fill rate (``FIGURE fill_cycles_per_slice``). The first sign-off run measured 4
+cycles and 16.0 cycles a slice (``runs/signoff_01.rst``).
 
 References
 ----------
