@@ -17,8 +17,9 @@ descriptor stream.
 Slice placement
    Slice s of tensor T goes to position (s + 2 x T) mod 2,048 (mod 1,024 at 4
    banks), and each position is one set of two ways. A live tensor of n slices
-   thus covers the positions 2T to 2T + n - 1, wrapping at 2,048. Across the
-   prefetch window no position may be covered by more than two live slices. The
+   thus covers the positions 2T to 2T + n - 1, wrapping at 2,048. No position
+   may be covered by more than two live slices, where a tensor counts as live
+   from its first-use layer less ``CTRL.DISTANCE`` until it is released. The
    compiler chooses the tensor IDs so that this holds. A slice that finds its
    set full raises ``SET_FULL`` and waits, with the rest of the queue, until a
    way in its bank is freed.
@@ -50,6 +51,16 @@ A core must accept fill beats on ``corek_fill`` without waiting for any lookup
 answer. A lookup can be parked on a slice whose last beat is still on its way to
 that core, and the slice completes only when the core has taken the beat, so a
 core that waits for the answer first deadlocks the block.
+
+A core's requests that follow its own layer end are held in its port until
+every core in ``CTRL.CORES`` has ended the layer. After the advance, lookups and
+consumes are held again while the descriptor at the head of the queue is due,
+until it has issued. A held request waits in the port's two-entry queue, and
+``corek_req_ready`` stays low meanwhile, so a core can stall at its request port
+for as long as the slowest core takes to end the layer. No core may make its
+own layer end wait for another core's work in the next layer, because that
+core's requests are held until the layer advances. The rule at the pins is given
+in :doc:`interface`.
 
 A core that is not in ``CTRL.CORES`` does not hold up layer ends, and its fill
 output carries no beats.
@@ -87,9 +98,19 @@ Port           Connect to                              Notes
 
 Both resets are synchronized inside the block, so you can assert and release
 them in any order and at any time. A pulse of one ``clk`` cycle on ``rst_n`` is
-enough. After its release the block initializes for 128 cycles and waits for the
-flush handshake, and only then raises ``desc_ready`` and the core request
-readys. While the ``clk`` domain is in reset the AHB bridge answers ERROR.
+enough. After its release the block initializes its lifetime records for 128
+cycles and waits for the flush handshake, and only then raises ``desc_ready``
+and the core request readys. The directory banks clear their rows for 256 cycles
+after the release. A lookup taken before then waits inside the block, so no
+lookup is answered earlier than 256 cycles after the release, although
+``STATUS.initializing`` shows only the first 128. While the ``clk`` domain is in
+reset the AHB bridge answers ERROR.
+
+The AHB master may start an access in the first ``hclk`` cycle after
+``hresetn`` rises. The bridge takes it, holds it in wait states until its own
+reset is released and the ``clk`` side has settled, and then serves it. An
+address phase sampled on the first ``hclk`` edge after ``hresetn`` falls is
+dropped.
 
 The port budgets below are counted from the mean arrival of ``clk`` at the
 block's port registers. The Liberty views carry the block's insertion delay, so
