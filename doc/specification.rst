@@ -587,8 +587,8 @@ bridge captures every address phase in registers without reset. An access in the
 first ``hclk`` cycle after ``hresetn`` rises is therefore kept, although the
 internal reset is released one edge later. The bridge holds it in wait states
 until the internal reset is released and the hold handshake with ``clk`` has
-settled, and then serves it. An address phase on the first edge of a reset is
-dropped, because the master has abandoned it. The internal reset forces
+settled, and then serves it. An address phase sampled on the first edge of a
+reset is dropped, because the master has abandoned it. The internal reset forces
 ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq`` idle, except ``ahb_hreadyout``
 in the first data phase cycle of such an early access. The port-level behaviour
 of each reset alone is given in :doc:`interface`, section Resets.
