@@ -28,8 +28,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - D2 forwards the way state and the merged row from D3 and the write
        buffer on a set match.
      - ``bank_pipeline.m`` with back-to-back lookups to one set,
-       ``+test=same_set``, and an assertion in all runs that no two live entries
-       share an L2 slice index (planned)
+       ``+test=set_conflict``, and the testbench check in every run that no two
+       live slices are answered with one L2 slice
    * - R2
      - A lookup in D3 when its completion passed was parked after the
        completion had gone, and waited for ever. Four such lookups blocked the
@@ -38,8 +38,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - Park slots are written at the end of D2, and D2, D3 and all slots
        compare the completion bus in each cycle.
      - ``bank_pipeline.m`` with the completion free in any cycle, and
-       ``+test=park_sweep``, which moves the completion from 3 cycles before to
-       3 after a busy lookup with a time-out on each core tag (planned)
+       ``+test=park``, which moves the completion from 10 cycles before to 7
+       after busy lookups, with the time-out on each core tag of every run
    * - R3
      - A core port's gate opened only on its request valid. A core that sent
        lookups and went quiet did not get its fill beat, the beat stayed in the
@@ -47,8 +47,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - High
      - Each gate's enable is an OR of registered terms for all that the region
        loads or holds, and the request input register is ungated.
-     - ``+test=quiet_core`` on RTL with real gates and on the netlist, and an
-       assertion that each subscribed beat reaches its core (planned)
+     - ``+test=quiet_core`` on RTL with real gates and on the netlist, and the
+       testbench check in every run that each subscribed beat reaches its core
    * - R4
      - A mixing hash put three live slices of one 512-slice tensor on one set
        with probability 0.99. Only a release that waited on the same tensor's
@@ -58,26 +58,26 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - Placement p = (slice + 2 x tensor ID) mod 2,048. The compiler keeps at
        most two live slices per set, and a waiting slice is counted and raises
        ``SET_FULL``.
-     - Set occupancy check in the reference model, ``+test=big_tensor`` and
-       ``+test=three_tensors``, and ``slice_protocol.m`` with three slices on
-       one set (planned)
+     - ``+test=set_conflict`` with a 512-slice tensor and a three-tensor
+       layer, ``slice_protocol.m`` with three slices on one set, and a set
+       occupancy check in the reference model (planned)
    * - R5
      - Produce and scratch lookups reserved a tracker credit, allocated without
        a fill and kept the credit. The intake stopped after 32 such slices.
      - High
      - Credits only for fetch lookups and release lookups of produce tensors,
        returned on each outcome that starts nothing. Free plus in use equals 32.
-     - The credit invariant asserted in all runs, ``+test=produce_credit`` with
-       one 64-slice produce tensor, and ``slice_protocol.m`` with a produce
-       tensor (planned)
+     - ``+test=credits`` with one 64-slice produce tensor,
+       ``slice_protocol.m`` with a produce tensor, and the credit invariant
+       asserted in all runs (planned)
    * - R6
      - After a bank stall two banks could answer one source in the same cycle,
        and the tracker has one write port.
      - Medium
      - Each source takes one answer per cycle, and a bank whose answer is not
        taken holds D3.
-     - ``+test=answer_stall``, one bank stalled on its write buffer while
-       another answers the same source (planned)
+     - ``+test=park`` with answer stalls on core 0 while allocations share a
+       set
    * - R7
      - No reset clears the lifetime SRAMs. A ``clk`` reset during a release walk
        left a record releasing, and the next descriptor for that tensor blocked
@@ -85,10 +85,10 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - High
      - After each ``clk`` reset all lifetime rows are written free in 128
        cycles, with the descriptor and request readys low.
-     - ``+test=reset_x`` in four states with the SRAM models starting at X,
-       ``+test=reset_release`` with a descriptor and a consume for that ID in
-       the first cycle after reset, and reset transitions in both models
-       (planned)
+     - The four-state check (``make four-state``) with the SRAM models
+       starting at X, ``+test=reset_clk`` with a descriptor and a consume for
+       that ID in the first cycle after reset, and reset transitions in both
+       models
    * - R8
      - Flops behind closed gates saw no edge during reset. Idle banks kept
        valid and busy bits, core ports kept stale beats, and a registered ready
@@ -96,9 +96,9 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - High
      - The internal reset spans at least two edges and is in each gate's
        enable. Ready outputs are forced low by the asynchronous assertion.
-     - ``+test=reset_x`` with idle banks and a fill in flight, gate-level runs
-       from random start states, and ``+test=reset_clk`` with one core quiet
-       (planned)
+     - The four-state check (``make four-state``) with a fill in flight,
+       gate-level runs from random start states, and ``+test=reset_clk`` with
+       one core quiet
    * - R9
      - After a ``clk`` reset the memory controller could still deliver up to 512
        beats and 32 completions for old entries, while a new entry is reused
@@ -108,7 +108,7 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        request, and drops beats and completions until ``mc_flush_ready``.
      - ``+test=reset_clk`` with a testbench controller that keeps delivering
        old beats and completions at random latency, each slice checked against
-       the reference model (planned)
+       the testbench scoreboard
    * - R10
      - A ``clk`` reset alone broke the AHB toggle handshake. A short pulse lost
        a write that was then answered OKAY, a longer one replayed the previous
@@ -117,10 +117,9 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - The ``clk`` reset reaches ``hclk`` as a four-phase level held until
        acknowledged, accesses get ERROR until it clears, and each side reloads
        its expected toggle from the other's synchronized toggle.
-     - ``+test=ahb_clk_reset`` with odd and even access counts before resets of
+     - ``+test=reset_clk`` with odd and even access counts before resets of
        1, 4 and 40 cycles, an access pending across the reset and one in the
        first ``hclk`` cycle after, and no register side effect repeated
-       (planned)
    * - R11
      - The 8-bit layer counter wraps. Plain compares released a live tensor
        that spanned the wrap, missed the prefetch window for 255 layers and kept
@@ -128,16 +127,15 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - High
      - Layers are compared as serial numbers modulo 256, and lifetime plus
        distance spans fewer than 128 layers.
-     - ``+test=layer_wrap`` with a tensor across the wrap from 255 to 0, and the
+     - ``+test=layers`` with tensors across the wrap from 255 to 0, and the
        compares checked against the reference model for all 256 x 256 pairs
-       (planned)
    * - R12
      - The park rule let a fifth back-to-back busy lookup into four slots.
      - Medium
      - A bank grants only while its free slots outnumber the lookups in D1 and
        D2.
      - ``bank_pipeline.m`` with all five sources on one busy entry, and
-       ``+test=park_full`` (planned)
+       ``+test=park`` with twelve core lookups and a reuse on one busy slice
    * - R13
      - The skew budget had no OCV term. A tracker-to-bank pair has about 325 ps
        below its common point, the 5% derates added about 30 ps, and skew
@@ -187,7 +185,7 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - D2 captures the resolved row in a hold register in the first held cycle
        and uses it until D2 advances. Completions still update valid and busy.
      - ``bank_pipeline.m`` with an answer stall while the write buffer drains,
-       and ``+test=answer_stall`` with two allocations to one set (planned)
+       and ``+test=park`` with answer stalls while two allocations share a set
    * - S2
      - A descriptor that reached the queue head one layer late
        ((first - current) mod 256 = 255) was outside the window and blocked all
@@ -195,9 +193,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - High
      - A difference of 128 to 255 counts as late and issues at once.
        Descriptors are queued fewer than 128 layers before first use.
-     - ``+test=late_descriptor`` with descriptors one layer late and 127 layers
-       early, and the window rule checked against the reference model
-       (planned)
+     - ``+test=layers`` with descriptors one layer late and 127 layers early,
+       and the window rule checked against the reference model
    * - S3
      - A release overtook the expansion of the same tensor. The expander waited
        for a credit, all consumes arrived, the walk freed everything, and the
@@ -206,8 +203,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - When the tensor under expansion enters release, the expander cancels its
        remaining and waiting slices. The walk starts once the issued lookups are
        answered.
-     - ``+test=release_during_expand``, and ``slice_protocol.m`` with the last
-       consume racing the expansion (planned)
+     - ``+test=release``, and ``slice_protocol.m`` with the last consume
+       racing the expansion
    * - S4
      - A set-full answer crossed with the writeback completion that freed a
        way, and the slice waited for a later release that never came.
@@ -215,8 +212,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - A release counter per bank, sampled when the lookup is issued. If it has
        changed when the full answer arrives the slice retries at once.
        Writeback completions count as releases.
-     - ``+test=set_full_race``, which moves the completion across the full
-       answer, and ``slice_protocol.m`` with the same race (planned)
+     - ``+test=set_conflict``, which moves the completion across the full
+       answer, and ``slice_protocol.m`` with the same race
    * - S5
      - Reuse of an active tensor overflowed its 8-bit count (200 + 100 stored
        44) and freed the tensor early.
@@ -224,7 +221,7 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - At most 255 outstanding references per tensor. The carry is detected,
        the record is left unchanged, the descriptor waits until the sum fits,
        and ``COUNT_OVERFLOW`` is raised.
-     - ``+test=count_overflow`` (planned)
+     - ``+test=layers`` with 200 + 100 references on one tensor
    * - S6
      - After an ``hclk`` reset alone, the first AHB access could take the answer
        of the aborted one.
@@ -233,7 +230,7 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        After either reset no access starts until the old one has finished or
        been dropped and both synchronized toggles have settled.
      - ``+test=reset_hclk`` with an access in flight at the reset and one in the
-       first ``hclk`` cycle after it (planned)
+       first ``hclk`` cycle after it
    * - S7
      - A core with no work in a layer ended it and consumed a tensor of the
        next layer before that layer's reuse descriptor had issued. The consume
@@ -247,6 +244,37 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        intake sends both hold terms from registers.
      - ``slice_protocol.m`` with ``FIX_LAYER_GATE``, which fails on a consume
        of a tensor that is not active when switched off, and ``+test=layers``
-       with the case ``model_layer_gate`` checking that the held requests
-       leave their ports only after the advance and the reuse's issue
-       (planned)
+       with the case ``model_layer_gate``, which checks that the held
+       requests are answered and take effect only after the advance and the
+       reuse's issue, and that each port takes at most one of them into its
+       queue
+   * - A1
+     - The directory's live bit moved into the SRAM tag and its busy state
+       into a table by tracker entry. The SRAM keeps its rows through a
+       ``clk`` reset, so lookups after the reset would hit stale slices.
+     - High
+     - After each ``clk`` reset every bank writes its 256 rows to zero, one a
+       cycle, and grants nothing until the clear ends. Lookups wait in the
+       crossbar.
+     - ``+test=reset_clk``, and the four-state check (``make four-state``)
+   * - A2
+     - The gated share of the ``clk`` registers came out at 85.9%, not the
+       92% estimated, because the crossbar, the tracker's credit and start
+       registers and the fill input valid stayed ungated besides the intake,
+       CSRs and request input registers. The margin to the 85% floor is 0.9
+       points.
+     - Medium
+     - None in the RTL. The share is measured on every clock tree, and a
+       share below 85% fails the check.
+     - ``make clock-report``, which fails below 85%
+   * - A3
+     - With the ready inputs registered, a one-deep output per destination
+       gets its slot back three edges after the read that used it, so a beat
+       leaves only every third cycle, where one a cycle is required.
+     - High
+     - Credit flow control with three slots per destination (the output
+       register and two spares), counted in registers. The buffer reads a
+       beat only when each of its destinations has a slot, and no ready input
+       reaches that decision.
+     - ``+test=workload`` with its ``FIGURE fill_cycles_per_slice``, and
+       ``+test=latency``

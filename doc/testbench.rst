@@ -93,6 +93,14 @@ writeback request or a hit has named. The following are checked in every run:
   are 0 from the second ``hclk`` edge on. Every ERROR response takes two cycles.
 * No valid, ready or AHB control output is unknown once the reset has acted. This
   check only bites in a four-state simulator.
+* A request is applied to the scoreboard on the edge that takes it, except that
+  a request taken from a core whose layer end has been taken is held in the
+  scoreboard and applied after the advance and the due descriptor's issue. Such
+  a port may take one request before the layer advances, must not take a
+  second, and must hold ``corek_req_ready`` low while it holds one. A port may
+  take at most one lookup or consume in the three cycles after an advance that
+  left a due descriptor at the queue head, unless that descriptor waits for a
+  count overflow.
 * Whenever the testbench waits for the block to go idle, ``STATUS`` must show the
   model's layer, no initializing, flushing, tracker entry or waiting slice, and
   empty queues. Every slice of an active fetch tensor must then have been filled,
@@ -178,12 +186,13 @@ Runs
      - The prefetch window, late descriptors and one queued 127 layers ahead, a
        second layer end from one core, ``CTRL.CORES`` with two cores and written
        mid-layer, the expiry sweep with two records of one lifetime row and
-       reuses that move the last-use layer earlier or later, two records of
+       reuses that move the last-use layer earlier or later, a core that ends
+       its layer and asks for a tensor of the next layer, two records of
        one row released by consumes in one cycle, the wrap from 255 to 0 with
        tensors across it, a count overflow of 200 + 100 references, and a reuse
        of 255 that waits on overflow until its tensor is consumed to zero and
        released.
-     - R11, S2, S5
+     - R11, S2, S5, S7
    * - release
      - Consumes during the expansion of fetch and produce tensors, eight more
        at moving points of the expansion with the tracker full, a
@@ -224,8 +233,14 @@ model_compiler_rule         set_conflict  Four produce slices on place 1800, two
 model_count_hold            layers        200 + 100 references on one tensor
 model_credit_return         credits       A lone produce tensor ahead of a fetch tensor
 model_hold_row              park          Answer stalls while allocations to one set drain
-model_layer_gate            layers        Core 1 ends the layer and consumes a reuse that
-                                          belongs to the next layer
+model_layer_gate            layers        Core 1 ends the layer, then looks up and consumes
+                                          a reuse that belongs to the next layer while the
+                                          first life's release waits on a held fill beat.
+                                          Core 1's port may take one of its requests and
+                                          core 3's port one lookup, with ready then low.
+                                          None may be answered or take effect before the
+                                          advance and the beat, and the consume must then
+                                          release the reuse with ``CNT_ERROR`` at 0
 model_life_init             reset_clk     A record cut in its release, described again in the
                                           first cycle after the reset, freed by one consume
 model_mc_flush              reset_clk     Old beats and dones in every flush
@@ -254,6 +269,21 @@ by the testbench:
 * R13, R14, R15 and R17 are physical checks.
 * R16 needs ``DIR_BANKS`` = 4, and the testbench does not override parameters.
 * R3 on the netlist is left to the sign-off gate-level runs of ``quiet_core``.
+
+Mutants that the ports cannot show
+----------------------------------
+
+The sign-off mutant check leaves two mutants that no test at the ports can
+catch:
+
+* A clock gate's test enable stuck at 1 leaves that gate open in every cycle.
+  The gated flops then see edges that they would otherwise have missed, but each
+  gate's enable already covers everything that the region loads or holds, so no
+  output changes. Only power and a gate-level check of the enable show it.
+* The second stage of the gate reset synchronizer stuck at 0 releases the gates'
+  reset term one edge early. The gated flops still see the edges of the internal
+  reset, which spans more than one, and the ready outputs stay low for the 128
+  cycles in which the lifetime rows are written free, so no output differs.
 
 Readings of the specification
 -----------------------------
