@@ -407,6 +407,9 @@ memory controller answers with ``mc_flush_ready``, the block issues no request,
 and takes and drops every beat and done (``mc_fill_ready`` and ``mc_done_ready``
 high). The controller answers once nothing from before the reset can still
 arrive. ``desc_ready`` and ``corek_req_ready`` stay low until both are over.
+Each directory bank also writes its 256 rows empty after the release, which
+takes 256 cycles. Lookups that arrive meanwhile are taken and wait, so the first
+answers can come up to about 256 cycles after the release.
 
 While the ``clk`` domain is in reset, and until the bridge has seen its release,
 every AHB access gets an ERROR response. The bridge learns of the reset through
