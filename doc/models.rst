@@ -117,6 +117,11 @@ and D1, and the cycle that D3 waits while the write buffer is full. The SRAM is
 read only when D1 advances, and the write buffer drains in a cycle without a
 read.
 
+The model keeps a valid and a busy flop for each way, as the plan had them. The
+RTL keeps the live bit in the SRAM tag and the busy state in a table by tracker
+entry (:doc:`specification`), so the model checks the pipeline's forwarding and
+park rules, not that storage.
+
 =================================================================  ===============
 Check                                                              How
 =================================================================  ===============
@@ -224,9 +229,10 @@ directed cases.
        before the layer-1 descriptor has issued. The consume meets a record
        that is releasing and is lost. In other traces such a core hits a slice
        whose release is under way.
-     - Open. A core's lookups and consumes for a layer must not be served
-       before every descriptor whose first use is at or before that layer has
-       issued. The model holds them at the core port.
+     - A core's requests after its layer end are held in its port until the
+       advance, and lookups and consumes are held after an advance while the
+       queue head is due (:doc:`interface`, Consumes and layers). The model
+       holds them at the core port in the same way.
    * - ``FIX_CREDIT_RETURN``, ``model_credit_return.txt``
      - A produce lookup takes a tracker credit and keeps it, so the credits no
        longer add up to the total.
