@@ -5,9 +5,11 @@ The plan in :doc:`specification` was reviewed before design work by working
 concrete cases through it: area and pin counts, timing budgets, the clock and
 power plans, and the design's hazards. Rows R1 to R17 come from that review.
 Rows S1 to S6 come from a second reading of the revised plan, and row S7 from
-the slice protocol model. Each fix is part of the specification.
+the slice protocol model. Rows A1 to A3 review the changes that the RTL made to
+the plan's architecture, each against the case it had to face. Each fix is part
+of the specification.
 
-A name such as ``+test=same_set`` is a run of the testbench
+A name such as ``+test=set_conflict`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
 and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
 
