@@ -37,4 +37,5 @@ eco-01                  ECO          -144.7     -29,798      -50.6       0      
 place-03                placement    +33.0      0            +10.0       n/a       n/a    22,340       :doc:`signoff_01`
 route-03                ECO          -2.4       -2.4         +13.7       0         0      22,847       :doc:`signoff_01`
 signoff-01              sign-off     -1.7       -2.3         -222.4      0         162    22,711       :doc:`signoff_01`
+closure-01              ECO          +9.7       0            +1.2        0         0      23,099       :doc:`closure_01`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
