@@ -157,26 +157,42 @@ module tsc_ahb_bridge (
     end
   end
 
-  // These registers keep their values through the hclk reset, so that the clk side never sees a
-  // toggle or address change under an access it is still serving.
+  // The request toggle is cleared only from the second edge of hrst, when hold has been up for a
+  // whole hclk cycle, so the clk side takes the change while held and never serves it.
+  always_ff @(posedge hclk) begin
+    if (hrst && hold)
+      req_toggle <= 1'b0;
+    else if (launch)
+      req_toggle <= !req_toggle;
+  end
+
+  // The held access keeps its values through the hclk reset, because the clk side may still be
+  // serving it.
   always_ff @(posedge hclk) begin
     if (launch) begin
-      req_toggle <= !req_toggle;
       held_write <= pend_write;
       held_word  <= pend_word;
       held_wdata <= ahb_hwdata;
     end
 
-    // follow the ack toggle until the crossing settles, then count answers
-    if (hrst || hold || down_s)
+    // Follow the ack toggle whenever no answer is awaited, so a toggle cleared by the clk reset is
+    // taken here even if it arrives on the edge where down_s falls.
+    if (hrst || hold || down_s || hstate != H_WAIT)
       ack_seen <= ack_toggle_s;
     else if (answered)
       ack_seen <= !ack_seen;
 
     if (answered)
       hrdata_q <= answer_rdata;
+  end
 
-    down_ack <= down_s;
+  // The hclk reset clears the acknowledgement, which gives the level handshake a known start. A
+  // level still up is acknowledged again after the release.
+  always_ff @(posedge hclk) begin
+    if (hrst)
+      down_ack <= 1'b0;
+    else
+      down_ack <= down_s;
   end
 
   // While hrst is asserted the outputs read idle, at once from the synchronizer's asynchronous
@@ -250,10 +266,18 @@ module tsc_ahb_bridge (
     end
 
     if (serving && csr_rsp_valid && !rst) begin
-      ack_toggle   <= !ack_toggle;
       answer_error <= csr_rsp.error;
       answer_rdata <= csr_rsp.rdata;
     end
+  end
+
+  // The ack toggle is cleared only while the level is up and stays up for at least one more edge,
+  // so hclk sees down_s no later than the change and never takes it for an answer.
+  always_ff @(posedge clk) begin
+    if (rst && down)
+      ack_toggle <= 1'b0;
+    else if (serving && csr_rsp_valid && !rst)
+      ack_toggle <= !ack_toggle;
   end
 
   assign csr_req_valid = req_valid_q;
