@@ -25,8 +25,8 @@ bench:
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
 
-# Own scripts that sign-off leaves to the project, as make targets run after it
-SIGNOFF_SCRIPTS =
+# Own scripts that sign-off leaves to the project, and the hand-off views, run after it
+SIGNOFF_SCRIPTS = own-checks clock-report-routed equivalence-final views
 
 # Every stage to the GDS, then sign-off and the own scripts; a failure of either fails the target
 signoff: gds
