@@ -12,7 +12,7 @@ The figures below come from synthesis at the slow corner (RVT and LVT, SS,
 0.63 V, 100 C) with ``constraints/func.sdc``, on the RTL of commit 4c23e64.
 Timing is the synthesis estimate of the layout, and the SRAM views are typical
 only, so every slack here is an estimate. Each netlist was proved equal to its
-RTL with ``make eqcheck``.
+RTL with ``make equivalence``.
 
 ===========================  ==============  ==============
 Figure                       8 banks         4 banks
@@ -32,8 +32,8 @@ The commands were::
 
     make synth
     make synth DIR_BANKS=4
-    make eqcheck
-    make eqcheck DIR_BANKS=4
+    make equivalence
+    make equivalence DIR_BANKS=4
 
 At 4 banks the gates ``u_gate_dir_4`` to ``u_gate_dir_7`` drive nothing, and
 synthesis removes them.
