@@ -98,7 +98,7 @@ var
   -- checking only: the tag each live way must hold
   expected: array [set_t] of array [way_t] of tag_t;
 
--- Helpers
+-- Functions
 
 function set_of(key: key_t): set_t;
 begin

@@ -183,7 +183,7 @@ var
   references: array [tensor_t] of reference_t;
   resets_left: 0..RESETS;
 
--- Helpers
+-- Functions
 
 function mask_count(layer: layer_t): count_t;
 var n: count_t;
