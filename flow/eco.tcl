@@ -152,14 +152,28 @@ set channel [open $drc_report]
 set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
 close $channel
 if {[llength $names] > 0} {
+  global_route -start_incremental
   foreach name $names {
     set net [$block findNet [string range $name 4 end]]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+
+  # Give the bare nets new guides, since the detailed router leaves a net without guides open
+  global_route -end_incremental
   puts "eco: routing [llength $names] nets again"
   detailed_route -output_drc $drc_report -verbose 1
+}
+
+# Keep the routed database if the repair does not route clean
+# Hold buffers beside the south ports can leave pins without access. A repair that leaves markers is
+# worth less than the routed database, whose few misses then stand in the pending list, so the stage
+# ends with status 3 and the make rule takes the route stage's database instead.
+set markers [count_route_markers $drc_report]
+if {$markers > 0} {
+  puts "eco: $markers router markers left after the repair, so the routed database of 6_route is kept"
+  exit 3
 }
 
 # Fill the rows again
