@@ -13,3 +13,5 @@ NPU's shared L2, built as one flat ASAP7 block at 1.2 GHz.
    design_review
    pin_order
    integration
+   testbench
+   checks
