@@ -70,7 +70,7 @@ Four-state reset
 ~~~~~~~~~~~~~~~~
 
 ``four_state.py`` runs ``tests/four_state_tb.sv`` on the RTL in the four-state
-simulator (``tools/poppy.mk``). The SRAM models in ``rtl/macros/`` start with
+simulator (``tools/simulator.mk``). The SRAM models in ``rtl/macros/`` start with
 unknown contents in a four-state simulator without any option, and the
 testbench stops with a failure if they do not. It asserts both resets, releases
 them, answers the flush, waits for the lifetime initialization with every bank

@@ -1,4 +1,4 @@
-"""Gate-level simulation helpers"""
+"""Gate-level simulation for the checks"""
 
 import fcntl
 import glob
