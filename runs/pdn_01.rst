@@ -3,7 +3,7 @@ pdn-01: power grid vias that the deck accepts
 
 The sign-off drc check of :doc:`signoff_01` failed on two rules, both at the
 power grid's via stacks from M5 to M8 and none on a signal wire. On a trial
-route of the same floorplan the deck found 136 markers of M6.W.2 and 31 of
+route with a plain clock tree the deck found 136 markers of M6.W.2 and 31 of
 V7.M7.EN.1 in 71 of the die's 351 windows:
 
 .. code-block:: text
@@ -51,15 +51,15 @@ In the core the V5, V6 and V7 arrays of a crossing stand in one column, so the
 current still rises where it did. Each M6 strap takes seven M6 tracks, 14 of
 the 169 in every 10.8 um. Over the SRAMs their M5 straps meet the M6 straps,
 and the SRAM grid's own M7 straps take the current up to M8. V6 cuts are 78 nm
-apart and V8 cuts 114 nm, as the closing notes give. Where an SRAM M7 strap
-crosses an M6 strap the via rule uses bar cuts, four rows 78 nm apart.
+apart, for the deck's 45 nm spacing, and V8 cuts 114 nm. Where an SRAM M7
+strap crosses an M6 strap the via rule uses bar cuts, four rows 78 nm apart.
 
 Result
 ------
 
-The trial was ``make gds`` with ``LAYOUT_DIR=build/pdn_trials/layout2`` and the
-synthesized netlist of 05:05 (die 260.06 x 131.76 um), so every stage, the
-clock tree and the routed ECO, is the flow's own. Sign-off ran
+The trial was ``make gds`` with ``LAYOUT_DIR=build/pdn_trials/layout2`` and a
+copy of the current synthesized netlist (die 260.06 x 131.76 um), so every
+stage, the clock tree and the routed ECO included, is the flow's own. Sign-off ran
 ``--only drc,grid,routing`` and then ``--only power,ir`` on its DEF and GDS.
 
 ==========================  ====================  =============  ====================
@@ -74,8 +74,7 @@ Markers of stock rules      31,373 in 15 rules    n/a            45,098 in 16 ru
 The rule added to the stock ones is V6.M7.AUX.2, which the deck raises at via
 arrays under wide straps and which stock blocks break too.
 
-check_power_grid finds both nets connected, and the grid check passed its
-items. The routing check found no router marker, open or short.
+check_power_grid finds both nets connected, and the grid check passed. The routing check found no router marker, open or short.
 
 The routing figures below are from the same netlist and flow with the old and
 the new grid, at the route stage:
@@ -133,8 +132,8 @@ New grid                              49.1 / 33.8 mV      23.5 / 15.8 mV
 New grid, M9 2.0 um every 10.8 um     30.8 / 28.9 mV      18.3 / 14.5 mV
 ====================================  ==================  ==================
 
-The limit is 21 mV (3% of 0.7 V). The worst drop on both rails is at the fill
-buffer's four SRAMs in the south-west corner, which draw 31 mW (7.7 mW each, of
+The limit is 21 mV (3% of 0.7 V). The worst drop on both rails lies in the
+fill buffer's group of four SRAMs in the south-west corner, which draw 31 mW (7.7 mW each, of
 which 6.4 mW is the clock-pin energy of their Liberty views) within about 70 x
 28 um. Even with the straps fed along their whole length these SRAMs show 3.4%
 on VDD, because their current crosses M5 to M8 over the SRAMs and then runs
