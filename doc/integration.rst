@@ -143,10 +143,13 @@ and ``scan_en`` must be held at 0. The reset synchronizers are not on any chain.
 Power
 -----
 
-The block's static IR-drop limit is 3% of the supply on each rail, measured from
-its own M9 straps. The chip's drop down to those straps adds to it, so the chip
-budget must leave room for the block's share. SRAM power figures in the block's
-analysis are estimates.
+The block's static IR-drop limit is 3% of the supply on each rail. The block's
+analysis feeds its M9 straps at a bump array centred on the die, with each
+rail's bumps 50 um apart and the VSS array offset by 25 um in both directions,
+so the spreading in M9 and M8 is counted. If the chip's bumps lie otherwise, the
+analysis must be repeated with its bump map. The chip's drop down to the bumps
+adds to the block's, so the chip budget must leave room for the block's share.
+SRAM power figures in the block's analysis are estimates.
 
 Hand-off views
 --------------
