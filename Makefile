@@ -43,8 +43,8 @@ check-floorplan-case:
 	@if python3 scripts/check_floorplan.py --floorplan tests/cases/bad_floorplan.def \
 	    --placed tests/cases/bad_floorplan.def > $(LAYOUT_DIR)/bad_floorplan.txt 2>&1; then \
 	  cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check-floorplan-case: the bad case passed"; exit 1; fi
-	@grep -E "orientation E|out of the listed order" $(LAYOUT_DIR)/bad_floorplan.txt
-	@test $$(grep -c -E "orientation E|out of the listed order" $(LAYOUT_DIR)/bad_floorplan.txt) -eq 2 || \
+	@grep -E "orientation E|out of the listed order|not the outline fixed" $(LAYOUT_DIR)/bad_floorplan.txt
+	@test $$(grep -c -E "orientation E|out of the listed order|not the outline fixed" $(LAYOUT_DIR)/bad_floorplan.txt) -eq 3 || \
 	  { cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check-floorplan-case: failed for other reasons"; exit 1; }
 	@echo "check-floorplan-case: failed as expected"
 

@@ -32,15 +32,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the starting utilization, with a die twice as wide as tall
-# The height is a whole number of 2.16 um steps (8 rows), so that the core edges lie on both the
-# row grid and the M4 track grid, and SRAMs flush with the north edge keep their pins on track.
+# Fix the outline that the RTL freeze set, so that a later RTL change moves the utilization and not
+# the die. The core lies a margin inside the die on every side; its height is 59 steps of 2.16 um
+# (8 rows), so that its edges lie on both the row grid and the M4 track grid and SRAMs flush with the
+# north edge keep their pins on track, and its width is a whole number of sites.
 set grid_step [expr {8 * $row_height}]
-set core_target [expr {($cell_area + $sram_area) / $utilization}]
-set margin_sum [expr {2 * $core_margin * ($outline_ratio - 1)}]
-set core_height [expr {(-$margin_sum + sqrt($margin_sum * $margin_sum + 4 * $outline_ratio * $core_target)) / (2 * $outline_ratio)}]
-set core_height [expr {round($core_height / $grid_step) * $grid_step}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+set core_width $fixed_core_width
+set core_height $fixed_core_height
+if {abs($core_height / $grid_step - round($core_height / $grid_step)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "floorplan: the fixed core $core_width x $core_height um is off the row or site grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_lx $core_margin

@@ -27,8 +27,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # floorplan
 # The margin and halo are 8 rows, a step that lies on both the row grid and the M4 track grid. The
 # halo leaves the SRAM pins free for the router, and hold buffers stand just outside it.
-set utilization 0.62
-set outline_ratio 2.0
+# The outline is fixed at the RTL freeze: a core of 255.744 x 127.44 um in a die of 260.064 x
+# 131.76 um (34,266 um2), sized then at 62% starting utilization with the die twice as wide as tall.
+set fixed_core_width 255.744
+set fixed_core_height 127.44
 set core_margin 2.16
 set macro_halo 2.16
 set min_row_width 14.0

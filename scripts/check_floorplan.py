@@ -17,6 +17,9 @@ UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.05
+# Outline fixed at the RTL freeze, and the locked ceiling on its area
+DIE_SIZE = (260.064, 131.76)
+DIE_AREA_MAX = 34270.0
 TOP_SIGNAL_LAYER = 7
 CHAINS = 32
 CLOCK_GAP = 6.0
@@ -200,12 +203,17 @@ def check_utilization(design, sizes):
 def check_outline(design):
     print("outline")
     lx, ly, ux, uy = design["die"]
-    ratio = (ux - lx) / (uy - ly)
-    message = "die %.2f x %.2f um, ratio %.3f" % (ux - lx, uy - ly, ratio)
-    if abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE:
-        passed(message)
-    else:
+    width, height = ux - lx, uy - ly
+    ratio = width / height
+    message = "die %.3f x %.3f um (%.1f um2), ratio %.3f" % (width, height, width * height, ratio)
+    if abs(ratio / ASPECT - 1) > ASPECT_TOLERANCE:
         fail(message + ", not 2:1")
+    elif abs(width - DIE_SIZE[0]) > 0.001 or abs(height - DIE_SIZE[1]) > 0.001:
+        fail(message + ", not the outline fixed at the RTL freeze, %.3f x %.3f um" % DIE_SIZE)
+    elif width * height > DIE_AREA_MAX:
+        fail(message + ", over %.0f um2" % DIE_AREA_MAX)
+    else:
+        passed(message)
 
 
 def check_srams(design, sizes, halo):

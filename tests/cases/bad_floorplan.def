@@ -1,4 +1,4 @@
-# Bad floorplan: a directory SRAM turned by 90 degrees and two memory-controller pins swapped
+# Bad floorplan: a directory SRAM turned by 90 degrees, two memory-controller pins swapped, and a die smaller than the fixed outline
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
