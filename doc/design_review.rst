@@ -6,8 +6,11 @@ concrete cases through it: area and pin counts, timing budgets, the clock and
 power plans, and the design's hazards. Rows R1 to R17 come from that review.
 Rows S1 to S6 come from a second reading of the revised plan, and row S7 from
 the slice protocol model. Rows A1 to A3 review the changes that the RTL made to
-the plan's architecture, each against the case it had to face. Each fix is part
-of the specification.
+the plan's architecture, each against the case it had to face. Rows A4 to A8
+review the change that moved the crossbar's core data behind the core gates
+and took the load enable off the fill input data, worked through the first
+request after a long idle, the enable's setup at its gate, reset behind a
+closed gate and scan shift. Each fix is part of the specification.
 
 A name such as ``+test=set_conflict`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
@@ -280,3 +283,57 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        reaches that decision.
      - ``+test=workload`` with its ``FIGURE fill_cycles_per_slice``, and
        ``+test=latency``
+   * - A4
+     - The crossbar's request and answer data of core k moved behind core k's
+       gate. A push or an answer written on an edge where that gate is closed
+       would be lost after a long idle, and the core would wait for its answer.
+     - High
+     - A push comes from the core port's registered request, which holds the
+       gate open. Each answer write follows a bank's registered answer request
+       for core k, which is a term of the core gate's enable.
+     - Every bench run on RTL with the real gate models, ``+test=quiet_core``,
+       and the testbench assertion that each push and answer write into core
+       k's data finds core k's enable high (planned)
+   * - A5
+     - The new enable term starts in the directory banks at the north edge,
+       about 250 um from the core gates, where every other enable starts in its
+       own region.
+     - Medium
+     - None in the RTL. The term is an OR of registered answer requests.
+     - Setup at each ``u_gate_core_*`` enable pin in the routed layout:
+       +73.3 ps at SS for the worst core gate (``runs/closure_02.rst``), and the
+       sign-off setup check of every gate
+   * - A6
+     - The fill input data register lost its load enable, so a beat that is
+       not accepted, or any data the controller drives between beats, enters it.
+     - Low
+     - None needed. The register is read only in the cycle after an accept, and
+       the fill gate is open on both edges.
+     - The testbench scoreboard of every beat in every run, and a controller
+       that drives other data while ``mc_fill_valid`` is low (planned)
+   * - A7
+     - The moved crossbar data has no reset and keeps stale words behind a
+       closed gate through a ``clk`` reset.
+     - Medium
+     - None needed. The queue counts and pointers stay on ``clk`` with reset,
+       and the gates' reset term opens every gate while reset lasts, so no
+       stale word is read as valid.
+     - ``+test=reset_clk`` with one core quiet, and the four-state check
+       (``make four-state``)
+   * - A8
+     - Each core region gains a far group of flops in the crossbar, which
+       the clock structure did not plan for.
+     - Medium
+     - None in the RTL. The clock stage builds each region's leaf tree over
+       all its flops.
+     - The clock report's pairs by region (``make clock-report``):
+       crossbar to bank 48.0 ps and bank to core 41.0 ps at SS after the ECO
+       (``runs/closure_02.rst``)
+   * - A9
+     - In shift the moved crossbar data joins the chains of the core regions,
+       whose gates must pass ``scan_clk`` on every shift edge.
+     - Low
+     - None needed. ``scan_en`` drives every gate's test pin, so each gate is
+       open in shift and capture alike.
+     - The scan shift simulation through every chain on the routed netlist
+       (``make scan-shift``)

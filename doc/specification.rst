@@ -310,7 +310,11 @@ The input register's valid, entry and beat fields and ``mc_fill_ready`` are on
 the ungated ``clk``. Its 256-bit data field is on the fill region's gated clock,
 which the tracker holds open while any entry is filling. Every beat that can be
 stored thus finds the gate open, and a beat for an entry that expects none is
-dropped anyway.
+dropped anyway. The data field has no load enable and takes the data pins on
+every edge that the gate passes, because it is read only in the cycle after an
+accept. An enable would put the valid's fanout of 256 in front of the data
+flops, and that path missed setup once the hold repair had padded the flops'
+inputs.
 
 Each destination, L2 and every core, has three slots: its output register and
 two spare slots behind it. The fill path counts the free slots of each
@@ -623,15 +627,16 @@ gate clock pins early. The SRAM clock pins hang on the leaf tree of their
 region. ``scan_clk`` enters on the west edge and is buffered on its way to the
 mux. The trials that led to this structure are in ``runs/cts_01.rst``.
 
-In the netlist of the clock tree run cts-02, 17,869 of the 20,811 ``clk``
-registers (85.9%) are behind a regional gate, against the 85% required
-(``runs/cts_02.rst``). The estimate before the RTL was about 92%. The 2,942
-ungated registers (14.1%) are the intake, the crossbar, the CSRs, the request
-queues of the core ports, the tracker's free vector, credit registers and
-counts, and its start and done input registers, the fill path's input valid,
-entry, beat and ready registers, and the ``clk`` side of the AHB bridge. The
-margin over the floor is 0.9 points, and ``make clock-report`` fails when the
-share falls below 85%. The ``hclk`` domain has no regional gate.
+In the clock tree of closure-02, 18,469 of the 20,774 ``clk`` registers
+(88.9%) are behind a regional gate, against the 85% required
+(``runs/closure_02.rst``). The estimate before the RTL was about 92%. The 2,305
+ungated registers (11.1%) are the intake, the crossbar's queue counts and
+pointers and the intake's own queued requests and answers, the CSRs, the
+request queues of the core ports, the tracker's free vector, credit registers
+and counts, and its start and done input registers, the fill path's input
+valid, entry, beat and ready registers, and the ``clk`` side of the AHB
+bridge. ``make clock-report`` fails when the share falls below 85%. The
+``hclk`` domain has no regional gate.
 
 Regional gates
 ~~~~~~~~~~~~~~
@@ -654,10 +659,11 @@ Gate                                     Region                           Enable
                                                                           L2 or outcome valid, initialization running,
                                                                           reset
 ``u_gate_core_0`` to ``u_gate_core_3``   Core port k, except its request  Request queue not empty, lookup or consume
-                                         queue                            register held, lookups awaiting their answers, an
-                                                                          answer for core k in the crossbar, a fill beat
-                                                                          read for core k, an answer or fill beat in the
-                                                                          output stage, reset
+                                         queue, and the crossbar's        register held, lookups awaiting their answers, an
+                                         request and answer data of       answer for core k in the crossbar, an answer
+                                         core k                           request for core k registered in any bank, a
+                                                                          fill beat read for core k, an answer or fill
+                                                                          beat in the output stage, reset
 ``u_gate_fill``                          Fill buffer and its SRAMs,       Beat in the input register, buffer or L2 write
                                          fill input data register,        stage not empty, tracker entry in use, a start,
                                          tracker table,                   done or credit return on its way, a walk of the

@@ -420,6 +420,7 @@ module kasese_tsc #(
   ) u_dir_xbar (
     .clk                 (clk_root),
     .rst                 (rst),
+    .source_clk          ({core_clock, clk_root}),
     .source_valid        (source_valid),
     .source_ready        (source_ready),
     .source_look         (source_look),
@@ -857,10 +858,20 @@ module kasese_tsc #(
       dir_enable[b] = gate_rst || bank_gate[b] || bank_coming[b] || (completion.valid && (completion.l2_slice[11:9] == 3'(b)));
   end
 
+  // a bank's registered answer request for core k, which the crossbar's answer queue of core k takes
+  logic [3:0] answer_coming;
+
+  always_comb begin
+    answer_coming = '0;
+    for (int b = 0; b < DIR_BANKS; b++)
+      for (int k = 0; k < 4; k++)
+        answer_coming[k] = answer_coming[k] || bank_answer_request[b][k+1];
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       life_enable[k] = gate_rst || life_gate[k] || life_valid[k];
-      core_enable[k] = gate_rst || core_gate[k] || core_coming[k] || source_answer_valid[k+1];
+      core_enable[k] = gate_rst || core_gate[k] || core_coming[k] || source_answer_valid[k+1] || answer_coming[k];
     end
   end
 

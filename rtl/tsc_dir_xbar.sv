@@ -5,6 +5,9 @@ module tsc_dir_xbar #(
   input  logic                                         clk,
   input  logic                                         rst,
 
+  // clock of each source's request and answer data: a core's regional clock, or clk for the intake
+  input  logic [tsc_pkg::SOURCES-1:0]                  source_clk,
+
   // lookups from the sources (0 intake, 1 to 4 cores)
   input  logic [tsc_pkg::SOURCES-1:0]                  source_valid,
   output logic [tsc_pkg::SOURCES-1:0]                  source_ready,
@@ -35,11 +38,12 @@ module tsc_dir_xbar #(
   localparam int BANK_BITS = $clog2(DIR_BANKS);
 
   // Request and answer queues are two deep and move only their pointers, so
-  // that a grant or a pop reaches a few flops and no data enable.
+  // that a grant or a pop reaches a few flops and no data enable. A source's
+  // queued data is clocked in its own region, whose gate is open in every
+  // cycle that writes it: a push comes from the source's registered request,
+  // and an answer from a bank's registered answer request for the source.
   logic [SOURCES-1:0][1:0]            request_count;
   logic [SOURCES-1:0]                 request_read;
-  look_req_t                          request_look [SOURCES][2];
-  logic [DIR_BANKS-1:0]               request_target [SOURCES][2];
   look_req_t [SOURCES-1:0]            request_head;
   logic [SOURCES-1:0][DIR_BANKS-1:0]  head_target;
   logic [SOURCES-1:0][DIR_BANKS-1:0]  coming_target;
@@ -108,6 +112,8 @@ module tsc_dir_xbar #(
 
   // request queue update
   for (genvar s = 0; s < SOURCES; s++) begin : g_request
+    look_req_t            request_look [2];
+    logic [DIR_BANKS-1:0] request_target [2];
     logic                 push;
     logic                 write;
     logic [DIR_BANKS-1:0] push_target;
@@ -117,7 +123,7 @@ module tsc_dir_xbar #(
     assign source_ready[s] = !request_count[s][1];
     assign push = source_valid[s] && source_ready[s];
     assign write = request_read[s] ^ (request_count[s] != 2'd0);
-    assign request_head[s] = request_look[s][request_read[s]];
+    assign request_head[s] = request_look[request_read[s]];
 
     always_comb begin
       for (int b = 0; b < DIR_BANKS; b++)
@@ -134,10 +140,10 @@ module tsc_dir_xbar #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge source_clk[s]) begin
       if (push) begin
-        request_look[s][write] <= source_look[s];
-        request_target[s][write] <= push_target;
+        request_look[write] <= source_look[s];
+        request_target[write] <= push_target;
       end
     end
 
@@ -149,7 +155,7 @@ module tsc_dir_xbar #(
       else
         stay_target = head_target[s];
       if (request_count[s] == 2'd2)
-        pop_target = request_target[s][!request_read[s]];
+        pop_target = request_target[!request_read[s]];
       else
         pop_target = push ? push_target : '0;
     end
@@ -176,7 +182,6 @@ module tsc_dir_xbar #(
   // answer queues toward the sources
   logic [SOURCES-1:0][1:0]            out_count;
   logic [SOURCES-1:0]                 out_read;
-  answer_t                            out_answer [SOURCES][2];
 
   // per-source answer arbiters, round robin and one-hot as above
   logic [SOURCES-1:0][DIR_BANKS-1:0]  source_mask;
@@ -227,6 +232,7 @@ module tsc_dir_xbar #(
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_answer
+    answer_t    out_answer [2];
     logic       pop;
     logic       write;
     logic [1:0] count_next;
@@ -256,12 +262,12 @@ module tsc_dir_xbar #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge source_clk[s]) begin
       if (source_grant[s])
-        out_answer[s][write] <= selected;
+        out_answer[write] <= selected;
     end
 
-    assign source_answer[s] = out_answer[s][out_read[s]];
+    assign source_answer[s] = out_answer[out_read[s]];
   end
 
 endmodule

@@ -76,9 +76,11 @@ module tsc_fill #(
 
   // The gate is open whenever a fill is outstanding, because the tracker holds it open, so the data
   // register sees every beat that can be stored. A beat that finds the gate closed is dropped anyway.
+  // The register loads on every open edge, since it is read only in the cycle after an accept. An
+  // accept enable would put the valid's fanout in front of 256 data flops that the hold repair also
+  // delays, and that path missed setup.
   always_ff @(posedge gclk) begin
-    if (accept)
-      in_data_q <= mc_fill_data;
+    in_data_q <= mc_fill_data;
   end
 
   // Store or drop the beat
