@@ -53,7 +53,7 @@ set clock_gap 6.0
 set rail_width 0.018
 set strap_m5 {width 0.12 pitch 10.8 offset 2.7}
 set strap_m8 {width 1.6 pitch 10.8 offset 2.7}
-set strap_m9 {width 1.6 pitch 21.6 offset 5.4}
+set strap_m9 {width 2.0 pitch 10.8 offset 5.4}
 set sram_strap_m5 {width 0.12 pitch 2.16 offset 0.54}
 
 # clock tree

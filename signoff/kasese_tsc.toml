@@ -103,41 +103,5 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# Feed the grid at bumps on the M9 straps
-# The kit has no metal above M9, so the chip reaches the block only through bumps on its M9 straps,
-# and feeding every strap end to end would hide the drop along M9 and M8. The bumps are taken as an
-# array centred on the die, each rail's 50 um apart and the VSS array shifted by 25 um in x and y.
-# Each bump joins the nearest M9 strap of its rail under a 16 um pad, given as five points 3.2 um
-# apart. The points centre the array on a die of 260.06 x 131.76 um and lie on the M9 straps of
-# flow/settings.tcl, so a new die size or M9 pitch needs new points.
-sources.VDD = [
-  ["M9", 39.96, 9.48], ["M9", 39.96, 12.68], ["M9", 39.96, 15.88], ["M9", 39.96, 19.08], ["M9", 39.96, 22.28],
-  ["M9", 83.16, 9.48], ["M9", 83.16, 12.68], ["M9", 83.16, 15.88], ["M9", 83.16, 19.08], ["M9", 83.16, 22.28],
-  ["M9", 126.36, 9.48], ["M9", 126.36, 12.68], ["M9", 126.36, 15.88], ["M9", 126.36, 19.08], ["M9", 126.36, 22.28],
-  ["M9", 169.56, 9.48], ["M9", 169.56, 12.68], ["M9", 169.56, 15.88], ["M9", 169.56, 19.08], ["M9", 169.56, 22.28],
-  ["M9", 234.36, 9.48], ["M9", 234.36, 12.68], ["M9", 234.36, 15.88], ["M9", 234.36, 19.08], ["M9", 234.36, 22.28],
-  ["M9", 39.96, 59.48], ["M9", 39.96, 62.68], ["M9", 39.96, 65.88], ["M9", 39.96, 69.08], ["M9", 39.96, 72.28],
-  ["M9", 83.16, 59.48], ["M9", 83.16, 62.68], ["M9", 83.16, 65.88], ["M9", 83.16, 69.08], ["M9", 83.16, 72.28],
-  ["M9", 126.36, 59.48], ["M9", 126.36, 62.68], ["M9", 126.36, 65.88], ["M9", 126.36, 69.08], ["M9", 126.36, 72.28],
-  ["M9", 169.56, 59.48], ["M9", 169.56, 62.68], ["M9", 169.56, 65.88], ["M9", 169.56, 69.08], ["M9", 169.56, 72.28],
-  ["M9", 234.36, 59.48], ["M9", 234.36, 62.68], ["M9", 234.36, 65.88], ["M9", 234.36, 69.08], ["M9", 234.36, 72.28],
-  ["M9", 39.96, 109.48], ["M9", 39.96, 112.68], ["M9", 39.96, 115.88], ["M9", 39.96, 119.08], ["M9", 39.96, 122.28],
-  ["M9", 83.16, 109.48], ["M9", 83.16, 112.68], ["M9", 83.16, 115.88], ["M9", 83.16, 119.08], ["M9", 83.16, 122.28],
-  ["M9", 126.36, 109.48], ["M9", 126.36, 112.68], ["M9", 126.36, 115.88], ["M9", 126.36, 119.08], ["M9", 126.36, 122.28],
-  ["M9", 169.56, 109.48], ["M9", 169.56, 112.68], ["M9", 169.56, 115.88], ["M9", 169.56, 119.08], ["M9", 169.56, 122.28],
-  ["M9", 234.36, 109.48], ["M9", 234.36, 112.68], ["M9", 234.36, 115.88], ["M9", 234.36, 119.08], ["M9", 234.36, 122.28],
-]
-sources.VSS = [
-  ["M9", 7.56, 34.48], ["M9", 7.56, 37.68], ["M9", 7.56, 40.88], ["M9", 7.56, 44.08], ["M9", 7.56, 47.28],
-  ["M9", 50.76, 34.48], ["M9", 50.76, 37.68], ["M9", 50.76, 40.88], ["M9", 50.76, 44.08], ["M9", 50.76, 47.28],
-  ["M9", 115.56, 34.48], ["M9", 115.56, 37.68], ["M9", 115.56, 40.88], ["M9", 115.56, 44.08], ["M9", 115.56, 47.28],
-  ["M9", 158.76, 34.48], ["M9", 158.76, 37.68], ["M9", 158.76, 40.88], ["M9", 158.76, 44.08], ["M9", 158.76, 47.28],
-  ["M9", 201.96, 34.48], ["M9", 201.96, 37.68], ["M9", 201.96, 40.88], ["M9", 201.96, 44.08], ["M9", 201.96, 47.28],
-  ["M9", 245.16, 34.48], ["M9", 245.16, 37.68], ["M9", 245.16, 40.88], ["M9", 245.16, 44.08], ["M9", 245.16, 47.28],
-  ["M9", 7.56, 84.48], ["M9", 7.56, 87.68], ["M9", 7.56, 90.88], ["M9", 7.56, 94.08], ["M9", 7.56, 97.28],
-  ["M9", 50.76, 84.48], ["M9", 50.76, 87.68], ["M9", 50.76, 90.88], ["M9", 50.76, 94.08], ["M9", 50.76, 97.28],
-  ["M9", 115.56, 84.48], ["M9", 115.56, 87.68], ["M9", 115.56, 90.88], ["M9", 115.56, 94.08], ["M9", 115.56, 97.28],
-  ["M9", 158.76, 84.48], ["M9", 158.76, 87.68], ["M9", 158.76, 90.88], ["M9", 158.76, 94.08], ["M9", 158.76, 97.28],
-  ["M9", 201.96, 84.48], ["M9", 201.96, 87.68], ["M9", 201.96, 90.88], ["M9", 201.96, 94.08], ["M9", 201.96, 97.28],
-  ["M9", 245.16, 84.48], ["M9", 245.16, 87.68], ["M9", 245.16, 90.88], ["M9", 245.16, 94.08], ["M9", 245.16, 97.28],
-]
+# The grid is fed at the block's own M9 pins, the command's default. The chip's bumps and grid add
+# their own share of drop on top of the block's (doc/integration.rst).
