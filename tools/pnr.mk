@@ -68,14 +68,23 @@ STAGE_SCRIPT_7_eco = flow/eco.tcl
 $(LAYOUT_DIR)/6_route.sum: $(LAYOUT_DIR)/5_cts.odb
 $(LAYOUT_DIR)/7_eco.sum: $(LAYOUT_DIR)/6_route.odb
 
-# The ECO ends with status 3 when its repair does not route clean, and the routed database stands
+# The ECO ends with status 3 when its repair does not route clean, and the routed database stands;
+# either way 7_eco_delivered.txt names the database delivered, its slack and its router markers
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sum
 	@echo "layout: 7_eco, log in $(LAYOUT_DIR)/7_eco.log"
+	@rm -f $(LAYOUT_DIR)/7_eco_delivered.txt $(LAYOUT_DIR)/7_eco_avoid.txt
 	@status=0; /usr/bin/time -f "layout: 7_eco took %e s, %M KB" -o $(LAYOUT_DIR)/7_eco.time \
 	  $(PNR) $(STAGE_SCRIPT_7_eco) > $(LAYOUT_DIR)/7_eco.log 2>&1 || status=$$?; \
 	if [ $$status -eq 3 ]; then \
+	  echo "eco: the first attempt did not route clean, so the stage runs again with the cells beside its markers kept"; \
+	  mv $(LAYOUT_DIR)/7_eco.log $(LAYOUT_DIR)/7_eco_attempt1.log; status=0; \
+	  ECO_AVOID=$(abspath $(LAYOUT_DIR))/7_eco_avoid.txt /usr/bin/time -f "layout: 7_eco took %e s, %M KB" \
+	    -o $(LAYOUT_DIR)/7_eco.time $(PNR) $(STAGE_SCRIPT_7_eco) > $(LAYOUT_DIR)/7_eco.log 2>&1 || status=$$?; \
+	fi; \
+	if [ $$status -eq 3 ]; then \
 	  for kind in def spef odb; do cp $(LAYOUT_DIR)/6_route.$$kind $(LAYOUT_DIR)/7_eco.$$kind || exit 1; done; \
 	  echo "eco: the repair did not route clean, so 7_eco is the routed database of 6_route"; \
+	  test -f $(LAYOUT_DIR)/7_eco_delivered.txt || { echo "eco: 7_eco_delivered.txt is missing"; exit 1; }; \
 	elif [ $$status -ne 0 ]; then tail -30 $(LAYOUT_DIR)/7_eco.log; rm -f $@; exit 1; fi
 	@grep -h -E '^eco:' $(LAYOUT_DIR)/7_eco.log || true
 	@cat $(LAYOUT_DIR)/7_eco.time
