@@ -49,18 +49,18 @@ check-floorplan-case:
 	@echo "check-floorplan-case: failed as expected"
 
 # Route stage reports against the pending list, and the bad case that must fail
-check-route: route check-route-case
-	python3 scripts/check_route.py --results $(LAYOUT_DIR) --pending signoff/pending
+check-route: eco check-route-case
+	python3 scripts/check_route.py --results $(LAYOUT_DIR) --pending signoff/pending --eco
 
 check-route-case:
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "check-route-case: tests/cases/bad_route must fail"
-	@if python3 scripts/check_route.py --results tests/cases/bad_route --pending tests/cases/bad_route/pending \
+	@if python3 scripts/check_route.py --results tests/cases/bad_route --pending tests/cases/bad_route/pending --eco \
 	    > $(LAYOUT_DIR)/bad_route.txt 2>&1; then \
 	  cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: the bad case passed"; exit 1; fi
 	@grep '^check_route: FAIL' $(LAYOUT_DIR)/bad_route.txt
 	@test "$$(grep '^check_route: FAIL' $(LAYOUT_DIR)/bad_route.txt | cut -d' ' -f3 | tr -d ':' | tr '\n' ' ')" = \
-	  "constraints unconstrained router_drc unrouted supply_pins grid_VSS macros slack " || \
+	  "constraints unconstrained router_drc unrouted supply_pins grid_VSS macros slack eco_slack eco_router_drc " || \
 	  { cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: failed for other reasons"; exit 1; }
 	@echo "check-route-case: failed as expected"
 

@@ -70,6 +70,22 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Keep the cells that an earlier attempt left router markers beside as they are
+# An attempt whose repair does not route clean lists the cells at its markers in 7_eco_avoid.txt, and
+# the make rule runs the stage once more with that list, so the next repair picks other cells.
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+  set channel [open $::env(ECO_AVOID)]
+  set avoided 0
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name ne "" && [$block findInst $name] ne "NULL"} {
+      set_dont_touch $name
+      incr avoided
+    }
+  }
+  close $channel
+  puts "eco: $avoided cells beside an earlier attempt's router markers are kept as they are"
+}
+
 # Repair setup and hold at both corners in both modes on the extracted wires
 # Sign-off's extraction reads a few ps apart from this one, so the round aims a little past zero.
 # Only the ends under that margin get cells, since the router fits a few dozen new cells into the
@@ -170,9 +186,52 @@ if {[llength $names] > 0} {
 # Hold buffers beside the south ports can leave pins without access. A repair that leaves markers is
 # worth less than the routed database, whose few misses then stand in the pending list, so the stage
 # ends with status 3 and the make rule takes the route stage's database instead.
+# The stage names the database it delivers, with that database's slack and router markers, in
+# 7_eco_delivered.txt, which the route check in CI judges.
+proc write_delivered {database reason setup hold markers} {
+  global results
+  set channel [open $results/7_eco_delivered.txt w]
+  puts $channel "database $database"
+  puts $channel "reason $reason"
+  puts $channel [format "setup_wns %.1f" $setup]
+  puts $channel [format "hold_wns %.1f" $hold]
+  puts $channel "router_markers $markers"
+  close $channel
+  puts [format "eco: delivers %s (%s), setup WNS %.1f ps, hold WNS %.1f ps, %d router markers" \
+    $database $reason $setup $hold $markers]
+}
+
 set markers [count_route_markers $drc_report]
 if {$markers > 0} {
   puts "eco: $markers router markers left after the repair, so the routed database of 6_route is kept"
+  set channel [open $drc_report]
+  set boxes [regexp -all -inline {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} [read $channel]]
+  close $channel
+  set dbu [$block getDbUnitsPerMicron]
+  set avoid {}
+  if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+    set channel [open $::env(ECO_AVOID)]
+    set avoid [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  foreach {all x0 y0 x1 y1} $boxes {
+    set area [list [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+      [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] >= [lindex $area 0] && [$box xMin] <= [lindex $area 2] &&
+          [$box yMax] >= [lindex $area 1] && [$box yMin] <= [lindex $area 3] &&
+          ![[$inst getMaster] isFiller] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        lappend avoid [$inst getName]
+      }
+    }
+  }
+  set channel [open $results/7_eco_avoid.txt w]
+  puts $channel [join [lsort -unique $avoid] "\n"]
+  close $channel
+  puts "eco: [llength [lsort -unique $avoid]] cells beside the markers listed in 7_eco_avoid.txt for another attempt"
+  write_delivered 6_route "the repair left $markers router markers" $setup_before $hold_before \
+    [count_route_markers $results/6_route_drc.rpt]
   exit 3
 }
 
@@ -198,6 +257,8 @@ tee -file $report -append -quiet {report_worst_slack -min}
 tee -file $report -append -quiet {report_tns -min}
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end}
 report_corners "after"
+write_delivered 7_eco "the repair routed clean" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] $markers
 puts [format "eco: after, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, cell area %.0f um2" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [expr {[rsz::design_area] * 1e12}]]

@@ -54,6 +54,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", required=True, type=pathlib.Path, help="layout folder of the route stage")
     parser.add_argument("--pending", required=True, type=pathlib.Path, help="signoff/pending")
+    parser.add_argument("--eco", action="store_true", help="judge the database that the ECO stage delivered too")
     args = parser.parse_args()
 
     failures = []
@@ -143,8 +144,29 @@ def main():
         judge("slack", negative and not held,
               f"setup WNS {setup:.1f} ps, hold WNS {hold:.1f} ps" + (", listed as pending" if held else ""))
 
-    for name, step in (("constraints", constraints), ("unconstrained", endpoints), ("router_drc", router),
-                       ("overflow", overflow), ("layout", layout), ("slack", slack)):
+    # The database that the ECO stage delivered: which one, its slack and its router markers
+    def delivered():
+        text = read(args.results, "7_eco_delivered.txt")
+        source = "7_eco_delivered.txt"
+        database = number(text, r"^database (\S+)$", source)
+        reason = number(text, r"^reason (.*)$", source)
+        setup = float(number(text, r"^setup_wns (\S+)$", source))
+        hold = float(number(text, r"^hold_wns (\S+)$", source))
+        markers = int(number(text, r"^router_markers (\d+)$", source))
+        print(f"check_route: the ECO stage delivered {database}: {reason}", flush=True)
+        negative = setup < 0 or hold < 0
+        held = negative and "slack" in open_checks
+        judge("eco_slack", negative and not held, f"{database}: setup WNS {setup:.1f} ps, hold WNS {hold:.1f} ps, "
+              "both modes, all corners" + (", listed as pending" if held else ""))
+        held = markers > 0 and "routing" in open_checks
+        judge("eco_router_drc", markers > 0 and not held,
+              f"{database}: {markers} router markers" + (", listed as pending" if held else ""))
+
+    steps = [("constraints", constraints), ("unconstrained", endpoints), ("router_drc", router),
+             ("overflow", overflow), ("layout", layout), ("slack", slack)]
+    if args.eco:
+        steps.append(("eco", delivered))
+    for name, step in steps:
         run(name, step)
 
     print(f"check_route: {passes} passed, {len(failures)} failed", flush=True)
