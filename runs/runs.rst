@@ -40,4 +40,6 @@ signoff-01              sign-off     -1.7       -2.3         -222.4      0      
 closure-01              ECO          +9.7       0            +1.2        0         0      23,099       :doc:`closure_01`
 pdn-01                  ECO          +2.5       0            +2.3        0         0      23,023       :doc:`pdn_01`
 signoff-02              sign-off     +4.2       0            +2.4        0         0      22,886       :doc:`signoff_02`
+closure-02              ECO          +7.7       0            +3.8        0         0      22,989       :doc:`closure_02`
+pdn-02                  ECO          +7.7       0            +3.8        0         0      22,989       :doc:`pdn_02`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================

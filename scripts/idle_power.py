@@ -139,9 +139,11 @@ def window_power(args, build, name, begin, end, vcd, scope):
                 "POWER_SPEF": os.path.abspath(args.spef) if args.spef else "",
                 "POWER_SCOPE": scope, "POWER_BEGIN": str(begin), "POWER_END": str(end),
                 "POWER_VCD": vcd, "POWER_REPORT": report,
-                "POWER_INSTANCES": os.path.join(build, "instances_%s.txt" % name)})
-    if os.path.exists(report):
-        os.remove(report)
+                "POWER_INSTANCES": os.path.join(build, "instances_%s.txt" % name),
+                "POWER_GROUPS": os.path.join(build, "groups_%s.txt" % name)})
+    for path in [report, env["POWER_GROUPS"]]:
+        if os.path.exists(path):
+            os.remove(path)
     log_path = os.path.join(build, "power_%s.log" % name)
     gate_sim.run(shlex.split(args.pnr) + [os.path.abspath(args.tcl)], log_path, args.timeout,
                  "power of the %s window" % name, say, env=env)
@@ -162,6 +164,23 @@ def window_power(args, build, name, begin, end, vcd, scope):
         if group not in groups or "total" not in groups[group]:
             stop("%s has no %s total" % (report, group))
     return groups, annotated, pins
+
+
+def read_breakdown(path):
+    # Read the power of each group of instances, in mW
+    breakdown = {}
+    try:
+        with open(path) as text:
+            for line in text:
+                fields = line.split(None, 3)
+                if len(fields) != 4:
+                    stop("%s: cannot read %s" % (path, line.strip()))
+                breakdown[fields[3].strip()] = (1e3 * float(fields[0]), 1e3 * float(fields[1]), int(fields[2]))
+    except (OSError, ValueError) as error:
+        stop("cannot read %s: %s" % (path, error))
+    if not breakdown:
+        stop("%s holds no group" % path)
+    return breakdown
 
 
 def main():
@@ -229,6 +248,14 @@ def main():
             "SRAMs %.3f mW left out, %.1f %% of %d pins from the dump"
             % (name, cells["cells"], cells["Sequential"], cells["Combinational"], cells["Clock"], cells["Macro"],
                annotated, pins))
+
+    # power by group in both windows, largest idle share first
+    breakdowns = {name: read_breakdown(os.path.join(build, "groups_%s.txt" % name)) for name in WINDOWS}
+    say("%-34s %8s %10s %10s %10s" % ("group", "cells", "load mW", "idle mW", "leak mW"))
+    for group in sorted(breakdowns["idle"], key=lambda group: -breakdowns["idle"][group][0]):
+        idle_mw, leak_mw, count = breakdowns["idle"][group]
+        load_mw = breakdowns["load"].get(group, (0.0, 0.0, 0))[0]
+        say("%-34s %8d %10.3f %10.3f %10.3f" % (group, count, load_mw, idle_mw, leak_mw))
 
     # idle against full load
     if results["load"]["cells"] <= 0:
