@@ -163,9 +163,16 @@ scan-shift-case:
 four-state:
 	python3 scripts/four_state.py --sim '$(FOUR_STATE_SIM)' --build $(CHECKS_DIR)/four_state
 
+# Three bad cases: a control output, a register bit without reset, and a register left out of the decode
 four-state-case:
 	$(call expect_failure,four-state-case,python3 scripts/four_state.py --sim '$(FOUR_STATE_SIM)' \
 	  --patch tests/cases/no_rsp_reset.patch --build $(CHECKS_DIR)/four_state_case,FAIL X or Z on core0_rsp_valid)
+	$(call expect_failure,four-state-register-case,python3 scripts/four_state.py --sim '$(FOUR_STATE_SIM)' \
+	  --patch tests/cases/no_enable_reset.patch \
+	  --build $(CHECKS_DIR)/four_state_register_case,FAIL IRQ_ENABLE .* read X or Z in bit 6 at,3)
+	$(call expect_failure,four-state-response-case,python3 scripts/four_state.py --sim '$(FOUR_STATE_SIM)' \
+	  --patch tests/cases/unmapped_expiry.patch \
+	  --build $(CHECKS_DIR)/four_state_response_case,FAIL CNT_EXPIRY .* answered ERROR,3)
 
 idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
 	python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \

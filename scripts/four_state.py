@@ -33,7 +33,9 @@ def rtl_files(list_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check that no control output is X or Z once reset has acted")
+    parser = argparse.ArgumentParser(
+        description="Check that no control output or register read is X or Z once reset has acted, "
+                    "and that every register read is answered OKAY")
     parser.add_argument("--sim", required=True,
                         help="simulator command, with {files}, {top} and {seed} in place of its arguments")
     parser.add_argument("--files", default="rtl/files.f")
@@ -112,8 +114,11 @@ def main():
         if not bench_lines:
             for line in lines[-15:]:
                 print("    " + line)
-        stop("control outputs unknown after reset, or the run did not finish (exit %d)" % result.returncode)
-    say("PASS no control output was X or Z once reset had acted")
+        stop("X or Z after reset, an ERROR response, or the run did not finish (exit %d)" % result.returncode)
+    reads = [line for line in bench_lines if re.search(r" 0x[0-9a-f]{3} read ", line)]
+    if not reads:
+        stop("the bench reported no register read")
+    say("PASS no control output was X or Z once reset had acted, %d register reads known and OKAY" % len(reads))
 
 
 if __name__ == "__main__":

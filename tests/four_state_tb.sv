@@ -5,6 +5,7 @@ module four_state_tb;
   localparam real CLK_NS = 0.833;
   localparam real HCLK_NS = 3.333;
   localparam int REPORTS = 12;
+  localparam int DIR_BANKS = 8;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -62,7 +63,9 @@ module four_state_tb;
   wire          ahb_irq;
   wire  [31:0]  scan_out;
 
-  kasese_tsc dut (
+  kasese_tsc #(
+    .DIR_BANKS (DIR_BANKS)
+  ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .hclk              (hclk),
@@ -175,9 +178,9 @@ module four_state_tb;
   bit clk_checking = 1'b0;
   bit hclk_checking = 1'b0;
 
-  function automatic void fail(input string text);
+  function automatic void fail(input string text, input bit always_show = 1'b0);
     errors++;
-    if (errors <= REPORTS)
+    if (errors <= REPORTS || always_show)
       $display("four_state_tb: FAIL %s at %0.3f ns", text, $realtime);
   endfunction
 
@@ -305,7 +308,8 @@ module four_state_tb;
     req_valid[core] = 1'b0;
   endtask
 
-  task automatic ahb_read(input logic [11:0] address);
+  // drive one read address phase, and leave the bus idle after the edge that takes it
+  task automatic ahb_address(input logic [11:0] address);
     @(posedge hclk);
     #(HCLK_NS * 0.1);
     ahb_hsel = 1'b1;
@@ -316,12 +320,92 @@ module four_state_tb;
     #(HCLK_NS * 0.1);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    for (int i = 0; i < 200; i++) begin
-      @(posedge hclk);
-      if (ahb_hreadyout === 1'b1)
-        return;
+  endtask
+
+  // The data phase is sampled in the middle of each hclk cycle, and ends on the edge after the
+  // cycle with ahb_hreadyout high.
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic response,
+                          output bit answered);
+    ahb_address(address);
+    answered = 1'b0;
+    data = 'x;
+    response = 'x;
+    for (int i = 0; i < 200 && !answered; i++) begin
+      @(negedge hclk);
+      if (ahb_hreadyout === 1'b1) begin
+        answered = 1'b1;
+        data = ahb_hrdata;
+        response = ahb_hresp;
+      end
     end
-    fail($sformatf("no answer to the read of 0x%03x", address));
+    if (answered)
+      @(posedge hclk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Registers
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    string       name;
+    logic [11:0] address;
+    bit          fixed;
+    logic [31:0] value;
+  } register_t;
+
+  // The bench never writes a register, so ID, CTRL and IRQ_ENABLE keep their reset values and prove
+  // that the reads reach the register block.
+  register_t registers [12] = '{
+    '{"ID",            12'h000, 1'b1, {20'd0, 4'(DIR_BANKS), 8'd1}},
+    '{"CTRL",          12'h004, 1'b1, 32'h0000_0f02},
+    '{"STATUS",        12'h008, 1'b0, 32'h0},
+    '{"IRQ_STATUS",    12'h00c, 1'b0, 32'h0},
+    '{"IRQ_ENABLE",    12'h010, 1'b1, 32'h0},
+    '{"CNT_HIT",       12'h020, 1'b0, 32'h0},
+    '{"CNT_MISS",      12'h024, 1'b0, 32'h0},
+    '{"CNT_FILL",      12'h028, 1'b0, 32'h0},
+    '{"CNT_WRITEBACK", 12'h02c, 1'b0, 32'h0},
+    '{"CNT_SET_FULL",  12'h030, 1'b0, 32'h0},
+    '{"CNT_ERROR",     12'h034, 1'b0, 32'h0},
+    '{"CNT_EXPIRY",    12'h038, 1'b0, 32'h0}
+  };
+  int register_reads = 0;
+
+  function automatic string unknown_bits(input logic [31:0] value);
+    string text = "";
+    int    count = 0;
+    for (int i = 31; i >= 0; i--)
+      if ($isunknown(value[i])) begin
+        text = {text, count == 0 ? "" : ",", $sformatf("%0d", i)};
+        count++;
+      end
+    return {count == 1 ? "bit " : "bits ", text};
+  endfunction
+
+  // read every register, report each, and fail on X or Z data or a response other than OKAY
+  task automatic read_registers(input string after);
+    logic [31:0] data;
+    logic        response;
+    bit          answered;
+    string       where;
+
+    foreach (registers[r]) begin
+      where = $sformatf("%s (0x%03x) after %s", registers[r].name, registers[r].address, after);
+      ahb_read(registers[r].address, data, response, answered);
+      register_reads++;
+      if (!answered) begin
+        fail($sformatf("%s got no answer in 200 hclk cycles", where), 1'b1);
+        continue;
+      end
+      $display("four_state_tb: %-13s 0x%03x read %h %s", registers[r].name, registers[r].address, data,
+               response === 1'b0 ? "OKAY" : response === 1'b1 ? "ERROR" : "X");
+      if (response !== 1'b0)
+        fail($sformatf("%s answered %s, OKAY expected", where, response === 1'b1 ? "ERROR" : "X or Z"), 1'b1);
+      else if ($isunknown(data))
+        fail($sformatf("%s read X or Z in %s", where, unknown_bits(data)), 1'b1);
+      else if (registers[r].fixed && data !== registers[r].value)
+        fail($sformatf("%s read %h, %h expected", where, data, registers[r].value), 1'b1);
+    end
   endtask
 
   // Assert rst_n part way into a cycle, hold it over edges, and release it just after an edge
@@ -331,6 +415,15 @@ module four_state_tb;
     repeat (edges) @(posedge clk);
     #(CLK_NS * 0.05);
     rst_n = 1'b1;
+  endtask
+
+  // the same for hresetn
+  task automatic hclk_reset(input int edges);
+    #(HCLK_NS * 0.4);
+    hresetn = 1'b0;
+    repeat (edges) @(posedge hclk);
+    #(HCLK_NS * 0.05);
+    hresetn = 1'b1;
   endtask
 
   initial begin
@@ -379,8 +472,8 @@ module four_state_tb;
 
     // idle banks through the flush and the lifetime initialization
     wait_desc_ready("the first reset");
-    ahb_read(12'h008);
     $display("four_state_tb: ready at %0.3f ns after %0d flush", $realtime, flushes);
+    read_registers("the first reset");
 
     // a fetch for cores 0 to 2, and half of its first slice from the controller; core 3 stays quiet
     send_desc(5, 4'b0111, 2);
@@ -407,22 +500,32 @@ module four_state_tb;
     requests.delete();
     wait_desc_ready("the second reset");
     $display("four_state_tb: ready again at %0.3f ns after %0d flushes", $realtime, flushes);
+    read_registers("the clk reset");
 
     // lookups that miss, and a quiet stretch with every bank idle
     for (int core = 0; core < 3; core++)
       lookup(core, 5, core, 10 + core);
-    ahb_read(12'h000);
     repeat (300) @(posedge clk);
 
-    $display("four_state_tb: %0d clk and %0d hclk samples of the control outputs", clk_samples, hclk_samples);
+    // third reset, of hclk alone, with a read in its data phase that the master abandons
+    ahb_address(12'h024);
+    @(posedge hclk);
+    hclk_reset(3);
+    $display("four_state_tb: hresetn released with a read abandoned at %0.3f ns", $realtime);
+    read_registers("the hclk reset");
+
+    $display("four_state_tb: %0d clk and %0d hclk samples of the control outputs, %0d register reads",
+             clk_samples, hclk_samples, register_reads);
     if (flushes != 2)
       fail($sformatf("%0d flushes answered, 2 expected", flushes));
+    if (register_reads != 3 * $size(registers))
+      fail($sformatf("%0d register reads, %0d expected", register_reads, 3 * $size(registers)));
     if (errors == 0) begin
-      $display("four_state_tb: PASS no control output was X or Z");
+      $display("four_state_tb: PASS no control output or register read was X or Z, every read OKAY");
       $finish;
     end
     $display("four_state_tb: %0d failures", errors);
-    $error("control outputs unknown after reset");
+    $error("unknown values or ERROR responses after reset");
     $finish;
   end
 
