@@ -102,22 +102,28 @@ $(LAYOUT_DIR)/7_eco.gds: $(LAYOUT_DIR)/7_eco.def flow/gds.py flow/settings.tcl
 	@cat $(LAYOUT_DIR)/7_eco_gds.time
 
 # Hand-off views, each Liberty file from a session with its corner alone
-VIEWS_DIR ?= build/views
-VIEW_INPUTS = $(FLOW_COMMON) flow/views.tcl $(LAYOUT_DIR)/7_eco.odb
+VIEWS_DIR ?= $(dir $(LAYOUT_DIR:%/=%))views
+VIEW_WORK = $(VIEWS_DIR)/work
+VIEW_INPUTS = $(FLOW_COMMON) flow/views.tcl $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/7_eco.spef
 VIEW_COPIES = $(addprefix $(VIEWS_DIR)/kasese_tsc.,odb def gds spef)
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/kasese_tsc,.lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _delivered.txt) $(VIEW_COPIES)
 
-views: $(VIEWS_DIR)/kasese_tsc.lef $(VIEWS_DIR)/kasese_tsc_func.sdc $(VIEWS_DIR)/kasese_tsc_shift.sdc \
-  $(VIEWS_DIR)/kasese_tsc_ss.lib $(VIEWS_DIR)/kasese_tsc_ff.lib $(VIEW_COPIES)
+.PHONY: views views-check views-check-case
+
+views: views-check-case
+	@echo "views: every view written and checked in $(VIEWS_DIR)"
 
 define view_part
-	@mkdir -p $(VIEWS_DIR)
-	@echo "views: $(1), log in $(VIEWS_DIR)/$(1).log"
-	@FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW=$(1) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 || \
-	  { tail -20 $(VIEWS_DIR)/$(1).log; rm -f $@; exit 1; }
+	@mkdir -p $(VIEW_WORK)
+	@echo "views: $(1), log in $(VIEW_WORK)/$(1).log"
+	@FLOW_VIEWS=$(VIEWS_DIR) FLOW_VIEW=$(1) /usr/bin/time -f "views: $(1) took %e s, %M KB" \
+	  $(PNR) flow/views.tcl > $(VIEW_WORK)/$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/$(1).log; rm -f $@; exit 1; }
+	@tail -1 $(VIEW_WORK)/$(1).log
 endef
 
 $(VIEWS_DIR)/kasese_tsc.lef: $(VIEW_INPUTS)
 	$(call view_part,physical)
+$(VIEWS_DIR)/kasese_tsc.v: $(VIEWS_DIR)/kasese_tsc.lef
 
 $(VIEWS_DIR)/kasese_tsc_func.sdc: $(VIEW_INPUTS) constraints/func.sdc
 	$(call view_part,func)
@@ -125,15 +131,70 @@ $(VIEWS_DIR)/kasese_tsc_func.sdc: $(VIEW_INPUTS) constraints/func.sdc
 $(VIEWS_DIR)/kasese_tsc_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc
 	$(call view_part,shift)
 
-$(VIEWS_DIR)/kasese_tsc_ss.lib: $(VIEW_INPUTS) $(LAYOUT_DIR)/7_eco.spef $(LAYOUT_SDC)
+$(VIEWS_DIR)/kasese_tsc_ss.lib: $(VIEW_INPUTS) $(LAYOUT_SDC)
 	$(call view_part,slow)
 
-$(VIEWS_DIR)/kasese_tsc_ff.lib: $(VIEW_INPUTS) $(LAYOUT_DIR)/7_eco.spef $(LAYOUT_SDC)
+$(VIEWS_DIR)/kasese_tsc_ff.lib: $(VIEW_INPUTS) $(LAYOUT_SDC)
 	$(call view_part,fast)
 
 $(VIEW_COPIES): $(VIEWS_DIR)/kasese_tsc.%: $(LAYOUT_DIR)/7_eco.%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# The ECO stage names the database it delivered, its own or the route stage's
+$(VIEWS_DIR)/kasese_tsc_delivered.txt: $(LAYOUT_DIR)/7_eco.odb
+	@test -f $(LAYOUT_DIR)/7_eco_delivered.txt || { echo "views: $(LAYOUT_DIR)/7_eco_delivered.txt is missing"; exit 1; }
+	cp $(LAYOUT_DIR)/7_eco_delivered.txt $@
+
+# View checks, each in a session of its own
+VIEW_CHECK_SCRIPT = python3 scripts/check_views.py
+VIEW_DIE = $$(grep '^die' $(VIEW_WORK)/physical.txt | cut -d' ' -f2-)
+
+define view_check
+	@echo "views: check $(1), log in $(VIEW_WORK)/check_$(1).log"
+	@CHECK_VIEWS=$(VIEWS_DIR) $(2) $(PNR) scripts/check_views.tcl > $(VIEW_WORK)/check_$(1).log 2>&1 || \
+	  { grep '^check_views:' $(VIEW_WORK)/check_$(1).log || tail -20 $(VIEW_WORK)/check_$(1).log; exit 1; }
+	@grep '^check_views:' $(VIEW_WORK)/check_$(1).log
+endef
+
+views-check: $(VIEW_FILES)
+	@sed 's/^/views: delivered /' $(VIEWS_DIR)/kasese_tsc_delivered.txt | head -2
+	$(call view_check,physical,CHECK_PART=physical)
+	$(call view_check,flat_slow,CHECK_PART=flat CHECK_CORNER=slow)
+	$(call view_check,flat_fast,CHECK_PART=flat CHECK_CORNER=fast)
+	$(call view_check,model_slow,CHECK_PART=model CHECK_CORNER=slow)
+	$(call view_check,model_fast,CHECK_PART=model CHECK_CORNER=fast)
+	$(call view_check,sdc_func,CHECK_PART=sdc CHECK_MODE=func CHECK_SDC=$(VIEWS_DIR)/kasese_tsc_func.sdc)
+	$(call view_check,sdc_shift,CHECK_PART=sdc CHECK_MODE=shift CHECK_SDC=$(VIEWS_DIR)/kasese_tsc_shift.sdc)
+	@$(VIEW_CHECK_SCRIPT) outline --die "$(VIEW_DIE)" --lef $(VIEWS_DIR)/kasese_tsc.lef --def $(VIEWS_DIR)/kasese_tsc.def \
+	  --gds $(VIEWS_DIR)/kasese_tsc.gds --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --top kasese_tsc
+	@$(VIEW_CHECK_SCRIPT) models --flat-slow $(VIEW_WORK)/check_flat_slow.txt --model-slow $(VIEW_WORK)/check_model_slow.txt \
+	  --flat-fast $(VIEW_WORK)/check_flat_fast.txt --model-fast $(VIEW_WORK)/check_model_fast.txt \
+	  --slow-lib $(VIEWS_DIR)/kasese_tsc_ss.lib --fast-lib $(VIEWS_DIR)/kasese_tsc_ff.lib
+
+# Bad cases: a LEF 54 nm too wide, the two models swapped, and a constraint on a port that
+# does not exist must each fail for their own reason
+views-check-case: views-check
+	@echo "views-check-case: a widened LEF, swapped models and an unmatched port must fail"
+	@sed 's/^\(\s*SIZE\) [0-9.]*/\1 260.118/' $(VIEWS_DIR)/kasese_tsc.lef > $(VIEW_WORK)/case_wide.lef
+	@if $(VIEW_CHECK_SCRIPT) outline --die "$(VIEW_DIE)" --lef $(VIEW_WORK)/case_wide.lef --def $(VIEWS_DIR)/kasese_tsc.def \
+	    --gds $(VIEWS_DIR)/kasese_tsc.gds --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --top kasese_tsc \
+	    > $(VIEW_WORK)/case_wide.txt 2>&1; then cat $(VIEW_WORK)/case_wide.txt; echo "views-check-case: the wide LEF passed"; exit 1; fi
+	@grep 'FAIL LEF outline 260.118' $(VIEW_WORK)/case_wide.txt
+	@if $(VIEW_CHECK_SCRIPT) models --flat-slow $(VIEW_WORK)/check_flat_slow.txt --model-slow $(VIEW_WORK)/check_model_fast.txt \
+	    --flat-fast $(VIEW_WORK)/check_flat_fast.txt --model-fast $(VIEW_WORK)/check_model_slow.txt \
+	    --slow-lib $(VIEWS_DIR)/kasese_tsc_ff.lib --fast-lib $(VIEWS_DIR)/kasese_tsc_ss.lib \
+	    > $(VIEW_WORK)/case_swapped.txt 2>&1; then cat $(VIEW_WORK)/case_swapped.txt; echo "views-check-case: the swapped models passed"; exit 1; fi
+	@grep -m1 'FAIL slow:' $(VIEW_WORK)/case_swapped.txt && grep -m1 'FAIL fast:' $(VIEW_WORK)/case_swapped.txt && \
+	  grep -m1 'FAIL .*: fast .* ps, slow' $(VIEW_WORK)/case_swapped.txt || \
+	  { cat $(VIEW_WORK)/case_swapped.txt; echo "views-check-case: the swapped models failed for other reasons"; exit 1; }
+	@{ cat $(VIEWS_DIR)/kasese_tsc_func.sdc; echo 'set_false_path -to [get_ports core4_fill_valid]'; } > $(VIEW_WORK)/case_unmatched.sdc
+	@if CHECK_VIEWS=$(VIEWS_DIR) CHECK_PART=sdc CHECK_MODE=func CHECK_SDC=$(VIEW_WORK)/case_unmatched.sdc \
+	    $(PNR) scripts/check_views.tcl > $(VIEW_WORK)/case_unmatched.txt 2>&1; then \
+	  grep '^check_views' $(VIEW_WORK)/case_unmatched.txt; echo "views-check-case: the unmatched port passed"; exit 1; fi
+	@grep "FAIL SDC .*core4_fill_valid' not found" $(VIEW_WORK)/case_unmatched.txt || \
+	  { tail -20 $(VIEW_WORK)/case_unmatched.txt; echo "views-check-case: the unmatched port failed for other reasons"; exit 1; }
+	@echo "views-check-case: failed as expected"
 
 # Equivalence of the synthesized netlist, by a name free of the tool's
 .PHONY: equivalence
