@@ -1,8 +1,8 @@
 Integration
 ===========
 
-Kasese-TSC is delivered as one flat hard block, ``kasese_tsc``, of about 250 x
-125 um in ASAP7. Its wide ports are on the south edge and face the L2
+Kasese-TSC is delivered as one flat hard block, ``kasese_tsc``, of 260.064 x
+131.76 um in ASAP7. Its wide ports are on the south edge and face the L2
 interconnect, and its register bus, resets and scan ports are on the west edge
 (:doc:`pin_order`). It routes signals on M1 to M7 and carries its power mesh on
 M8 and M9. This page lists what the chip team and the compiler must provide for
@@ -112,63 +112,201 @@ reset is released and the ``clk`` side has settled, and then serves it. An
 address phase sampled on the first ``hclk`` edge after ``hresetn`` falls is
 dropped.
 
-The port budgets below are counted from the mean arrival of ``clk`` at the
-block's port registers. The Liberty views carry the block's insertion delay, so
-you balance the chip's flops against them. Each port is timed with a
-``BUFx4_ASAP7_75t_R`` driver and a 3 fF load.
+In shift mode you hold both resets released. The reset synchronizers are on no
+chain, and the block's shift mode assumes that ``rst_n`` and ``hresetn`` stay
+high while ``scan_clk`` runs.
 
-=====================  =====================  ==========
-Interface              External delay         Clock
-=====================  =====================  ==========
-``mc_*``               455 ps                 ``clk``
-``core0_*`` to         375 ps                 ``clk``
-``core3_*``
-``desc_*``             415 ps                 ``clk``
-``l2w_*``              300 ps                 ``clk``
-``ahb_*``              1.5 ns                 ``hclk``
-=====================  =====================  ==========
+Port budgets
+------------
 
+The port budgets below are counted from the mean arrival of the port's clock at
+the block's port registers. The maximum is the external delay that the chip may
+spend outside the block, and the minimum of 0 ps means that new data may reach
+an input no earlier than that mean arrival. The Liberty views carry the block's
+insertion delay, so you balance the chip's flops against them. Each port is
+timed with a ``BUFx4_ASAP7_75t_R`` driver and a 3 fF load.
+
+==========================  ==============  ===========  ===========  ======
+Ports                       Clock           Maximum      Minimum      Mode
+==========================  ==============  ===========  ===========  ======
+``mc_*``                    ``clk``         455 ps       0 ps         func
+``core0_*`` to ``core3_*``  ``clk``         375 ps       0 ps         func
+``desc_*``                  ``clk``         415 ps       0 ps         func
+``l2w_*``                   ``clk``         300 ps       0 ps         func
+``ahb_*``                   ``hclk``        1.5 ns       0 ps         func
+``rst_n``, ``hresetn``      none            833 ps       no check     both
+Every other port            ``scan_clk``    2 ns         0 ps         shift
+==========================  ==============  ===========  ===========  ======
+
+The resets are asserted asynchronously and released through synchronizers, so
+their paths are only bounded at one ``clk`` period and have no hold check. In
+func mode the scan ports are false paths. In shift mode the tester budget
+applies to every input except the clocks and resets, and to every output.
 ``ahb_irq`` is a level on ``hclk``.
 
 Scan
 ----
 
-The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. 31
-chains hold the ``clk`` flops and one holds the ``hclk`` flops. To shift, set
-``scan_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 100 MHz. The
-block then routes ``scan_clk`` to both clock roots and opens all regional gates.
-The tester budget is 2 ns at each port. In functional operation ``scan_mode``
-and ``scan_en`` must be held at 0. The reset synchronizers are not on any chain.
+The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
+Chains 0 to 30 hold the ``clk`` flops and chain 31 holds the ``hclk`` flops. The
+layout flow stitches them by location after placement, so the order and length
+of each chain come from the chain list ``4_scan_chains.txt`` of the placement
+stage. Take it from the same build as the views. The 20 flops of the ten reset
+synchronizers are on no chain.
+
+To shift, set ``scan_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to
+100 MHz. The block then routes ``scan_clk`` to both clock roots and opens all
+regional gates. Every ASAP7 scan flop drives only its inverted output, so each
+flop inverts the bit that it passes on, and a chain of odd length delivers its
+``scan_in`` inverted at ``scan_out``. In functional operation ``scan_mode`` and
+``scan_en`` must be held at 0.
+
+Power grid and supply
+---------------------
+
+The supply pins ``VDD`` and ``VSS`` are upright straps on M9 across the core,
+with the two rails alternating. The LEF view gives their widths and positions.
+The mesh on M8 and M9 reaches the cell rails and the SRAM power pins through
+stacked vias. M9 is the kit's top routing layer, so the chip feeds the block
+through bumps placed on these straps.
+
+The block's static IR-drop limit is 3% of the supply on each rail. The block's
+own analysis holds every M9 pin at the supply, so the chip must hold the block's
+M9 pins at ``VDD`` and ``VSS``. The chip's drop down to those pins adds to the
+block's own, and the chip budget must leave room for it.
+
+Fed at its own M9 pins, the block drops 2.48% (17.4 mV) on ``VDD`` and 2.55%
+(17.9 mV) on ``VSS`` at the workload's full load (``runs/pdn_02.rst``, an
+estimate, since the SRAM power rests on abstract views). Fed instead at bumps on
+its straps, the block's share grows with the bump pitch. With each rail's bumps
+about 50 um apart on the same layout, the drop from the bumps to the cells is
+5.18% (36.2 mV) on ``VDD``, at the fill buffer's SRAMs in the south-west, and
+4.39% (30.7 mV) on ``VSS``. Bumps at that pitch therefore leave the block over
+its limit, and the chip's bump map must put supply bumps over the fill buffer
+or feed the M9 straps along their length.
 
 Power
 -----
 
-The block's static IR-drop limit is 3% of the supply on each rail. The block's
-analysis feeds its M9 straps at a bump array centred on the die, with each
-rail's bumps 50 um apart and the VSS array offset by 25 um in both directions,
-so the spreading in M9 and M8 is counted. If the chip's bumps lie otherwise, the
-analysis must be repeated with its bump map. The chip's drop down to the bumps
-adds to the block's, so the chip budget must leave room for the block's share.
-SRAM power figures in the block's analysis are estimates.
+Standard-cell power at full load and when idle is measured by the project's own
+checks on the testbench's sustained workload. The figures are given in the
+repository's ``README.rst`` (Targets) and in :doc:`checks` (Results). SRAM power
+is counted apart from the cells and is an estimate (see SRAM views).
+
+SRAM views
+----------
+
+The 16 SRAMs are the kit's ``fakeram_256x64``, ``fakeregfile_128x64`` and
+``fakeregfile_64x64``. The kit gives them as LEF and a typical Liberty view
+only, with no layout and no slow or fast view. For you this means:
+
+* Their cells are empty in the GDS view. The chip's GDS merge must supply the
+  memories' layouts, or DRC and LVS treat them as black boxes.
+* Timing through an SRAM uses its typical tables at every corner, with 10%
+  added to the late delays and taken off the early ones.
+* SRAM power in the IR-drop analysis is the stated figure for each macro plus
+  the clock-pin energy of its Liberty view (:doc:`specification`, Threshold
+  voltages and power).
+* The kit's simulation models have other ports or wrong behaviour, so simulate
+  the block with the project's models in ``rtl/macros/``.
+
+Every figure that rests on these views, timing through an SRAM, SRAM power and
+IR drop, is an estimate.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed block and writes them
-to ``build/views``.
+``make views`` writes the hand-off views from the ECO stage's final database and
+checks each of them. Give it the build's ``LAYOUT_DIR`` and, if you like,
+``VIEWS_DIR``, which defaults to ``views`` beside the layout folder
+(``build/views``). It makes the GDS first if it is missing. Logs, intermediate
+files and check reports go to ``work/`` in the views folder. From a routed ECO
+stage with its GDS the target took 91 s, about 51 s to write the views and 40 s
+to check them.
 
-==============================  ==================================================
-View                            Use
-==============================  ==================================================
-Routed database                 The block as routed, for ECOs and re-extraction
-GDS                             The layout, merged with the SRAM and cell layouts
-LEF                             Outline, pins and routing blockages for placement
-Liberty, one file per corner    Timing and power of the block at SS and at FF
-Netlist                         Routed gate-level netlist with scan chains
-SPEF                            Extracted parasitics of the routed block
-SDC, ``func`` and ``shift``     Constraints of the two modes
-Pin order                       :doc:`pin_order`
-Clock report by region          Insertion, skew and tap arrival for each regional
-                                gate, at SS and FF with the sign-off derates
-==============================  ==================================================
+The ECO stage delivers a copy of the route stage's database when its repair
+does not route clean. ``kasese_tsc_delivered.txt`` names the database that was
+delivered, with its slack and router markers, and ``make views`` prints it.
 
+=============================  ===========  ============================  ==================================================
+File                           Corner,      Written by                    Checked by
+                               mode
+=============================  ===========  ============================  ==================================================
+``kasese_tsc.odb``             all          copy of ``7_eco.odb``         source of the other views
+``kasese_tsc.def``             all          copy of ``7_eco.def``         die area equal to the die
+``kasese_tsc.gds``             all          ``make gds``                  one top cell, die area layer equal to the die,
+                                            (``flow/gds.py``)             no shape more than 50 nm past it
+``kasese_tsc.lef``             all          ``flow/views.tcl``,           read back with the kit's LEF, outline equal to the
+                                            physical                      die, signal pins equal to the netlist's ports,
+                                                                          ``VDD`` and ``VSS`` on M9 alone
+``kasese_tsc.v``               all          ``flow/views.tcl``,           linked to the kit's LEF and Liberty with no
+                                            physical                      warning, instances equal to the database's less
+                                                                          fill, decap and tap cells
+``kasese_tsc.spef``            SS and FF    copy of ``7_eco.spef``        every driver that has loads annotated, read on
+                                                                          the netlist at each corner
+``kasese_tsc_ss.lib``          SS, func     ``flow/views.tcl``, slow      read back in a top that passes every port
+                                                                          through, 36 probe slacks equal to flat timing of
+                                                                          the netlist and SPEF within 1 ps
+``kasese_tsc_ff.lib``          FF, func     ``flow/views.tcl``, fast      as at SS, and the least value of every
+                                                                          clock-to-output table below that at SS
+``kasese_tsc_func.sdc``        func         ``flow/views.tcl``, func      read back on the netlist and SPEF at both corners
+                                                                          with no warning, worst setup and hold slack
+                                                                          equal to those of ``constraints/func.sdc``
+                                                                          within 0.01 ps
+``kasese_tsc_shift.sdc``       shift        ``flow/views.tcl``, shift     as func, against ``constraints/shift.sdc``
+``kasese_tsc_delivered.txt``                copy of                       printed
+                                            ``7_eco_delivered.txt``
+=============================  ===========  ============================  ==================================================
+
+The checks are ``scripts/check_views.tcl``, run in the layout tool once for each
+part, and ``scripts/check_views.py`` for the outlines and the comparison of the
+models. A check that cannot read its input fails. Each run also checks three
+bad cases that must fail for their own reason: a LEF 54 nm wider than the die,
+the SS and FF models swapped, and the func SDC with a false path to a port that
+does not exist.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view is written from the func constraints in a session that holds
+only its own corner's libraries. With both corners in one session, the fast
+view would take the slow clock-to-output and hide hold misses at the chip. The
+input drivers are taken out of the constraints first, because the model would
+count the driver's delay into every arc from a port. The output load is an axis
+of the model's tables.
+
+The setup and hold values include the block's 5% derate, and the
+clock-to-output arcs do not. Time the chip with the same 5% derate on cells and
+nets, and the model gives the block's flat slack, as the probe check shows. The
+probes are one control and one data bit of each interface on each clock, timed
+at setup and hold with a zero external delay.
+
+The scan ports have no arcs in these views, because the func constraints take
+them out of timing. Shift timing is not modelled. A chip that times its scan
+paths uses the 2 ns tester budget of the shift constraints. The views carry no
+power data.
+
+SPEF, SDC, LEF and netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One extraction serves both corners. The kit's extraction rules hold a single
+model, with no minimum or maximum RC, and sign-off extracts ASAP7 with the same
+one set, so a file for each corner would repeat the first.
+
+The SDC views are the committed constraints written out as plain SDC, so they
+no longer need the sign-off command's helper script. Each port budget counts
+from the register nearest the mean clock arrival at both corners, which the file
+names as ``-reference_pin``. The input drivers name no library, so each file
+reads at either corner alone.
+
+The LEF view blocks every layer that the block uses, M1 to M9, over the whole
+outline, so the chip routes nothing across the block. The pin shapes are
+centred on the die edge and reach 35 nm (M6 and M7) to 42 nm (M4 and M5) past
+the outline, in the LEF and the GDS alike.
+
+The netlist holds the stitched scan chains, the clock tree and the tie cells.
+It leaves out fill, decap and tap cells, which carry no logic.
+
+The pin order is given in :doc:`pin_order`. The clock report (``make
+clock-report``) gives insertion, skew and tap arrival for each regional gate at
+SS and FF with the sign-off derates.
