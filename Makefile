@@ -10,6 +10,7 @@ PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
 .PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture clock-report clock-report-routed clock-report-case clock-picture
+.PHONY: check-floorplan-pins-case check-floorplan-band check-floorplan-band-case
 .PHONY: check-route check-route-case equivalence-final
 
 all: place
@@ -33,8 +34,8 @@ signoff: gds
 	@status=0; $(SIGNOFF) -D layout=$(LAYOUT_DIR) || status=1; \
 	$(if $(strip $(SIGNOFF_SCRIPTS)),$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1;) exit $$status
 
-# Floorplan and scan targets of the placed design, and the bad case that must fail
-check-floorplan: place check-floorplan-case
+# Floorplan, pin order and scan targets of the placed design, and the bad cases that must fail
+check-floorplan: place check-floorplan-case check-floorplan-pins-case
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
 
 check-floorplan-case:
@@ -43,10 +44,28 @@ check-floorplan-case:
 	@if python3 scripts/check_floorplan.py --floorplan tests/cases/bad_floorplan.def \
 	    --placed tests/cases/bad_floorplan.def > $(LAYOUT_DIR)/bad_floorplan.txt 2>&1; then \
 	  cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check-floorplan-case: the bad case passed"; exit 1; fi
-	@grep -E "orientation E|out of the listed order|not the outline fixed" $(LAYOUT_DIR)/bad_floorplan.txt
-	@test $$(grep -c -E "orientation E|out of the listed order|not the outline fixed" $(LAYOUT_DIR)/bad_floorplan.txt) -eq 3 || \
+	@grep -E "orientation E|out of the order of|not the outline fixed" $(LAYOUT_DIR)/bad_floorplan.txt
+	@test $$(grep -c -E "orientation E|out of the order of|not the outline fixed" $(LAYOUT_DIR)/bad_floorplan.txt) -eq 3 || \
 	  { cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check-floorplan-case: failed for other reasons"; exit 1; }
 	@echo "check-floorplan-case: failed as expected"
+
+# The placed layout with a pin list out of the page's order and three pins moved
+PINS_CASE_REASONS = pin list differs|off their edge|out of the order of|L2 write spans|outside the core
+
+check-floorplan-pins-case: place
+	$(call expect_failure,check-floorplan-pins-case,python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) \
+	  --placed $(PLACED_DEF) --script tests/cases/bad_pin_order.tcl --pin-edits tests/cases/bad_pins.txt,$(PINS_CASE_REASONS),5)
+
+# Global route overflow within 20 um of the south edge, and the bad cases that must fail
+check-floorplan-band: route check-floorplan-band-case
+	python3 scripts/check_floorplan.py --global-route $(LAYOUT_DIR)/6_1_global.odb --pnr '$(PNR)' \
+	  --band-out $(LAYOUT_DIR)/south_band.txt
+
+check-floorplan-band-case: floorplan
+	$(call expect_failure,check-floorplan-band-case,python3 scripts/check_floorplan.py \
+	  --band-report tests/cases/south_band_overflow.txt,FAIL south band M[45]: .* over,2)
+	$(call expect_failure,check-floorplan-band-unrouted-case,python3 scripts/check_floorplan.py \
+	  --global-route $(LAYOUT_DIR)/1_floorplan.odb --pnr '$(PNR)',holds no gcell grid,1)
 
 # Route stage reports against the pending list, and the bad case that must fail
 check-route: eco check-route-case
@@ -81,14 +100,14 @@ clock-report-routed: route clock-report-case
 	$(CLOCK_REPORT) --def $(LAYOUT_DIR)/6_route.def --spef slow=$(ROUTED_SPEF) --spef fast=$(ROUTED_SPEF) \
 	  --spef typical=$(ROUTED_SPEF) --out $(LAYOUT_DIR)/clock_report_routed
 
-# Figures that miss five targets, and a layout that cannot be read, must both fail
+# Figures that miss six targets, and a layout that cannot be read, must both fail
 clock-report-case:
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "clock-report-case: tests/cases/clock_report_missed.json must miss its targets"
 	@if $(CLOCK_REPORT) --judge tests/cases/clock_report_missed.json > $(LAYOUT_DIR)/clock_report_missed.txt 2>&1; then \
 	  cat $(LAYOUT_DIR)/clock_report_missed.txt; echo "clock-report-case: the missed figures passed"; exit 1; fi
 	@grep "^MISSED" $(LAYOUT_DIR)/clock_report_missed.txt
-	@test $$(grep -c "^MISSED" $(LAYOUT_DIR)/clock_report_missed.txt) -eq 5 || \
+	@test $$(grep -c "^MISSED" $(LAYOUT_DIR)/clock_report_missed.txt) -eq 6 || \
 	  { cat $(LAYOUT_DIR)/clock_report_missed.txt; echo "clock-report-case: missed other targets"; exit 1; }
 	@echo "clock-report-case: tests/cases/clock_report_cut.def must fail to read"
 	@$(CLOCK_REPORT) --def tests/cases/clock_report_cut.def --corners fast --out $(LAYOUT_DIR)/clock_report_cut \
@@ -113,7 +132,7 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 
 # The route stage and its check join once the clock tree stage is in the flow, which they start from
-ci: ci-signoff synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-route equivalence-final)
+ci: ci-signoff synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route equivalence-final)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its

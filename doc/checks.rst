@@ -3,12 +3,12 @@ Own checks
 
 Sign-off measures timing, power, drop, routing and the testbench, but five
 targets of :doc:`specification` lie outside it: the scan chains, the outputs
-after reset in four-state simulation, the idle power, the SLVT share and the
-core utilization. A script in ``scripts/`` measures each of them. Every script
-prints its progress, ends with a line that holds ``PASS`` or ``FAIL``, and exits
-non-zero when its target is missed or when it cannot run (a missing file, a line
-that it cannot read, a crash or a time-out). Each has a bad case in
-``tests/cases/`` that must make it fail.
+and registers after reset in four-state simulation, the idle power, the SLVT
+share and the core utilization. A script in ``scripts/`` measures each of them.
+Every script prints its progress, ends with a line that holds ``PASS`` or
+``FAIL``, and exits non-zero when its target is missed or when it cannot run (a
+missing file, a line that it cannot read, a crash or a time-out). Each has a
+bad case in ``tests/cases/`` that must make it fail.
 
 Running the checks
 ------------------
@@ -30,8 +30,8 @@ Make target        Script                      What it checks
 =================  ==========================  ===============================================
 ``scan-shift``     ``scripts/scan_shift.py``   32 chains (31 on ``clk``, 1 on ``hclk``) shift
                                                a pattern in exactly their listed length
-``four-state``     ``scripts/four_state.py``   No control output is X or Z once reset has
-                                               acted
+``four-state``     ``scripts/four_state.py``   No control output or register read is X or Z
+                                               after reset, and every read answers OKAY
 ``idle-power``     ``scripts/idle_power.py``   Idle standard-cell power at most 15% of full
                                                load
 ``vt-share``       ``scripts/vt_share.py``     At most 35% of the standard cells are SLVT
@@ -72,22 +72,55 @@ Four-state reset
 ``four_state.py`` runs ``tests/four_state_tb.sv`` on the RTL in the four-state
 simulator (``tools/simulator.mk``). The SRAM models in ``rtl/macros/`` start with
 unknown contents in a four-state simulator without any option, and the
-testbench stops with a failure if they do not. It asserts both resets, releases
-them, answers the flush, waits for the lifetime initialization with every bank
-idle and reads ``STATUS``. It then sends a fetch for cores 0 to 2, takes 9 beats
-of its first slice and asserts ``rst_n`` for three edges with the fill in
-flight, while three more beats arrive. Core 3 sends nothing and holds its
-``_ready`` inputs low. After the second flush the cores send lookups, and the
-block idles for 300 cycles.
+testbench stops with a failure if they do not. The run goes through three
+resets:
 
-From two edges after the resets are asserted until the end, every ``_valid``
-and ``_ready`` output, ``mc_flush_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and
-``ahb_irq`` is read in the middle of each cycle of its clock, and any X or Z
-fails the run.
+#. Both resets together. The testbench releases them, answers the flush and
+   waits for the lifetime initialization with every bank idle.
+#. ``rst_n`` alone for three edges, with a fill in flight. Before it the
+   testbench sends a fetch for cores 0 to 2 and takes 9 beats of its first
+   slice, and three more beats arrive during the reset. Core 3 sends nothing
+   and holds its ``_ready`` inputs low. After the second flush the cores send
+   lookups that miss, and the block idles for 300 cycles.
+#. ``hresetn`` alone for three ``hclk`` edges, with a read in its data phase
+   that the master abandons.
 
-The bad case ``tests/cases/no_rsp_reset.patch`` takes the reset off the core
-port's answer valid register. The script applies it to a copy of the RTL in its
-build folder.
+From two edges after the first reset is asserted until the end, every
+``_valid`` and ``_ready`` output, ``mc_flush_valid``, ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_irq`` is read in the middle of each cycle of its clock,
+and any X or Z fails the run.
+
+After each reset the testbench reads all twelve registers of
+:doc:`interface`, one access at a time over AHB-Lite, so every read crosses the
+bridge to ``clk`` and back. It starts once ``desc_ready`` is high after a
+``clk`` reset, and at once after the ``hclk`` reset. The data phase is sampled
+in the middle of each ``hclk`` cycle, and ``ahb_hrdata`` and ``ahb_hresp`` are
+taken from the cycle with ``ahb_hreadyout`` high. A read fails when its
+response is not OKAY, when any bit of ``ahb_hrdata`` is X or Z, or when no
+answer comes within 200 ``hclk`` cycles. The testbench writes no register, so
+``ID``, ``CTRL`` and ``IRQ_ENABLE`` must also read 0x801, 0xF02 and 0, which
+shows that the reads reach the register block. Each read is printed with the
+register, its address, the data and the response, and the script passes only
+if the testbench passes and reported its reads.
+
+``make four-state`` runs the check, with its log in
+``build/checks/four_state/run.log``, and ``make four-state-case`` runs three
+bad cases. Each is a patch in ``tests/cases/`` that the script applies to a copy
+of the RTL in its build folder, and each must fail with its own message:
+
+===========================  ===================================  ==============================
+Patch                        Fault                                Expected failure
+===========================  ===================================  ==============================
+``no_rsp_reset.patch``       The core port's answer valid         X or Z on ``core0_rsp_valid``
+                             register has no reset
+``no_enable_reset.patch``    Bit 6 of ``IRQ_ENABLE`` has no       ``IRQ_ENABLE`` reads X or Z in
+                             reset                                bit 6, after each of the three
+                                                                  resets
+``unmapped_expiry.patch``    ``CNT_EXPIRY`` is missing from the   ``CNT_EXPIRY`` answers ERROR,
+                             register decode                      after each of the three resets
+===========================  ===================================  ==============================
+
+Each run takes under a second in the simulator.
 
 Idle power
 ~~~~~~~~~~
@@ -105,6 +138,12 @@ dump for one window, and reports power. Standard-cell power is the total less
 the macro and pad groups. At least 95% of the pins must take their activity from
 the dump, and the database must hold the instances of the simulated netlist,
 which a layout rebuilt during the run would break.
+
+Each window's power is also split by group from the power of each instance:
+the clock trunk, the regional gates, the leaf buffers and pads, the flops of
+each unit, other logic and the SRAMs. The check prints the groups in both
+windows, largest idle power first, so that you can see what still draws power
+when the block is idle.
 
 The bad case ``tests/cases/busy_idle.txt`` puts the idle window inside the
 saturated fill, which gives an idle power equal to the load.
@@ -131,7 +170,9 @@ The figures below come from one ``make -k own-checks`` on the routed ECO stage
 ``7_eco``, with 97,844 instances besides taps and fill (setup WNS +2.5 ps and
 hold WNS +2.3 ps after the ECO), and its extracted parasitics. The power figures
 are estimates, because the SRAM pin loads come from the SRAMs' typical-only
-Liberty views.
+Liberty views. The four-state figures come from a later run of
+``make four-state four-state-case`` on the RTL, after the check began to read
+the registers.
 
 ==============  =================================================  ===========  =======
 Check           Figure                                             Bound        Verdict
@@ -139,7 +180,8 @@ Check           Figure                                             Bound        
 scan-shift      32 chains, 20,841 flops, 85 to 670 a chain, each   exact        pass
                 pattern out after exactly its listed length and
                 every flop in listed order
-four-state      764 ``clk`` and 190 ``hclk`` samples, no X or Z    none         pass
+four-state      1,800 ``clk`` and 449 ``hclk`` samples and 36       none         pass
+                register reads, no X or Z, every read OKAY
 idle-power      load 43.44 mW, idle 6.93 mW, idle 16.0% of load    15%          fail
                 (estimate)
 vt-share        0 of 97,828 standard cells SLVT (0.0%), 7.4% LVT   35%          pass
@@ -177,7 +219,9 @@ Bad case            Failure
 scan-shift-case     Chain 5: 2 flops hold another position's bit. Chain 12: scan_out
                     stays at 0. The other 30 chains pass.
 four-state-case     ``core0_rsp_valid`` to ``core3_rsp_valid`` are X from 17.6 ns on,
-                    in 740 of 764 samples
+                    in 1,776 of 1,800 samples. ``IRQ_ENABLE`` reads 0x000000X0
+                    (bit 6) after each reset. ``CNT_EXPIRY`` answers ERROR after
+                    each reset.
 idle-power-case     Idle 43.39 mW, 99.9% of load
 vt-share-case       SLVT share 60.0%
 utilization-case    Utilization 90.00%
@@ -191,7 +235,209 @@ Not run
   (``scan_en`` low for one edge) is simulated.
 * The four-state run covers the RTL with one seed. No netlist runs in four
   states.
+* After a ``clk`` reset the registers are read only once ``desc_ready`` is
+  high, because until the bridge has seen the release an ERROR is the
+  specified answer. A bit that is loaded during the initialization and unknown
+  before it is not seen.
 * Glitch power is not counted, and the SRAMs' own power is left out of the
   ratio.
 * Timing repair has not yet used any SLVT cell, so the SLVT bound is not
   tested by the design yet.
+
+Clock report
+------------
+
+``make clock-report`` runs ``scripts/clock_report.py`` on the clock tree stage
+``5_cts`` with the stage's parasitic estimate, and CI runs it right after the
+clock tree. ``make clock-report-routed`` runs the same report on ``6_route``
+with its extracted parasitics, and ``make signoff`` runs that one. For each of
+the slow, fast and typical corners the script starts OpenROAD on
+``scripts/clock_report.tcl``, which reads the layout with the corner's
+libraries and ``constraints/func.sdc``, so that every arrival carries the
+sign-off derates. The clock uncertainty is set to 0. The three corners run at
+once, each on up to 4 threads, and ``--jobs 1`` runs them one after another.
+
+The Tcl script walks the ``clk`` tree through buffers and inverters from each
+of the 17 regional gates, and from the root for the ungated registers, and sorts
+every register and SRAM clock pin into its region. The walk must find every
+``clk`` register that the timer counts. The register pairs come from the
+timer's skew search, which prints each pair with its two latencies and its
+common path credit. The script works out the skew of each pair again from these
+parts, and checks its worst setup skew against the timer's own figure.
+
+The tracker-to-bank, crossbar-to-bank and bank-to-core pairs split near the
+trunk root and carry the largest derate term of the skew budget in
+:doc:`specification`. A pin belongs to the tracker in ``u_tracker``, to the
+crossbar in ``u_dir_xbar``, to a bank in ``g_dir[k].u_dir_bank`` and to a core
+port in ``g_core[k].u_core_port``. For each of the three kinds the report gives
+the number of traced pairs and the worst setup and hold skew for every pair of
+regions at the two ends. A skew corner without any pair of one kind fails the
+report.
+
+=============================================  ==========  ============
+Figure                                         Corners     Limit
+=============================================  ==========  ============
+Latest arrival at a ``clk`` register or SRAM   SS, FF      380 ps
+Late arrival at each ``u_gate_*`` clock pin    SS, FF      170 ps
+Setup and hold skew within each region, for    SS, FF      60 ps
+each kind and pair of regions, and over all
+``clk`` pairs
+Clock pin slew                                 TT          60 ps
+``clk`` registers behind a regional gate       \-          at least 85%
+=============================================  ==========  ============
+
+The script exits with 0 when every target is met, with 1 and a ``MISSED`` line
+for each target missed, and with 2 when it cannot run (a file it cannot read, a
+line it cannot parse, a corner that fails or times out, or counts that do not
+agree). It writes ``clock_report.txt`` and ``figures.json`` to the folder given
+with ``--out``, and ``--judge figures.json`` judges saved figures again.
+
+``make clock-report-case`` runs the two bad cases. The figures in
+``tests/cases/clock_report_missed.json`` come from a real run, with five figures
+pushed past their limits: the slow insertion of the fill region (391.2 ps), the
+slow arrival at ``u_gate_dir_4`` (174.3 ps), the fast hold skew of a
+crossbar-to-bank pair (-63.5 ps), the typical slew in ``core_1`` (64.0 ps) and
+the gated share (84.7%). That pair is also the worst ``clk`` pair, so the report
+must give exactly six ``MISSED`` lines. ``tests/cases/clock_report_cut.def`` is
+a layout that ends inside its components, and the script must exit with 2.
+
+The figures below come from a layout of commit ``e65f746`` with two RTL
+changes on top, built to ``7_eco``. The crossbar's queued data of each core is
+clocked in that core's region, and the fill input data register loads on every
+open edge of its gate. A second build of the same sources gave the same ``5_cts``
+report, line for line. The ``5_cts`` report is what ``make clock-report``
+gives::
+
+    python3 scripts/clock_report.py --def build/layout/5_cts.def \
+      --spef slow=build/layout/5_cts_slow.spef --spef fast=build/layout/5_cts_fast.spef \
+      --spef typical=build/layout/5_cts_slow.spef --jobs 1 --out OUT
+
+Some of its lines at the slow corner, times in ps:
+
+.. code-block:: text
+
+    region     registers SRAM pins  gate pin  earliest   latest setup skew  hold skew    slew
+    dir_7           1053         1     158.3     291.3    344.2       15.2      -15.1    27.6
+    ungated         2305         0         -     287.1    349.3       38.3      -41.2    35.4
+
+    pairs              from     to         traced setup skew  hold skew
+    tracker to bank    fill     dir_0         264       41.8      -31.1
+    crossbar to bank   core_0   dir_0        1224       51.3      -30.0
+    crossbar to bank   ungated  dir_3       15276       37.5      -45.3
+    bank to core       dir_5    core_0         12       24.7      -47.4
+
+    clk registers behind a regional gate: 18469 of 20774, 88.9%
+
+The ``7_eco`` report ran the same way on ``7_eco.def`` with ``7_eco.spef`` at
+every corner. Skew is given as the worst setup skew and the worst hold skew, in
+that order.
+
+=============================  ======  ===========  ===========  ===========  ===========
+Figure                         Limit   5_cts SS     5_cts FF     7_eco SS     7_eco FF
+=============================  ======  ===========  ===========  ===========  ===========
+Latest register or SRAM        380     352.7        216.1        342.7        217.3
+Latest gate clock pin          170     158.3        101.6        157.2        102.4
+All ``clk`` pairs              60      51.3, -50.0  38.5, -38.6  48.7, -49.1  39.7, -42.3
+Tracker to bank                60      41.8, -39.7  30.1, -30.3  43.2, -45.4  29.6, -30.4
+Crossbar to bank               60      51.3, -45.3  33.1, -38.6  48.0, -48.2  28.8, -39.8
+Bank to core                   60      35.6, -47.4  27.5, -24.4  36.6, -41.0  29.4, -20.9
+=============================  ======  ===========  ===========  ===========  ===========
+
+The largest clock pin slew at the typical corner is 32.0 ps on ``5_cts`` and
+32.5 ps on ``7_eco``, and 18,469 of the 20,774 ``clk`` registers (88.9%) are
+behind a regional gate. Every target is met. The worst setup pair at SS on
+``5_cts`` runs from the crossbar's queued request of core 0, which is now
+clocked in region ``core_0``, to bank 0. Direct bank-to-core pairs are few (108 traced), because the answers
+reach the core ports through the crossbar's answer queues.
+
+Each skew corner traces about 6.6 million pairs in about two minutes. On four
+cores, ``make clock-report`` with its three corners at once and its bad cases
+took 134 s.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the floorplan
+DEF ``1_floorplan.def`` and the placed DEF ``4_place.def``, and CI runs it
+after placement. It checks:
+
+==============  ==============================================================
+Part            What it checks
+==============  ==============================================================
+Utilization     62% at the floorplan, within 1 point
+Outline         The die fixed at the RTL freeze, 260.064 x 131.76 um
+SRAMs           The 16 SRAMs by master, R0 or MY, inside the core with free
+                halos, and the directory row along the north edge
+Pins            Order, edges, counts and spans against :doc:`pin_order`, the
+                south density and the ``clk`` gap
+Layers          Signal layers up to M7
+Scan chains     32 chains from ``scan_in`` to ``scan_out`` through every scan
+                flop
+==============  ==============================================================
+
+The pin order comes from the tables of :doc:`pin_order`. The list
+``pin_order`` in ``flow/floorplan.tcl`` must hold the same ports in the same
+order, and the placed pins must lie on their edge in that order, each bus in
+bit order, with no port missing and no pin unlisted. Each group must have the
+pin count of the page and, on the south edge, its span within 1 um. The south
+pins must lie within the core's width, on M5 and M7 only, at no more than 6
+pins per micron on M5 and 3 on M7 over the span of the edge. ``clk`` must lie
+within 10 um of the middle of the south edge with no pin closer than 2.5 um.
+The west pins must be on M4 and M6, and no pin may be above M7.
+
+``make check-floorplan-band`` holds the global route to the south band, and CI
+runs it after the route stage. It reads ``6_1_global.odb``, which the route
+stage writes right after global routing, with ``scripts/south_band.tcl`` in the
+layout tool. The script reads the capacity and usage of every gcell on the
+signal layers M2 to M7 from the database's gcell grid. The band is every gcell
+row that starts within 20 um of the south edge, the depth in which the ports
+are registered. The usage already holds the tracks that the router keeps back
+for its layer adjustments and under blockages, so a gcell whose usage exceeds
+its capacity is one that the router counts as overflow. The check fails on any
+such gcell in the band, and when the database has no gcell grid, the grid holds
+no usage, or the report is cut short. Its report is kept in
+``south_band.txt`` in the layout folder.
+
+The bad cases must each fail with their own reasons:
+
+==============================  ==========================================  ===========================
+Target                          Bad case                                    Expected failure
+==============================  ==========================================  ===========================
+``check-floorplan-case``        ``bad_floorplan.def``: a directory SRAM     Orientation E, pins out of
+                                turned E, two memory-controller pins        order, not the fixed
+                                swapped, a die smaller than the fixed       outline
+                                outline
+``check-floorplan-pins-case``   The list ``bad_pin_order.tcl`` with the L2  The list differs from the
+                                write group ahead of the descriptor, and    page, a pin out of order,
+                                ``bad_pins.txt`` on the placed layout: two  one off its edge, one
+                                tag bits of core 1 swapped, ``desc_valid``  outside the core, the L2
+                                on the north edge, ``l2w_data[255]`` east   write span
+                                of the core
+``check-floorplan-band-case``   ``south_band_overflow.txt``: one M4 gcell   M4 and M5 over capacity in
+                                and three M5 gcells over capacity under     the band
+                                the L2 write pins
+\                               ``1_floorplan.odb``, a database without a   No gcell grid
+                                global route
+==============================  ==========================================  ===========================
+
+On the layout of the clock report above, every part of ``make check-floorplan``
+passed. The 2,092 south pins run from 7.07 to 252.92 um (245.9 um) at 5.58 pins
+per micron on M5 and 2.93 on M7, and ``clk`` stands 4.96 um west of the middle
+with 3 um to the next pin. The south band held no gcell over capacity:
+
+=====  ==================  ====================  ====
+Layer  Usage of capacity   Gcells at capacity    Over
+=====  ==================  ====================  ====
+M2     69.6%               1,179 of 16,416       0
+M3     52.5%               791 of 16,416         0
+M4     63.9%               905 of 16,416         0
+M5     44.2%               3 of 16,416           0
+M6     48.8%               22 of 16,416          0
+M7     50.0%               436 of 16,416         0
+=====  ==================  ====================  ====
+
+The gcells at capacity on M2 to M4 lie mostly over the fill buffer SRAMs, which
+block those layers. The band is judged on the global route only; the detailed
+route is left to the router's own checks in ``make check-route``. The
+floorplan checks and their bad cases take about 10 s, and the band check and its
+bad cases about 2 s.

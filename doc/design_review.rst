@@ -148,9 +148,11 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - High
      - An OCV row of 28 ps, nominal terms held to 32 ps, LVT trunk and leaves,
        skew measured with the sign-off derates at both corners.
-     - The clock report script after clock tree synthesis, at SS and FF with
-       derates, on tracker-to-bank, crossbar-to-bank and bank-to-core pairs by
-       region (planned)
+     - ``make clock-report`` in CI after clock tree synthesis, at SS and FF
+       with the sign-off derates: the worst setup and hold skew of the
+       tracker-to-bank, crossbar-to-bank and bank-to-core pairs for each pair
+       of regions, each held to 60 ps, and the bad case
+       ``tests/cases/clock_report_missed.json``
    * - R14
      - 25 ps for the scan mux and root buffer together is below the kit (29 to
        40 ps for an AO22 mux and 27 to 41 ps for a strong buffer at SS). Taps
@@ -158,16 +160,23 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - High
      - Mux 30 ps, root 25 ps and trunk 100 ps with LVT buffers, which puts the
        taps at 155 ps nominal and 163 ps derated.
-     - Arrival at each ``u_gate_*`` clock pin at SS with derates, in the clock
-       report and checked in CI (planned)
+     - ``make clock-report`` in CI: the late arrival at each ``u_gate_*``
+       clock pin at SS and FF with the sign-off derates, held to 170 ps, and
+       the bad case ``tests/cases/clock_report_missed.json``
    * - R15
      - About 2,090 south pins at 8 per micron need 264 um on a 250 um edge. The
        fill leg to the far L2 write pins is 200 to 230 um, not 170.
      - Medium
      - 6 pins per micron on M5 and 3 on M7, about 238 um with the ``clk`` gap.
        The fill leg closes at about 640 ps derated (an estimate).
-     - The floorplan check in CI on pin sides, order and span, and global-route
-       congestion of the south band (planned)
+     - ``make check-floorplan`` in CI on pin sides, order, counts and spans
+       against :doc:`pin_order`, and on at most 6 pins per micron on M5 and 3
+       on M7 inside the core, with the bad cases ``bad_pin_order.tcl`` and
+       ``bad_pins.txt``. ``make check-floorplan-band`` in CI on gcells over
+       capacity in the global route within 20 um of the south edge, with the
+       bad case ``south_band_overflow.txt``. The placed south pins span
+       245.9 um (closure-02), more than the 238 um planned, because the M5
+       slots under the power straps stay empty
    * - R16
      - 4-bit beat fields break at 4 banks, where a 1 KB slice has 32 beats.
      - Medium

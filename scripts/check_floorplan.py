@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check"""
+"""Floorplan, pin and south band check"""
 
 import argparse
 import fnmatch
 import os
 import re
+import shlex
 import subprocess
 import sys
 
-SOUTH_ORDER = ["mc_*", "core0_*", "core1_*", "clk", "core2_*", "core3_*", "desc_*", "l2w_*"]
-WEST_PORTS = ["ahb_*", "hclk", "hresetn", "rst_n", "scan_*"]
 CLOCK_FROM_MIDDLE = 10.0
 DIRECTORY_MASTER = "fakeram_256x64"
 SRAM_COUNTS = {"fakeram_256x64": 8, "fakeregfile_128x64": 4, "fakeregfile_64x64": 4}
@@ -24,6 +23,11 @@ TOP_SIGNAL_LAYER = 7
 CHAINS = 32
 CLOCK_GAP = 6.0
 EDGE_TOLERANCE = 0.5
+SOUTH_PINS_PER_UM = {"M5": 6.0, "M7": 3.0}
+WEST_LAYERS = ("M4", "M6")
+SPAN_TOLERANCE = 1.0
+SOUTH_BAND_DEPTH = 20.0
+EDGE_NAMES = {"bottom": "south", "left": "west", "top": "north", "right": "east"}
 
 failures = []
 
@@ -284,26 +288,123 @@ def bits_of(pins, base):
     return [name for _, name in sorted(members)]
 
 
-def check_pins(design, listed):
+def simple_tables(text):
+    # Split each reStructuredText simple table into its rows of cells, joining continuation lines
+    lines = text.splitlines()
+    tables = []
+    index = 0
+    while index < len(lines):
+        if not re.fullmatch(r"=+( +=+)+", lines[index]):
+            index += 1
+            continue
+        columns = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[index])]
+        borders = 0
+        rows = []
+        while index < len(lines) and borders < 3:
+            line = lines[index]
+            index += 1
+            if re.fullmatch(r"=+( +=+)+", line):
+                borders += 1
+                continue
+            if not line.strip():
+                continue
+            cells = []
+            for number, (left, right) in enumerate(columns):
+                stop = None if number == len(columns) - 1 else columns[number + 1][0]
+                cells.append(line[left:stop].strip())
+            if cells[0] or not rows:
+                rows.append(cells)
+            else:
+                rows[-1] = [(old + " " + new).strip() for old, new in zip(rows[-1], cells)]
+        tables.append(rows)
+    return tables
+
+
+def read_doc_order(path):
+    # Take each edge's groups from the page's tables and expand them into ports in order
+    with open(path) as handle:
+        text = handle.read()
+    sections = re.split(r"^(South edge|West edge)\n-+\n", text, flags=re.M)
+    edges = {}
+    for title, body in zip(sections[1::2], sections[2::2]):
+        edge = "bottom" if title == "South edge" else "left"
+        groups = []
+        ports_of = {}
+        for rows in simple_tables(body):
+            header = [cell.lower() for cell in rows[0]]
+            if header[:2] == ["order", "group"]:
+                columns = {name: header.index(name) for name in header}
+                for row in rows[1:]:
+                    if not row[0].isdigit():
+                        continue
+                    span = columns.get("span (um)")
+                    groups.append({"name": row[1], "ports": re.findall(r"``([^`]+)``", row[2]),
+                                   "pins": int(row[columns["pins"]].replace(",", "")),
+                                   "span": float(row[span]) if span is not None else None})
+            elif header[0] == "group" and header[1].startswith("ports"):
+                for row in rows[1:]:
+                    ports_of[row[0]] = re.findall(r"``([^`]+)``", row[1])
+        if not groups:
+            sys.exit("check_floorplan: %s has no group table under %s" % (path, title))
+        order = []
+        for group in groups:
+            if any("*" in name for name in group["ports"]):
+                number = re.search(r" (\d+)$", group["name"])
+                if group["name"] in ports_of:
+                    names = ports_of[group["name"]]
+                elif number and re.sub(r"\d+$", "k", group["name"]) in ports_of:
+                    names = [re.sub(r"k_", number.group(1) + "_", name, count=1)
+                             for name in ports_of[re.sub(r"\d+$", "k", group["name"])]]
+                else:
+                    sys.exit("check_floorplan: %s gives no ports in order for %s" % (path, group["name"]))
+                strays = [name for name in names if not any(matches(name, glob) for glob in group["ports"])]
+                if strays:
+                    sys.exit("check_floorplan: %s lists %s under %s" % (path, strays[0], group["name"]))
+                group["ports"] = names
+            order.extend(group["ports"])
+        edges[edge] = {"groups": groups, "order": order}
+    if set(edges) != {"bottom", "left"}:
+        sys.exit("check_floorplan: %s has no South edge or West edge section" % path)
+    return edges
+
+
+def read_pin_edits(path, design):
+    # Swap or move placed pins, for a bad case built from a real layout
+    pins = design["pins"]
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] == "swap" and len(words) == 3 and words[1] in pins and words[2] in pins:
+                first, second = pins[words[1]], pins[words[2]]
+                first["location"], second["location"] = second["location"], first["location"]
+            elif words[0] == "move" and len(words) == 4 and words[1] in pins:
+                pins[words[1]]["location"] = (float(words[2]), float(words[3]))
+            else:
+                sys.exit("check_floorplan: cannot apply %s" % line.strip())
+            print("check_floorplan: %s" % " ".join(words))
+
+
+def check_pins(design, listed, doc, doc_path):
     print("pins")
     start = len(failures)
     die = design["die"]
+    core = core_box(design)
     pins = design["pins"]
 
-    # Hold the script's list to the specification's groups
-    for edge, expected in (("bottom", SOUTH_ORDER), ("left", WEST_PORTS)):
+    # Hold the flow's list to the page
+    for edge in ("bottom", "left"):
+        expected = doc[edge]["order"]
         names = listed.get(edge, [])
-        groups = []
-        for name in names:
-            group = next((p for p in expected if matches(name, p)), None)
-            if group is None:
-                fail("the flow lists %s on the %s edge, in none of %s" % (name, edge, expected))
-            elif not groups or groups[-1] != group:
-                groups.append(group)
-        if edge == "bottom" and groups != SOUTH_ORDER:
-            fail("the flow orders the south edge %s, not %s" % (groups, SOUTH_ORDER))
-        if edge == "left" and (len(groups) != len(set(groups)) or set(groups) != set(WEST_PORTS)):
-            fail("the flow groups the west edge as %s, not as %s" % (groups, WEST_PORTS))
+        if names != expected:
+            place = next((k for k, (a, b) in enumerate(zip(names, expected)) if a != b), min(len(names), len(expected)))
+            found = names[place] if place < len(names) else "nothing"
+            wanted = expected[place] if place < len(expected) else "nothing"
+            fail("the flow's pin list differs from %s on the %s edge: place %d holds %s, not %s" %
+                 (doc_path, EDGE_NAMES[edge], place + 1, found, wanted))
+    for edge in set(listed) - {"bottom", "left"}:
+        fail("the flow lists pins on the %s edge, which %s leaves empty" % (EDGE_NAMES.get(edge, edge), doc_path))
 
     for name, pin in pins.items():
         if pin["location"] is None:
@@ -311,12 +412,12 @@ def check_pins(design, listed):
         elif pin["layer"] and re.fullmatch(r"M\d+", pin["layer"]) and int(pin["layer"][1:]) > TOP_SIGNAL_LAYER:
             fail("pin %s is on %s, above M%d" % (name, pin["layer"], TOP_SIGNAL_LAYER))
 
-    # Walk each edge in the listed order
+    # Walk each edge in the page's order
     covered = set()
     missing = []
     off_edge = []
     out_of_order = []
-    for edge, names in listed.items():
+    for edge, names in ((edge, doc[edge]["order"]) for edge in ("bottom", "left")):
         axis = 0 if edge in ("bottom", "top") else 1
         previous = None
         for base in names:
@@ -330,20 +431,57 @@ def check_pins(design, listed):
                 if location is None:
                     continue
                 if side_of(location, die) != edge:
-                    off_edge.append("%s at %s, not on the %s edge" % (name, location, edge))
+                    off_edge.append("%s at (%.3f, %.3f), not on the %s edge" % (name, location[0], location[1], EDGE_NAMES[edge]))
                 if previous is not None and location[axis] <= previous[1]:
                     out_of_order.append("%s at %.3f um, not after %s at %.3f um" %
                                         (name, location[axis], previous[0], previous[1]))
                 previous = (name, location[axis])
     if missing:
-        fail("%d listed ports have no pin in the layout, such as %s" % (len(missing), missing[0]))
+        fail("%d ports of %s have no pin in the layout, such as %s" % (len(missing), doc_path, missing[0]))
     if off_edge:
         fail("%d pins are off their edge, such as %s" % (len(off_edge), off_edge[0]))
     if out_of_order:
-        fail("%d pins are out of the listed order, such as %s" % (len(out_of_order), out_of_order[0]))
+        fail("%d pins are out of the order of %s, such as %s" % (len(out_of_order), doc_path, out_of_order[0]))
     unlisted = sorted(set(pins) - covered)
     if unlisted:
         fail("%d pins are in no list, such as %s" % (len(unlisted), unlisted[0]))
+
+    # Count and measure each group against the page
+    for edge in ("bottom", "left"):
+        for group in doc[edge]["groups"]:
+            members = [name for base in group["ports"] for name in bits_of(pins, base)]
+            if len(members) != group["pins"]:
+                fail("%s has %d pins, not the %d of %s" % (group["name"], len(members), group["pins"], doc_path))
+            placed = [pins[name]["location"][0] for name in members if pins[name]["location"]]
+            if group["span"] is not None and placed:
+                span = max(placed) - min(placed)
+                if abs(span - group["span"]) > SPAN_TOLERANCE:
+                    fail("%s spans %.2f um, not the %.1f um of %s" % (group["name"], span, group["span"], doc_path))
+
+    # Keep the south pins inside the core's width and at their layers' density
+    south = [(name, pin) for name, pin in pins.items() if pin["location"] and side_of(pin["location"], die) == "bottom"]
+    west = [(name, pin) for name, pin in pins.items() if pin["location"] and side_of(pin["location"], die) == "left"]
+    if south:
+        xs = [pin["location"][0] for _, pin in south]
+        span = max(xs) - min(xs)
+        outside = [name for name, pin in south if not core[0] <= pin["location"][0] <= core[2]]
+        if outside:
+            fail("%d south pins lie outside the core's %.2f to %.2f um, such as %s" % (len(outside), core[0], core[2], outside[0]))
+        densities = []
+        for layer in sorted(set(pin["layer"] for _, pin in south)):
+            count = sum(1 for _, pin in south if pin["layer"] == layer)
+            density = count / span if span > 0 else float("inf")
+            densities.append("%s %.2f" % (layer, density))
+            if layer not in SOUTH_PINS_PER_UM:
+                fail("%d south pins are on %s, not on %s" % (count, layer, " or ".join(SOUTH_PINS_PER_UM)))
+            elif density > SOUTH_PINS_PER_UM[layer] * 1.01:
+                fail("%d south pins on %s come at %.2f a micron, over %.0f" % (count, layer, density, SOUTH_PINS_PER_UM[layer]))
+        if len(failures) == start:
+            passed("%d south pins from %.2f to %.2f um (%.1f um) inside the core, pins a micron %s" %
+                   (len(south), min(xs), max(xs), span, ", ".join(densities)))
+    wrong = [name for name, pin in west if pin["layer"] not in WEST_LAYERS]
+    if wrong:
+        fail("%d west pins are on other layers than %s, such as %s" % (len(wrong), " and ".join(WEST_LAYERS), wrong[0]))
 
     # Find clk alone in its gap near the middle of the south edge
     clock = pins.get("clk")
@@ -352,17 +490,16 @@ def check_pins(design, listed):
     else:
         x = clock["location"][0]
         middle = (die[0] + die[2]) / 2
-        south = sorted(abs(p["location"][0] - x) for n, p in pins.items()
-                       if n != "clk" and p["location"] and side_of(p["location"], die) == "bottom")
+        nearest = sorted(abs(pin["location"][0] - x) for name, pin in south if name != "clk")
         if side_of(clock["location"], die) != "bottom" or abs(x - middle) > CLOCK_FROM_MIDDLE:
             fail("clk at %s is not near the middle of the south edge (%.2f um)" % (clock["location"], middle))
-        elif south and south[0] < CLOCK_GAP / 2 - 0.5:
-            fail("clk shares its gap: the nearest south pin is %.2f um away" % south[0])
+        elif nearest and nearest[0] < CLOCK_GAP / 2 - 0.5:
+            fail("clk shares its gap: the nearest south pin is %.2f um away" % nearest[0])
         else:
             passed("clk alone at %.2f um, %.2f um from the middle of the south edge, %.2f um to the next pin" %
-                   (x, middle - x, south[0] if south else 0))
+                   (x, middle - x, nearest[0] if nearest else 0))
     if len(failures) == start:
-        passed("%d pins on their edges in the listed order" % len(pins))
+        passed("%d pins on their edges in the order, counts and spans of %s" % (len(pins), doc_path))
 
 
 def check_layers(settings):
@@ -424,31 +561,130 @@ def check_chains(design):
                (CHAINS, scan_flops, min(lengths), max(lengths)))
 
 
+def run_south_band(odb, pnr, depth, out):
+    # Read the gcell usage of the global route in the layout tool
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "south_band.tcl")
+    environment = dict(os.environ, SOUTH_BAND_ODB=odb, SOUTH_BAND_DEPTH=str(depth))
+    print("check_floorplan: reading the global route of %s" % odb, flush=True)
+    try:
+        result = subprocess.run(shlex.split(pnr) + [script], env=environment, capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, "the layout tool did not run: %s" % error
+    text = result.stdout + result.stderr
+    if out:
+        with open(out, "w") as handle:
+            handle.write(text)
+    if result.returncode != 0:
+        tail = [line for line in text.splitlines() if line.strip()][-3:]
+        return None, "the layout tool ended with status %d: %s" % (result.returncode, " / ".join(tail))
+    return text, None
+
+
+def check_south_band(text, error, layers):
+    print("south band")
+    if text is None:
+        fail("no gcell usage for the south band: %s" % error)
+        return
+    grid = None
+    figures = {}
+    overflows = []
+    done = False
+    for line in text.splitlines():
+        if not line.startswith("south_band: "):
+            continue
+        body = line[len("south_band: "):]
+        if body.startswith("grid "):
+            grid = body
+        elif body.startswith("over "):
+            overflows.append(body[len("over "):])
+        elif body.startswith("layer "):
+            words = body.split()
+            figures[words[1]] = {key: int(value) for key, value in zip(words[2::2], words[3::2])}
+        elif body == "done":
+            done = True
+    if grid is None or not done:
+        fail("the gcell usage report is cut short or missing")
+        return
+    print("  %s" % grid)
+    absent = [layer for layer in layers if layer not in figures]
+    if absent:
+        fail("the gcell usage report has no %s" % " ".join(absent))
+        return
+    if sum(figures[layer]["usage"] for layer in layers) == 0:
+        fail("the gcell grid holds no usage, so the database has no global route")
+        return
+    for layer in layers:
+        numbers = figures[layer]
+        message = "%s: usage %.1f %% of capacity, %d of %d gcells at capacity, %d over" % (
+            layer, 100.0 * numbers["usage"] / max(1, numbers["capacity"]), numbers["full"], numbers["gcells"], numbers["over"])
+        if numbers["over"] > 0:
+            fail("south band %s, the worst by %d" % (message, numbers["worst"]))
+        else:
+            passed(message)
+        if numbers["die_over"] > numbers["over"]:
+            print("  note %s has %d more gcells over capacity outside the band" % (layer, numbers["die_over"] - numbers["over"]))
+    for overflow in overflows:
+        print("  over %s" % overflow)
+
+
+def signal_layer_names(settings):
+    low, high = (int(layer[1:]) for layer in settings["signal_layers"].split("-"))
+    return ["M%d" % level for level in range(low, high + 1)]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
-    parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
-    parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan, pin and scan targets, "
+                                     "and its global route to the south band's capacity.")
+    parser.add_argument("--floorplan", help="DEF written after the floorplan")
+    parser.add_argument("--placed", help="DEF written after placement")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--script", default="flow/floorplan.tcl", help="floorplan script with the pin list")
+    parser.add_argument("--pin-order", default="doc/pin_order.rst", help="page with the pin order")
+    parser.add_argument("--pin-edits", help="swap or move placed pins first (bad cases)")
+    parser.add_argument("--global-route", metavar="ODB", help="database written after global routing")
+    parser.add_argument("--pnr", help="layout tool command that runs a Tcl script")
+    parser.add_argument("--band-depth", type=float, default=SOUTH_BAND_DEPTH, help="um from the south edge")
+    parser.add_argument("--band-out", help="file for the gcell usage report")
+    parser.add_argument("--band-report", help="judge a saved gcell usage report instead")
     args = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
         sys.exit("check_floorplan: FLOW_HOME is not set")
+    if bool(args.floorplan) != bool(args.placed):
+        sys.exit("check_floorplan: give --floorplan and --placed together")
+    if args.global_route and not args.pnr:
+        sys.exit("check_floorplan: --global-route needs --pnr")
+    if not (args.placed or args.global_route or args.band_report):
+        sys.exit("check_floorplan: give --floorplan and --placed, --global-route or --band-report")
     settings = read_settings(args.settings)
-    lefs = [settings["tech_lef"]] + tcl_list(settings["cell_lefs"])
-    lefs += [os.path.join(settings["platform"], "lef", m + ".lef") for m in tcl_list(settings["sram_masters"])]
-    print("check_floorplan: reading %d LEF files" % len(lefs))
-    sizes = read_lef_sizes(lefs)
-    print("check_floorplan: reading %s and %s" % (args.floorplan, args.placed))
-    floorplan = read_def(args.floorplan)
-    placed = read_def(args.placed)
 
-    check_utilization(floorplan, sizes)
-    check_outline(placed)
-    check_srams(placed, sizes, float(settings["macro_halo"]))
-    check_pins(placed, read_pin_order(args.script))
-    check_layers(settings)
-    check_chains(placed)
+    if args.placed:
+        lefs = [settings["tech_lef"]] + tcl_list(settings["cell_lefs"])
+        lefs += [os.path.join(settings["platform"], "lef", m + ".lef") for m in tcl_list(settings["sram_masters"])]
+        print("check_floorplan: reading %d LEF files" % len(lefs))
+        sizes = read_lef_sizes(lefs)
+        print("check_floorplan: reading %s and %s" % (args.floorplan, args.placed))
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        if args.pin_edits:
+            read_pin_edits(args.pin_edits, placed)
+        doc = read_doc_order(args.pin_order)
+
+        check_utilization(floorplan, sizes)
+        check_outline(placed)
+        check_srams(placed, sizes, float(settings["macro_halo"]))
+        check_pins(placed, read_pin_order(args.script), doc, args.pin_order)
+        check_layers(settings)
+        check_chains(placed)
+
+    if args.global_route or args.band_report:
+        if args.band_report:
+            print("check_floorplan: judging the gcell usage in %s" % args.band_report)
+            with open(args.band_report) as handle:
+                text, error = handle.read(), None
+        else:
+            text, error = run_south_band(args.global_route, args.pnr, args.band_depth, args.band_out)
+        check_south_band(text, error, signal_layer_names(settings))
 
     if failures:
         print("check_floorplan: FAIL, %d findings" % len(failures))

@@ -28,6 +28,11 @@ LINES = {
 OPENSTA_SETUP = re.compile(rf"^\s*({NUMBER}) setup skew$")
 TOLERANCE = 0.0015
 
+# Modules at the ends of the budget's worst pairs, which split near the trunk root
+MODULES = (("tracker", re.compile(r"u_tracker\.")), ("crossbar", re.compile(r"u_dir_xbar\.")),
+           ("bank", re.compile(r"g_dir\[\d+\]\.u_dir_bank\.")), ("core", re.compile(r"g_core\[\d+\]\.u_core_port\.")))
+PAIR_CLASSES = (("tracker", "bank"), ("crossbar", "bank"), ("bank", "core"))
+
 
 class ReportError(Exception):
     pass
@@ -50,16 +55,22 @@ class Corner:
         self.lowest_setup = None
         self.opensta_setup = {}
         self.worst = {}
+        self.classes = {}
         self.done = False
 
     def figures(self):
         return {"parasitics": self.parasitics, "unannotated": self.unannotated, "regions": self.regions,
                 "taps": self.taps, "counted": self.counted, "gated": self.gated, "pairs": self.pairs,
                 "opensta_setup": self.opensta_setup.get("clk"),
-                "worst": {f"{scope} {check}": list(value) for (scope, check), value in self.worst.items()}}
+                "worst": {f"{scope} {check}": list(value) for (scope, check), value in self.worst.items()},
+                "classes": [{"source": source, "target": target, "from": start, "to": end, "pairs": figures["pairs"],
+                             "setup": list(figures["setup"]) if "setup" in figures else None,
+                             "hold": list(figures["hold"]) if "hold" in figures else None}
+                            for (source, target, start, end), figures in sorted(self.classes.items())]}
 
     def add_sink(self, region, kind, pin, early, late, slew):
-        self.sinks[pin] = (region, early, late)
+        module = next((name for name, pattern in MODULES if pattern.match(pin)), None)
+        self.sinks[pin] = (region, early, late, module)
         figures = self.regions.setdefault(region, {"registers": 0, "srams": 0, "early": early, "late": late, "slew": slew})
         figures["registers" if kind == "register" else "srams"] += 1
         figures["early"] = min(figures["early"], early)
@@ -83,8 +94,8 @@ class Corner:
         if source not in self.sinks or target not in self.sinks:
             raise ReportError(f"{self.name}: a pair outside the walked clock sinks: {source} to {target}")
         source_latency, target_latency, crpr = float(fields[3]), float(fields[7]), float(fields[10])
-        source_region, source_early, source_late = self.sinks[source]
-        target_region, target_early, target_late = self.sinks[target]
+        source_region, source_early, source_late, source_module = self.sinks[source]
+        target_region, target_early, target_late, target_module = self.sinks[target]
         if abs(source_latency - source_late) < TOLERANCE and abs(target_latency - target_early) < TOLERANCE:
             check = "setup"
             skew = source_latency - target_latency - crpr
@@ -104,6 +115,17 @@ class Corner:
             self.add_pair(source_region, check, skew, source, target, crpr)
         else:
             self.add_pair("between", check, skew, source, target, crpr)
+        if (source_module, target_module) in PAIR_CLASSES:
+            self.add_class_pair((source_module, target_module, source_region, target_region), check, skew,
+                                source, target, crpr)
+
+    # Keep the count and the worst setup and hold skew of a pair class from one region to another
+    def add_class_pair(self, key, check, skew, source, target, crpr):
+        figures = self.classes.setdefault(key, {"pairs": 0})
+        figures["pairs"] += 1
+        current = figures.get(check)
+        if current is None or (skew > current[0] if check == "setup" else skew < current[0]):
+            figures[check] = (skew, source, target, crpr)
 
 
 def parse_arguments():
@@ -121,6 +143,7 @@ def parse_arguments():
     parser.add_argument("--min-gated", type=float, default=85.0, help="percent of clk registers behind a regional gate")
     parser.add_argument("--max-slew", type=float, default=60.0, help="ps, at register clock pins at the typical corner")
     parser.add_argument("--timeout", type=float, default=2400.0, help="seconds for each corner")
+    parser.add_argument("--jobs", type=int, default=3, help="corners timed at once, each on up to 4 threads")
     return parser.parse_args()
 
 
@@ -225,6 +248,9 @@ def check_corner(corner):
             for check in ("setup", "hold"):
                 if (scope, check) not in corner.worst:
                     raise ReportError(f"{corner.name}: no {check} pairs on {scope}")
+        for source, target in PAIR_CLASSES:
+            if not any(key[:2] == (source, target) for key in corner.classes):
+                raise ReportError(f"{corner.name}: no {source}-to-{target} pairs traced")
         # Check the trace against the timer's own setup figure, the largest of either sign
         largest = max(abs(corner.worst[("clk", "setup")][0]), abs(corner.lowest_setup))
         if "clk" not in corner.opensta_setup or abs(largest - abs(corner.opensta_setup["clk"])) > 0.01:
@@ -260,12 +286,13 @@ def main():
 
     results = {}
     errors = []
-    threads = [threading.Thread(target=run_corner, args=(arguments, name, spefs.get(name, ""), results, errors))
-               for name in corners]
-    for thread in threads:
-        thread.start()
-    for thread in threads:
-        thread.join()
+    for first in range(0, len(corners), max(1, arguments.jobs)):
+        threads = [threading.Thread(target=run_corner, args=(arguments, name, spefs.get(name, ""), results, errors))
+                   for name in corners[first:first + max(1, arguments.jobs)]]
+        for thread in threads:
+            thread.start()
+        for thread in threads:
+            thread.join()
     if errors:
         raise ReportError("\n".join(errors))
     for name in corners:
@@ -274,6 +301,34 @@ def main():
     with open(os.path.join(arguments.out, "figures.json"), "w") as handle:
         json.dump({"layout": arguments.def_file, "corners": corners, "results": figures}, handle, indent=1)
     return summarize(arguments, arguments.def_file, corners, figures)
+
+
+# Tabulate the tracker-to-bank, crossbar-to-bank and bank-to-core pairs by the regions at their ends
+def summarize_classes(arguments, name, corner, misses):
+    if "classes" not in corner:
+        raise ReportError(f"{name}: the figures hold no pairs by class")
+    lines = ["", f"{'pairs':<18} {'from':<8} {'to':<8} {'traced':>8} {'setup skew':>10} {'hold skew':>10}"]
+    for source, target in PAIR_CLASSES:
+        label = f"{source} to {target}"
+        rows = [row for row in corner["classes"] if (row["source"], row["target"]) == (source, target)]
+        if not rows:
+            raise ReportError(f"{name}: no {source}-to-{target} pairs in the figures")
+        for row in rows:
+            setup = row["setup"][0] if row["setup"] else None
+            hold = row["hold"][0] if row["hold"] else None
+            lines.append(f"{label:<18} {row['from']:<8} {row['to']:<8} {row['pairs']:>8} "
+                         f"{'-' if setup is None else format(setup, '.1f'):>10} {'-' if hold is None else format(hold, '.1f'):>10}")
+            where = f"{label} from {row['from']} to {row['to']}"
+            if setup is not None and setup > arguments.max_skew:
+                misses.append(f"{name}: setup skew of {where} is {setup:.1f} ps, over {arguments.max_skew:.0f}")
+            if hold is not None and -hold > arguments.max_skew:
+                misses.append(f"{name}: hold skew of {where} is {hold:.1f} ps, beyond -{arguments.max_skew:.0f}")
+        for check in ("setup", "hold"):
+            found = [row[check] for row in rows if row[check]]
+            if found:
+                skew, start, end, crpr = (max if check == "setup" else min)(found, key=lambda item: item[0])
+                lines.append(f"{label}, {check} skew {skew:.1f}: {start} to {end}, CRPR {crpr:.1f}")
+    return lines
 
 
 def summarize(arguments, layout, corners, results):
@@ -332,6 +387,7 @@ def summarize(arguments, layout, corners, results):
             if -hold > arguments.max_skew:
                 misses.append(f"{name}: hold skew on clk is {hold:.1f} ps, beyond -{arguments.max_skew:.0f}")
             lines.append(f"{corner['pairs']} register pairs traced; the timer's own setup skew is {corner['opensta_setup']:.1f}")
+            lines.extend(summarize_classes(arguments, name, corner, misses))
     share = 100.0 * first["gated"] / first["counted"]
     lines.append("")
     lines.append(f"clk registers behind a regional gate: {first['gated']} of {first['counted']}, {share:.1f}%")
