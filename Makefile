@@ -19,8 +19,14 @@ model:
 	@test -f model/Makefile || { echo "model: model/Makefile does not exist yet" >&2; exit 1; }
 	$(MAKE) -C model
 
+.PHONY: bench-banks4
+
+# The twelve runs with the internal checks, then the bad cases that must fail
 bench:
-	scripts/run_bench.sh
+	scripts/run_bench.sh --cases
+
+bench-banks4:
+	BENCH_BANKS=4 scripts/run_bench.sh workload
 
 # Constraints and taps of the placed design
 early: place

@@ -64,17 +64,24 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        most two live slices per set, and a waiting slice is counted and raises
        ``SET_FULL``.
      - ``+test=set_conflict`` with a 512-slice tensor and a three-tensor
-       layer, ``slice_protocol.m`` with three slices on one set, and a set
-       occupancy check in the reference model (planned)
+       layer, ``slice_protocol.m`` with three slices on one set, and the
+       testbench's set occupancy check in every run, which fails a
+       descriptor that puts a third live slice on a set and a ``CNT_SET_FULL``
+       with no crowded set (bad case ``+test=workload +crowd_sets``). The
+       reference model's self-test checks the same rule
+       (``crowded_places``)
    * - R5
      - Produce and scratch lookups reserved a tracker credit, allocated without
        a fill and kept the credit. The intake stopped after 32 such slices.
      - High
      - Credits only for fetch lookups and release lookups of produce tensors,
        returned on each outcome that starts nothing. Free plus in use equals 32.
-     - ``+test=credits`` with one 64-slice produce tensor,
-       ``slice_protocol.m`` with a produce tensor, and the credit invariant
-       asserted in all runs (planned)
+     - ``+test=credits`` with one 64-slice produce tensor and every tracker
+       entry busy in every bank, ``slice_protocol.m`` with a produce tensor,
+       and the credit invariant checked on every cycle outside reset in all
+       runs of ``scripts/run_bench.sh`` (bad case ``+test=credits
+       +break_credit``). The sign-off bench stays at the ports and does not
+       check it
    * - R6
      - After a bank stall two banks could answer one source in the same cycle,
        and the tracker has one write port.
@@ -181,8 +188,10 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - 4-bit beat fields break at 4 banks, where a 1 KB slice has 32 beats.
      - Medium
      - Beat fields are 5 bits wide everywhere.
-     - Synthesis at ``DIR_BANKS`` = 4, and ``+test=workload`` at 4 banks with
-       full 32-beat fills and the L2 write addresses checked (planned)
+     - Synthesis at ``DIR_BANKS`` = 4, and ``+test=workload`` at 4 banks
+       (``make bench-banks4``), with 384 fills of 32 beats and each of the
+       12,288 L2 write addresses checked against the scoreboard. It failed on
+       a copy of the RTL with a 4-bit beat field
    * - R17
      - The sign-off power adds the stated SRAM power to the clock-pin energy of
        the SRAM Liberty views (1.345 pJ per edge, about 3.2 mW at 1.2 GHz). The

@@ -2,32 +2,52 @@ Testbench
 =========
 
 The testbench ``tests/tb_kasese_tsc.sv`` checks ``kasese_tsc`` at its ports
-against :doc:`interface`. It instances the block once, as ``dut``, with its
-default parameters, drives every interface from a model, and keeps a scoreboard
-of what the specification allows at each moment. It does not look inside the
-block. Each run prints its progress as it goes and ends with ``BENCH PASS``, or
-with ``BENCH FAIL`` and the reason followed by ``$fatal``.
+against :doc:`interface`. It instances the block once, as ``dut``, drives every
+interface from a model, and keeps a scoreboard of what the specification allows
+at each moment. Each run prints its progress as it goes and ends with ``BENCH
+PASS``, or with ``BENCH FAIL`` and the reason followed by ``$fatal``.
+
+The sign-off bench check builds the testbench as it stands: at the default of 8
+banks, and at the ports alone, because the same runs go on to the netlists.
+Two defines, which only ``scripts/run_bench.sh`` sets, add to that build:
+
+=====================  =========================================================
+Define                 Effect
+=====================  =========================================================
+``INTERNAL_CHECKS``    The checks of section Internal checks, which read names
+                       inside the RTL. Always set by ``scripts/run_bench.sh``.
+``BENCH_DIR_BANKS``    Builds the block with ``DIR_BANKS`` at this value and
+                       sizes the scoreboard to match (32 beats a slice at 4
+                       banks). Set by ``BENCH_BANKS=4``.
+=====================  =========================================================
 
 Running the testbench
 ---------------------
 
 ``scripts/run_bench.sh`` builds the testbench in Verilator (``--binary
---timing``) under ``/var/cache/kasese_build/bench`` and runs each run from the
-project's root with ``+period_ns=0.833`` added last, as the sign-off bench check
-does. It prints one line per run with its verdict, wall time and figures, and
-exits non-zero when any run fails.
+--timing``, 4 jobs) under ``/var/cache/kasese_build/bench`` and runs each run
+from the project's root with ``+period_ns=0.833`` added last, as the sign-off
+bench check does. It prints one line per run with its verdict, wall time and
+figures, and exits non-zero when any run fails. With ``--cases`` it then runs
+the bad cases of section Bad cases, each of which must fail with its own report.
 
 .. code-block:: sh
 
    scripts/run_bench.sh                         # all twelve runs
    scripts/run_bench.sh park layers             # some runs
+   scripts/run_bench.sh --cases                 # the twelve runs, then the bad cases
+   BENCH_BANKS=4 scripts/run_bench.sh workload  # the workload at 4 banks
    BENCH_ARGS=+verbose scripts/run_bench.sh     # print every transfer
    BENCH_BUILD=DIR BENCH_FILES=LIST scripts/run_bench.sh   # another build folder or RTL list
 
+``make bench`` runs the twelve runs and the bad cases, and ``make bench-banks4``
+the workload at 4 banks, whose build goes to ``obj_banks4`` and its logs to
+``logs_banks4`` in the build folder.
+
 A run is chosen with ``+test=NAME``. ``+watchdog_us=N`` moves the watchdog of a
-run, which is 60 us of simulated time by default, against 17 us for the longest
-run. The build takes about five minutes and the twelve runs together take about
-two seconds.
+run, which is 60 us of simulated time by default, against 22 us for the longest
+run. A build took 6 to 10 minutes on the shared machine, and the twelve runs
+together take about two seconds.
 
 Models
 ------
@@ -36,14 +56,15 @@ Models
 Model             File                         Behaviour
 ================  ===========================  ==================================================
 Memory            ``tests/tb_mem_ctrl.sv``     Takes fill and writeback requests, with random
-controller                                     ``mc_req_ready``. Returns the 16 beats of a fill in
-                                               a random order after a random latency, interleaved
-                                               with other entries. Beat data is a fixed function
-                                               of tensor, slice and beat. Answers a writeback on
-                                               ``mc_done`` after a random latency. After a ``clk``
-                                               reset it keeps delivering what was in flight, then
-                                               answers the flush. Beats and dones can be held, and
-                                               beats and dones that no entry expects can be sent.
+controller                                     ``mc_req_ready``. Returns the 16 beats of a fill
+                                               (32 at 4 banks) in a random order after a random
+                                               latency, interleaved with other entries. Beat data
+                                               is a fixed function of tensor, slice and beat.
+                                               Answers a writeback on ``mc_done`` after a random
+                                               latency. After a ``clk`` reset it keeps delivering
+                                               what was in flight, then answers the flush. Beats
+                                               and dones can be held, and beats and dones that no
+                                               entry expects can be sent.
 L2                ``tests/tb_kasese_tsc.sv``   65,536 beats written through ``l2w``, with random
                                                ``l2w_ready`` in some runs.
 Cores             ``tests/tb_kasese_tsc.sv``   A request queue per core with tags taken from the
@@ -108,6 +129,35 @@ writeback request or a hit has named. The following are checked in every run:
 * At the end of each run, and at checkpoints within it, every counter and
   ``IRQ_STATUS`` must equal the scoreboard's counts, and ``ahb_irq`` must follow
   the enabled bits.
+* The stimulus keeps the compiler's rule of at most two live slices on a set.
+  The scoreboard counts each tensor's slices on their places from its issue
+  until it frees the tensor after the release, so a releasing tensor still
+  counts. A descriptor that puts a third live slice on a set fails the run with
+  ``set occupancy``, except in the stretches of ``set_conflict`` that declare
+  it. ``CNT_SET_FULL`` must read 0 at a checkpoint unless a set was crowded
+  since the last one.
+
+Internal checks
+---------------
+
+The builds of ``scripts/run_bench.sh`` add these checks to every run. They read
+the tracker's counts and the regional gates' enables and clocks inside the RTL.
+
+=================================  ============================================
+Check                              When
+=================================  ============================================
+Free plus in-use tracker credits   On every falling ``clk`` edge outside the
+equal 32, and the credits in use   internal reset. A miss reports
+cover every fill and writeback     ``credit invariant``.
+that the scoreboard holds open
+A regional gate's clock pulses     In every functional cycle, against the enable
+only while its enable is high      that the gate's latch passes in the low
+                                   phase. A low phase that a falling ``rst_n``
+                                   reaches is not judged.
+Every regional gate closes once    Within 400 cycles of each idle point of the
+the block is idle                  scoreboard, and then for 4 cycles, and over
+                                   the whole idle window of ``workload``.
+=================================  ============================================
 
 Runs
 ----
@@ -125,8 +175,11 @@ Runs
        consumes, writebacks and lookups of everything under random
        back-pressure on every stream, then an idle window of 1,200 cycles.
        Prints ``fill_cycles_per_slice`` over 128 slices of saturated fill and
-       the busy and idle windows for power.
-     - R16 (8 banks only)
+       the busy and idle windows for power. At 4 banks (``BENCH_BANKS=4``)
+       every fill has 32 beats, the saturated window takes 32 cycles a slice,
+       and each of the 12,288 L2 writes of its 384 fills is checked against
+       the address of its beat.
+     - R16
    * - lookup_rate
      - Four cores look up bank 0 back to back (hits and misses). Prints
        ``bank_lookups_per_cycle`` over 512 cycles. Then prefetch, produce and
@@ -164,19 +217,25 @@ Runs
        a 512-slice tensor with a three-tensor layer, a slice waiting for a full
        set (``STATUS``, ``SET_FULL``, the queue behind it blocked), and ten
        races of a release walk or a writeback done against the full answer.
+       The sections from the waiting slice on declare the crowded sets to the
+       set occupancy check, and the earlier ones must keep two a set.
      - R1, R4, S4
    * - park
      - The completion of a fill moved from 10 cycles before to 7 after busy
        lookups from every core, in even and odd banks. In every bank, parked
        lookups that stay parked while another fill in the bank completes, and
        two busy slices on different sets completed one at a time.
+       In every bank, way 0 of a set held busy while the fill of way 1
+       completes across four lookups of way 0, swept over 16 cycles.
        Valid lookups passing busy ones in the same bank, twelve core lookups
        and a reuse on one busy slice, and answer stalls on core 0 while pairs
        of allocations share a set.
      - R2, R6, R12, S1
    * - credits
      - A lone 64-slice produce tensor and three scratch tensors ahead of fetch
-       tensors, 40 reuses, and 64 writebacks beside new fills.
+       tensors, 40 reuses, and 64 writebacks beside new fills. Then each of
+       the 32 tracker entries holds a busy slice in each bank in turn, with a
+       lookup parked on every slice until the held fills complete.
      - R5
    * - quiet_core
      - Each core sends one lookup and goes quiet through its own fill, silent
@@ -189,17 +248,20 @@ Runs
        reuses that move the last-use layer earlier or later, a core that ends
        its layer and asks for a tensor of the next layer, two records of
        one row released by consumes in one cycle, the wrap from 255 to 0 with
-       tensors across it, a count overflow of 200 + 100 references, and a reuse
-       of 255 that waits on overflow until its tensor is consumed to zero and
-       released.
+       tensors across it, a count overflow of 200 + 100 references, four
+       overflow holds of 250 + 10 that each core's consume in turn lets fit,
+       and a reuse of 255 that waits on overflow until its tensor is consumed
+       to zero and released.
      - R11, S2, S5, S7
    * - release
      - Consumes during the expansion of fetch and produce tensors, eight more
        at moving points of the expansion with the tracker full, a
        4,096-slice tensor that fills every way of L2, a consume and a
        descriptor during its release walk, lookups and a reuse during
-       writebacks, consumes in the same and in consecutive cycles, and reuse
-       during expansion.
+       writebacks, consumes in the same and in consecutive cycles, reuse
+       during expansion, and a last consume while the reuse's lookup waits on
+       the fill, with a slot ahead of it in the bank freed, after which the
+       released slice must miss.
      - S3
 
 Figures
@@ -218,6 +280,9 @@ Figure                      Run           Goal         Measured on the current R
 ``idle_start_ns``,          workload                   1,200 idle cycles at the end
 ``idle_end_ns``
 ==========================  ============  ===========  ===========================
+
+At 4 banks the workload prints ``fill_cycles_per_slice`` 32.0, which is one beat
+a cycle for a slice of 32 beats. The sign-off does not read that build.
 
 Model counterexamples
 ---------------------
@@ -256,34 +321,75 @@ model_release_counter       set_conflict  Release walks and writeback dones agai
 Review rows not covered
 -----------------------
 
-The runs cover the rows named in the table of runs. The following are not covered
-by the testbench:
+The runs cover the rows named in the table of runs. R5's credit invariant and
+R16 at 4 banks are covered only by ``scripts/run_bench.sh``, since the sign-off
+bench can neither read the tracker nor change ``DIR_BANKS``. The following are
+not covered by the testbench:
 
-* R5, the credit invariant. The testbench cannot see credits at the ports. It
-  sees only that the intake keeps issuing and that ``STATUS`` shows no tracker
-  entry in use when the block is idle. The invariant must be asserted inside the
-  tracker.
 * R7 and R8 with the SRAM models starting at X. The testbench runs in two-state
   Verilator. The sign-off gate-level runs start from random state and random
   SRAM contents, which covers the same ground in two states.
 * R13, R14, R15 and R17 are physical checks.
-* R16 needs ``DIR_BANKS`` = 4, and the testbench does not override parameters.
 * R3 on the netlist is left to the sign-off gate-level runs of ``quiet_core``.
+* At 4 banks only the workload runs. The other runs place their tensors for 8
+  banks.
+
+Bad cases
+---------
+
+Each check that the testbench adds has a test-only input that must make it
+fail. ``scripts/run_bench.sh --cases`` runs them and requires that the first
+``BENCH FAIL`` line is the check's own.
+
+================  ===================  =========================================================
+Run               Input                First report
+================  ===================  =========================================================
+workload          ``+crowd_sets``      ``set occupancy: tensor 6 puts 12 slices on sets that
+                                       hold two live slices, first at place 16 (bank 0 set 2)``
+credits           ``+break_credit``    ``credit invariant: 7 free + 24 in use tracker
+                                       credits``, after the free count is forced one low
+================  ===================  =========================================================
+
+The 4-bank workload was run once on a copy of the RTL whose L2 write address
+keeps only 4 beat bits at 4 banks, the failing case of R16. It failed on the
+first write of the upper half of a slice, ``L2 write 0x0108, expected beat 24
+of 8.0 at 0x0118``. The gate checks were run on hand-made copies of mutants 8
+and 14 (below), and failed in every run.
 
 Mutants that the ports cannot show
 ----------------------------------
 
-The sign-off mutant check leaves two mutants that no test at the ports can
-catch:
+The sign-off mutant check (``--only mutants -j 4``, 5 to 7 minutes) had left six
+survivors. Four of them were then caught by new cases, and two are still left:
 
-* A clock gate's test enable stuck at 1 leaves that gate open in every cycle.
-  The gated flops then see edges that they would otherwise have missed, but each
-  gate's enable already covers everything that the region loads or holds, so no
-  output changes. Only power and a gate-level check of the enable show it.
-* The second stage of the gate reset synchronizer stuck at 0 releases the gates'
-  reset term one edge early. The gated flops still see the edges of the internal
-  reset, which spans more than one, and the ready outputs stay low for the 128
-  cycles in which the lifetime rows are written free, so no output differs.
+======  ===============================================  ==========================================
+Mutant  Change                                           Now
+======  ===============================================  ==========================================
+8       ``u_gate_dir_5`` test pin stuck at 1             Survives at the ports, see below
+14      ``u_reset_sync_gate.stage[1]`` stuck at 0        Survives at the ports, see below
+25      Core 3's consume compared with the queue head    Caught by ``layers``, the overflow hold
+        with tensor bit 3 inverted                       released by core 3's consume
+29      Bank 5's completion bypass also clears way 0     Caught by ``park``, way 1 completing
+                                                         across lookups of busy way 0
+95      A release walk starts while the expansion of     Caught by ``release``, the last consume
+        its tensor still has a lookup out                while the reuse's lookup is parked
+97      Bank 1 clears tracker entry 4's busy flag in     Caught by ``credits``, every entry busy in
+        every cycle                                      every bank
+======  ===============================================  ==========================================
+
+The check then caught 28 of 30 mutants over all modules (93.3%, 26 before) and
+20 of 20 in control logic (100%, 18 before).
+
+Mutants 8 and 14 only open clock gates. With its test pin at 1, ``u_gate_dir_5``
+passes every edge. With the second synchronizer stage at 0, the gates' reset term
+stays asserted, so every regional gate stays open. The gated flops then see
+edges that they would otherwise have missed, but each enable already covers all
+that its region loads or holds, so no output changes, and only power shows the
+difference. The internal gate checks of ``scripts/run_bench.sh`` catch both: on
+copies of the RTL with each mutant put in by hand, every run failed, mutant 8 on
+``clock gate u_gate_dir_5 pulsed with its enable low`` and mutant 14 on a gate
+still open 400 cycles after the block went idle. The sign-off check builds the
+bench without those checks, so it counts both as survivors.
 
 Readings of the specification
 -----------------------------

@@ -504,6 +504,14 @@ class TscModel:
                     errors.append(f"slice {way.slice} of free tensor {way.tensor} is live")
         return errors
 
+    def crowded_places(self):
+        """Places that hold more than two slices of active or releasing tensors, the compiler's rule."""
+        counts = collections.Counter()
+        for tensor, record in enumerate(self.records):
+            if record.state != "free":
+                counts.update(place(tensor, s, self.banks, self.fault) for s in range(record.slices))
+        return sorted(where for where, count in counts.items() if count > 2)
+
     def live_slices(self, tensor):
         return sum(1 for ways in self.directory.values() for w in ways
                    if w.state != "invalid" and w.tensor == tensor)
@@ -575,6 +583,8 @@ def check_fetch_and_produce(fault):
     fills = [r for r in model.mc_requests if not r[1]]
     if len(fills) != 4:
         errors.append(f"{len(fills)} fill requests for a 4-slice fetch tensor")
+    if model.crowded_places() or model.counters["CNT_SET_FULL"]:
+        errors.append(f"sets over two live slices {model.crowded_places()} with three tensors apart")
     complete_requests(model)
     bank, set_index = place(5, 2, 8)
     model.core_request(0, core_word(LOOKUP, 5, 2, tag=7))
@@ -675,6 +685,8 @@ def check_set_full(fault):
     if model.counters["CNT_SET_FULL"] != 1 or model.waiting is None \
             or (model.waiting["tensor"], model.waiting["slice"]) != (2, 0):
         errors.append("the third slice on one set did not wait")
+    if model.crowded_places() != [place(2, 0, 8)]:
+        errors.append(f"the set occupancy check names {model.crowded_places()}, not the shared set")
     model.core_request(0, core_word(CONSUME, 0))
     complete_requests(model)
     if model.waiting is not None or model.live_slices(2) != 1:
