@@ -9,7 +9,7 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
-.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture clock-report clock-report-routed clock-report-case clock-picture
+.PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture picture-routed clock-report clock-report-routed clock-report-case clock-picture
 .PHONY: check-floorplan-pins-case check-floorplan-band check-floorplan-band-case
 .PHONY: check-route check-route-case equivalence-final
 
@@ -123,8 +123,8 @@ clock-report-case:
 	@echo "clock-report-case: failed as expected"
 
 # Picture of the clock trunk, the gates and the registers of each region
-clock-picture: cts
-	python3 scripts/clock_picture.py --def $(CTS_DEF) --png runs/clock_tree.png --width 1000
+clock-picture: eco
+	python3 scripts/clock_picture.py --def $(LAYOUT_DIR)/7_eco.def --png runs/clock_tree.png --width 1000
 
 # Picture of the placed design
 # The cells show only at a large size, so the picture is drawn at 1200 pixels and then shrunk.
@@ -132,6 +132,12 @@ picture: place
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(LAYOUT_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/layout_image.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	convert $(LAYOUT_DIR)/placed_full.png -resize 900x -colors 32 runs/placed.png
+
+# Picture of the final routed design, with the signal wires over the cells
+picture-routed: eco
+	LAYOUT_DEF=$(LAYOUT_DIR)/7_eco.def LAYOUT_IMAGE=$(LAYOUT_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/layout_image.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1
+	convert $(LAYOUT_DIR)/routed_full.png -resize 900x -colors 64 runs/routed.png
 
 # Continuous integration, in this order; make -k goes on past a failure
 ci-signoff:

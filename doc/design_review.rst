@@ -310,8 +310,9 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        gate open. Each answer write follows a bank's registered answer request
        for core k, which is a term of the core gate's enable.
      - Every bench run on RTL with the real gate models, ``+test=quiet_core``,
-       and the testbench assertion that each push and answer write into core
-       k's data finds core k's enable high (planned)
+       and the internal check ``core data write`` of ``scripts/run_bench.sh``
+       that each push and answer write into core k's data finds
+       ``core_enable[k]`` high (bad case ``+drop_core_enable``)
    * - A5
      - The new enable term starts in the directory banks at the north edge,
        about 250 um from the core gates, where every other enable starts in its
@@ -327,8 +328,9 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - Low
      - None needed. The register is read only in the cycle after an accept, and
        the fill gate is open on both edges.
-     - The testbench scoreboard of every beat in every run, and a controller
-       that drives other data while ``mc_fill_valid`` is low (planned)
+     - The testbench scoreboard of every beat in every run, with a memory
+       controller model that drives random words on ``mc_fill_data`` in every
+       cycle with ``mc_fill_valid`` low
    * - A7
      - The moved crossbar data has no reset and keeps stale words behind a
        closed gate through a ``clk`` reset.

@@ -178,6 +178,11 @@ set full and retry             Third slice on a set waits and retries       ``no
                                after the release
 =============================  ===========================================  ====================
 
+The model also names every set that holds more than two slices of active or
+releasing tensors, the compiler's rule. The fetch and produce check requires
+that no set is named, and the set full check that only the shared set is. The
+testbench's scoreboard makes the same count in every run.
+
 Counterexamples
 ---------------
 

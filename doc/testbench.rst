@@ -60,6 +60,8 @@ controller                                     ``mc_req_ready``. Returns the 16 
                                                (32 at 4 banks) in a random order after a random
                                                latency, interleaved with other entries. Beat data
                                                is a fixed function of tensor, slice and beat.
+                                               In every cycle with ``mc_fill_valid`` low,
+                                               ``mc_fill_data`` carries random words.
                                                Answers a writeback on ``mc_done`` after a random
                                                latency. After a ``clk`` reset it keeps delivering
                                                what was in flight, then answers the flush. Beats
@@ -141,7 +143,8 @@ Internal checks
 ---------------
 
 The builds of ``scripts/run_bench.sh`` add these checks to every run. They read
-the tracker's counts and the regional gates' enables and clocks inside the RTL.
+the tracker's counts, the crossbar's writes and the regional gates' enables and
+clocks inside the RTL.
 
 =================================  ============================================
 Check                              When
@@ -157,7 +160,31 @@ only while its enable is high      that the gate's latch passes in the low
 Every regional gate closes once    Within 400 cycles of each idle point of the
 the block is idle                  scoreboard, and then for 4 cycles, and over
                                    the whole idle window of ``workload``.
+A push into the crossbar request   On every falling ``clk`` edge in the
+queue of core k, and an answer     functional mode, for the edge that follows.
+written into its answer queue,     The crossbar clocks this data on
+finds ``core_enable[k]`` high      ``u_gate_core_k``. A miss reports
+                                   ``core data write``.
 =================================  ============================================
+
+Known miss
+~~~~~~~~~~
+
+``layers`` fails under ``scripts/run_bench.sh`` with the default seed since the
+memory controller drives random words between beats, which changed the run's
+random stream::
+
+   BENCH FAIL layers gate end: clock gate u_gate_life_3 still open 400 cycles after the block went idle
+
+It also fails at seeds 1 to 5 on ``u_gate_life_0`` or ``u_gate_life_3`` and
+passed at seed 6, and the build before the random words failed the same way at
+seed 2. The likely cause is the check's bound, not the design. Just before this
+idle point the run ends a layer, and the advance starts an expiry sweep over the
+512 lifetime rows, which keeps the lifetime gates open as the specification
+requires, while the scoreboard already counts the block as idle. This is not
+yet confirmed, so the run stays failing, and ``make bench`` with it.
+The sign-off bench builds without the internal checks, and ``layers`` passes
+there. No run reports a data error.
 
 Runs
 ----
@@ -341,14 +368,17 @@ Each check that the testbench adds has a test-only input that must make it
 fail. ``scripts/run_bench.sh --cases`` runs them and requires that the first
 ``BENCH FAIL`` line is the check's own.
 
-================  ===================  =========================================================
-Run               Input                First report
-================  ===================  =========================================================
-workload          ``+crowd_sets``      ``set occupancy: tensor 6 puts 12 slices on sets that
-                                       hold two live slices, first at place 16 (bank 0 set 2)``
-credits           ``+break_credit``    ``credit invariant: 7 free + 24 in use tracker
-                                       credits``, after the free count is forced one low
-================  ===================  =========================================================
+================  =====================  =========================================================
+Run               Input                  First report
+================  =====================  =========================================================
+workload          ``+crowd_sets``        ``set occupancy: tensor 6 puts 12 slices on sets that
+                                         hold two live slices, first at place 16 (bank 0 set 2)``
+credits           ``+break_credit``      ``credit invariant: 6 free + 25 in use tracker
+                                         credits``, after the free count is forced one low
+workload          ``+drop_core_enable``  ``core data write: crossbar request push of core 1
+                                         with u_gate_core_1's enable low``, after
+                                         ``core_enable[1]`` is forced low over one push
+================  =====================  =========================================================
 
 The 4-bank workload was run once on a copy of the RTL whose L2 write address
 keeps only 4 beat bits at 4 banks, the failing case of R16. It failed on the

@@ -11,6 +11,7 @@ runs=(workload lookup_rate latency reset_clk reset_hclk regs set_conflict park c
 cases=(
   "workload|+crowd_sets|BENCH FAIL set occupancy"
   "credits|+break_credit|BENCH FAIL credit invariant"
+  "workload|+drop_core_enable|BENCH FAIL core data write"
 )
 
 check_cases=0
