@@ -144,7 +144,7 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 
 # The route stage and its check join once the clock tree stage is in the flow, which they start from
-ci: ci-signoff synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route equivalence-final)
+ci: ci-signoff bench synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route equivalence-final)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its

@@ -25,7 +25,7 @@ Running the testbench
 ---------------------
 
 ``scripts/run_bench.sh`` builds the testbench in Verilator (``--binary
---timing``, 4 jobs) under ``/var/cache/kasese_build/bench`` and runs each run
+--timing``, 4 jobs) under ``build/bench`` (or ``$BENCH_BUILD``) and runs each run
 from the project's root with ``+period_ns=0.833`` added last, as the sign-off
 bench check does. It prints one line per run with its verdict, wall time and
 figures, and exits non-zero when any run fails. With ``--cases`` it then runs
@@ -157,9 +157,11 @@ A regional gate's clock pulses     In every functional cycle, against the enable
 only while its enable is high      that the gate's latch passes in the low
                                    phase. A low phase that a falling ``rst_n``
                                    reaches is not judged.
-Every regional gate closes once    Within 400 cycles of each idle point of the
-the block is idle                  scoreboard, and then for 4 cycles, and over
-                                   the whole idle window of ``workload``.
+Every regional gate closes once    Within 400 cycles of the end of the expiry
+the block is idle                  sweep that each idle point of the scoreboard
+                                   may find running (at most 512 cycles), then
+                                   for 4 cycles, and over the whole idle window
+                                   of ``workload``.
 A push into the crossbar request   On every falling ``clk`` edge in the
 queue of core k, and an answer     functional mode, for the edge that follows.
 written into its answer queue,     The crossbar clocks this data on
@@ -167,24 +169,40 @@ finds ``core_enable[k]`` high      ``u_gate_core_k``. A miss reports
                                    ``core data write``.
 =================================  ============================================
 
-Known miss
-~~~~~~~~~~
+The idle gate check and the expiry sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``layers`` fails under ``scripts/run_bench.sh`` with the default seed since the
-memory controller drives random words between beats, which changed the run's
-random stream::
+The idle gate check first failed ``layers`` at the default seed, and at seeds 1
+to 5 on ``u_gate_life_0`` or ``u_gate_life_3``::
 
    BENCH FAIL layers gate end: clock gate u_gate_life_3 still open 400 cycles after the block went idle
 
-It also fails at seeds 1 to 5 on ``u_gate_life_0`` or ``u_gate_life_3`` and
-passed at seed 6, and the build before the random words failed the same way at
-seed 2. The likely cause is the check's bound, not the design. Just before this
-idle point the run ends a layer, and the advance starts an expiry sweep over the
-512 lifetime rows, which keeps the lifetime gates open as the specification
-requires, while the scoreboard already counts the block as idle. This is not
-yet confirmed, so the run stays failing, and ``make bench`` with it.
-The sign-off bench builds without the internal checks, and ``layers`` passes
-there. No run reports a data error.
+The design was right and the check's premise was wrong. Core 1's layer end just
+before this idle point advances the layer, and the advance starts the expiry
+sweep over the 512 lifetime rows. A trace of the intake's sweep state at the
+default seed gave the following, in ``clk`` cycles from the idle point:
+
+=====================================  ======
+Event                                  Cycle
+=====================================  ======
+Sweep starts (layer 14)                -114
+Idle point, sweep at step 114          0
+Sweep ends, 512 steps and no stall     398
+Check gives up, only bank 3 open       401
+=====================================  ======
+
+The release queue stayed empty, and every lifetime enable term that was high
+came from a sweep step. The last step is for bank 3, and its L1, L2 and outcome
+stages held ``u_gate_life_3`` open past the bound.
+
+The check now waits for the end of the sweep (``u_intake.sweep_running`` low)
+and counts its 400 cycles from there. With the release queue empty the sweep
+takes a step every cycle, so a sweep that still runs 512 cycles after the idle
+point fails the run with ``expiry sweep still running``. ``layers`` passes at
+seeds 1 to 6. The test-only plusarg ``+stick_gate_reset`` forces the gates'
+reset term high, the effect of mutant 14, and ``layers`` with it still fails,
+first on ``layers window: clock gate u_gate_dir_0 still open 400 cycles after
+the block went idle and the sweep ended``.
 
 Runs
 ----
@@ -378,6 +396,9 @@ credits           ``+break_credit``      ``credit invariant: 6 free + 25 in use 
 workload          ``+drop_core_enable``  ``core data write: crossbar request push of core 1
                                          with u_gate_core_1's enable low``, after
                                          ``core_enable[1]`` is forced low over one push
+layers            ``+stick_gate_reset``  ``layers window: clock gate u_gate_dir_0 still open 400
+                                         cycles after the block went idle and the sweep ended``,
+                                         with the gates' reset term forced high
 ================  =====================  =========================================================
 
 The 4-bank workload was run once on a copy of the RTL whose L2 write address

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-/var/cache/kasese_build/bench}
+build=${BENCH_BUILD:-$root/build/bench}
 banks=${BENCH_BANKS:-8}
 runs=(workload lookup_rate latency reset_clk reset_hclk regs set_conflict park credits quiet_core layers release)
 
@@ -12,6 +12,7 @@ cases=(
   "workload|+crowd_sets|BENCH FAIL set occupancy"
   "credits|+break_credit|BENCH FAIL credit invariant"
   "workload|+drop_core_enable|BENCH FAIL core data write"
+  "layers|+stick_gate_reset|BENCH FAIL layers window: clock gate"
 )
 
 check_cases=0
