@@ -166,13 +166,12 @@ repair and the clock tree. The bad case
 Results
 -------
 
-The figures below come from one ``make -k own-checks`` on the routed ECO stage
-``7_eco``, with 97,844 instances besides taps and fill (setup WNS +2.5 ps and
-hold WNS +2.3 ps after the ECO), and its extracted parasitics. The power figures
-are estimates, because the SRAM pin loads come from the SRAMs' typical-only
-Liberty views. The four-state figures come from a later run of
-``make four-state four-state-case`` on the RTL, after the check began to read
-the registers.
+The figures below come from the own checks of ``make signoff`` in run
+signoff-03 (``runs/signoff_03.rst``), on the routed ECO stage ``7_eco`` of
+commit ``6d5cbf9`` with 97,457 placed cells besides taps and fill (setup slack
++9.5 ps and hold slack +2.8 ps at sign-off) and its extracted parasitics. The
+power figures are estimates, because the SRAM pin loads come from the SRAMs'
+typical-only Liberty views.
 
 ==============  =================================================  ===========  =======
 Check           Figure                                             Bound        Verdict
@@ -182,34 +181,44 @@ scan-shift      32 chains, 20,841 flops, 85 to 670 a chain, each   exact        
                 every flop in listed order
 four-state      1,800 ``clk`` and 449 ``hclk`` samples and 36       none         pass
                 register reads, no X or Z, every read OKAY
-idle-power      load 43.44 mW, idle 6.93 mW, idle 16.0% of load    15%          fail
+idle-power      load 44.33 mW, idle 6.34 mW, idle 14.3% of load    15%          pass
                 (estimate)
-vt-share        0 of 97,828 standard cells SLVT (0.0%), 7.4% LVT   35%          pass
-utilization     62.42% at the floorplan, 70.64% after the ECO      61 to 63%,   pass
+vt-share        0 SLVT standard cells (0.0%)                       35%          pass
+utilization     62.28% at the floorplan, 70.53% after the ECO      61 to 63%,   pass
                                                                    72%
 ==============  =================================================  ===========  =======
 
 The power windows come from the workload run on the routed netlist, which passes
-there. The load window runs from 293.3 to 2,001.3 ns (2,050 cycles) and the idle
-window from 6,403.1 to 7,403.9 ns (1,201 cycles). Every one of the 432,782 pins
-takes its activity from the dump.
+there. The load window runs from 290.7 to 1,998.8 ns (2,050 cycles) and the idle
+window covers 1,201 cycles at the end of the run. Every one of the 429,998 pins
+takes its activity from the dump. By group, in mW:
 
-==================  =========  =========
-Standard cells      Load (mW)  Idle (mW)
-==================  =========  =========
-Sequential          26.34      4.53
-Combinational       4.05       0.02
-Clock               13.05      2.38
-Total               43.44      6.93
-SRAMs, left out     47.08      2.06
-==================  =========  =========
+===============================  ==========  ==========
+Group                            Load        Idle
+===============================  ==========  ==========
+Clock leaf buffers and pads      13.096      1.886
+Intake flops                     1.585       1.597
+Other logic                      4.169       0.687
+Crossbar flops                   1.605       0.651
+CSR flops                        0.479       0.478
+Core port flops                  6.985       0.425
+Tracker flops                    2.948       0.196
+Clock trunk                      0.143       0.143
+AHB bridge flops                 0.136       0.136
+Fill flops                       3.580       0.100
+Reset synchronizers              0.028       0.028
+Regional gates                   0.037       0.008
+Directory bank flops             9.533       0.003
+Lifetime bank flops              0.007       0.000
+SRAMs, left out                  47.871      2.062
+===============================  ==========  ==========
 
-The idle power misses the bound by 0.41 mW. In the idle window 2,961 flops are
-still clocked, because they hang on the ungated part of the ``clk`` tree, and
-they draw 4.49 mW. Most of them are in ``u_dir_xbar`` (1,085), ``u_intake``
-(1,054), ``u_csr`` (316) and ``u_tracker`` (128). The clock tree with its trunk
-and the scan mux draws 2.38 mW. An earlier placement, before any clock tree,
-read 15.4% (5.44 mW against 35.21 mW).
+In the idle window the 2,305 ungated flops and the leaf trees that clock them
+draw most of the power. Other logic and the fill flops draw 0.79 mW there
+because the testbench's memory controller drives random words on
+``mc_fill_data`` whenever it offers no beat, which toggles the 256 input
+buffers and the data flops' inputs. A controller that holds its data between
+beats gave 12.8% on the same layout (``runs/closure_02.rst``).
 
 Each bad case failed for its own reason in the same run:
 
@@ -222,7 +231,7 @@ four-state-case     ``core0_rsp_valid`` to ``core3_rsp_valid`` are X from 17.6 n
                     in 1,776 of 1,800 samples. ``IRQ_ENABLE`` reads 0x000000X0
                     (bit 6) after each reset. ``CNT_EXPIRY`` answers ERROR after
                     each reset.
-idle-power-case     Idle 43.39 mW, 99.9% of load
+idle-power-case     Idle 99.2% of load
 vt-share-case       SLVT share 60.0%
 utilization-case    Utilization 90.00%
 ==================  =================================================================

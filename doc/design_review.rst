@@ -199,8 +199,9 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - Medium
      - None needed. The reported drop is pessimistic, and the documents mark
        SRAM power and drop as estimates.
-     - The sign-off power and IR checks, with the figure per SRAM in the IR run
-       record (planned)
+     - The sign-off power and IR checks, with each SRAM's Liberty power, the
+       stated figure and their sum in ``runs/pdn_02.rst`` (67.8 mW for the 16
+       SRAMs, 31.0 mW of it in the fill buffer)
    * - S1
      - A lookup held in D2 by an answer stall lost its forwarded row when the
        write buffer drained, and a live tag was overwritten.

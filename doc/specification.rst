@@ -797,8 +797,9 @@ Routing and power
 
 M1 to M7 carry signals and M8 and M9 carry the power mesh. The mesh reaches the
 M1 and M2 rails and the SRAMs' M4 power pins through stacked vias. The M9 straps
-are at most about 40 um apart, which keeps the static drop within the limit
-below.
+of each net are 2.0 um wide and 10.8 um apart, which keeps the static drop fed
+at the block's own M9 pins below 2.7% on each rail (``runs/pdn_02.rst``). Wider
+spacing let the fill buffer's SRAM current run too far along M8.
 
 Port budgets
 ------------

@@ -109,6 +109,11 @@ Lifetime bank flops              0.007       0.000
 ===============================  ==========  ==========
 
 The fill data flops now take the data pins whenever the fill gate is open. The
-testbench's memory controller holds its data between beats, so the workload's
-figure does not show what a controller that drives other data on idle cycles
-would cost while a fill is outstanding.
+testbench's memory controller held its data between beats in this run. It was
+changed later to drive random words whenever it offers no beat, to show that no
+unaccepted data is passed on (design review row A6). In :doc:`signoff_03` the
+same layout then reads 6.34 mW idle against 44.33 mW at load, 14.3%: the 256
+data pins and their input buffers toggle through the idle window (other logic
+0.69 mW instead of 0.02 mW, fill flops 0.10 mW instead of 0.02 mW). That is the
+cost of a controller that drives noise on an idle bus, and it still meets the
+15% bound.

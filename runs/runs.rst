@@ -42,4 +42,5 @@ pdn-01                  ECO          +2.5       0            +2.3        0      
 signoff-02              sign-off     +4.2       0            +2.4        0         0      22,886       :doc:`signoff_02`
 closure-02              ECO          +7.7       0            +3.8        0         0      22,989       :doc:`closure_02`
 pdn-02                  ECO          +7.7       0            +3.8        0         0      22,989       :doc:`pdn_02`
+signoff-03              sign-off     +9.5       0            +2.8        0         0      22,852       :doc:`signoff_03`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================

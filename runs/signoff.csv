@@ -2,20 +2,20 @@ name,figure,value
 kasese_tsc,bench_bank_lookups_per_cycle,1
 kasese_tsc,bench_fill_cycles_per_slice,16
 kasese_tsc,bench_fill_latency_cycles,4
-kasese_tsc,bench_idle_end_ns,7470.65
-kasese_tsc,bench_idle_start_ns,6469.85
-kasese_tsc,bench_load_end_ns,2001.28
-kasese_tsc,bench_load_start_ns,293.251
-kasese_tsc,cell_area_um2,15208.2
+kasese_tsc,bench_idle_end_ns,7430.62
+kasese_tsc,bench_idle_start_ns,6429.82
+kasese_tsc,bench_load_end_ns,1998.78
+kasese_tsc,bench_load_start_ns,290.749
+kasese_tsc,cell_area_um2,15174
 kasese_tsc,core_area_um2,32592
 kasese_tsc,die_area_um2,34266
 kasese_tsc,excepted_endpoints,274
 kasese_tsc,exceptions,14
-kasese_tsc,hold_slack_ns,0.002439
+kasese_tsc,hold_slack_ns,0.002837
 kasese_tsc,max_delays_ns,0.833
 kasese_tsc,period_ns,0.833
-kasese_tsc,power_mw,109.974
-kasese_tsc,setup_slack_ns,0.004233
-kasese_tsc,synth_cells,85641
+kasese_tsc,power_mw,111.584
+kasese_tsc,setup_slack_ns,0.00953
+kasese_tsc,synth_cells,84894
 kasese_tsc,timed_endpoints,89552
-kasese_tsc,wire_length_um,660568
+kasese_tsc,wire_length_um,670343
