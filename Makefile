@@ -55,12 +55,12 @@ check-floorplan-case:
 	  { cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check-floorplan-case: failed for other reasons"; exit 1; }
 	@echo "check-floorplan-case: failed as expected"
 
-# The placed layout with a pin list out of the page's order and three pins moved
-PINS_CASE_REASONS = pin list differs|off their edge|out of the order of|L2 write spans|outside the core
+# The placed layout with a pin list out of the page's order and four pins moved
+PINS_CASE_REASONS = pin list differs|off their edge|out of the order of|L2 write spans|outside the core|reach past the die
 
 check-floorplan-pins-case: place
 	$(call expect_failure,check-floorplan-pins-case,python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) \
-	  --placed $(PLACED_DEF) --script tests/cases/bad_pin_order.tcl --pin-edits tests/cases/bad_pins.txt,$(PINS_CASE_REASONS),5)
+	  --placed $(PLACED_DEF) --script tests/cases/bad_pin_order.tcl --pin-edits tests/cases/bad_pins.txt,$(PINS_CASE_REASONS),6)
 
 # Global route overflow within 20 um of the south edge, and the bad cases that must fail
 check-floorplan-band: route check-floorplan-band-case

@@ -202,13 +202,15 @@ if {[lindex $west 0 0] < $core_lx || [lindex $east end 0] > $core_ux} {
 }
 
 # Place the south pins and the clock
+# The pins are pushed inside the die, since a pin centred on the edge reaches 35 to 42 nm past the
+# outline in the abstract and the GDS.
 set clock_x [snap_to_track [expr {([lindex $west end 0] + [lindex $east 0 0]) / 2}] [track_positions M7 x]]
 foreach name [lreplace $ports(bottom) $clock_index $clock_index] position [concat $west $east] {
   lassign $position x layer
-  place_pin -pin_name $name -layer $layer -location [list $x 0]
+  place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
   set pin_x($name) $x
 }
-place_pin -pin_name clk -layer M7 -location [list $clock_x 0]
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0] -force_to_die_boundary
 puts [format "floorplan: %d south pins from %.2f to %.2f um at %s pins a micron, clk at %.2f um, %.2f um west of the middle" \
   [llength $ports(bottom)] [lindex $west 0 0] [lindex $east end 0] $south_pins_per_um $clock_x [expr {$die_width / 2 - $clock_x}]]
 
@@ -348,7 +350,7 @@ set index 0
 foreach name $ports(left) {
   set layer [lindex $west_layers [expr {$index % [llength $west_layers]}]]
   set y [snap_to_track [expr {$west_start + ($index + 0.5) / $per_um}] [track_positions $layer y]]
-  place_pin -pin_name $name -layer $layer -location [list 0 $y]
+  place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
   incr index
 }
 puts [format "floorplan: %d west pins from %.2f to %.2f um" $west_count $west_start [expr {$west_start + $west_length}]]

@@ -140,10 +140,13 @@ def read_def(path):
             if "+ SPECIAL" in rest or "USE POWER" in rest or "USE GROUND" in rest:
                 continue
             layer = re.search(r"\+\s+LAYER\s+(\S+)", rest)
-            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
+            shape = re.search(r"\+\s+LAYER\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
             design["pins"][name.replace("\\", "")] = {
                 "layer": layer.group(1) if layer else None,
-                "location": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None}
+                "location": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+                "orientation": place.group(4) if place else None,
+                "shape": tuple(int(value) / scale for value in shape.groups()) if shape else None}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if section:
         for entry in section.group(1).split(";"):
@@ -381,6 +384,9 @@ def read_pin_edits(path, design):
                 first["location"], second["location"] = second["location"], first["location"]
             elif words[0] == "move" and len(words) == 4 and words[1] in pins:
                 pins[words[1]]["location"] = (float(words[2]), float(words[3]))
+            elif words[0] == "shift" and len(words) == 4 and words[1] in pins and pins[words[1]]["location"]:
+                x, y = pins[words[1]]["location"]
+                pins[words[1]]["location"] = (x + float(words[2]), y + float(words[3]))
             else:
                 sys.exit("check_floorplan: cannot apply %s" % line.strip())
             print("check_floorplan: %s" % " ".join(words))
@@ -411,6 +417,24 @@ def check_pins(design, listed, doc, doc_path):
             fail("pin %s is not placed" % name)
         elif pin["layer"] and re.fullmatch(r"M\d+", pin["layer"]) and int(pin["layer"][1:]) > TOP_SIGNAL_LAYER:
             fail("pin %s is on %s, above M%d" % (name, pin["layer"], TOP_SIGNAL_LAYER))
+
+    # Keep every pin shape inside the die
+    outside = []
+    for name, pin in sorted(pins.items()):
+        if pin["location"] is None:
+            continue
+        if pin["shape"] is None or pin["orientation"] not in ("N", "S"):
+            fail("pin %s has no shape or an orientation (%s) that the check does not read" % (name, pin["orientation"]))
+            continue
+        x, y = pin["location"]
+        left, bottom, right, top = pin["shape"]
+        if pin["orientation"] == "S":
+            left, bottom, right, top = -right, -top, -left, -bottom
+        box = (x + left, y + bottom, x + right, y + top)
+        if box[0] < die[0] - 1e-6 or box[1] < die[1] - 1e-6 or box[2] > die[2] + 1e-6 or box[3] > die[3] + 1e-6:
+            outside.append("%s (%.3f %.3f %.3f %.3f)" % ((name,) + box))
+    if outside:
+        fail("%d pin shapes reach past the die, such as %s" % (len(outside), outside[0]))
 
     # Walk each edge in the page's order
     covered = set()

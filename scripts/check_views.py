@@ -29,6 +29,23 @@ def outline(args):
         else:
             print(f"check_views: LEF outline {size[0]:.3f} x {size[1]:.3f} um")
 
+    # Pin shapes inside the outline
+    pins = re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", lef, re.M | re.S)
+    if not pins:
+        fail(f"{args.lef} has no pins")
+    rects = 0
+    outside = []
+    for name, body in pins:
+        for numbers in re.findall(r"^\s*RECT\s+(.*?);", body, re.M):
+            left, bottom, right, top = (float(value) for value in numbers.split())
+            rects += 1
+            if left < 0 or bottom < 0 or right > width + 0.0005 or top > height + 0.0005:
+                outside.append(f"{name} ({left:.3f} {bottom:.3f} {right:.3f} {top:.3f})")
+    if outside:
+        fail(f"LEF pin shapes past the outline: {len(outside)} of {rects}, such as {outside[0]}")
+    elif pins:
+        print(f"check_views: {rects} LEF pin shapes of {len(pins)} pins inside the outline")
+
     # DEF
     text = open(args.def_file).read(200000)
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -164,7 +181,7 @@ command.add_argument("--def", dest="def_file", required=True)
 command.add_argument("--gds", required=True)
 command.add_argument("--lyt", required=True, help="KLayout technology with the die area layer")
 command.add_argument("--top", required=True)
-command.add_argument("--reach", type=float, default=0.05, help="um that shapes may reach past the die")
+command.add_argument("--reach", type=float, default=0.0, help="um that shapes may reach past the die")
 command = commands.add_parser("models")
 for name in ("flat-slow", "model-slow", "flat-fast", "model-fast", "slow-lib", "fast-lib"):
     command.add_argument(f"--{name}", required=True)
