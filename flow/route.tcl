@@ -202,6 +202,9 @@ set extracted [expr {![catch {extract_parasitics -ext_model_file $platform/rcx_p
 if {$extracted} {
   write_spef $results/6_route.spef
   read_spef $results/6_route.spef
+
+  # Read the constraints again, since the port budgets' reference pins follow the wires
+  read_sdc $::env(FLOW_SDC)
   tee -file $report -quiet {report_worst_slack -max}
   tee -file $report -append -quiet {report_tns -max}
   tee -file $report -append -quiet {report_worst_slack -min}
