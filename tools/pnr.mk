@@ -172,15 +172,20 @@ views-check: $(VIEW_FILES)
 	  --flat-fast $(VIEW_WORK)/check_flat_fast.txt --model-fast $(VIEW_WORK)/check_model_fast.txt \
 	  --slow-lib $(VIEWS_DIR)/kasese_tsc_ss.lib --fast-lib $(VIEWS_DIR)/kasese_tsc_ff.lib
 
-# Bad cases: a LEF 54 nm too wide, the two models swapped, and a constraint on a port that
-# does not exist must each fail for their own reason
+# Bad cases: a LEF 54 nm too wide, a LEF pin 100 nm past the outline, the two models swapped, and a
+# constraint on a port that does not exist must each fail for their own reason
 views-check-case: views-check
-	@echo "views-check-case: a widened LEF, swapped models and an unmatched port must fail"
+	@echo "views-check-case: a widened LEF, a pin past the outline, swapped models and an unmatched port must fail"
 	@sed 's/^\(\s*SIZE\) [0-9.]*/\1 260.118/' $(VIEWS_DIR)/kasese_tsc.lef > $(VIEW_WORK)/case_wide.lef
 	@if $(VIEW_CHECK_SCRIPT) outline --die "$(VIEW_DIE)" --lef $(VIEW_WORK)/case_wide.lef --def $(VIEWS_DIR)/kasese_tsc.def \
 	    --gds $(VIEWS_DIR)/kasese_tsc.gds --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --top kasese_tsc \
 	    > $(VIEW_WORK)/case_wide.txt 2>&1; then cat $(VIEW_WORK)/case_wide.txt; echo "views-check-case: the wide LEF passed"; exit 1; fi
 	@grep 'FAIL LEF outline 260.118' $(VIEW_WORK)/case_wide.txt
+	@sed '0,/^\(\s*RECT\s\+\)[-0-9.]\+/s//\1-0.100/' $(VIEWS_DIR)/kasese_tsc.lef > $(VIEW_WORK)/case_pin.lef
+	@if $(VIEW_CHECK_SCRIPT) outline --die "$(VIEW_DIE)" --lef $(VIEW_WORK)/case_pin.lef --def $(VIEWS_DIR)/kasese_tsc.def \
+	    --gds $(VIEWS_DIR)/kasese_tsc.gds --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --top kasese_tsc \
+	    > $(VIEW_WORK)/case_pin.txt 2>&1; then cat $(VIEW_WORK)/case_pin.txt; echo "views-check-case: the pin past the outline passed"; exit 1; fi
+	@grep 'FAIL LEF pin shapes past the outline: 1 of' $(VIEW_WORK)/case_pin.txt
 	@if $(VIEW_CHECK_SCRIPT) models --flat-slow $(VIEW_WORK)/check_flat_slow.txt --model-slow $(VIEW_WORK)/check_model_fast.txt \
 	    --flat-fast $(VIEW_WORK)/check_flat_fast.txt --model-fast $(VIEW_WORK)/check_model_slow.txt \
 	    --slow-lib $(VIEWS_DIR)/kasese_tsc_ff.lib --fast-lib $(VIEWS_DIR)/kasese_tsc_ss.lib \
