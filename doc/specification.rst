@@ -40,6 +40,7 @@ Netlist                             Cells       Record
 8 banks                             85,295      ``runs/synthesis.rst``
 4 banks, same RTL                   63,252      ``runs/synthesis.rst``
 8 banks, first sign-off run         85,030      ``runs/signoff_01.rst``
+8 banks, release 1.0 (signoff-03)   84,894      ``runs/signoff_03.rst``
 ==================================  ==========  ==========================
 
 At 4 banks the lookup rate halves and about a quarter of the cells go, not the
@@ -501,10 +502,10 @@ Fill buffer read to far L2 write pins    750           about 640        about 11
 
 The D2 figure dates from before the busy search moved to D1, so D2 now has less
 logic than estimated. Because the SRAM and the D2 registers share a regional
-gate, their real OCV is below the 28 ps charged. In the first sign-off run the
-worst functional setup slack was -1.7 ps at SS, on 2 endpoints with the worst
-at the fill input data register (``runs/signoff_01.rst``). Its timing through
-the SRAMs rests on their typical views.
+gate, their real OCV is below the 28 ps charged. In signoff-03 the worst
+functional setup slack was +9.5 ps at SS, from ``desc_valid`` to
+``u_intake.desc_ready`` (``runs/signoff_03.rst``). Its timing through the SRAMs
+rests on their typical views and is an estimate.
 
 A regional gate sees the clock about 180 ps before the flops of its region (the
 gate and the leaf tree, derated). An enable path launched from a region's flop
@@ -627,16 +628,15 @@ gate clock pins early. The SRAM clock pins hang on the leaf tree of their
 region. ``scan_clk`` enters on the west edge and is buffered on its way to the
 mux. The trials that led to this structure are in ``runs/cts_01.rst``.
 
-In the clock tree of closure-02, 18,469 of the 20,774 ``clk`` registers
-(88.9%) are behind a regional gate, against the 85% required
-(``runs/closure_02.rst``). The estimate before the RTL was about 92%. The 2,305
-ungated registers (11.1%) are the intake, the crossbar's queue counts and
-pointers and the intake's own queued requests and answers, the CSRs, the
-request queues of the core ports, the tracker's free vector, credit registers
-and counts, and its start and done input registers, the fill path's input
-valid, entry, beat and ready registers, and the ``clk`` side of the AHB
-bridge. ``make clock-report`` fails when the share falls below 85%. The
-``hclk`` domain has no regional gate.
+In signoff-03, 18,469 of the 20,774 ``clk`` registers (88.9%) are behind a
+regional gate, against the 85% required (``runs/signoff_03.rst``). The estimate
+before the RTL was about 92%. The 2,305 ungated registers (11.1%) are the
+intake, the crossbar's queue counts and pointers and the intake's own queued
+requests and answers, the CSRs, the request queues of the core ports, the
+tracker's free vector, credit registers and counts, and its start and done input
+registers, the fill path's input valid, entry, beat and ready registers, and the
+``clk`` side of the AHB bridge. ``make clock-report`` fails when the share falls
+below 85%. The ``hclk`` domain has no regional gate.
 
 Regional gates
 ~~~~~~~~~~~~~~
@@ -689,7 +689,7 @@ section An Example of Allocating Timing and Skew.
 ================================================  ===========  ==========
 Term (SS, nominal)                                Insertion    Skew
 ================================================  ===========  ==========
-Scan clock mux (AO22 or NAND pair, LVT)           30 ps        common
+Scan clock mux (AO22, LVT)                        30 ps        common
 Root buffer                                       25 ps        common
 Trunk to tap, LVT buffers on M6 and M7            100 ps       8 ps
 Regional gate (one cell type, like loads)         40 ps        5 ps
@@ -716,24 +716,25 @@ Each gate taps the trunk at 30 + 25 + 100 = 155 ps nominal, or 163 ps with the
 5% late derate, within the 170 ps limit.
 
 ``make clock-report`` gives the arrival at each ``u_gate_*`` clock pin and the
-skew by region. On the routed tree of cts-02, with extracted wires, it gave
-these figures in ps (``runs/cts_02.rst``):
+skew by region on the clock tree stage, and ``make clock-report-routed`` gives
+the same on the routed layout with its extracted wires. On the routed layout of
+signoff-03 it gave these figures in ps (``runs/signoff_03.rst``):
 
 ==============================  ======  ==========  ==========
 Figure                          Limit   Slow        Fast
 ==============================  ======  ==========  ==========
-Latest register or SRAM         380     350.2       219.6
-Latest gate clock pin           170     162.3       104.7
-Setup skew across regions       60      51.7        38.4
-Hold skew across regions        60      48.6        38.5
-Worst skew within a region      60      46.7        26.6
+Latest register or SRAM         380     342.7       217.3
+Latest gate clock pin           170     157.2       102.4
+Setup skew across regions       60      48.7        39.7
+Hold skew across regions        60      49.1        42.3
+Worst skew within a region      60      41.2        29.3
 ==============================  ======  ==========  ==========
 
-Hold skew is given as a magnitude. The worst pairs across regions run between
-the ungated crossbar and the directory banks. The widest region is the ungated
-one, whose three clusters share a common point about 200 ps above their
-registers. The largest clock pin slew at the typical corner was 30.8 ps, against
-a limit of 60 ps.
+Hold skew is given as a magnitude. At the slow corner the worst pairs across
+regions run between the ungated intake and the lifetime banks. The widest region
+is the ungated one, whose three clusters share a common point about 200 ps above
+their registers. The largest clock pin slew at the typical corner was 32.5 ps,
+against a limit of 60 ps.
 
 Floorplan
 ---------
@@ -754,9 +755,11 @@ Total                    16                       7,678
 =======================  =====  ================  ==========
 
 Synthesis gave 12,449 um2 of standard cells at 8 banks (``runs/synthesis.rst``).
-At 62% the core needs (12,449 + 7,678) / 0.62 = 32,460 um2. In the first
-sign-off run the core was 255.4 x 127.4 um, and after placement, the clock tree
-and hold repair the cells filled 70.2% of it (``runs/signoff_01.rst``).
+At 62% the core needs (12,449 + 7,678) / 0.62 = 32,460 um2. The outline was
+fixed at the RTL freeze as a core of 255.744 x 127.44 um, 2.16 um inside a die
+of 260.064 x 131.76 um (34,266 um2). In signoff-03, after placement, the clock
+tree and hold repair, the cells, taps and SRAMs filled 70.53% of the core
+(``runs/signoff_03.rst``).
 
 Macros
 ~~~~~~
@@ -769,8 +772,9 @@ The SRAMs are placed by the data flow:
   the eight directory gates along this row.
 * The crossbar, tracker and intake fill the middle band, between the banks and
   the ports.
-* The four fill-buffer SRAMs sit near the south edge, between the
-  memory-controller pins and the core pins.
+* The four fill-buffer SRAMs sit near the south edge at the west end of the
+  core, over the memory-controller and core 0 pins, with a 10.8 um band below
+  them for the port registers.
 * The four lifetime SRAMs sit south of the centre, near cores 2 and 3 and the
   descriptor pins, from which their operations come.
 
@@ -784,9 +788,9 @@ gap between core 1 and core 2, near the middle of the edge. AHB-Lite, ``hclk``,
 pin counts are given in :doc:`pin_order`.
 
 The south edge carries about 2,090 pins. At 8 pins per micron they would need
-264 um on a 250 um edge. They are therefore placed at about 6 per micron on M5
-(48 nm pitch) and 3 per micron on M7 (64 nm pitch). At 9 pins per micron they
-take about 232 um, or 238 um with the ``clk`` gap.
+about 262 um, more than the core's width of 255.7 um. They are therefore placed
+at about 6 per micron on M5 (48 nm pitch) and 3 per micron on M7 (64 nm pitch).
+At 9 pins per micron they take about 232 um, or 238 um with the ``clk`` gap.
 
 The fill fanout and the crossbar crowd the south band while the banks pull the
 trunk north. Each port is registered within about 20 um of its pins, and every
@@ -795,11 +799,13 @@ data output comes straight from a register.
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
-M1 to M7 carry signals and M8 and M9 carry the power mesh. The mesh reaches the
-M1 and M2 rails and the SRAMs' M4 power pins through stacked vias. The M9 straps
-of each net are 2.0 um wide and 10.8 um apart, which keeps the static drop fed
-at the block's own M9 pins below 2.7% on each rail (``runs/pdn_02.rst``). Wider
-spacing let the fill buffer's SRAM current run too far along M8.
+M2 to M7 carry signals, M1 is left to the cells' pins, and M8 and M9 carry only
+power. The mesh steps down to the M1 and M2 rails on straps of M7, M6 and M5,
+and reaches the SRAMs' M4 power pins through M7 and M5 straps over each SRAM
+(``runs/pdn_01.rst``). The M9 straps of each net are 2.0 um wide and 10.8 um
+apart, which keeps the static drop fed at the block's own M9 pins below 2.7% on
+each rail (``runs/pdn_02.rst``). Wider spacing let the fill buffer's SRAM
+current run too far along M8.
 
 Port budgets
 ------------
@@ -897,8 +903,8 @@ request in flight without an answer.
 The self-checking testbench is written from this page and :doc:`interface`. Its
 runs are listed in :doc:`design_review` against the cases that they cover.
 ``+test=latency`` measures the fill latency and ``+test=workload`` the sustained
-fill rate (``FIGURE fill_cycles_per_slice``). The first sign-off run measured 4
-cycles and 16.0 cycles a slice (``runs/signoff_01.rst``).
+fill rate (``FIGURE fill_cycles_per_slice``). The release run signoff-03
+measured 4 cycles and 16.0 cycles a slice (``runs/signoff_03.rst``).
 
 References
 ----------

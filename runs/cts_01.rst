@@ -90,5 +90,5 @@ most of them on scan shift paths, which the stage times by leaving
 Not checked
 -----------
 
-No route and no sign-off run on this netlist; the RTL changed before the tree
-was final, and :doc:`cts_02` has the routed figures.
+No route and no sign-off run was made on this netlist, because the RTL changed
+before the tree was final. :doc:`cts_02` has the routed figures.

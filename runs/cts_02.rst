@@ -12,7 +12,7 @@ pads, then repair of setup and hold at both corners.
 .. image:: clock_tree.png
 
 The picture shows the trunk in black, each gate as a square in the colour of
-its registers (every third one drawn), and the SRAMs in grey; the ungated
+its registers (every third one drawn), and the SRAMs in grey. The ungated
 registers are left out. The stage added 14 trunk, branch and scan clock
 buffers, 60 pads and 892 leaf buffers, hclk's included, and ``scan_en`` kept
 its buffer tree from placement (1,154 buffers, 19 levels, fanout 46 at most).
@@ -67,7 +67,7 @@ The tree costs setup mostly where the ungated crossbar and intake launch
 into later regions. Repair inserted 3,689 hold buffers for 1,500 ends, nearly
 all of them scan inputs (1,490 scan inputs are now driven by a buffer),
 resized 11,756 cells (6,528 of them to another threshold voltage) and rebuilt
-some logic. The stage took 74 to 84 s and 2.0 GB on 8 threads; the
+some logic. The stage took 74 to 84 s and 2.0 GB on 8 threads, and the
 report took 3 to 4 minutes for three corners.
 
 Routed check

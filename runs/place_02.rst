@@ -9,17 +9,17 @@ the tester's budget in the functional constraints, so the early sign-off run on
 the placed DEF passed all five of its checks (SIGNOFF PARTIAL), with the tap
 rule met by all 96,427 cells.
 
-==========================  ===========  ===========
-Figure                      place-01     place-02
-==========================  ===========  ===========
-Setup WNS                   -168.1 ps    -120.9 ps
-Setup TNS                   -38,096 ps   -26,975 ps
-Failing endpoints           1,242        805
-Hold WNS (slow corner)      +9.3 ps      +13.7 ps
-Cell area after placement   22,013 um2   22,412 um2
-Trial global route overflow 115 tracks   112 tracks
-Early sign-off              FAIL         PARTIAL
-==========================  ===========  ===========
+============================  ===========  ===========
+Figure                        place-01     place-02
+============================  ===========  ===========
+Setup WNS                     -168.1 ps    -120.9 ps
+Setup TNS                     -38,096 ps   -26,975 ps
+Failing endpoints             1,242        805
+Hold WNS (slow corner)        +9.3 ps      +13.7 ps
+Cell area after placement     22,013 um2   22,412 um2
+Trial global route overflow   115 tracks   112 tracks
+Early sign-off                FAIL         PARTIAL
+============================  ===========  ===========
 
 Failing paths
 -------------
@@ -44,7 +44,7 @@ of cell delay, against 25 to 60 ps of wire. The tracker count still takes the
 intake's release count 130 um away in the same cycle, and the fill path's
 retire pointer and departure entry follow from its held-slot state through 22
 to 24 gates. No placement setting can recover these, so the flow stayed as it
-was; the paths go back to the RTL owners.
+was and the paths went back to the RTL owners.
 
 Not checked
 -----------

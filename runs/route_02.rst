@@ -68,7 +68,7 @@ GDS merge                       13 s
 The stage time depends on the machine's load: 28 s with it quiet, 70 s with a
 sign-off run beside it. Sign-off on the ECO stage's DEF and GDS
 (``--only routing,antenna,placement,macros,grid`` and then ``--only drc,lvs``)
-passed every item of routing, antenna, placement, macros, grid and lvs; each
+passed every item of routing, antenna, placement, macros, grid and lvs. Each
 check failed only on its pending row, which nothing under it fails any more.
 The drc check, on 73 of the die's 364 windows, found two rules beyond a stock
 block's, both in the power grid's M5 to M8 via stacks and none in a signal

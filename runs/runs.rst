@@ -7,10 +7,11 @@ derates and clock uncertainty, ideal clocks and wires estimated from the
 placement. The SRAM views are typical only, so every path through an SRAM is an
 estimate. Area is that of all cells and SRAMs, taps and buffers included.
 Overflow is from a trial global route of the placed design (M2 to M7, 0.25
-layer adjustment), in gcell tracks over capacity.
+layer adjustment), in gcell tracks over capacity. Synthesis on its own is
+recorded in :doc:`synthesis`.
 
 The clock tree rows give the timing after the clock stage's own repair, with
-propagated clocks and wires estimated by the stage, at the slow corner; hold is
+propagated clocks and wires estimated by the stage, at the slow corner. Hold is
 met at the fast corner too, as each record shows. Their skew and latency come
 from ``make clock-report``.
 
@@ -22,7 +23,7 @@ the route stage's own global route, and DRC counts the router's violations left.
 The sign-off rows give the worst slack over both modes and all corners of the
 ``signoff`` command, the worst hold among them (shift mode for signoff-01), and
 the markers of the kit's DRC deck. Their area is that of the cells without fill
-plus the SRAMs.
+or taps, plus the SRAMs.
 
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
 Run                     Stage        WNS (ps)   TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)   Record

@@ -64,10 +64,11 @@ repaired hold in the functional mode only. The output hold misses on
 ``scan_out[31]`` have the same cause, since that chain holds the ``hclk`` flops
 and the port budget counts from the mean arrival.
 
-The slew misses are on the ``scan_clk`` wire from the west edge to the scan
+The slew misses are at pin A2 of the scan clock muxes, the select that an
+inverter of ``scan_mode`` at the west edge drives over one long wire to the
 muxes, which the clock stage had moved beside the ``clk`` pin in the middle of
-the south edge. The port buffer misses are inputs that the placement stage did
-not buffer. The DRC markers are at the grid's M5 to M8 via stacks, whose M6
+the south edge (:doc:`closure_01`). The port buffer misses are inputs that the
+placement stage did not buffer. The DRC markers are at the grid's M5 to M8 via stacks, whose M6
 landings are 1.54 um tall against a 640 nm limit, and no marker is on a signal
 wire. The mutants that survived are a clock gate's test pin held at 1 and the
 gate reset synchronizer's second stage, which no port shows, and three
@@ -76,9 +77,9 @@ internal compares.
 Fix
 ---
 
-Hold repair in the shift mode, buffers on the ``scan_clk`` wire and on the
-ports, and the last setup and hold endpoints in the routed ECO stage were put
-into the flow. The grid's via stacks were redrawn. The testbench took up the
+Hold repair in the shift mode, repeaters on the select lines of the ``clk``
+mux, buffers on the ports, and the last setup and hold endpoints in the routed
+ECO stage were put into the flow. The grid's via stacks were redrawn. The testbench took up the
 survivors. See the later records for the figures after these changes.
 
 Not checked

@@ -44,8 +44,10 @@ scripts after it all passed:
    utilization: PASS utilization 70.53 %, at most 72.0 %
    clk registers behind a regional gate: 18469 of 20774, 88.9%
    clock_report: every target met
-   eqcheck: Verdict: EQUIVALENT (exit 0)
    views: every view written and checked in build/views
+
+The equivalence check of the final netlist with the RTL, with ``scan_en`` held
+at 0, ended in a proof.
 
 ``signoff run signoff/kasese_tsc.toml --release`` on the same build then gave:
 
@@ -76,7 +78,7 @@ Router markers                              0                   0
 ==========================================  ==================  ==================
 
 The clock report on the routed stage (``6_route`` with its SPEF and the
-sign-off derates) gave the latest register clock pin at 342.7 ps at SS, the
+sign-off derates) gave the latest ``clk`` register clock pin at 342.7 ps at SS, the
 latest regional gate tap at 157.2 ps, and a setup and hold skew of 48.7 and
 -49.1 ps at SS and 39.7 and -42.3 ps at FF over all ``clk`` pairs. The idle
 power rose from 12.8% in :doc:`closure_02` to 14.3% on the same layout, because
@@ -86,12 +88,14 @@ The worst setup path runs from ``desc_valid`` to ``u_intake.desc_ready`` at
 SS, and the worst hold is ``scan_in[0]`` to ``u_fill.in_data_q[9]`` in shift at
 FF. The drop figures, the power and every path through an SRAM rest on the
 SRAMs' abstract, typical-only views and are estimates. The deck ran on 76 of
-the die's 378 windows, which the command draws; its other windows were not
+the die's 378 windows, which the command draws. Its other windows were not
 checked in this run.
 
 Not checked
 -----------
 
-The testbench's internal checks do not run in sign-off, and one of them fails
-in ``layers`` (:doc:`../doc/testbench`, Known miss). Mutants 8 and 14 survive
-the sign-off's mutant check, as that page explains.
+The testbench's internal checks do not run in sign-off. At ``6d5cbf9`` the idle
+gate check failed in ``layers``, where the check was wrong and not the design.
+Commit ``f33d9c2`` corrected it (:doc:`../doc/testbench`, the idle gate check
+and the expiry sweep). Mutants 8 and 14 survive the sign-off's mutant check, as
+that page explains.

@@ -5,8 +5,8 @@ The first full synthesis of the RTL gave 86,209 cells at ``DIR_BANKS`` = 8, 5%
 above the planned 82,000 and well below the 105,000 at which the bank logic
 would be redesigned. At 4 banks the count fell by a quarter, not the third that
 was expected, because the lifetime banks, the fill path and the core ports keep
-their size. The 16
-SRAMs take 7,522 um2 at 8 banks and 4,770 um2 at 4.
+their size. The SRAMs take 7,522 um2 at 8 banks (16 of them) and 4,770 um2 at
+4 (12).
 
 The figures below come from synthesis at the slow corner (RVT and LVT, SS,
 0.63 V, 100 C) with ``constraints/func.sdc``, on the RTL of commit 4c23e64.
