@@ -21,9 +21,8 @@ without taps and fill, to ``build/checks/CHECK_STAGE.v`` with the layout tool.
 For a stage before routing, give ``CHECK_SPEF=`` empty, and the power check
 estimates the wires from placement. Like ``make check-floorplan``, the checks
 first rebuild any layout stage whose inputs have changed. All output goes to
-``build/checks/``. On a loaded machine the scan build takes about four minutes
-and the power build about fourteen. Both are kept while their sources stay the
-same.
+``build/checks/``. In run signoff-03 the scan build took 188 s and the power
+build 809 s. Both are kept while their sources stay the same.
 
 =================  ==========================  ===============================================
 Make target        Script                      What it checks
@@ -339,7 +338,8 @@ Some of its lines at the slow corner, times in ps:
 
 The ``7_eco`` report ran the same way on ``7_eco.def`` with ``7_eco.spef`` at
 every corner. Skew is given as the worst setup skew and the worst hold skew, in
-that order.
+that order. The routed report of run signoff-03 (``make clock-report-routed``)
+gave the same figures as the ``7_eco`` columns.
 
 =============================  ======  ===========  ===========  ===========  ===========
 Figure                         Limit   5_cts SS     5_cts FF     7_eco SS     7_eco FF
@@ -356,8 +356,9 @@ The largest clock pin slew at the typical corner is 32.0 ps on ``5_cts`` and
 32.5 ps on ``7_eco``, and 18,469 of the 20,774 ``clk`` registers (88.9%) are
 behind a regional gate. Every target is met. The worst setup pair at SS on
 ``5_cts`` runs from the crossbar's queued request of core 0, which is now
-clocked in region ``core_0``, to bank 0. Direct bank-to-core pairs are few (108 traced), because the answers
-reach the core ports through the crossbar's answer queues.
+clocked in region ``core_0``, to bank 0. Direct bank-to-core pairs are few (108
+traced), because the answers reach the core ports through the crossbar's answer
+queues.
 
 Each skew corner traces about 6.6 million pairs in about two minutes. On four
 cores, ``make clock-report`` with its three corners at once and its bad cases
@@ -378,7 +379,8 @@ Outline         The die fixed at the RTL freeze, 260.064 x 131.76 um
 SRAMs           The 16 SRAMs by master, R0 or MY, inside the core with free
                 halos, and the directory row along the north edge
 Pins            Order, edges, counts and spans against :doc:`pin_order`, the
-                south density and the ``clk`` gap
+                south density, the ``clk`` gap and every pin shape inside the
+                die
 Layers          Signal layers up to M7
 Scan chains     32 chains from ``scan_in`` to ``scan_out`` through every scan
                 flop
@@ -392,7 +394,8 @@ pin count of the page and, on the south edge, its span within 1 um. The south
 pins must lie within the core's width, on M5 and M7 only, at no more than 6
 pins per micron on M5 and 3 on M7 over the span of the edge. ``clk`` must lie
 within 10 um of the middle of the south edge with no pin closer than 2.5 um.
-The west pins must be on M4 and M6, and no pin may be above M7.
+The west pins must be on M4 and M6, and no pin may be above M7. Every pin
+shape, read from the DEF, must lie inside the die.
 
 ``make check-floorplan-band`` holds the global route to the south band, and CI
 runs it after the route stage. It reads ``6_1_global.odb``, which the route
@@ -420,8 +423,9 @@ Target                          Bad case                                    Expe
                                 write group ahead of the descriptor, and    page, a pin out of order,
                                 ``bad_pins.txt`` on the placed layout: two  one off its edge, one
                                 tag bits of core 1 swapped, ``desc_valid``  outside the core, the L2
-                                on the north edge, ``l2w_data[255]`` east   write span
-                                of the core
+                                on the north edge, ``l2w_data[255]`` east   write span, pin shapes
+                                of the core, ``ahb_hsel`` 50 nm west, past  past the die
+                                the die
 ``check-floorplan-band-case``   ``south_band_overflow.txt``: one M4 gcell   M4 and M5 over capacity in
                                 and three M5 gcells over capacity under     the band
                                 the L2 write pins
@@ -430,9 +434,11 @@ Target                          Bad case                                    Expe
 ==============================  ==========================================  ===========================
 
 On the layout of the clock report above, every part of ``make check-floorplan``
-passed. The 2,092 south pins run from 7.07 to 252.92 um (245.9 um) at 5.58 pins
-per micron on M5 and 2.93 on M7, and ``clk`` stands 4.96 um west of the middle
-with 3 um to the next pin. The south band held no gcell over capacity:
+passed, before the check held the pin shapes to the die. That layout's pins are
+centred on the die edge, so all 2,249 of them reach past it, and the current
+check fails it on that alone. The 2,092 south pins run from 7.07 to 252.92 um
+(245.9 um) at 5.58 pins per micron on M5 and 2.93 on M7, and ``clk`` stands
+4.96 um west of the middle with 3 um to the next pin. The south band held no gcell over capacity:
 
 =====  ==================  ====================  ====
 Layer  Usage of capacity   Gcells at capacity    Over
@@ -446,7 +452,7 @@ M7     50.0%               436 of 16,416         0
 =====  ==================  ====================  ====
 
 The gcells at capacity on M2 to M4 lie mostly over the fill buffer SRAMs, which
-block those layers. The band is judged on the global route only; the detailed
+block those layers. The band is judged on the global route only. The detailed
 route is left to the router's own checks in ``make check-route``. The
 floorplan checks and their bad cases take about 10 s, and the band check and its
 bad cases about 2 s.

@@ -6,7 +6,7 @@ concrete cases through it: area and pin counts, timing budgets, the clock and
 power plans, and the design's hazards. Rows R1 to R17 come from that review.
 Rows S1 to S6 come from a second reading of the revised plan, and row S7 from
 the slice protocol model. Rows A1 to A3 review the changes that the RTL made to
-the plan's architecture, each against the case it had to face. Rows A4 to A8
+the plan's architecture, each against the case it had to face. Rows A4 to A9
 review the change that moved the crossbar's core data behind the core gates
 and took the load enable off the fill input data, worked through the first
 request after a long idle, the enable's setup at its gate, reset behind a
@@ -99,8 +99,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        cycles, with the descriptor and request readys low.
      - The four-state check (``make four-state``) with the SRAM models
        starting at X, ``+test=reset_clk`` with a descriptor and a consume for
-       that ID in the first cycle after reset, and reset transitions in both
-       models
+       that ID in the first cycle after reset, and ``slice_protocol.m`` with a
+       ``clk`` reset in any state (``FIX_LIFE_INIT``)
    * - R8
      - Flops behind closed gates saw no edge during reset. Idle banks kept
        valid and busy bits, core ports kept stale beats, and a registered ready
@@ -140,7 +140,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - Layers are compared as serial numbers modulo 256, and lifetime plus
        distance spans fewer than 128 layers.
      - ``+test=layers`` with tensors across the wrap from 255 to 0, and the
-       compares checked against the reference model for all 256 x 256 pairs
+       reference model's self-test, which checks the model's own compare
+       against the rule for all 256 x 256 pairs
    * - R12
      - The park rule let a fifth back-to-back busy lookup into four slots.
      - Medium
@@ -182,7 +183,7 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        ``bad_pins.txt``. ``make check-floorplan-band`` in CI on gcells over
        capacity in the global route within 20 um of the south edge, with the
        bad case ``south_band_overflow.txt``. The placed south pins span
-       245.9 um (closure-02), more than the 238 um planned, because the M5
+       245.9 um (signoff-03), more than the 238 um planned, because the M5
        slots under the power straps stay empty
    * - R16
      - 4-bit beat fields break at 4 banks, where a 1 KB slice has 32 beats.
@@ -190,8 +191,7 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - Beat fields are 5 bits wide everywhere.
      - Synthesis at ``DIR_BANKS`` = 4, and ``+test=workload`` at 4 banks
        (``make bench-banks4``), with 384 fills of 32 beats and each of the
-       12,288 L2 write addresses checked against the scoreboard. It failed on
-       a copy of the RTL with a 4-bit beat field
+       12,288 L2 write addresses checked against the scoreboard
    * - R17
      - The sign-off power adds the stated SRAM power to the clock-pin energy of
        the SRAM Liberty views (1.345 pJ per edge, about 3.2 mW at 1.2 GHz). The
@@ -218,7 +218,8 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - A difference of 128 to 255 counts as late and issues at once.
        Descriptors are queued fewer than 128 layers before first use.
      - ``+test=layers`` with descriptors one layer late and 127 layers early,
-       and the window rule checked against the reference model
+       and the reference model's self-test, which checks the model's own window
+       against the rule for all layer pairs at distances 0 to 15
    * - S3
      - A release overtook the expansion of the same tensor. The expander waited
        for a credit, all consumes arrived, the walk freed everything, and the
@@ -320,9 +321,9 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        own region.
      - Medium
      - None in the RTL. The term is an OR of registered answer requests.
-     - Setup at each ``u_gate_core_*`` enable pin in the routed layout:
-       +73.3 ps at SS for the worst core gate (``runs/closure_02.rst``), and the
-       sign-off setup check of every gate
+     - The sign-off setup check of every gate's enable pin, with +79.7 ps at
+       SS for the worst core gate (``u_gate_core_3``) in run signoff-03
+       (``runs/signoff_03.rst``)
    * - A6
      - The fill input data register lost its load enable, so a beat that is
        not accepted, or any data the controller drives between beats, enters it.
@@ -347,9 +348,10 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - Medium
      - None in the RTL. The clock stage builds each region's leaf tree over
        all its flops.
-     - The clock report's pairs by region (``make clock-report``):
-       crossbar to bank 48.0 ps and bank to core 41.0 ps at SS after the ECO
-       (``runs/closure_02.rst``)
+     - The clock report's pairs by region (``make clock-report``, and
+       ``make clock-report-routed`` in sign-off): crossbar to bank 48.0 ps and
+       bank to core 41.0 ps at SS on the routed layout of run signoff-03
+       (:doc:`checks`)
    * - A9
      - In shift the moved crossbar data joins the chains of the core regions,
        whose gates must pass ``scan_clk`` on every shift edge.

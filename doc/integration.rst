@@ -151,8 +151,9 @@ The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
 Chains 0 to 30 hold the ``clk`` flops and chain 31 holds the ``hclk`` flops. The
 layout flow stitches them by location after placement, so the order and length
 of each chain come from the chain list ``4_scan_chains.txt`` of the placement
-stage. Take it from the same build as the views. The 20 flops of the ten reset
-synchronizers are on no chain.
+stage. Take it from the same build as the views. In run signoff-03 chains 0 to
+30 hold 669 or 670 flops each and chain 31 holds 85, 20,841 flops in all. The
+20 flops of the ten reset synchronizers are on no chain.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to
 100 MHz. The block then routes ``scan_clk`` to both clock roots and opens all
@@ -167,21 +168,22 @@ Power grid and supply
 The supply pins ``VDD`` and ``VSS`` are upright straps on M9 across the core,
 with the two rails alternating. The LEF view gives their widths and positions.
 The mesh on M8 and M9 reaches the cell rails and the SRAM power pins through
-stacked vias. M9 is the kit's top routing layer, so the chip feeds the block
-through bumps placed on these straps.
+straps on M5 to M7. M9 is the kit's top routing layer, so the chip feeds the
+block through bumps placed on these straps.
 
 The block's static IR-drop limit is 3% of the supply on each rail. The block's
 own analysis holds every M9 pin at the supply, so the chip must hold the block's
 M9 pins at ``VDD`` and ``VSS``. The chip's drop down to those pins adds to the
 block's own, and the chip budget must leave room for it.
 
-Fed at its own M9 pins, the block drops 2.48% (17.4 mV) on ``VDD`` and 2.55%
-(17.9 mV) on ``VSS`` at the workload's full load (``runs/pdn_02.rst``, an
-estimate, since the SRAM power rests on abstract views). Fed instead at bumps on
-its straps, the block's share grows with the bump pitch. With each rail's bumps
-about 50 um apart on the same layout, the drop from the bumps to the cells is
-5.18% (36.2 mV) on ``VDD``, at the fill buffer's SRAMs in the south-west, and
-4.39% (30.7 mV) on ``VSS``. Bumps at that pitch therefore leave the block over
+Fed at its own M9 pins, the block drops 2.48% (17.3 mV) on ``VDD`` and 2.55%
+(17.9 mV) on ``VSS`` at the workload's full load in run signoff-03
+(``runs/signoff_03.rst``). This is an estimate, since the SRAM power rests on
+abstract views. Fed instead at bumps on its straps, the block's share grows with
+the bump pitch. With each rail's bumps about 50 um apart on the same layout, the
+drop from the bumps to the cells is 5.18% (36.2 mV) on ``VDD``, at the fill
+buffer's SRAMs in the south-west, and 4.39% (30.7 mV) on ``VSS``
+(``runs/pdn_02.rst``). Bumps at that pitch therefore leave the block over
 its limit, and the chip's bump map must put supply bumps over the fill buffer
 or feed the M9 straps along their length.
 
@@ -220,9 +222,9 @@ Hand-off views
 checks each of them. Give it the build's ``LAYOUT_DIR`` and, if you like,
 ``VIEWS_DIR``, which defaults to ``views`` beside the layout folder
 (``build/views``). It makes the GDS first if it is missing. Logs, intermediate
-files and check reports go to ``work/`` in the views folder. From a routed ECO
-stage with its GDS the target took 91 s, about 51 s to write the views and 40 s
-to check them.
+files and check reports go to ``work/`` in the views folder. In run signoff-03,
+from a routed ECO stage with its GDS, the target took about a minute, 27 s of it
+to write the views.
 
 The ECO stage delivers a copy of the route stage's database when its repair
 does not route clean. ``kasese_tsc_delivered.txt`` names the database that was
@@ -235,10 +237,11 @@ File                           Corner,      Written by                    Checke
 ``kasese_tsc.odb``             all          copy of ``7_eco.odb``         source of the other views
 ``kasese_tsc.def``             all          copy of ``7_eco.def``         die area equal to the die
 ``kasese_tsc.gds``             all          ``make gds``                  one top cell, die area layer equal to the die,
-                                            (``flow/gds.py``)             no shape more than 50 nm past it
+                                            (``flow/gds.py``)             no shape past it
 ``kasese_tsc.lef``             all          ``flow/views.tcl``,           read back with the kit's LEF, outline equal to the
                                             physical                      die, signal pins equal to the netlist's ports,
-                                                                          ``VDD`` and ``VSS`` on M9 alone
+                                                                          every pin shape inside the outline, ``VDD``
+                                                                          and ``VSS`` on M9 alone
 ``kasese_tsc.v``               all          ``flow/views.tcl``,           linked to the kit's LEF and Liberty with no
                                             physical                      warning, instances equal to the database's less
                                                                           fill, decap and tap cells
@@ -260,10 +263,10 @@ File                           Corner,      Written by                    Checke
 
 The checks are ``scripts/check_views.tcl``, run in the layout tool once for each
 part, and ``scripts/check_views.py`` for the outlines and the comparison of the
-models. A check that cannot read its input fails. Each run also checks three
+models. A check that cannot read its input fails. Each run also checks four
 bad cases that must fail for their own reason: a LEF 54 nm wider than the die,
-the SS and FF models swapped, and the func SDC with a false path to a port that
-does not exist.
+a LEF pin shape 100 nm past the outline, the SS and FF models swapped, and the
+func SDC with a false path to a port that does not exist.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -294,15 +297,17 @@ model, with no minimum or maximum RC, and sign-off extracts ASAP7 with the same
 one set, so a file for each corner would repeat the first.
 
 The SDC views are the committed constraints written out as plain SDC, so they
-no longer need the sign-off command's helper script. Each port budget counts
+no longer source the sign-off command's ``sdc.tcl``. Each port budget counts
 from the register nearest the mean clock arrival at both corners, which the file
 names as ``-reference_pin``. The input drivers name no library, so each file
 reads at either corner alone.
 
 The LEF view blocks every layer that the block uses, M1 to M9, over the whole
-outline, so the chip routes nothing across the block. The pin shapes are
-centred on the die edge and reach 35 nm (M6 and M7) to 42 nm (M4 and M5) past
-the outline, in the LEF and the GDS alike.
+outline, so the chip routes nothing across the block. The floorplan places
+every pin against the die edge, inside the outline. The Release 1.0 views of
+run signoff-03 were built before that change. Their pin shapes are centred on
+the die edge and reach 35 nm (M6 and M7) to 42 nm (M4 and M5) past the
+outline, in the LEF and the GDS alike, so they fail the outline check above.
 
 The netlist holds the stitched scan chains, the clock tree and the tie cells.
 It leaves out fill, decap and tap cells, which carry no logic.

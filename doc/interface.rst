@@ -1,10 +1,9 @@
 Interface
 =========
 
-Kasese-TSC is seen from outside through five streaming interfaces on ``clk``,
-an AHB-Lite register slave on ``hclk`` and a scan port. This page gives every
-port, every register and what a request sees, to the level that a testbench
-can check. The plan and its derivations are in :doc:`specification`.
+Kasese-TSC is seen from outside through four streaming interfaces on ``clk``,
+an AHB-Lite register slave on ``hclk`` and a scan port. The plan and its
+derivations are in :doc:`specification`.
 
 Sizes in this page are given for ``DIR_BANKS`` = 8. Where 4 banks differ, the
 4-bank value follows in parentheses. Port widths do not change with
@@ -16,7 +15,9 @@ Transfers
 Every stream uses ``_valid`` and ``_ready``. A transfer takes place on a rising
 edge of ``clk`` where both are high. A sender must hold ``_valid`` and its data
 stable until the transfer. A receiver may raise or lower ``_ready`` at any time.
-Every output of the block comes straight from a register.
+Every data output of the block comes straight from a register. The valid and
+ready outputs come from registers and are forced to 0 while ``rst_n`` is
+asserted (section Resets).
 
 Ports
 -----
@@ -227,7 +228,9 @@ Directory                    Outcome
 ===========================  ======================================================
 valid entry with the tag     Hit. The slice is reused, nothing changes.
 busy entry with the tag      The lookup waits in its bank until the entry
-                             completes, then hits.
+                             completes. After a fill it then hits, and after
+                             a writeback it is handled as a slice with no
+                             entry.
 no entry, a way free         A fetch slice takes the way as busy and a tracker
                              entry, and a fill request goes to the memory
                              controller. A produce or scratch slice takes the way
@@ -279,7 +282,8 @@ A lookup from a core is answered on ``corek_rsp`` with its tag:
 Directory                    Answer
 ===========================  =============================================
 valid entry with the tag     Hit, with the entry's L2 slice index
-busy entry with the tag      Hit, once the fill has completed
+busy entry with the tag      Hit once its fill has completed, miss once
+                             its writeback is done
 no entry                     Miss
 ===========================  =============================================
 
@@ -293,7 +297,8 @@ Consumes and layers
 A consume lowers the tensor's count by one. When the count reaches zero the
 record becomes releasing and the tensor enters the release queue. A consume of a
 record that is not active is dropped, sets ``CONSUME_ERROR`` and counts in
-``CNT_ERROR``. Two consumes of one tensor in consecutive cycles both count.
+``CNT_ERROR``. Two consumes of one tensor in one cycle or in consecutive cycles
+both count.
 
 A layer end from core k marks core k done with the current layer. Once every core
 in ``CTRL.CORES`` is marked, the current layer advances by one and the marks
@@ -343,8 +348,10 @@ Case                                                  Outcome
 Two lookups of one slice in one cycle                 Both answered, in a free order
 Lookup of a slice whose fill is in flight             Hit after the last beat has gone to every
                                                       destination
-Lookup of a slice being written back                  Miss once the writeback is done, in the
+Core lookup of a slice being written back             Miss once the writeback is done, in the
                                                       meantime it waits
+Prefetch of a slice being written back                Waits, then takes a way once the writeback
+                                                      is done, so no fill request precedes the done
 Two prefetch slices on one set in consecutive cycles  They take different ways
 A descriptor for a tensor that is releasing           Waits until the release ends
 Reuse while the same tensor is being expanded         Handled after the expansion, in queue order
@@ -372,19 +379,24 @@ Offset   Name               Access  Fields
                                     [17] release queue empty, [18] a slice waits for a full set
 0x00C    ``IRQ_STATUS``     W1C     [0] ``SET_FULL``, [1] ``CONSUME_ERROR``, [2] ``EXPIRY``,
                                     [3] ``COUNT_OVERFLOW``, [4] ``DESC_ERROR``, [5] ``REQ_ERROR``,
-                                    [6] ``MC_ERROR``
+                                    [6] ``MC_ERROR``, reset 0
 0x010    ``IRQ_ENABLE``     RW      Same bits as ``IRQ_STATUS``, reset 0
-0x020    ``CNT_HIT``        RC      Core lookups answered hit
-0x024    ``CNT_MISS``       RC      Core lookups answered miss
-0x028    ``CNT_FILL``       RC      Fills completed
-0x02C    ``CNT_WRITEBACK``  RC      Writebacks completed
-0x030    ``CNT_SET_FULL``   RC      Prefetch slices that found their set full
-0x034    ``CNT_ERROR``      RC      Dropped descriptors, requests, consumes, beats and dones
-0x038    ``CNT_EXPIRY``     RC      Records released by the expiry sweep
+0x020    ``CNT_HIT``        WC      Core lookups answered hit
+0x024    ``CNT_MISS``       WC      Core lookups answered miss
+0x028    ``CNT_FILL``       WC      Fills completed
+0x02C    ``CNT_WRITEBACK``  WC      Writebacks completed
+0x030    ``CNT_SET_FULL``   WC      Prefetch slices that found their set full
+0x034    ``CNT_ERROR``      WC      Dropped descriptors, requests, consumes, beats and dones
+0x038    ``CNT_EXPIRY``     WC      Records released by the expiry sweep
 =======  =================  ======  =========================================================
 
-RC counters are 32 bits, wrap, and clear when written with any value. Writing
-``CTRL.CORES`` while a layer is partly ended takes effect on the next layer end.
+WC counters are 32 bits, reset to 0, wrap, and clear when written with any
+value. An event that reaches a counter in the cycle of its clearing write is
+counted after the clear, and a cause that recurs in the cycle of its W1C write
+leaves its bit set. Writing ``CTRL.CORES`` while a layer is partly ended takes
+effect on the next layer end. A fill beat goes to the cores that ``CTRL.CORES``
+enables when the beat is taken on ``mc_fill``, so a write during a fill can
+change the destinations between the beats of one slice.
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS`` is set with its bit in
 ``IRQ_ENABLE``, after a synchronizer of two ``hclk`` edges.
 
@@ -404,9 +416,10 @@ contents are kept.
 After the release the block does two things at once. It writes every lifetime
 record free, which takes 128 cycles, and it raises ``mc_flush_valid``. Until the
 memory controller answers with ``mc_flush_ready``, the block issues no request,
-and takes and drops every beat and done (``mc_fill_ready`` and ``mc_done_ready``
-high). The controller answers once nothing from before the reset can still
-arrive. ``desc_ready`` and ``corek_req_ready`` stay low until both are over.
+and takes and drops every beat and done without an error (``mc_fill_ready`` and
+``mc_done_ready`` high). The controller answers once nothing from before the
+reset can still arrive. ``desc_ready`` and ``corek_req_ready`` stay low until
+both are over.
 Each directory bank also writes its 256 rows empty after the release, which
 takes 256 cycles. Lookups that arrive meanwhile are taken and wait, so the first
 answers can come up to about 256 cycles after the release.
@@ -414,8 +427,9 @@ answers can come up to about 256 cycles after the release.
 While the ``clk`` domain is in reset, and until the bridge has seen its release,
 every AHB access gets an ERROR response. The bridge learns of the reset through
 a level that it must acknowledge, so a reset of one ``clk`` cycle is still seen.
-An access that is in progress at the reset gets an ERROR response, and has taken
-effect at most once.
+An access that is in progress at the reset gets an ERROR response, unless its
+answer reaches the bridge before the reset does, and has taken effect at most
+once.
 
 ``hclk`` domain reset
 ~~~~~~~~~~~~~~~~~~~~~

@@ -157,26 +157,27 @@ controller is the caller, which completes fills and writebacks.
 with one fault. The self-test exits 1 when any check fails. ``make -C model
 reference`` (part of ``make model``) requires every fault to make it fail.
 
-=============================  ===========================================  ====================
-Check                          What it does                                 Fails with
-=============================  ===========================================  ====================
-serial compare table           All 65,536 layer pairs against the rule      ``wrong-serial``
-                               stated as 1 to 127 steps ahead
-prefetch window table          All layer pairs at distances 0 to 15         ``wrong-window``
-                               against the rule, late included
-set occupancy                  Every tensor ID with 4,096 slices (2,048 at  ``hash-placement``
-                               4 banks) puts at most two on a set
-fetch and produce tensors      Fills, fill mask, hit index, consumes,       ``credit-leak``,
-                               writebacks, every credit back                ``hash-placement``
-count overflow hold            200 + 100 holds until 45 consumes            ``no-overflow-hold``
-late descriptor and window     First use 5 at layer 10 issues at once, 3    ``wrong-window``
-                               ahead waits at distance 2
-lifetime across the wrap       Last use 3 from layer 250 expires at 4       ``wrong-serial``
-release during expansion       40-slice tensor consumed while waiting for   ``no-release-cancel``
-                               credits leaves nothing live
-set full and retry             Third slice on a set waits and retries       ``no-retry``
-                               after the release
-=============================  ===========================================  ====================
+===============================  ===========================================  ====================
+Check                            What it does                                 Fails with
+===============================  ===========================================  ====================
+serial compare table             All 65,536 layer pairs against the rule      ``wrong-serial``
+                                 stated as 1 to 127 steps ahead
+prefetch window table            All layer pairs at distances 0 to 15         ``wrong-window``
+                                 against the rule, late included
+set occupancy                    Every tensor ID with 4,096 slices (2,048 at  ``hash-placement``
+                                 4 banks) puts at most two on a set
+fetch and produce tensors        Fills, fill mask, hit index, consumes,       ``credit-leak``,
+                                 writebacks, every credit back                ``hash-placement``
+count overflow hold              200 + 100 holds until 45 consumes            ``no-overflow-hold``
+late descriptor and window       First use 5 at layer 10 issues at once, 3    ``wrong-window``
+                                 ahead waits at distance 2
+lifetime across the layer wrap   Last use 3 from layer 250 expires at 4       ``wrong-serial``
+release during expansion         40-slice tensor consumed while waiting for   ``no-release-cancel``
+                                 credits leaves nothing live
+set full and retry               Third slice on a set waits and retries       ``no-retry``,
+                                 after the release                            ``hash-placement``,
+                                                                              ``credit-leak``
+===============================  ===========================================  ====================
 
 The model also names every set that holds more than two slices of active or
 releasing tensors, the compiler's rule. The fetch and produce check requires

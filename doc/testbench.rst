@@ -46,7 +46,7 @@ the workload at 4 banks, whose build goes to ``obj_banks4`` and its logs to
 
 A run is chosen with ``+test=NAME``. ``+watchdog_us=N`` moves the watchdog of a
 run, which is 60 us of simulated time by default, against 22 us for the longest
-run. A build took 6 to 10 minutes on the shared machine, and the twelve runs
+run. A build took 6 to 14 minutes on the shared machine, and the twelve runs
 together take about two seconds.
 
 Models
@@ -170,7 +170,7 @@ finds ``core_enable[k]`` high      ``u_gate_core_k``. A miss reports
 =================================  ============================================
 
 The idle gate check and the expiry sweep
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The idle gate check first failed ``layers`` at the default seed, and at seeds 1
 to 5 on ``u_gate_life_0`` or ``u_gate_life_3``::
@@ -260,8 +260,9 @@ Runs
    * - set_conflict
      - Consecutive lookups of one set from six tensor pairs of every kind mix,
        a 512-slice tensor with a three-tensor layer, a slice waiting for a full
-       set (``STATUS``, ``SET_FULL``, the queue behind it blocked), and ten
-       races of a release walk or a writeback done against the full answer.
+       set (``STATUS``, ``SET_FULL``, the queue behind it blocked), and 24
+       races against the full answer, 16 of a writeback done and 8 of a
+       release walk.
        The sections from the waiting slice on declare the crowded sets to the
        set occupancy check, and the earlier ones must keep two a set.
      - R1, R4, S4
@@ -315,26 +316,31 @@ Figures
 The runs print these figures, which the sign-off reads as ``bench_NAME``:
 
 ==========================  ============  ===========  ===========================
-Figure                      Run           Goal         Measured on the current RTL
+Figure                      Run           Goal         Measured in ``signoff-03``
 ==========================  ============  ===========  ===========================
 ``fill_cycles_per_slice``   workload      at most 16   16.0
 ``bank_lookups_per_cycle``  lookup_rate   at least 1   1.0
 ``fill_latency_cycles``     latency       at most 5    4
-``load_start_ns``,          workload                   the saturated fill window
-``load_end_ns``                                        of 128 slices
-``idle_start_ns``,          workload                   1,200 idle cycles at the end
-``idle_end_ns``
+``load_start_ns``,          workload                   290.7 and 1,998.8, the
+``load_end_ns``                                        saturated fill of 128 slices
+``idle_start_ns``,          workload                   6,429.8 and 7,430.6, the
+``idle_end_ns``                                        1,200 idle cycles at the end
 ==========================  ============  ===========  ===========================
 
 At 4 banks the workload prints ``fill_cycles_per_slice`` 32.0, which is one beat
 a cycle for a slice of 32 beats. The sign-off does not read that build.
+
+The sign-off coverage check of ``signoff-03`` found 100% of the RTL's lines
+(1,470 of 1,470) and 99.8% of its branches (561 of 562) covered. The branch left
+out is the ``else`` of ``if (grant_register)`` at ``rtl/tsc_intake.sv:340``.
 
 Model counterexamples
 ---------------------
 
 Each counterexample of the Murphi models in ``tests/cases/model_*.txt`` is
 replayed at the ports as a directed case. The run prints ``case NAME`` where the
-case starts.
+case starts, except ``reset_clk``, whose every round carries ``model_life_init``
+and ``model_mc_flush``.
 
 ==========================  ============  ==================================================
 Trace                       Run           Directed case
@@ -372,8 +378,9 @@ bench can neither read the tracker nor change ``DIR_BANKS``. The following are
 not covered by the testbench:
 
 * R7 and R8 with the SRAM models starting at X. The testbench runs in two-state
-  Verilator. The sign-off gate-level runs start from random state and random
-  SRAM contents, which covers the same ground in two states.
+  Verilator. The four-state check (``make four-state``, :doc:`checks`) covers
+  them with its own testbench, and the sign-off gate-level runs start from
+  random state and random SRAM contents.
 * R13, R14, R15 and R17 are physical checks.
 * R3 on the netlist is left to the sign-off gate-level runs of ``quiet_core``.
 * At 4 banks only the workload runs. The other runs place their tensors for 8
@@ -428,8 +435,8 @@ Mutant  Change                                           Now
         every cycle                                      every bank
 ======  ===============================================  ==========================================
 
-The check then caught 28 of 30 mutants over all modules (93.3%, 26 before) and
-20 of 20 in control logic (100%, 18 before).
+In ``signoff-03`` the check caught 28 of 30 mutants over all modules (93.3%, 26
+before) and 20 of 20 in control logic (100%, 18 before).
 
 Mutants 8 and 14 only open clock gates. With its test pin at 1, ``u_gate_dir_5``
 passes every edge. With the second synchronizer stage at 0, the gates' reset term
