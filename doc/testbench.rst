@@ -386,6 +386,12 @@ not covered by the testbench:
 * At 4 banks only the workload runs. The other runs place their tensors for 8
   banks.
 
+Three rules of :doc:`interface` rest on the RTL alone, and no run drives them: a
+``CTRL.CORES`` write between the beats of one fill, a counter's clearing write
+in the cycle of an event, and an ``IRQ_STATUS`` write that clears a cause in the
+cycle that the cause recurs. The scoreboard takes a fill's destinations from
+``CTRL.CORES`` when the fill request is made, so it would not model the first.
+
 Bad cases
 ---------
 

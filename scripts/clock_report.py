@@ -331,6 +331,39 @@ def summarize_classes(arguments, name, corner, misses):
     return lines
 
 
+# The specification's budget, nominal terms at SS in ps, with the 5% late derate on each
+BUDGET_DERATE = 1.05
+BUDGET_TRUNK = 30 + 25 + 100
+BUDGET_GATE_LEAF = 40 + 125
+BUDGET_REGION_SKEW = 5 + 15 + 0.10 * (40 + 125)
+
+
+# Set each term of the slow corner against its budget
+def summarize_budget(arguments, corner, gates):
+    lines = ["", "budget by term at the slow corner, ps",
+             f"{'term':<50} {'budget':>7} {'measured':>9}  where"]
+
+    def row(term, budget, measured, where):
+        lines.append(f"{term:<50} {budget:>7.1f} {measured:>9.1f}  {where}"
+                     + ("  (over its budget)" if measured > budget else ""))
+
+    tap = max(gates, key=lambda region: corner["taps"][region]["late"])
+    row("clk pin to gate clock pin (mux, root, trunk)", BUDGET_TRUNK * BUDGET_DERATE,
+        corner["taps"][tap]["late"], f"u_gate_{tap}")
+    below = {region: corner["regions"][region]["late"] - corner["taps"][region]["late"] for region in gates}
+    deepest = max(below, key=below.get)
+    row("gate clock pin to latest sink (gate, pads, leaves)", BUDGET_GATE_LEAF * BUDGET_DERATE, below[deepest], deepest)
+    latest = max(gates + ["ungated"], key=lambda region: corner["regions"][region]["late"])
+    row("clk pin to latest sink (insertion)", arguments.max_insertion, corner["regions"][latest]["late"], latest)
+    skews = {region: max(abs(corner["worst"][f"{region} {check}"][0]) for check in ("setup", "hold")
+                         if f"{region} {check}" in corner["worst"]) for region in gates}
+    widest = max(skews, key=skews.get)
+    row("skew within a gated region (gate, leaves, OCV)", BUDGET_REGION_SKEW, skews[widest], widest)
+    across = max(abs(corner["worst"][f"clk {check}"][0]) for check in ("setup", "hold"))
+    row("skew of any clk pair (every term)", arguments.max_skew, across, "all clk pairs")
+    return lines
+
+
 def summarize(arguments, layout, corners, results):
     misses = []
     lines = []
@@ -388,6 +421,8 @@ def summarize(arguments, layout, corners, results):
                 misses.append(f"{name}: hold skew on clk is {hold:.1f} ps, beyond -{arguments.max_skew:.0f}")
             lines.append(f"{corner['pairs']} register pairs traced; the timer's own setup skew is {corner['opensta_setup']:.1f}")
             lines.extend(summarize_classes(arguments, name, corner, misses))
+    if "slow" in corners:
+        lines.extend(summarize_budget(arguments, results["slow"], gates))
     share = 100.0 * first["gated"] / first["counted"]
     lines.append("")
     lines.append(f"clk registers behind a regional gate: {first['gated']} of {first['counted']}, {share:.1f}%")
