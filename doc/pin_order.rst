@@ -19,28 +19,29 @@ South edge
 South-edge pins are placed at 6 per micron on M5 (48 nm pitch) and 3 per micron
 on M7 (64 nm pitch), 9 per micron in all. An M5 slot that lies under a core M5
 strap is skipped, so that every pin can leave northward on its own track, and M5
-ends up at about 5.6 pins per micron. The pin counts come from the port tables
+ends up at about 5.3 pins per micron. The pin counts come from the port tables
 in :doc:`interface`. The span of a group runs from its first pin to its last, as
 placed.
 
 =====  ===================  ===============  =====  =========
 Order  Group                Ports            Pins   Span (um)
 =====  ===================  ===============  =====  =========
-1      Memory controller    ``mc_*``         319    36.5
-2      Core 0               ``core0_*``      342    39.1
-3      Core 1               ``core1_*``      342    39.2
+1      Memory controller    ``mc_*``         319    37.8
+2      Core 0               ``core0_*``      342    40.6
+3      Core 1               ``core1_*``      342    40.6
 4      Clock                ``clk``          1      0.0
-5      Core 2               ``core2_*``      342    39.3
-6      Core 3               ``core3_*``      342    39.1
-7      Descriptor           ``desc_*``       130    14.8
-8      L2 write             ``l2w_*``        274    31.2
-\      Total                                 2,092  245.9
+5      Core 2               ``core2_*``      342    40.5
+6      Core 3               ``core3_*``      342    40.5
+7      Descriptor           ``desc_*``       130    15.4
+8      L2 write             ``l2w_*``        274    32.5
+\      Total                                 2,092  254.5
 =====  ===================  ===============  =====  =========
 
-The pins run from 7.07 to 252.92 um, inside the core's 2.16 to 257.90 um. The
+The pins run from 2.89 to 257.34 um, inside the core's 2.16 to 257.90 um. The
 span is centred on the edge, and because the 1,003 pins west of the gap and the
-1,088 east of it are not equal, ``clk`` sits at 125.07 um, 4.96 um west of the
-middle. Its nearest neighbours are 3 um away on either side.
+1,088 east of it are not equal, ``clk`` sits at 125.01 um, 5.02 um west of the
+middle. Its nearest neighbours are 3 um away on either side. Every pin shape
+lies inside the die, against its edge.
 
 Within a group the ports follow the port tables in :doc:`interface`, and each
 bus is placed in bit order from west to east. The four core groups share one

@@ -18,9 +18,11 @@ proc add_strap {grid layer strap} {
 # A via stack from M5 to M8 leaves an M6 pad as tall as the M8 strap, and M6 may be at most 640 nm
 # tall. Each 0.288 um M6 strap takes seven M6 tracks, so one of each net every 10.8 um leaves 92% of
 # M6, the only horizontal layer over the SRAMs. The M6 straps lie under the M8 straps and the M7
-# straps over the M5 straps, so the vias of each crossing stand in one column.
+# straps over every other pair of M5 straps, so the vias of each crossing stand in one column.
 set strap_m6 [dict replace $strap_m8 width 0.288]
-set strap_m7 [dict replace $strap_m5 width 0.544]
+set strap_m7 {width 0.544 pitch 10.8}
+dict set strap_m7 offset [dict get $strap_m5 offset]
+dict set strap_m7 spacing [expr {[dict get $strap_m5 pitch] / 2 - [dict get $strap_m7 width]}]
 
 # Build the core grid from the rails up to the M9 pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -28,7 +30,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_strap core M5 $strap_m5
 add_strap core M6 $strap_m6
-add_strap core M7 $strap_m7
+add_pdn_stripe -grid core -layer M7 -width [dict get $strap_m7 width] -pitch [dict get $strap_m7 pitch] \
+  -offset [dict get $strap_m7 offset] -spacing [dict get $strap_m7 spacing]
 add_strap core M8 $strap_m8
 add_strap core M9 $strap_m9
 add_pdn_connect -grid core -layers {M1 M2}

@@ -51,7 +51,10 @@ set clock_gap 6.0
 
 # power grid
 set rail_width 0.018
-set strap_m5 {width 0.12 pitch 10.8 offset 2.7}
+# M5 carries one strap of each net every 5.4 um, so that no rail runs more than about 5 um from a
+# feed where an SRAM halo cuts it. At 10.8 um the rails in the channels beside the fill buffer
+# were fed from one end only, 9 to 11 um from their last cells.
+set strap_m5 {width 0.12 pitch 5.4 offset 2.7}
 set strap_m8 {width 1.6 pitch 10.8 offset 2.7}
 set strap_m9 {width 2.0 pitch 10.8 offset 5.4}
 set sram_strap_m5 {width 0.12 pitch 2.16 offset 0.54}
@@ -70,6 +73,7 @@ array set clock_wire_rc {resistance 0.0156 capacitance 0.174}
 
 # Regions whose registers lie in far groups, and the number of groups
 set branch_groups {fill 2 ungated 3}
+set branch_repeat_distance 100.0
 
 # Pad a leaf tree that is more than 12 ps early, since a pad adds 22 to 35 ps and the sizes of the
 # last pad and the tree's first buffer make up the rest
