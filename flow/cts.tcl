@@ -181,7 +181,19 @@ proc add_branches {name net point groups} {
   set branches {}
   set index 0
   foreach group $groups {
-    lappend branches [add_buffer clk_${name}_$index $::trunk_buffer [clear_of_blocks [centroid $group]] $head_net $group]
+    set centre [centroid $group]
+    set branch [add_buffer clk_${name}_$index $::trunk_buffer [clear_of_blocks $centre] $head_net $group]
+    lappend branches $branch
+
+    # Repeat a long branch halfway
+    # A single 150 um branch wire took 55 ps at FF in the flow's extraction and 66 ps in sign-off's,
+    # which left hold at its registers 11 ps worse at sign-off than the ECO stage had judged it.
+    if {abs([lindex $centre 0] - [lindex $point 0]) + abs([lindex $centre 1] - [lindex $point 1]) > $::branch_repeat_distance} {
+      set middle [list [expr {([lindex $centre 0] + [lindex $point 0]) / 2.0}] [expr {([lindex $centre 1] + [lindex $point 1]) / 2.0}]]
+      set repeater [add_buffer clk_${name}_${index}_repeater $::trunk_buffer [clear_of_blocks $middle] $head_net \
+        [list [$branch findITerm A]]]
+      lappend ::trunk_nets [[$repeater findITerm Y] getNet]
+    }
     incr index
   }
   return $branches
