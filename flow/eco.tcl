@@ -90,12 +90,15 @@ if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
 # Sign-off's extraction reads a few ps apart from this one, so the round aims a little past zero.
 # Only the ends under that margin get cells, since the router fits a few dozen new cells into the
 # crowded bottom rows and not a thousand. A design that meets both comes through unchanged.
+# Hold aims at 5 ps, since sign-off read one scan path 4.7 ps worse than this stage, and a chip
+# that times the block flat reads its hold a few ps worse again.
 set eco_margin 1.0
+set eco_hold_margin 5.0
 if {$setup_before < $eco_margin} {
   repair_timing -setup -setup_margin $eco_margin
 }
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_margin} {
-  repair_timing -hold -hold_margin $eco_margin -hold_missed_only
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 }
 report_corners "after repair"
 
