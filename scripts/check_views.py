@@ -85,7 +85,7 @@ def outline(args):
 
     # Report how far shapes reach past it
     extent = top.dbbox()
-    reach = max(-extent.left, -extent.bottom, extent.right - width, extent.top - height, 0.0)
+    reach = max(-extent.left, -extent.bottom, extent.right - width, extent.top - height, 0.0) + 0.0
     print(f"check_views: GDS shapes reach {reach * 1000:.0f} nm past the die area")
     if reach > args.reach:
         fail(f"GDS shapes reach {reach * 1000:.0f} nm past the die area, more than {args.reach * 1000:.0f}")
