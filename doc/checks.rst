@@ -294,6 +294,16 @@ Clock pin slew                                 TT          60 ps
 ``clk`` registers behind a regional gate       \-          at least 85%
 =============================================  ==========  ============
 
+The report ends with the clock budget of :doc:`specification` term by term at
+the slow corner: the latest gate clock pin against the mux, root and trunk terms
+(155 ps, 162.8 ps with the 5% derate), the latest register below any gate
+against the gate and leaf terms (165 ps, 173.2 ps derated), the insertion
+against 380 ps, the widest gated region against the gate, leaf and OCV skew
+terms (36.5 ps), and the worst ``clk`` pair against 60 ps. A term over its
+budget is marked, but only the limits of the table above fail the report,
+because the margin term may absorb it. The balance pads stand below the gates,
+so an early gate's pads count in its gate-and-leaf term.
+
 The script exits with 0 when every target is met, with 1 and a ``MISSED`` line
 for each target missed, and with 2 when it cannot run (a file it cannot read, a
 line it cannot parse, a corner that fails or times out, or counts that do not

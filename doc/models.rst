@@ -44,7 +44,9 @@ bank_pipeline              2 sets of 2 ways, 3 tags, 5 sources,            2,235
 bank_pipeline_liveness     3 sources, 2 park slots                         168,929     23 s
 =========================  ==============================================  ==========  ======
 
-All four pass.
+All four pass. A later ``make model THREADS=4`` on the same models found the
+same state counts in 137, 158, 111 and 20 s, and the reference model's
+self-test and its seven injected faults behaved as below.
 
 Slice protocol model
 --------------------

@@ -621,8 +621,10 @@ double spacing. The 17 regional gates are fixed by name and placed at the middle
 of their regions, each with a leaf tree below it. Two groups of registers lie in
 far clusters and get one branch buffer for each cluster: the fill region (fill
 buffer, tracker and memory-controller port in the west, L2 write registers in
-the east) and the ungated registers (CSR, crossbar and intake clusters). After
-the leaf trees are built, each tree that is more than 12 ps earlier than the
+the east) and the ungated registers (CSR, crossbar and intake clusters). A
+branch whose cluster lies more than 100 um from its head gets a trunk buffer
+halfway, which the fill region's east branch and one ungated branch need
+(``runs/closure_03.rst``). After the leaf trees are built, each tree that is more than 12 ps earlier than the
 latest gets pad buffers right behind its gate or branch buffer, which keeps the
 gate clock pins early. The SRAM clock pins hang on the leaf tree of their
 region. ``scan_clk`` enters on the west edge and is buffered on its way to the
@@ -790,7 +792,9 @@ pin counts are given in :doc:`pin_order`.
 The south edge carries about 2,090 pins. At 8 pins per micron they would need
 about 262 um, more than the core's width of 255.7 um. They are therefore placed
 at about 6 per micron on M5 (48 nm pitch) and 3 per micron on M7 (64 nm pitch).
-At 9 pins per micron they take about 232 um, or 238 um with the ``clk`` gap.
+At 9 pins per micron they would take about 232 um, or 238 um with the ``clk``
+gap. The M5 slots under the core M5 straps stay empty, so the placed pins span
+254.4 um (:doc:`pin_order`).
 
 The fill fanout and the crossbar crowd the south band while the banks pull the
 trunk north. Each port is registered within about 20 um of its pins, and every
@@ -803,9 +807,11 @@ M2 to M7 carry signals, M1 is left to the cells' pins, and M8 and M9 carry only
 power. The mesh steps down to the M1 and M2 rails on straps of M7, M6 and M5,
 and reaches the SRAMs' M4 power pins through M7 and M5 straps over each SRAM
 (``runs/pdn_01.rst``). The M9 straps of each net are 2.0 um wide and 10.8 um
-apart, which keeps the static drop fed at the block's own M9 pins below 2.7% on
-each rail (``runs/pdn_02.rst``). Wider spacing let the fill buffer's SRAM
-current run too far along M8.
+apart (``runs/pdn_02.rst``). Wider spacing let the fill buffer's SRAM current
+run too far along M8. The core M5 straps stand 5.4 um apart for each net, so a
+rail that an SRAM halo cuts is still fed within about 5 um of its end
+(``runs/closure_03.rst``). Together they keep the static drop fed at the
+block's own M9 pins below 2.7% on each rail.
 
 Port budgets
 ------------

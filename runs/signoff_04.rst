@@ -23,9 +23,9 @@ The command failed on two items:
          fail drop/VDD: 3.4791 % (at most 3), 24.4 mV at clkbuf_leaf_59_clk_fill_0_net (61.83, 38.61)
    SIGNOFF FAIL kasese_tsc (not signed off): 26 passed; failed: ir, slack
 
-Every own check passed, and the views passed their checks with every LEF pin
-shape and every GDS shape inside the outline. The ECO stage had judged the
-design at +3.5 ps of setup and +3.2 ps of hold.
+Setup passed at +9.0 ps. Every own check passed, and the views passed their
+checks with every LEF pin shape and every GDS shape inside the outline. The ECO
+stage had judged the design at +3.5 ps of setup and +3.2 ps of hold.
 
 Diagnosis
 ---------
