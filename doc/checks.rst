@@ -21,8 +21,8 @@ without taps and fill, to ``build/checks/CHECK_STAGE.v`` with the layout tool.
 For a stage before routing, give ``CHECK_SPEF=`` empty, and the power check
 estimates the wires from placement. Like ``make check-floorplan``, the checks
 first rebuild any layout stage whose inputs have changed. All output goes to
-``build/checks/``. In run signoff-03 the scan build took 188 s and the power
-build 809 s. Both are kept while their sources stay the same.
+``build/checks/``. In run signoff-05 the scan build took 188 s and the power
+build 939 s. Both are kept while their sources stay the same.
 
 =================  ==========================  ===============================================
 Make target        Script                      What it checks
@@ -166,9 +166,9 @@ Results
 -------
 
 The figures below come from the own checks of ``make signoff`` in run
-signoff-03 (``runs/signoff_03.rst``), on the routed ECO stage ``7_eco`` of
-commit ``6d5cbf9`` with 97,457 placed cells besides taps and fill (setup slack
-+9.5 ps and hold slack +2.8 ps at sign-off) and its extracted parasitics. The
+signoff-05 (``runs/signoff_05.rst``), on the routed ECO stage ``7_eco`` of
+commit ``7e908f6`` with 97,689 placed cells besides taps and fill (setup slack
++6.6 ps and hold slack +5.4 ps at sign-off) and its extracted parasitics. The
 power figures are estimates, because the SRAM pin loads come from the SRAMs'
 typical-only Liberty views.
 
@@ -180,40 +180,40 @@ scan-shift      32 chains, 20,841 flops, 85 to 670 a chain, each   exact        
                 every flop in listed order
 four-state      1,800 ``clk`` and 449 ``hclk`` samples and 36       none         pass
                 register reads, no X or Z, every read OKAY
-idle-power      load 44.33 mW, idle 6.34 mW, idle 14.3% of load    15%          pass
+idle-power      load 44.44 mW, idle 6.43 mW, idle 14.5% of load    15%          pass
                 (estimate)
 vt-share        0 SLVT standard cells (0.0%)                       35%          pass
-utilization     62.28% at the floorplan, 70.53% after the ECO      61 to 63%,   pass
+utilization     62.28% at the floorplan, 70.58% after the ECO      61 to 63%,   pass
                                                                    72%
 ==============  =================================================  ===========  =======
 
 The power windows come from the workload run on the routed netlist, which passes
 there. The load window runs from 290.7 to 1,998.8 ns (2,050 cycles) and the idle
-window covers 1,201 cycles at the end of the run. Every one of the 429,998 pins
+window covers 1,201 cycles at the end of the run. Every one of the 430,469 pins
 takes its activity from the dump. By group, in mW:
 
 ===============================  ==========  ==========
 Group                            Load        Idle
 ===============================  ==========  ==========
-Clock leaf buffers and pads      13.096      1.886
-Intake flops                     1.585       1.597
-Other logic                      4.169       0.687
-Crossbar flops                   1.605       0.651
-CSR flops                        0.479       0.478
-Core port flops                  6.985       0.425
-Tracker flops                    2.948       0.196
-Clock trunk                      0.143       0.143
-AHB bridge flops                 0.136       0.136
-Fill flops                       3.580       0.100
+Clock leaf buffers and pads      13.145      1.974
+Intake flops                     1.585       1.596
+Other logic                      4.184       0.679
+Crossbar flops                   1.606       0.652
+CSR flops                        0.479       0.479
+Core port flops                  6.987       0.426
+Tracker flops                    2.952       0.196
+Clock trunk                      0.146       0.146
+AHB bridge flops                 0.142       0.142
+Fill flops                       3.602       0.101
 Reset synchronizers              0.028       0.028
-Regional gates                   0.037       0.008
-Directory bank flops             9.533       0.003
+Regional gates                   0.033       0.008
+Directory bank flops             9.538       0.003
 Lifetime bank flops              0.007       0.000
-SRAMs, left out                  47.871      2.062
+SRAMs, left out                  47.861      2.062
 ===============================  ==========  ==========
 
 In the idle window the 2,305 ungated flops and the leaf trees that clock them
-draw most of the power. Other logic and the fill flops draw 0.79 mW there
+draw most of the power. Other logic and the fill flops draw 0.78 mW there
 because the testbench's memory controller drives random words on
 ``mc_fill_data`` whenever it offers no beat, which toggles the 256 input
 buffers and the data flops' inputs. A controller that holds its data between
@@ -349,7 +349,8 @@ Some of its lines at the slow corner, times in ps:
 The ``7_eco`` report ran the same way on ``7_eco.def`` with ``7_eco.spef`` at
 every corner. Skew is given as the worst setup skew and the worst hold skew, in
 that order. The routed report of run signoff-03 (``make clock-report-routed``)
-gave the same figures as the ``7_eco`` columns.
+gave the same figures as the ``7_eco`` columns. The routed report of Release
+1.1, run signoff-05, is given region by region in ``runs/signoff_05.rst``.
 
 =============================  ======  ===========  ===========  ===========  ===========
 Figure                         Limit   5_cts SS     5_cts FF     7_eco SS     7_eco FF
@@ -443,22 +444,23 @@ Target                          Bad case                                    Expe
                                 global route
 ==============================  ==========================================  ===========================
 
-On the layout of the clock report above, every part of ``make check-floorplan``
-passed, before the check held the pin shapes to the die. That layout's pins are
-centred on the die edge, so all 2,249 of them reach past it, and the current
-check fails it on that alone. The 2,092 south pins run from 7.07 to 252.92 um
-(245.9 um) at 5.58 pins per micron on M5 and 2.93 on M7, and ``clk`` stands
-4.96 um west of the middle with 3 um to the next pin. The south band held no gcell over capacity:
+On the layout of run signoff-05 every part of ``make check-floorplan`` passed,
+with every pin shape inside the die. The 2,092 south pins run from 2.89 to
+257.34 um (254.4 um) at 5.29 pins per micron on M5 and 2.94 on M7, and ``clk``
+stands 5.02 um west of the middle with 3 um to the next pin. The layout of
+run signoff-03, whose pins are centred on the die edge, fails the current check
+on its 2,249 pin shapes alone. In signoff-05 the south band held no gcell over
+capacity:
 
 =====  ==================  ====================  ====
 Layer  Usage of capacity   Gcells at capacity    Over
 =====  ==================  ====================  ====
-M2     69.6%               1,179 of 16,416       0
-M3     52.5%               791 of 16,416         0
-M4     63.9%               905 of 16,416         0
-M5     44.2%               3 of 16,416           0
-M6     48.8%               22 of 16,416          0
-M7     50.0%               436 of 16,416         0
+M2     70.6%               1,186 of 16,416       0
+M3     54.7%               798 of 16,416         0
+M4     65.6%               1,021 of 16,416       0
+M5     46.9%               4 of 16,416           0
+M6     50.1%               18 of 16,416          0
+M7     50.9%               429 of 16,416         0
 =====  ==================  ====================  ====
 
 The gcells at capacity on M2 to M4 lie mostly over the fill buffer SRAMs, which

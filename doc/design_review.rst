@@ -183,7 +183,7 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        ``bad_pins.txt``. ``make check-floorplan-band`` in CI on gcells over
        capacity in the global route within 20 um of the south edge, with the
        bad case ``south_band_overflow.txt``. The placed south pins span
-       245.9 um (signoff-03), more than the 238 um planned, because the M5
+       254.4 um (signoff-05), more than the 238 um planned, because the M5
        slots under the power straps stay empty
    * - R16
      - 4-bit beat fields break at 4 banks, where a 1 KB slice has 32 beats.

@@ -4,7 +4,7 @@ Integration
 Kasese-TSC is delivered as one flat hard block, ``kasese_tsc``, of 260.064 x
 131.76 um in ASAP7. Its wide ports are on the south edge and face the L2
 interconnect, and its register bus, resets and scan ports are on the west edge
-(:doc:`pin_order`). It routes signals on M1 to M7 and carries its power mesh on
+(:doc:`pin_order`). It routes signals on M2 to M7 and carries its power mesh on
 M8 and M9. This page lists what the chip team and the compiler must provide for
 the block to work. The ports and registers are specified in :doc:`interface`.
 
@@ -151,7 +151,7 @@ The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
 Chains 0 to 30 hold the ``clk`` flops and chain 31 holds the ``hclk`` flops. The
 layout flow stitches them by location after placement, so the order and length
 of each chain come from the chain list ``4_scan_chains.txt`` of the placement
-stage. Take it from the same build as the views. In run signoff-03 chains 0 to
+stage. Take it from the same build as the views. In run signoff-05 chains 0 to
 30 hold 669 or 670 flops each and chain 31 holds 85, 20,841 flops in all. The
 20 flops of the ten reset synchronizers are on no chain.
 
@@ -168,7 +168,7 @@ Power grid and supply
 The supply pins ``VDD`` and ``VSS`` are upright straps on M9 across the core,
 with the two rails alternating. The LEF view gives their widths and positions.
 The mesh on M8 and M9 reaches the cell rails and the SRAM power pins through
-straps on M5 to M7. M9 is the kit's top routing layer, so the chip feeds the
+straps on M5 to M7, with an M5 strap of each net every 5.4 um. M9 is the kit's top routing layer, so the chip feeds the
 block through bumps placed on these straps.
 
 The block's static IR-drop limit is 3% of the supply on each rail. The block's
@@ -176,14 +176,15 @@ own analysis holds every M9 pin at the supply, so the chip must hold the block's
 M9 pins at ``VDD`` and ``VSS``. The chip's drop down to those pins adds to the
 block's own, and the chip budget must leave room for it.
 
-Fed at its own M9 pins, the block drops 2.48% (17.3 mV) on ``VDD`` and 2.55%
-(17.9 mV) on ``VSS`` at the workload's full load in run signoff-03
-(``runs/signoff_03.rst``). This is an estimate, since the SRAM power rests on
+Fed at its own M9 pins, the block drops 2.41% (16.9 mV) on ``VDD`` and 1.76%
+(12.3 mV) on ``VSS`` at the workload's full load in run signoff-05
+(``runs/signoff_05.rst``). This is an estimate, since the SRAM power rests on
 abstract views. Fed instead at bumps on its straps, the block's share grows with
-the bump pitch. With each rail's bumps about 50 um apart on the same layout, the
-drop from the bumps to the cells is 5.18% (36.2 mV) on ``VDD``, at the fill
-buffer's SRAMs in the south-west, and 4.39% (30.7 mV) on ``VSS``
-(``runs/pdn_02.rst``). Bumps at that pitch therefore leave the block over
+the bump pitch. With each rail's bumps about 50 um apart, placed as in
+``runs/pdn_02.rst``, the sign-off command's drop check on the layout of
+signoff-05 gave 5.12% (35.8 mV) on ``VDD`` from the bumps to the cells, at the
+fill buffer's SRAMs in the south-west, and 3.82% (26.7 mV) on ``VSS``. Bumps at
+that pitch therefore leave the block over
 its limit, and the chip's bump map must put supply bumps over the fill buffer
 or feed the M9 straps along their length.
 
@@ -222,9 +223,9 @@ Hand-off views
 checks each of them. Give it the build's ``LAYOUT_DIR`` and, if you like,
 ``VIEWS_DIR``, which defaults to ``views`` beside the layout folder
 (``build/views``). It makes the GDS first if it is missing. Logs, intermediate
-files and check reports go to ``work/`` in the views folder. In run signoff-03,
-from a routed ECO stage with its GDS, the target took about a minute, 27 s of it
-to write the views.
+files and check reports go to ``work/`` in the views folder. In run signoff-05
+the five sessions that write the views took 38 s in all, and the checks about
+as long again.
 
 The ECO stage delivers a copy of the route stage's database when its repair
 does not route clean. ``kasese_tsc_delivered.txt`` names the database that was
@@ -284,6 +285,11 @@ nets, and the model gives the block's flat slack, as the probe check shows. The
 probes are one control and one data bit of each interface on each clock, timed
 at setup and hold with a zero external delay.
 
+Inside the block the worst hold slack is +5.4 ps at FF (signoff-05), because
+the ECO stage repairs every hold end under 5 ps. A chip that times the block
+flat, with its own clock arriving at ``clk``, can read hold inside it a few ps
+worse than the block's own run, and that margin is meant to cover it.
+
 The scan ports have no arcs in these views, because the func constraints take
 them out of timing. Shift timing is not modelled. A chip that times its scan
 paths uses the 2 ns tester budget of the shift constraints. The views carry no
@@ -304,14 +310,17 @@ reads at either corner alone.
 
 The LEF view blocks every layer that the block uses, M1 to M9, over the whole
 outline, so the chip routes nothing across the block. The floorplan places
-every pin against the die edge, inside the outline. The Release 1.0 views of
-run signoff-03 were built before that change. Their pin shapes are centred on
-the die edge and reach 35 nm (M6 and M7) to 42 nm (M4 and M5) past the
-outline, in the LEF and the GDS alike, so they fail the outline check above.
+every pin against the die edge, inside the outline, and in signoff-05 no LEF pin
+shape and no GDS shape reaches past it. The Release 1.0 views of run signoff-03
+were built before that change. Their pin shapes are centred on the die edge and
+reach 35 nm (M6 and M7) to 42 nm (M4 and M5) past the outline, so they fail the
+outline check above.
 
 The netlist holds the stitched scan chains, the clock tree and the tie cells.
 It leaves out fill, decap and tap cells, which carry no logic.
 
 The pin order is given in :doc:`pin_order`. The clock report (``make
-clock-report``) gives insertion, skew and tap arrival for each regional gate at
-SS and FF with the sign-off derates.
+clock-report-routed`` on the routed layout) gives insertion, skew and tap
+arrival for each regional gate at SS and FF with the sign-off derates. The
+report of the released layout, region by region and term by term against the
+budget, is in ``runs/signoff_05.rst``.

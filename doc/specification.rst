@@ -40,7 +40,7 @@ Netlist                             Cells       Record
 8 banks                             85,295      ``runs/synthesis.rst``
 4 banks, same RTL                   63,252      ``runs/synthesis.rst``
 8 banks, first sign-off run         85,030      ``runs/signoff_01.rst``
-8 banks, release 1.0 (signoff-03)   84,894      ``runs/signoff_03.rst``
+8 banks, releases 1.0 and 1.1       84,894      ``runs/signoff_05.rst``
 ==================================  ==========  ==========================
 
 At 4 banks the lookup rate halves and about a quarter of the cells go, not the
@@ -502,9 +502,9 @@ Fill buffer read to far L2 write pins    750           about 640        about 11
 
 The D2 figure dates from before the busy search moved to D1, so D2 now has less
 logic than estimated. Because the SRAM and the D2 registers share a regional
-gate, their real OCV is below the 28 ps charged. In signoff-03 the worst
-functional setup slack was +9.5 ps at SS, from ``desc_valid`` to
-``u_intake.desc_ready`` (``runs/signoff_03.rst``). Its timing through the SRAMs
+gate, their real OCV is below the 28 ps charged. In signoff-05 the worst
+functional setup slack was +6.6 ps at SS, from ``core2_fill_ready`` to
+``g_core[2].u_core_port.fill_q[27]`` (``runs/signoff_05.rst``). Its timing through the SRAMs
 rests on their typical views and is an estimate.
 
 A regional gate sees the clock about 180 ps before the flops of its region (the
@@ -630,8 +630,8 @@ gate clock pins early. The SRAM clock pins hang on the leaf tree of their
 region. ``scan_clk`` enters on the west edge and is buffered on its way to the
 mux. The trials that led to this structure are in ``runs/cts_01.rst``.
 
-In signoff-03, 18,469 of the 20,774 ``clk`` registers (88.9%) are behind a
-regional gate, against the 85% required (``runs/signoff_03.rst``). The estimate
+In signoff-05, 18,469 of the 20,774 ``clk`` registers (88.9%) are behind a
+regional gate, against the 85% required (``runs/signoff_05.rst``). The estimate
 before the RTL was about 92%. The 2,305 ungated registers (11.1%) are the
 intake, the crossbar's queue counts and pointers and the intake's own queued
 requests and answers, the CSRs, the request queues of the core ports, the
@@ -720,23 +720,30 @@ Each gate taps the trunk at 30 + 25 + 100 = 155 ps nominal, or 163 ps with the
 ``make clock-report`` gives the arrival at each ``u_gate_*`` clock pin and the
 skew by region on the clock tree stage, and ``make clock-report-routed`` gives
 the same on the routed layout with its extracted wires. On the routed layout of
-signoff-03 it gave these figures in ps (``runs/signoff_03.rst``):
+signoff-05 it gave these figures in ps (``runs/signoff_05.rst``):
 
 ==============================  ======  ==========  ==========
 Figure                          Limit   Slow        Fast
 ==============================  ======  ==========  ==========
-Latest register or SRAM         380     342.7       217.3
-Latest gate clock pin           170     157.2       102.4
-Setup skew across regions       60      48.7        39.7
-Hold skew across regions        60      49.1        42.3
-Worst skew within a region      60      41.2        29.3
+Latest register or SRAM         380     355.5       220.8
+Latest gate clock pin           170     159.2       103.9
+Setup skew across regions       60      51.5        40.9
+Hold skew across regions        60      51.4        41.2
+Worst skew within a region      60      41.7        26.4
 ==============================  ======  ==========  ==========
 
 Hold skew is given as a magnitude. At the slow corner the worst pairs across
 regions run between the ungated intake and the lifetime banks. The widest region
 is the ungated one, whose three clusters share a common point about 200 ps above
-their registers. The largest clock pin slew at the typical corner was 32.5 ps,
+their registers. The largest clock pin slew at the typical corner was 30.7 ps,
 against a limit of 60 ps.
+
+The report also sets each term of the budget above against the tree. At SS the
+latest gate clock pin, 159.2 ps, lies within the 162.8 ps of the mux, root and
+trunk terms with their derate. Below the gates the latest register is 215.1 ps
+from its gate clock pin, against 173.2 ps for the gate and leaf terms, because
+the balance pads that hold back the early gates stand below them. The two terms
+together still leave the insertion 24.5 ps inside its limit.
 
 Floorplan
 ---------
@@ -759,9 +766,9 @@ Total                    16                       7,678
 Synthesis gave 12,449 um2 of standard cells at 8 banks (``runs/synthesis.rst``).
 At 62% the core needs (12,449 + 7,678) / 0.62 = 32,460 um2. The outline was
 fixed at the RTL freeze as a core of 255.744 x 127.44 um, 2.16 um inside a die
-of 260.064 x 131.76 um (34,266 um2). In signoff-03, after placement, the clock
-tree and hold repair, the cells, taps and SRAMs filled 70.53% of the core
-(``runs/signoff_03.rst``).
+of 260.064 x 131.76 um (34,266 um2). In signoff-05, after placement, the clock
+tree and hold repair, the cells, taps and SRAMs filled 70.58% of the core
+(``runs/signoff_05.rst``).
 
 Macros
 ~~~~~~
@@ -909,8 +916,8 @@ request in flight without an answer.
 The self-checking testbench is written from this page and :doc:`interface`. Its
 runs are listed in :doc:`design_review` against the cases that they cover.
 ``+test=latency`` measures the fill latency and ``+test=workload`` the sustained
-fill rate (``FIGURE fill_cycles_per_slice``). The release run signoff-03
-measured 4 cycles and 16.0 cycles a slice (``runs/signoff_03.rst``).
+fill rate (``FIGURE fill_cycles_per_slice``). The release run signoff-05
+measured 4 cycles and 16.0 cycles a slice (``runs/signoff_05.rst``).
 
 References
 ----------

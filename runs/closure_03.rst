@@ -1,5 +1,5 @@
 closure-03: rails fed from both ends, a repeated fill branch and hold aimed at 5 ps
-==================================================================================
+===================================================================================
 
 :doc:`signoff_04` failed on the static drop (3.48% on ``VDD``) and on one hold
 path at FF (-1.5 ps). Both causes were found in its reports. Each fix below was

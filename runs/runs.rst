@@ -46,4 +46,5 @@ pdn-02                  ECO          +7.7       0            +3.8        0      
 signoff-03              sign-off     +9.5       0            +2.8        0         0      22,852       :doc:`signoff_03`
 signoff-04              sign-off     +9.0       0            -1.5        0         0      22,867       :doc:`signoff_04`
 closure-03              ECO          +5.7       0            +5.2        0         0      23,002       :doc:`closure_03`
+signoff-05              sign-off     +6.6       0            +5.4        0         0      22,866       :doc:`signoff_05`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================

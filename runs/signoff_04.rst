@@ -1,5 +1,5 @@
 signoff-04: whole sign-off run with the pins inside the die
-==========================================================
+===========================================================
 
 Commit ``a2b6967`` places every pin against the die edge, inside the outline,
 where signoff-03's pins were centred on the edge and reached 35 to 42 nm past
