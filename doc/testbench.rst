@@ -316,7 +316,7 @@ Figures
 The runs print these figures, which the sign-off reads as ``bench_NAME``:
 
 ==========================  ============  ===========  ===========================
-Figure                      Run           Goal         Measured in ``signoff-03``
+Figure                      Run           Goal         Measured in ``signoff-05``
 ==========================  ============  ===========  ===========================
 ``fill_cycles_per_slice``   workload      at most 16   16.0
 ``bank_lookups_per_cycle``  lookup_rate   at least 1   1.0
@@ -330,7 +330,7 @@ Figure                      Run           Goal         Measured in ``signoff-03`
 At 4 banks the workload prints ``fill_cycles_per_slice`` 32.0, which is one beat
 a cycle for a slice of 32 beats. The sign-off does not read that build.
 
-The sign-off coverage check of ``signoff-03`` found 100% of the RTL's lines
+The sign-off coverage check of ``signoff-05`` found 100% of the RTL's lines
 (1,470 of 1,470) and 99.8% of its branches (561 of 562) covered. The branch left
 out is the ``else`` of ``if (grant_register)`` at ``rtl/tsc_intake.sv:340``.
 
@@ -441,7 +441,7 @@ Mutant  Change                                           Now
         every cycle                                      every bank
 ======  ===============================================  ==========================================
 
-In ``signoff-03`` the check caught 28 of 30 mutants over all modules (93.3%, 26
+In ``signoff-05`` the check caught 28 of 30 mutants over all modules (93.3%, 26
 before) and 20 of 20 in control logic (100%, 18 before).
 
 Mutants 8 and 14 only open clock gates. With its test pin at 1, ``u_gate_dir_5``
