@@ -251,6 +251,8 @@ Not run
   ratio.
 * Timing repair has not yet used any SLVT cell, so the SLVT bound is not
   tested by the design yet.
+* No flat timing across a hierarchy is run, because the block is one level
+  with no hardened partition, and sign-off already times it flat.
 
 Clock report
 ------------
@@ -302,7 +304,8 @@ against 380 ps, the widest gated region against the gate, leaf and OCV skew
 terms (36.5 ps), and the worst ``clk`` pair against 60 ps. A term over its
 budget is marked, but only the limits of the table above fail the report,
 because the margin term may absorb it. The balance pads stand below the gates,
-so an early gate's pads count in its gate-and-leaf term.
+so an early gate's pads count in its gate-and-leaf term. In run signoff-05 this
+term read 187.4 to 215.1 ps across the regions, over its budget in each.
 
 The script exits with 0 when every target is met, with 1 and a ``MISSED`` line
 for each target missed, and with 2 when it cannot run (a file it cannot read, a

@@ -740,10 +740,13 @@ against a limit of 60 ps.
 
 The report also sets each term of the budget above against the tree. At SS the
 latest gate clock pin, 159.2 ps, lies within the 162.8 ps of the mux, root and
-trunk terms with their derate. Below the gates the latest register is 215.1 ps
-from its gate clock pin, against 173.2 ps for the gate and leaf terms, because
-the balance pads that hold back the early gates stand below them. The two terms
-together still leave the insertion 24.5 ps inside its limit.
+trunk terms with their derate. Below the gates the latest register is 187.4 to
+215.1 ps from its gate clock pin, against 173.2 ps for the gate and leaf terms.
+The leaf trees are slower than planned in every region, and the balance pads
+that hold back the earliest gates (``fill``, ``core_0`` and ``core_1``) stand
+below those gates and add up to 22 ps more. The margin term absorbs the excess,
+and the insertion stays 24.5 ps inside its limit. A faster leaf tree, with
+fewer levels or larger buffers, would be needed to hold this term.
 
 Floorplan
 ---------

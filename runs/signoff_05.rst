@@ -160,9 +160,12 @@ its insertion, and the skew columns are within the region:
 The largest clock pin slew at the typical corner was 30.7 ps, in ``core_2``.
 Skew between regions was 51.5 and -51.4 ps at SS, between the lifetime banks
 and the ungated intake, and 40.9 and -41.2 ps at FF. Of the 20,774 ``clk``
-registers, 18,469 (88.9%) are behind a regional gate and 2,305 are ungated. The gate-and-leaf term exceeds its budget because the balance pads
-that delay the early gates sit below them, while the trunk term stays under
-its own, and the insertion holds 24.5 ps inside its limit.
+registers, 18,469 (88.9%) are behind a regional gate and 2,305 are ungated.
+The gate-and-leaf term exceeds its budget in every region (187.4 ps at
+``dir_6`` to 215.1 ps at ``fill``), because the leaf trees are slower than
+planned and the balance pads that delay the earliest gates sit below them. The
+trunk term stays under its own, and the insertion holds 24.5 ps inside its
+limit.
 
 Not checked
 -----------
