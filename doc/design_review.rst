@@ -10,7 +10,9 @@ the plan's architecture, each against the case it had to face. Rows A4 to A9
 review the change that moved the crossbar's core data behind the core gates
 and took the load enable off the fill input data, worked through the first
 request after a long idle, the enable's setup at its gate, reset behind a
-closed gate and scan shift. Each fix is part of the specification.
+closed gate and scan shift. Row B1 is a fault of the plan's clock budget that
+the clock report of the routed layout showed. Each fix is part of the
+specification.
 
 A name such as ``+test=set_conflict`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
@@ -321,9 +323,9 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        own region.
      - Medium
      - None in the RTL. The term is an OR of registered answer requests.
-     - The sign-off setup check of every gate's enable pin, with +79.7 ps at
-       SS for the worst core gate (``u_gate_core_3``) in run signoff-03
-       (``runs/signoff_03.rst``)
+     - The sign-off setup check of every gate's enable pin, with +91.9 ps at
+       SS for the worst core gate (``u_gate_core_1``) in run signoff-05
+       (``runs/signoff_05.rst``)
    * - A6
      - The fill input data register lost its load enable, so a beat that is
        not accepted, or any data the controller drives between beats, enters it.
@@ -349,9 +351,9 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
      - None in the RTL. The clock stage builds each region's leaf tree over
        all its flops.
      - The clock report's pairs by region (``make clock-report``, and
-       ``make clock-report-routed`` in sign-off): crossbar to bank 48.0 ps and
-       bank to core 41.0 ps at SS on the routed layout of run signoff-03
-       (:doc:`checks`)
+       ``make clock-report-routed`` in sign-off): crossbar to bank 43.8 and
+       -50.2 ps, bank to core 45.9 and -40.3 ps (setup and hold skew) at SS on
+       the routed layout of run signoff-05 (:doc:`checks`)
    * - A9
      - In shift the moved crossbar data joins the chains of the core regions,
        whose gates must pass ``scan_clk`` on every shift edge.
@@ -360,3 +362,18 @@ and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
        open in shift and capture alike.
      - The scan shift simulation through every chain on the routed netlist
        (``make scan-shift``)
+   * - B1
+     - The fill region holds the fill buffer in the west and the L2 write
+       registers about 150 um east of it, behind one gate. Its gate drives a
+       branch buffer ahead of a west and an east branch, and the east branch
+       has a repeater, before the leaf trees begin, so the gate and leaf terms
+       (165 ps, 173.2 ps derated) cannot hold for it. Every other tree is
+       padded below its gate to its arrival and exceeds the terms too.
+     - Low
+     - None in the design. The margin term absorbs the excess, and the
+       insertion, skew and tap limits hold. Holding the term would need the
+       L2 write registers behind a gate of their own, which the plan's 17
+       gates do not have.
+     - The clock report's budget by term (``make clock-report-routed``): gate
+       clock pin to latest register 187.4 to 215.1 ps at SS, insertion
+       355.5 ps, in run signoff-05 (``runs/signoff_05.rst``)

@@ -742,11 +742,12 @@ The report also sets each term of the budget above against the tree. At SS the
 latest gate clock pin, 159.2 ps, lies within the 162.8 ps of the mux, root and
 trunk terms with their derate. Below the gates the latest register is 187.4 to
 215.1 ps from its gate clock pin, against 173.2 ps for the gate and leaf terms.
-The leaf trees are slower than planned in every region, and the balance pads
-that hold back the earliest gates (``fill``, ``core_0`` and ``core_1``) stand
-below those gates and add up to 22 ps more. The margin term absorbs the excess,
-and the insertion stays 24.5 ps inside its limit. A faster leaf tree, with
-fewer levels or larger buffers, would be needed to hold this term.
+The fill region sets it: its L2 write registers lie about 150 um east of the
+fill buffer, so its gate drives a branch buffer ahead of a west and an east
+branch, and the east branch has a repeater, before the leaf trees begin. Every
+other region's tree is padded below its gate up to the fill region's arrival,
+so each of them exceeds the term too (:doc:`design_review`, row B1). The margin
+term absorbs the excess, and the insertion stays 24.5 ps inside its limit.
 
 Floorplan
 ---------

@@ -162,10 +162,10 @@ Skew between regions was 51.5 and -51.4 ps at SS, between the lifetime banks
 and the ungated intake, and 40.9 and -41.2 ps at FF. Of the 20,774 ``clk``
 registers, 18,469 (88.9%) are behind a regional gate and 2,305 are ungated.
 The gate-and-leaf term exceeds its budget in every region (187.4 ps at
-``dir_6`` to 215.1 ps at ``fill``), because the leaf trees are slower than
-planned and the balance pads that delay the earliest gates sit below them. The
-trunk term stays under its own, and the insertion holds 24.5 ps inside its
-limit.
+``dir_6`` to 215.1 ps at ``fill``). The fill region's branch buffers to its
+far L2 write registers set it, and every other tree is padded below its gate to
+match. The trunk term stays under its own, and the insertion holds 24.5 ps
+inside its limit.
 
 Not checked
 -----------
