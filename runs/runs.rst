@@ -25,26 +25,32 @@ The sign-off rows give the worst slack over both modes and all corners of the
 the markers of the kit's DRC deck. Their area is that of the cells without fill
 or taps, plus the SRAMs.
 
-======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
-Run                     Stage        WNS (ps)   TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)   Record
-======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
-place-01                placement    -168.1     -38,096      +9.3        115       n/a    22,013       :doc:`place_01`
-place-02                placement    -120.9     -26,975      +13.7       112       n/a    22,412       :doc:`place_02`
-cts-01                  clock tree   -42.2      -688         +8.0        n/a       n/a    23,069       :doc:`cts_01`
-cts-02                  clock tree   +4.0       0            +25.5       n/a       n/a    22,916       :doc:`cts_02`
-route-01                routing      -55.1      n/a          +4.3        73        707    22,539       :doc:`route_01`
-route-02                routing      -44.2      -1,195       +3.3        0         0      22,539       :doc:`route_02`
-eco-01                  ECO          -144.7     -29,798      -50.6       0         244    22,646       :doc:`eco_01`
-place-03                placement    +33.0      0            +10.0       n/a       n/a    22,340       :doc:`signoff_01`
-route-03                ECO          -2.4       -2.4         +13.7       0         0      22,847       :doc:`signoff_01`
-signoff-01              sign-off     -1.7       -2.3         -222.4      0         162    22,711       :doc:`signoff_01`
-closure-01              ECO          +9.7       0            +1.2        0         0      23,099       :doc:`closure_01`
-pdn-01                  ECO          +2.5       0            +2.3        0         0      23,023       :doc:`pdn_01`
-signoff-02              sign-off     +4.2       0            +2.4        0         0      22,886       :doc:`signoff_02`
-closure-02              ECO          +7.7       0            +3.8        0         0      22,989       :doc:`closure_02`
-pdn-02                  ECO          +7.7       0            +3.8        0         0      22,989       :doc:`pdn_02`
-signoff-03              sign-off     +9.5       0            +2.8        0         0      22,852       :doc:`signoff_03`
-signoff-04              sign-off     +9.0       0            -1.5        0         0      22,867       :doc:`signoff_04`
-closure-03              ECO          +5.7       0            +5.2        0         0      23,002       :doc:`closure_03`
-signoff-05              sign-off     +6.6       0            +5.4        0         0      22,866       :doc:`signoff_05`
-======================  ===========  =========  ===========  ==========  ========  =====  ===========  =========================
+The Delivered column names the database that the ECO stage handed on to the
+GDS and sign-off, as its ``7_eco_delivered.txt`` and its log line
+``eco: delivers`` give it: ``7_eco`` when the repair routed clean, and
+``6_route`` when it did not. The stage has written it since closure-02, and the
+earlier runs did not record it.
+
+======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
+Run                     Stage        WNS (ps)   TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)   Delivered     Record
+======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
+place-01                placement    -168.1     -38,096      +9.3        115       n/a    22,013       n/a           :doc:`place_01`
+place-02                placement    -120.9     -26,975      +13.7       112       n/a    22,412       n/a           :doc:`place_02`
+cts-01                  clock tree   -42.2      -688         +8.0        n/a       n/a    23,069       n/a           :doc:`cts_01`
+cts-02                  clock tree   +4.0       0            +25.5       n/a       n/a    22,916       n/a           :doc:`cts_02`
+route-01                routing      -55.1      n/a          +4.3        73        707    22,539       n/a           :doc:`route_01`
+route-02                routing      -44.2      -1,195       +3.3        0         0      22,539       n/a           :doc:`route_02`
+eco-01                  ECO          -144.7     -29,798      -50.6       0         244    22,646       not recorded  :doc:`eco_01`
+place-03                placement    +33.0      0            +10.0       n/a       n/a    22,340       n/a           :doc:`signoff_01`
+route-03                ECO          -2.4       -2.4         +13.7       0         0      22,847       not recorded  :doc:`signoff_01`
+signoff-01              sign-off     -1.7       -2.3         -222.4      0         162    22,711       not recorded  :doc:`signoff_01`
+closure-01              ECO          +9.7       0            +1.2        0         0      23,099       not recorded  :doc:`closure_01`
+pdn-01                  ECO          +2.5       0            +2.3        0         0      23,023       not recorded  :doc:`pdn_01`
+signoff-02              sign-off     +4.2       0            +2.4        0         0      22,886       not recorded  :doc:`signoff_02`
+closure-02              ECO          +7.7       0            +3.8        0         0      22,989       7_eco         :doc:`closure_02`
+pdn-02                  ECO          +7.7       0            +3.8        0         0      22,989       7_eco         :doc:`pdn_02`
+signoff-03              sign-off     +9.5       0            +2.8        0         0      22,852       7_eco         :doc:`signoff_03`
+signoff-04              sign-off     +9.0       0            -1.5        0         0      22,867       7_eco         :doc:`signoff_04`
+closure-03              ECO          +5.7       0            +5.2        0         0      23,002       7_eco         :doc:`closure_03`
+signoff-05              sign-off     +6.6       0            +5.4        0         0      22,866       7_eco         :doc:`signoff_05`
+======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
