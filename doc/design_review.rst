@@ -16,7 +16,7 @@ specification.
 
 A name such as ``+test=set_conflict`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
-and ``model/bank_pipeline.m``. A test marked planned does not exist yet.
+and ``model/bank_pipeline.m``.
 
 .. list-table::
    :header-rows: 1
