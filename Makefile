@@ -207,13 +207,16 @@ four-state-case:
 
 idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
 	python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  --build $(CHECKS_DIR)/idle_power
+	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --build $(CHECKS_DIR)/idle_power
 
-# The bad case takes the workload's dump from the idle-power build folder, and runs the workload first if needed
+# Two bad cases: an idle window inside the saturated fill, and finished reports above both mW limits
+# The first takes the workload's dump from the idle-power build folder, and runs the workload first if needed
 idle-power-case: $(CHECK_NETLIST) $(CHECK_SPEF)
 	$(call expect_failure,idle-power-case,python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) \
 	  --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --windows tests/cases/busy_idle.txt \
 	  --build $(CHECKS_DIR)/idle_power,FAIL idle power is .* of load,1)
+	$(call expect_failure,idle-power-budget-case,python3 scripts/idle_power.py --results tests/cases/power_over_budget \
+	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --build $(CHECKS_DIR)/idle_power_budget_case,FAIL (load|idle) power [0-9.]+ mW is above,2)
 
 vt-share: $(CHECK_ODB)
 	python3 scripts/vt_share.py $(CHECK_DEF) --max 35

@@ -27,40 +27,78 @@ read_vcd -nets -scope $::env(POWER_SCOPE) -begin_time $::env(POWER_BEGIN) -end_t
 report_activity_annotation
 report_power -format json -digits 6 > $::env(POWER_REPORT)
 
-# Split the window's power by group, when asked
-if {[info exists ::env(POWER_GROUPS)] && $::env(POWER_GROUPS) ne ""} {
-  set groups [dict create]
-  set sequential {^(DFF|SDF|DHL|DLL|ASYNC_DFF)}
-  foreach inst [get_cells *] {
-    set name [get_full_name $inst]
-    set master [get_property $inst ref_name]
-    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
-      continue
-    } elseif {[regexp {^(fakeram|fakeregfile)} $master]} {
-      set group "SRAMs"
-    } elseif {[regexp {^(clk_root|clk_spine|clk_rib_|clk_scan|u_scan_mux_)} $name]} {
-      set group "clock trunk"
-    } elseif {[regexp {^u_gate_} $name]} {
-      set group "regional gates"
-    } elseif {[regexp {^(clkbuf_|clkload|clk_)} $name]} {
-      set group "clock leaf buffers and pads"
-    } elseif {[regexp $sequential $master]} {
-      regsub {\[[0-9]+\]$} [lindex [split $name .] 0] {} unit
-      regsub {^u_reset_sync.*} $unit {reset synchronizers} unit
-      set group "flops $unit"
-    } else {
-      set group "other logic"
-    }
-    lassign [sta::instance_power $inst] internal switching leakage total
-    if {![dict exists $groups $group]} {
-      dict set groups $group {0.0 0.0 0}
-    }
-    lassign [dict get $groups $group] sum leak count
-    dict set groups $group [list [expr {$sum + $total}] [expr {$leak + $leakage}] [expr {$count + 1}]]
-  }
-  set out [open $::env(POWER_GROUPS) w]
-  dict for {group figures} $groups {
-    puts $out "[lindex $figures 0] [lindex $figures 1] [lindex $figures 2] $group"
-  }
-  close $out
+# Start every named group empty, so that a group without cells is still written
+# Each group holds internal, switching and leakage power, the cell count, and the count, internal
+# and switching power of its sequential cells. Each Vt holds leakage and the cell count.
+set groups [dict create]
+foreach group {"clock trunk" "regional gates" "fine clock gates" "pads" "branch buffers" "leaf buffers" "SRAMs"
+               "other logic"} {
+  dict set groups $group {0.0 0.0 0.0 0 0 0.0 0.0}
 }
+set vts [dict create R {0.0 0} L {0.0 0} SL {0.0 0}]
+
+# Split the power of each instance by group, kind and Vt
+# Every ICG outside the regional gates counts as a fine clock gate, whatever synthesis named it.
+set sequential {^(DFF|SDF|DHL|DLL|ASYNC_DFF)}
+foreach inst [get_cells *] {
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+    continue
+  } elseif {[regexp {^(fakeram|fakeregfile)} $master]} {
+    set group "SRAMs"
+  } elseif {[regexp {^u_gate_} $name]} {
+    set group "regional gates"
+  } elseif {[regexp {^ICG} $master]} {
+    set group "fine clock gates"
+  } elseif {[regexp {^(clk_root|clk_spine|clk_rib_|clk_scan|u_scan_mux_)} $name]} {
+    set group "clock trunk"
+  } elseif {[regexp {^clk_pad_} $name]} {
+    set group "pads"
+  } elseif {[regexp {^(clkbuf_|clkload)} $name]} {
+    set group "leaf buffers"
+  } elseif {[regexp {^clk_} $name]} {
+    set group "branch buffers"
+  } elseif {[regexp $sequential $master]} {
+    regsub {\[[0-9]+\]$} [lindex [split $name .] 0] {} unit
+    regsub {^u_reset_sync.*} $unit {reset synchronizers} unit
+    set group "flops $unit"
+  } else {
+    set group "other logic"
+  }
+  lassign [sta::instance_power $inst] internal switching leakage total
+  if {![dict exists $groups $group]} {
+    dict set groups $group {0.0 0.0 0.0 0 0 0.0 0.0}
+  }
+  lassign [dict get $groups $group] sum_internal sum_switching sum_leakage count seq_count seq_internal seq_switching
+  if {[regexp $sequential $master]} {
+    incr seq_count
+    set seq_internal [expr {$seq_internal + $internal}]
+    set seq_switching [expr {$seq_switching + $switching}]
+  }
+  dict set groups $group [list [expr {$sum_internal + $internal}] [expr {$sum_switching + $switching}] \
+                            [expr {$sum_leakage + $leakage}] [expr {$count + 1}] $seq_count $seq_internal $seq_switching]
+  if {$group eq "SRAMs"} {
+    continue
+  }
+
+  # Take the Vt from the master's suffix, and keep an unknown one for the check to refuse
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
+    set vt "none"
+  }
+  if {![dict exists $vts $vt]} {
+    dict set vts $vt {0.0 0}
+  }
+  lassign [dict get $vts $vt] vt_leakage vt_count
+  dict set vts $vt [list [expr {$vt_leakage + $leakage}] [expr {$vt_count + 1}]]
+}
+
+# Write one line a group and one a Vt, in W
+set out [open $::env(POWER_BREAKDOWN) w]
+dict for {group figures} $groups {
+  puts $out "group [join $figures] $group"
+}
+dict for {vt figures} $vts {
+  puts $out "vt [join $figures] $vt"
+}
+close $out
