@@ -60,7 +60,7 @@ route: $(LAYOUT_DIR)/6_route.odb
 eco: $(LAYOUT_DIR)/7_eco.odb
 
 STAGE_INPUTS_6_route = $(FLOW_COMMON) flow/route.tcl $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SDC)
-STAGE_INPUTS_7_eco = $(FLOW_COMMON) flow/eco.tcl $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SDC)
+STAGE_INPUTS_7_eco = $(FLOW_COMMON) flow/eco.tcl flow/rcx.tcl $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SDC)
 
 STAGE_SCRIPT_6_route = flow/route.tcl
 STAGE_SCRIPT_7_eco = flow/eco.tcl
@@ -82,7 +82,8 @@ $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sum
 	    -o $(LAYOUT_DIR)/7_eco.time $(PNR) $(STAGE_SCRIPT_7_eco) > $(LAYOUT_DIR)/7_eco.log 2>&1 || status=$$?; \
 	fi; \
 	if [ $$status -eq 3 ]; then \
-	  for kind in def spef odb; do cp $(LAYOUT_DIR)/6_route.$$kind $(LAYOUT_DIR)/7_eco.$$kind || exit 1; done; \
+	  for kind in def odb; do cp $(LAYOUT_DIR)/6_route.$$kind $(LAYOUT_DIR)/7_eco.$$kind || exit 1; done; \
+	  cp $(LAYOUT_DIR)/7_eco_routed.spef $(LAYOUT_DIR)/7_eco.spef || exit 1; \
 	  echo "eco: the repair did not route clean, so 7_eco is the routed database of 6_route"; \
 	  test -f $(LAYOUT_DIR)/7_eco_delivered.txt || { echo "eco: 7_eco_delivered.txt is missing"; exit 1; }; \
 	elif [ $$status -ne 0 ]; then tail -30 $(LAYOUT_DIR)/7_eco.log; rm -f $@; exit 1; fi
