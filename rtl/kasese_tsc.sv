@@ -512,6 +512,7 @@ module kasese_tsc #(
     .DIR_BANKS (DIR_BANKS)
   ) u_intake (
     .clk                  (clk_root),
+    .scan_en              (scan_en),
     .rst                  (rst),
     .desc_valid           (desc_valid),
     .desc_ready           (intake_desc_ready),
@@ -748,6 +749,7 @@ module kasese_tsc #(
     ) u_core_port (
       .clk             (clk_root),
       .gclk            (core_clock[k]),
+      .scan_en         (scan_en),
       .rst             (rst),
       .accept          (accepting),
       .req_valid       (core_req_valid[k]),

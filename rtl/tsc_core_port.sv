@@ -4,6 +4,7 @@ module tsc_core_port #(
 ) (
   input  logic                clk,
   input  logic                gclk,
+  input  logic                scan_en,
   input  logic                rst,
   input  logic                accept,
 
@@ -95,9 +96,29 @@ module tsc_core_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      queue_data[queue_first ^ queue_count[0]] <= req_data;
+  // Gate each entry's clock on its write
+  // The write follows the request valid at the port, which synthesis takes for too late to gate, and
+  // without a gate both entries are clocked through every idle cycle.
+  logic [1:0] entry_write;
+  logic [1:0] entry_clk;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign entry_write[entry] = push && ((queue_first ^ queue_count[0]) == 1'(entry));
+
+    tsc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_write[entry]),
+      .test_en (scan_en),
+      .gclk    (entry_clk[entry])
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      stored <= req_data;
+    end
+
+    assign queue_data[entry] = stored;
   end
 
   // Decode the oldest request

@@ -3,6 +3,7 @@ module tsc_intake #(
   parameter int DIR_BANKS = 8
 ) (
   input  logic                             clk,
+  input  logic                             scan_en,
   input  logic                             rst,
 
   // descriptor port
@@ -204,9 +205,29 @@ module tsc_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue_entry[queue_write] <= incoming;
+  // Gate each entry's clock on its write
+  // The write follows the descriptor valid at the port, which synthesis takes for too late to gate,
+  // and without a gate every entry is clocked through every idle cycle.
+  logic [QUEUE_DEPTH-1:0] entry_write;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    assign entry_write[entry] = queue_push && (queue_write == 2'(entry));
+
+    tsc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_write[entry]),
+      .test_en (scan_en),
+      .gclk    (entry_clk[entry])
+    );
+
+    descriptor_t stored;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      stored <= incoming;
+    end
+
+    assign queue_entry[entry] = stored;
   end
 
   assign desc_empty = (queue_count == 3'd0);
