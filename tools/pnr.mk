@@ -23,7 +23,7 @@ STAGE_INPUTS_1_floorplan = $(FLOW_COMMON) flow/floorplan.tcl $(LAYOUT_NETLIST) $
 STAGE_INPUTS_2_scan = $(FLOW_COMMON) flow/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC)
 STAGE_INPUTS_3_pdn = $(FLOW_COMMON) flow/pdn.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC)
 STAGE_INPUTS_4_place = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC)
-STAGE_INPUTS_5_cts = $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC)
+STAGE_INPUTS_5_cts = $(FLOW_COMMON) flow/cts.tcl flow/clock_tune.tcl $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC)
 
 STAGE_SCRIPT_1_floorplan = flow/floorplan.tcl
 STAGE_SCRIPT_2_scan = flow/scan_swap.tcl
@@ -60,7 +60,7 @@ route: $(LAYOUT_DIR)/6_route.odb
 eco: $(LAYOUT_DIR)/7_eco.odb
 
 STAGE_INPUTS_6_route = $(FLOW_COMMON) flow/route.tcl $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SDC)
-STAGE_INPUTS_7_eco = $(FLOW_COMMON) flow/eco.tcl flow/rcx.tcl $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SDC)
+STAGE_INPUTS_7_eco = $(FLOW_COMMON) flow/eco.tcl flow/rcx.tcl flow/clock_tune.tcl $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SDC)
 
 STAGE_SCRIPT_6_route = flow/route.tcl
 STAGE_SCRIPT_7_eco = flow/eco.tcl
