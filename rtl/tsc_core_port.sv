@@ -98,27 +98,30 @@ module tsc_core_port #(
 
   // Gate each entry's clock on its write
   // The write follows the request valid at the port, which synthesis takes for too late to gate, and
-  // without a gate both entries are clocked through every idle cycle.
+  // without a gate both entries are clocked through every idle cycle. Each gate drives 16 registers,
+  // at most as many as the gates that synthesis adds.
   logic [1:0] entry_write;
-  logic [1:0] entry_clk;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     assign entry_write[entry] = push && ((queue_first ^ queue_count[0]) == 1'(entry));
 
-    tsc_clock_gate u_gate (
-      .clk     (clk),
-      .en      (entry_write[entry]),
-      .test_en (scan_en),
-      .gclk    (entry_clk[entry])
-    );
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic        half_clk;
+      logic [15:0] part;
 
-    logic [31:0] stored;
+      tsc_clock_gate u_gate (
+        .clk     (clk),
+        .en      (entry_write[entry]),
+        .test_en (scan_en),
+        .gclk    (half_clk)
+      );
 
-    always_ff @(posedge entry_clk[entry]) begin
-      stored <= req_data;
+      always_ff @(posedge half_clk) begin
+        part <= req_data[16*half +: 16];
+      end
+
+      assign queue_data[entry][16*half +: 16] = part;
     end
-
-    assign queue_data[entry] = stored;
   end
 
   // Decode the oldest request

@@ -207,27 +207,41 @@ module tsc_intake #(
 
   // Gate each entry's clock on its write
   // The write follows the descriptor valid at the port, which synthesis takes for too late to gate,
-  // and without a gate every entry is clocked through every idle cycle.
+  // and without a gate every entry is clocked through every idle cycle. Each gate drives at most
+  // GATE_BITS registers, as the gates that synthesis adds do.
+  localparam int ENTRY_BITS = $bits(descriptor_t);
+  localparam int GATE_BITS = 16;
+  localparam int ENTRY_SLICES = (ENTRY_BITS + GATE_BITS - 1) / GATE_BITS;
+
   logic [QUEUE_DEPTH-1:0] entry_write;
-  logic [QUEUE_DEPTH-1:0] entry_clk;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     assign entry_write[entry] = queue_push && (queue_write == 2'(entry));
 
-    tsc_clock_gate u_gate (
-      .clk     (clk),
-      .en      (entry_write[entry]),
-      .test_en (scan_en),
-      .gclk    (entry_clk[entry])
-    );
+    logic [ENTRY_BITS-1:0] stored;
 
-    descriptor_t stored;
+    for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : g_slice
+      localparam int LOW = slice * GATE_BITS;
+      localparam int WIDTH = (ENTRY_BITS - LOW < GATE_BITS) ? ENTRY_BITS - LOW : GATE_BITS;
 
-    always_ff @(posedge entry_clk[entry]) begin
-      stored <= incoming;
+      logic             slice_clk;
+      logic [WIDTH-1:0] part;
+
+      tsc_clock_gate u_gate (
+        .clk     (clk),
+        .en      (entry_write[entry]),
+        .test_en (scan_en),
+        .gclk    (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        part <= incoming[LOW +: WIDTH];
+      end
+
+      assign stored[LOW +: WIDTH] = part;
     end
 
-    assign queue_entry[entry] = stored;
+    assign queue_entry[entry] = descriptor_t'(stored);
   end
 
   assign desc_empty = (queue_count == 3'd0);
