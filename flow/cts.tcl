@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] clock_tune.tcl]
 
 # Load the slow and fast corners
 define_corners slow fast
@@ -39,25 +40,6 @@ proc find_inst {name} {
     error "no instance $name"
   }
   return $inst
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] has no output"
-}
-
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 
 # Locate a pin, or its cell where that is a standard cell
@@ -174,6 +156,8 @@ proc split_by_x {loads count} {
 }
 
 # Drive each group of loads through a buffer of its own, behind one buffer beside the driver
+# The buffer beside a gate keeps the gate's load light. Driving the fill region's branches from the
+# gate itself made them 10 and 25 ps later.
 proc add_branches {name net point groups} {
   set head [add_buffer clk_${name} $::trunk_buffer [clear_of_blocks $point] $net [concat {*}$groups]]
   set head_net [[$head findITerm Y] getNet]
@@ -199,45 +183,10 @@ proc add_branches {name net point groups} {
   return $branches
 }
 
-# Collect the register and SRAM clock pins below a clock net
-proc clock_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach iterm [loads_of $current] {
-      if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend nets [[output_of [$iterm getInst]] getNet]
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
-# Read the late arrival at the slow corner, in ps
-proc late_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-# Average the late arrival of a tree's registers and SRAMs over an even sample of at most 64
-proc leaf_mean {inst} {
-  set sinks [clock_sinks [[output_of $inst] getNet]]
-  set step [expr {max(1, [llength $sinks] / 64)}]
-  set sum 0.0
-  set count 0
-  for {set index 0} {$index < [llength $sinks]} {incr index $step} {
-    set sum [expr {$sum + [late_arrival [lindex $sinks $index]]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
 proc report_leaves {} {
   foreach inst $::leaf_drivers {
     set arrivals [lmap iterm [clock_sinks [[output_of $inst] getNet]] {late_arrival $iterm}]
-    set input [expr {[[$inst getMaster] getName] eq $::trunk_buffer ? "A" : "CLK"}]
+    set input [expr {[regexp {^BUF} [[$inst getMaster] getName]] ? "A" : "CLK"}]
     puts [format "cts: %-20s %5d sinks, late arrival %6.1f to %6.1f ps, mean %6.1f, at its input %6.1f" \
       [string map {u_gate_ "" .u_icg ""} [$inst getName]] [llength $arrivals] \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
@@ -388,23 +337,155 @@ foreach net $trunk_nets {
 # Build the leaf trees below the gates, the branches and the hclk mux
 set leaf_nets [lmap inst $leaf_drivers {[[output_of $inst] getNet] getName}]
 lappend leaf_nets [[[output_of [find_inst u_scan_mux_hclk.u_mux]] getNet] getName]
+
+# Build a tree behind each fine clock gate that drives more registers than synthesis puts behind one
+# The RTL gates of the intake's queue entries drive 54 registers each, which left 92 ps of clock slew
+# at the typical corner on the wires estimated from the placement.
+set fine_trees 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && ![regexp {^u_gate_} [$inst getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [loads_of $net]] > $fine_gate_tree_sinks} {
+      lappend leaf_nets [$net getName]
+      incr fine_trees
+    }
+  }
+}
+puts "cts: $fine_trees fine clock gates drive more than $fine_gate_tree_sinks registers and get a tree"
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -no_gate_clones
 
-# Time the tree as built
+# Time the tree as built, on global routes
+# Balancing reads the clock wires from global routes. With the placement estimate, which gives every
+# clock wire the M5 and M6 resistance, groups of registers came 2 to 23 ps earlier at routing than
+# estimated, each by its own amount, so that balanced fine clock gates were up to 40 ps early at
+# routing. Each step that adds or moves cells routes again.
+proc clock_wires {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
+set_global_routing_setup
+clock_wires
+report_leaves
+
+# Balance the fine clock gates against their leaf trees
+# The tree builder balances a fine gate's registers against their neighbours only roughly, to within
+# about 20 ps either way. A late gate moves up one buffer at a time while that brings the mean
+# arrival of its registers nearer to that of the registers that the tree drives directly. An early
+# gate gets a pad ahead of its clock pin, sized to the same aim. Each gate is then sized, which
+# moves its registers by a few ps a step.
+set lifted 0
+set fine_pads {}
+set fine_gates 0
+foreach inst $leaf_drivers {
+  set direct {}
+  set below {}
+  set nets [list [[output_of $inst] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [loads_of $current] {
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend nets [[output_of $load] getNet]
+      } elseif {[is_fine_gate $load]} {
+        lappend below $load
+      } else {
+        lappend direct $iterm
+      }
+    }
+  }
+  incr fine_gates [llength $below]
+  if {[llength $direct] == 0 || [llength $below] == 0} {
+    continue
+  }
+  set target [sample_mean $direct]
+  foreach fine_gate $below {
+    set clock_pin [$fine_gate findITerm CLK]
+    set excess [gate_excess $fine_gate $target]
+
+    # Lift a late gate
+    while {$excess > $fine_gate_threshold} {
+      set driver [driver_of [$clock_pin getNet]]
+      if {$driver eq "" || [$driver getInst] eq $inst || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set step [expr {[late_arrival $clock_pin] - [late_arrival $input]}]
+      if {abs($excess - $step) >= $excess} {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect [$input getNet]
+      set excess [expr {$excess - $step}]
+      incr lifted
+    }
+
+    # Pad an early gate, and take the pad out again where no size helps
+    if {$excess < -$fine_gate_threshold} {
+      set net [$clock_pin getNet]
+      set pad [add_buffer clk_pad_fine_[llength $fine_pads] $pad_buffer [iterm_location $clock_pin] $net [list $clock_pin]]
+      set best {}
+      foreach master $tuning_buffers {
+        replace_cell [$pad getName] $master
+        set miss [expr {abs([gate_excess $fine_gate $target])}]
+        if {$best eq "" || $miss < [lindex $best 1]} {
+          set best [list $master $miss]
+        }
+      }
+      if {[lindex $best 1] < abs($excess)} {
+        replace_cell [$pad getName] [lindex $best 0]
+        lappend fine_pads $pad
+      } else {
+        set pad_net [[$pad findITerm Y] getNet]
+        $clock_pin disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        $clock_pin connect $net
+      }
+    }
+
+    # Size the gate to come nearest
+    size_fine_gate $fine_gate $target
+  }
+}
+
+# Take out the leaf buffers that lifting left without loads
+set unloaded 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[output_of $inst] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [loads_of $net]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr unloaded
+      set found 1
+    }
+  }
+}
+puts "cts: $unloaded leaf buffers left without loads taken out"
+detailed_placement
+foreach pad $fine_pads {
+  $pad setPlacementStatus FIRM
+}
+clock_wires
+puts "cts: $fine_gates fine clock gates, $lifted lifts by one buffer, [llength $fine_pads] pads"
 report_leaves
 
 # Pad the early leaf trees up to the latest
 # A pad stands right behind its gate or branch buffer, so a gate's clock pin keeps its early arrival.
 # Pads go in one a round, while a tree is more than the threshold early.
-set latest [tcl::mathfunc::max {*}[lmap inst $leaf_drivers {leaf_mean $inst}]]
+set latest [tcl::mathfunc::max {*}[lmap inst $leaf_drivers {leaf_centre $inst}]]
 for {set round 0} {$round < 4} {incr round} {
   set added 0
   foreach inst $leaf_drivers {
-    if {$latest - [leaf_mean $inst] < $pad_threshold} {
+    if {$latest - [leaf_centre $inst] < $pad_threshold} {
       continue
     }
     set output [output_of $inst]
@@ -417,47 +498,25 @@ for {set round 0} {$round < 4} {incr round} {
     incr added
   }
   detailed_placement
-  estimate_parasitics -placement
+  clock_wires
   if {$added == 0} {
     break
   }
 }
 
-# Size the last pad and the first buffer of the tree to meet the latest, each in turn
-proc tune_size {inst cell latest} {
-  set best {}
-  foreach master $::tuning_buffers {
-    replace_cell [$cell getName] $master
-    set miss [expr {abs([leaf_mean $inst] - $latest)}]
-    if {$best eq "" || $miss < [lindex $best 1]} {
-      set best [list $master $miss]
-    }
-  }
-  replace_cell [$cell getName] [lindex $best 0]
-  return [lindex $best 1]
-}
-
+# Size the last pad alone, and step the buffers that it drives together
+# Stepping all the first buffers of a large tree moves its delay more finely than a pad, which left
+# the fill region's west tree 11 ps late. Sizing them all alike instead undid the tree builder's
+# balance between them: a first buffer that drives one fine clock gate and one that drives seven
+# buffers were given the same size, and the gate's registers came 40 ps early at routing. Stepping
+# without the spread term widened the fill region's west tree from 8 to 56 ps.
 foreach inst $leaf_drivers {
-  set cells {}
-  set output [output_of $inst]
-  if {[info exists pads($inst)]} {
-    lappend cells [lindex $pads($inst) end]
-    set output [output_of [lindex $pads($inst) end]]
-  }
-  set first [loads_of [$output getNet]]
-  if {[llength $first] == 1 && [regexp {^BUF} [[[[lindex $first 0] getInst] getMaster] getName]]} {
-    lappend cells [[lindex $first 0] getInst]
-  }
-  if {[llength $cells] == 0} {
+  set tuned [tune_tree $inst [lindex [array get pads $inst] 1] $latest]
+  if {$tuned eq ""} {
     continue
   }
-  for {set pass 0} {$pass < 2} {incr pass} {
-    foreach cell $cells {
-      set miss [tune_size $inst $cell $latest]
-    }
-  }
   puts [format "cts: %-20s %d pads, %s sized, %.1f ps from %.1f" [string map {u_gate_ "" .u_icg ""} [$inst getName]] \
-    [llength [lindex [array get pads $inst] 1]] [join [lmap cell $cells {[$cell getMaster] getName}] " and "] $miss $latest]
+    [llength [lindex [array get pads $inst] 1]] [lindex $tuned 1] [lindex $tuned 0] $latest]
 }
 detailed_placement
 foreach inst [array names pads] {
@@ -465,6 +524,7 @@ foreach inst [array names pads] {
     $pad setPlacementStatus FIRM
   }
 }
+clock_wires
 
 # Pad the hclk tree up to the latest clk tree
 # In shift scan_clk drives both roots, so an early hclk tree misses hold into clk registers and
@@ -472,7 +532,7 @@ foreach inst [array names pads] {
 set hclk_mux [find_inst u_scan_mux_hclk.u_mux]
 set hclk_pads {}
 for {set round 0} {$round < 12} {incr round} {
-  if {$latest - [leaf_mean $hclk_mux] < $pad_threshold} {
+  if {$latest - [leaf_centre $hclk_mux] < $pad_threshold} {
     break
   }
   set output [output_of $hclk_mux]
@@ -482,12 +542,12 @@ for {set round 0} {$round < 12} {incr round} {
   set net [$output getNet]
   lappend hclk_pads [add_buffer clk_pad_hclk_$round $pad_buffer [iterm_location $output] $net [loads_of $net]]
   detailed_placement
-  estimate_parasitics -placement
+  clock_wires
 }
 foreach pad $hclk_pads {
   $pad setPlacementStatus FIRM
 }
-puts [format "cts: hclk tree %d pads, mean late arrival %.1f ps against %.1f" [llength $hclk_pads] [leaf_mean $hclk_mux] $latest]
+puts [format "cts: hclk tree %d pads, late arrivals centred at %.1f ps against %.1f" [llength $hclk_pads] [leaf_centre $hclk_mux] $latest]
 
 # Keep the tree as balanced through repair
 foreach mux_name {u_scan_mux_clk.u_mux u_scan_mux_hclk.u_mux} {
@@ -528,7 +588,10 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement -spef_file $results/5_cts.spef
+# Write the wires of the global routes, on which the tree was balanced, for this stage's clock report
+# The placement estimate read 65 ps of slew at a fine gate whose registers saw 48 ps once routed.
+clock_wires
+estimate_parasitics -global_routing -spef_file $results/5_cts.spef
 report_slack "after repair"
 report_leaves
 

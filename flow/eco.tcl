@@ -25,20 +25,32 @@ proc report_corners {stage} {
   }
 }
 
+# Extract as sign-off does
+# The router's extraction spreads the coupling of each wire along it, where sign-off's puts all of it
+# at the far end of each straight run. A 150 um clock branch then read 11 ps faster here than at
+# sign-off, so the stage times on sign-off's extractor and settings.
+set rcx_script [file join [file dirname [info script]] rcx.tcl]
+proc extract_as_signoff {def spef} {
+  set ::env(RCX_DEF) $def
+  set ::env(RCX_SPEF) $spef
+  exec openroad -no_splash -no_init -threads $::threads -exit $::rcx_script > [file rootname $spef]_rcx.log 2>@1
+}
+
 # Time the routed design on its extracted wires in func and shift
 # One set of RC rules serves both corners. The shift constraints count from the mean arrival, so
 # they are read again once their scenes have wires.
+extract_as_signoff $results/6_route.def $results/7_eco_routed.spef
 set_mode func
 read_sdc $::env(FLOW_SDC)
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_route.spef
+  read_spef -corner $corner $results/7_eco_routed.spef
 }
 read_sdc $::env(FLOW_SDC)
 read_sdc -mode shift constraints/shift.sdc
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 foreach corner {shift_slow shift_fast} {
-  read_spef -corner $corner $results/6_route.spef
+  read_spef -corner $corner $results/7_eco_routed.spef
 }
 read_sdc -mode shift constraints/shift.sdc
 set_mode func
@@ -85,6 +97,74 @@ if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
   close $channel
   puts "eco: $avoided cells beside an earlier attempt's router markers are kept as they are"
 }
+
+# Balance the leaf trees on the extracted wires
+# The clock tree stage balances the leaf trees on global routes, which left their arrivals up to
+# 21 ps apart after detailed routing. Here each tree's branch buffer, last pad and first buffers are
+# sized again on sign-off's extraction, as the clock tree stage sized them. Only masters change, so
+# these cells are legalized and their nets routed again with the repair's cells.
+source [file join [file dirname [info script]] clock_tune.tcl]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_gate_(.*)\.u_icg$} $name -> region] && ![dict exists $branch_groups $region]} {
+    lappend leaf_drivers $inst
+  } elseif {[regexp {^clk_(.*)_([0-9]+)$} $name -> region index] && [dict exists $branch_groups $region]} {
+    lappend leaf_drivers $inst
+  }
+}
+
+# The pads stand in a chain right behind the tree's driver
+proc pads_below {inst} {
+  set pads {}
+  set output [output_of $inst]
+  while {1} {
+    set loads [loads_of [$output getNet]]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set load [[lindex $loads 0] getInst]
+    if {![string match clk_pad_* [$load getName]] || [string match clk_pad_fine_* [$load getName]]} {
+      break
+    }
+    lappend pads $load
+    set output [output_of $load]
+  }
+  return $pads
+}
+
+# The aim is the median tree, which the others reach with the least change
+set centres [lsort -real [lmap inst $leaf_drivers {leaf_centre $inst}]]
+set aim [lindex $centres [expr {[llength $centres] / 2}]]
+foreach inst $leaf_drivers {
+  set pads [pads_below $inst]
+  set centre [leaf_centre $inst]
+  set tuned [tune_tree $inst $pads $aim]
+  if {$tuned ne ""} {
+    puts [format "eco: clock %-16s %d pads, %s sized, %.1f ps from %.1f, was %.1f" \
+      [string map {u_gate_ "" .u_icg ""} [$inst getName]] [llength $pads] [lindex $tuned 1] [lindex $tuned 0] $aim $centre]
+  }
+}
+puts [format "eco: %d leaf trees balanced towards %.1f ps, their median" [llength $leaf_drivers] $aim]
+
+# Size each fine clock gate against the registers that its tree drives directly
+set sized 0
+set worst_before 0.0
+set worst_after 0.0
+foreach inst $leaf_drivers {
+  lassign [tree_members $inst] direct below
+  if {[llength $direct] == 0} {
+    continue
+  }
+  set target [sample_mean $direct]
+  foreach gate $below {
+    set worst_before [expr {max($worst_before, abs([gate_excess $gate $target]))}]
+    set worst_after [expr {max($worst_after, [size_fine_gate $gate $target])}]
+    incr sized
+  }
+}
+puts [format "eco: %d fine clock gates sized, worst distance from their tree's mean %.1f ps, was %.1f" $sized $worst_after $worst_before]
+report_corners "after the clock balance"
 
 # Repair setup and hold at both corners in both modes on the extracted wires
 # Sign-off's extraction reads a few ps apart from this one, so the round aims a little past zero.
@@ -244,9 +324,7 @@ global_connect
 save_stage 7_eco
 
 # Time the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/7_eco.spef
+extract_as_signoff $results/7_eco.def $results/7_eco.spef
 foreach corner {slow fast shift_slow shift_fast} {
   read_spef -corner $corner $results/7_eco.spef
 }

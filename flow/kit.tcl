@@ -36,3 +36,15 @@ proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
 }
+
+# Global routing layers and capacity, for the routing stage and the clock tree's balancing
+# The SRAMs block M1 to M4, so over them M6 is the only horizontal layer, and the grid's M5 to M8
+# via stacks stand in its tracks. M6 keeps all of its capacity and M4 nearly all, because with a
+# quarter off every layer the east-west traffic across the lifetime SRAMs and beside the fill buffer
+# overflowed M6 by over 100 tracks. Detailed routing still closes there.
+proc set_global_routing_setup {} {
+  set_routing_layers -signal $::signal_layers
+  set_global_routing_layer_adjustment $::signal_layers 0.25
+  set_global_routing_layer_adjustment M4 0.1
+  set_global_routing_layer_adjustment M6 0
+}

@@ -44,6 +44,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Open the fine clock gates in shift
+# Synthesis ties the test pin of the gates it infers low. In shift their enables are arbitrary,
+# so their registers would miss shift edges unless scan_en opens them, as it opens the regional gates.
+set opened 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && ![regexp {^u_gate_} [$inst getName]]} {
+    set test [$inst findITerm SE]
+    $test disconnect
+    $test connect $scan_enable
+    incr opened
+  }
+}
+puts "scan_swap: $opened fine clock gates opened by scan_en"
+
 # List the reset synchronizers' flops, which keep their asynchronous reset
 set report [open $results/2_scan_plain.txt w]
 foreach name [lsort $plain] {

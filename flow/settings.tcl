@@ -75,10 +75,23 @@ array set clock_wire_rc {resistance 0.0156 capacitance 0.174}
 set branch_groups {fill 2 ungated 3}
 set branch_repeat_distance 100.0
 
-# Pad a leaf tree that is more than 12 ps early, since a pad adds 22 to 35 ps and the sizes of the
+# Pad a leaf tree that is more than 16 ps early, since a pad adds 22 to 35 ps and the sizes of the
 # last pad and the tree's first buffer make up the rest
 set pad_buffer BUFx4_ASAP7_75t_L
-set pad_threshold 12.0
+set pad_threshold 16.0
 set tuning_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Balance a fine clock gate whose registers lie more than 3 ps off their leaf tree's mean. A pad
+# ahead of a single gate clock pin adds 10 to 15 ps, and its size is chosen to come nearest.
+set fine_gate_threshold 3.0
+
+# A fine clock gate with more registers than synthesis puts behind one gets a tree of its own
+set fine_gate_tree_sinks 16
+
+# Sizes of the fine clock gates, from the slowest, for their balance
+set fine_gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+  ICGx8DC_ASAP7_75t_L}
+
 set hold_margin 5.0
