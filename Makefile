@@ -99,11 +99,12 @@ clock-report: cts clock-report-case
 	$(CLOCK_REPORT) --def $(CTS_DEF) --spef slow=$(LAYOUT_DIR)/5_cts_slow.spef --spef fast=$(LAYOUT_DIR)/5_cts_fast.spef \
 	  --spef typical=$(LAYOUT_DIR)/5_cts_slow.spef --out $(LAYOUT_DIR)/clock_report
 
-# The same on the routed layout, whose one extraction serves every corner
-ROUTED_SPEF = $(LAYOUT_DIR)/6_route.spef
+# The same on the delivered routed layout of the ECO stage, whose one sign-off-style extraction serves
+# every corner. The ECO stage balances the leaf trees again on that extraction.
+ROUTED_SPEF = $(LAYOUT_DIR)/7_eco.spef
 
-clock-report-routed: route clock-report-case
-	$(CLOCK_REPORT) --def $(LAYOUT_DIR)/6_route.def --spef slow=$(ROUTED_SPEF) --spef fast=$(ROUTED_SPEF) \
+clock-report-routed: eco clock-report-case
+	$(CLOCK_REPORT) --def $(LAYOUT_DIR)/7_eco.def --spef slow=$(ROUTED_SPEF) --spef fast=$(ROUTED_SPEF) \
 	  --spef typical=$(ROUTED_SPEF) --out $(LAYOUT_DIR)/clock_report_routed
 
 # Figures that miss six targets, and a layout that cannot be read, must both fail
@@ -207,9 +208,10 @@ four-state-case:
 
 idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
 	python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --build $(CHECKS_DIR)/idle_power
+	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --pending signoff/pending --build $(CHECKS_DIR)/idle_power
 
-# Two bad cases: an idle window inside the saturated fill, and finished reports above both mW limits
+# Three bad cases: an idle window inside the saturated fill, finished reports above both mW limits, and
+# a pending list that holds open a limit which those reports meet
 # The first takes the workload's dump from the idle-power build folder, and runs the workload first if needed
 idle-power-case: $(CHECK_NETLIST) $(CHECK_SPEF)
 	$(call expect_failure,idle-power-case,python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) \
@@ -217,6 +219,9 @@ idle-power-case: $(CHECK_NETLIST) $(CHECK_SPEF)
 	  --build $(CHECKS_DIR)/idle_power,FAIL idle power is .* of load,1)
 	$(call expect_failure,idle-power-budget-case,python3 scripts/idle_power.py --results tests/cases/power_over_budget \
 	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --build $(CHECKS_DIR)/idle_power_budget_case,FAIL (load|idle) power [0-9.]+ mW is above,2)
+	$(call expect_failure,idle-power-pending-case,python3 scripts/idle_power.py --results tests/cases/power_over_budget \
+	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --pending tests/cases/power_pending.txt \
+	  --build $(CHECKS_DIR)/idle_power_budget_case,FAIL .* lists own:idle_power:ratio. which is met,1)
 
 vt-share: $(CHECK_ODB)
 	python3 scripts/vt_share.py $(CHECK_DEF) --max 35

@@ -19,6 +19,7 @@ LINES = {
     "sink": re.compile(rf"sink (\S+) (register|sram) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
     "tap": re.compile(rf"tap (\S+) ({NUMBER}) ({NUMBER})$"),
     "unwalked": re.compile(r"unwalked (\S+)$"),
+    "fine_gate": re.compile(r"fine gate (\S+)$"),
     "unannotated": re.compile(r"unannotated drivers (\d+)$"),
     "clock_unannotated": re.compile(r"unannotated clock net of (\S+)$"),
     "registers": re.compile(r"registers clk (\d+) walked (\d+) gated (\d+)$"),
@@ -52,6 +53,9 @@ class Corner:
         self.spef_warnings = []
         self.gates = None
         self.pairs = 0
+        self.fine_gates = set()
+        self.gate_pairs = 0
+        self.gate_setup = None
         self.lowest_setup = None
         self.opensta_setup = {}
         self.worst = {}
@@ -61,6 +65,7 @@ class Corner:
     def figures(self):
         return {"parasitics": self.parasitics, "unannotated": self.unannotated, "regions": self.regions,
                 "taps": self.taps, "counted": self.counted, "gated": self.gated, "pairs": self.pairs,
+                "fine_gates": len(self.fine_gates), "gate_pairs": self.gate_pairs,
                 "opensta_setup": self.opensta_setup.get("clk"),
                 "worst": {f"{scope} {check}": list(value) for (scope, check), value in self.worst.items()},
                 "classes": [{"source": source, "target": target, "from": start, "to": end, "pairs": figures["pairs"],
@@ -91,6 +96,11 @@ class Corner:
         target = fields[5].replace("\\", "")
         if fields[2] != "^" or fields[6] != "^":
             raise ReportError(f"{self.name}: a pair on a falling edge, which the report does not judge: {' '.join(fields)}")
+        if target in self.fine_gates:
+            skew = float(fields[3]) - float(fields[7]) - float(fields[10])
+            self.gate_pairs += 1
+            self.gate_setup = skew if self.gate_setup is None else max(self.gate_setup, skew)
+            return
         if source not in self.sinks or target not in self.sinks:
             raise ReportError(f"{self.name}: a pair outside the walked clock sinks: {source} to {target}")
         source_latency, target_latency, crpr = float(fields[3]), float(fields[7]), float(fields[10])
@@ -181,6 +191,8 @@ def read_corner(corner, process, log):
             corner.unannotated = int(match.group(1))
         elif kind == "clock_unannotated":
             corner.clock_unannotated.append(match.group(1))
+        elif kind == "fine_gate":
+            corner.fine_gates.add(match.group(1).replace("\\", ""))
         elif kind == "unwalked":
             corner.unwalked.append(match.group(1))
         elif kind == "registers":
@@ -220,7 +232,8 @@ def run_corner(arguments, name, spef, results, errors):
         errors.append(f"the {name} corner {reason}:\n{tail}")
         return
     results[name] = corner
-    print(f"clock_report: {name} corner read, {corner.pairs} register pairs", flush=True)
+    print(f"clock_report: {name} corner read, {corner.pairs} register pairs, {len(corner.fine_gates)} fine clock gates "
+          f"whose {corner.gate_pairs} enable checks are left to the gating slack", flush=True)
 
 
 def check_corner(corner):
@@ -252,7 +265,10 @@ def check_corner(corner):
             if not any(key[:2] == (source, target) for key in corner.classes):
                 raise ReportError(f"{corner.name}: no {source}-to-{target} pairs traced")
         # Check the trace against the timer's own setup figure, the largest of either sign
+        # The timer counts a fine gate's enable check as a pair too, so its largest skew is taken in.
         largest = max(abs(corner.worst[("clk", "setup")][0]), abs(corner.lowest_setup))
+        if corner.gate_setup is not None:
+            largest = max(largest, abs(corner.gate_setup))
         if "clk" not in corner.opensta_setup or abs(largest - abs(corner.opensta_setup["clk"])) > 0.01:
             raise ReportError(f"{corner.name}: the traced setup skew {largest:.3f} differs from the timer's "
                               f"{corner.opensta_setup.get('clk')}")
@@ -426,6 +442,7 @@ def summarize(arguments, layout, corners, results):
     share = 100.0 * first["gated"] / first["counted"]
     lines.append("")
     lines.append(f"clk registers behind a regional gate: {first['gated']} of {first['counted']}, {share:.1f}%")
+    lines.append(f"fine clock gates below the regional and ungated taps: {first.get('fine_gates', 0)}")
     if share < arguments.min_gated:
         misses.append(f"only {share:.1f}% of clk registers are behind a regional gate, under {arguments.min_gated:.0f}%")
     lines.append("")

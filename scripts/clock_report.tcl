@@ -91,14 +91,22 @@ proc is_repeater {inst} {
   return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
 }
 
-# Walk a clock net down through buffers and inverters to its sinks
+# Take a clock gate that synthesis inferred below the regional gates as part of the tree
+proc is_fine_gate {inst} {
+  return [expr {[regexp {^ICG} [[$inst getMaster] getName]] && ![regexp {^u_gate_} [$inst getName]]}]
+}
+
+# Walk a clock net down through buffers, inverters and fine gates to its sinks
 proc sinks_below {net} {
   set sinks {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets current]
     foreach iterm [loads_of $current] {
-      if {[is_repeater [$iterm getInst]]} {
+      if {[is_fine_gate [$iterm getInst]]} {
+        puts "clock_report: fine gate [[$iterm getInst] getName]/CLK"
+        lappend nets [output_net [$iterm getInst]]
+      } elseif {[is_repeater [$iterm getInst]]} {
         lappend nets [output_net [$iterm getInst]]
       } else {
         lappend sinks $iterm

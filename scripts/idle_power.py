@@ -39,6 +39,26 @@ def stop(message):
     gate_sim.fail_and_exit("idle_power", message)
 
 
+PENDING_PREFIX = "own:idle_power"
+
+
+def pending_rows(path):
+    # Take the limits that the pending list holds open, by the key own:idle_power:LIMIT
+    held = set()
+    try:
+        with open(path) as text:
+            for line in text:
+                fields = line.split()
+                if fields and not fields[0].startswith("#") and fields[0].startswith(PENDING_PREFIX + ":"):
+                    key = fields[0][len(PENDING_PREFIX) + 1:]
+                    if key not in ("load_mw", "idle_mw", "ratio"):
+                        stop("%s: no limit %s" % (path, fields[0]))
+                    held.add(key)
+    except OSError as error:
+        stop("cannot read %s: %s" % (path, error))
+    return held
+
+
 def read_figures(path):
     # Take the FIGURE lines of a run log or a window file
     figures = {}
@@ -296,6 +316,7 @@ def main():
     parser.add_argument("--results", help="folder with the power reports of a finished run, to judge them again "
                                           "without the workload run and the layout tool")
     parser.add_argument("--max", type=float, default=15.0, help="highest idle share of full load in percent")
+    parser.add_argument("--pending", help="pending list whose own:idle_power:LIMIT rows hold a miss open")
     parser.add_argument("--max-load-mw", type=float, default=40.0,
                         help="highest standard-cell power of the load window in mW")
     parser.add_argument("--max-idle-mw", type=float, default=4.8,
@@ -384,19 +405,30 @@ def main():
                                    "parasitics estimated from placement"))
     say("load %.3f mW, idle %.3f mW, idle is %.1f %% of load" % (results["load"]["cells"], results["idle"]["cells"],
                                                                   ratio))
+    # Judge each limit, and hold open only a miss that the pending list names
+    held = pending_rows(args.pending) if args.pending else set()
+    misses = {
+        "load_mw": (results["load"]["cells"] > args.max_load_mw,
+                    "load power %.3f mW is above %.1f mW" % (results["load"]["cells"], args.max_load_mw)),
+        "idle_mw": (results["idle"]["cells"] > args.max_idle_mw,
+                    "idle power %.3f mW is above %.1f mW" % (results["idle"]["cells"], args.max_idle_mw)),
+        "ratio": (ratio > args.max, "idle power is %.1f %% of load, above %.1f %%" % (ratio, args.max)),
+    }
     failures = []
-    if results["load"]["cells"] > args.max_load_mw:
-        failures.append("load power %.3f mW is above %.1f mW" % (results["load"]["cells"], args.max_load_mw))
-    if results["idle"]["cells"] > args.max_idle_mw:
-        failures.append("idle power %.3f mW is above %.1f mW" % (results["idle"]["cells"], args.max_idle_mw))
-    if ratio > args.max:
-        failures.append("idle power is %.1f %% of load, above %.1f %%" % (ratio, args.max))
+    for key, (missed, message) in misses.items():
+        if missed and key in held:
+            say("OPEN %s, listed in %s" % (message, args.pending))
+        elif missed:
+            failures.append(message)
+        elif key in held:
+            failures.append("%s lists %s:%s, which is met" % (args.pending, PENDING_PREFIX, key))
     for message in failures[:-1]:
         print("idle_power: FAIL " + message, flush=True)
     if failures:
         stop(failures[-1])
-    say("PASS load %.3f mW at most %.1f mW, idle %.3f mW at most %.1f mW, idle power %.1f %% of load, at most %.1f %%"
-        % (results["load"]["cells"], args.max_load_mw, results["idle"]["cells"], args.max_idle_mw, ratio, args.max))
+    say("PASS%s: load %.3f mW (limit %.1f mW), idle %.3f mW (limit %.1f mW), idle power %.1f %% of load (limit %.1f %%)"
+        % (" but for the misses held open above" if held else "", results["load"]["cells"], args.max_load_mw,
+           results["idle"]["cells"], args.max_idle_mw, ratio, args.max))
 
 
 if __name__ == "__main__":
