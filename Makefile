@@ -11,7 +11,7 @@ FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
 .PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture picture-routed clock-report clock-report-routed clock-report-case clock-picture
 .PHONY: check-floorplan-pins-case check-floorplan-band check-floorplan-band-case
-.PHONY: check-route check-route-case equivalence-final
+.PHONY: check-route check-route-case equivalence-final fine-gate-enables
 
 all: place
 
@@ -122,6 +122,12 @@ clock-report-case:
 	  if [ $$status -ne 2 ]; then cat $(LAYOUT_DIR)/clock_report_cut.txt; echo "clock-report-case: exit $$status, not 2"; exit 1; fi
 	@grep "FAILED" $(LAYOUT_DIR)/clock_report_cut.txt | head -1
 	@echo "clock-report-case: failed as expected"
+
+# Setup and hold at the enables of the fine clock gates on the delivered ECO database
+fine-gate-enables: eco
+	ENABLES_LAYOUT=$(LAYOUT_DIR) $(PNR) scripts/fine_gate_enables.tcl > $(LAYOUT_DIR)/fine_gate_enables.log 2>&1 || \
+	  { tail -20 $(LAYOUT_DIR)/fine_gate_enables.log; exit 1; }
+	@grep "^enables:" $(LAYOUT_DIR)/fine_gate_enables.log
 
 # Picture of the clock trunk, the gates and the registers of each region
 clock-picture: eco
