@@ -85,7 +85,7 @@ check-route-case:
 	  cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: the bad case passed"; exit 1; fi
 	@grep '^check_route: FAIL' $(LAYOUT_DIR)/bad_route.txt
 	@test "$$(grep '^check_route: FAIL' $(LAYOUT_DIR)/bad_route.txt | cut -d' ' -f3 | tr -d ':' | tr '\n' ' ')" = \
-	  "constraints unconstrained router_drc unrouted supply_pins grid_VSS macros slack eco_slack eco_router_drc " || \
+	  "constraints unconstrained router_drc overflow unrouted supply_pins grid_VSS macros slack eco_slack eco_router_drc " || \
 	  { cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: failed for other reasons"; exit 1; }
 	@echo "check-route-case: failed as expected"
 

@@ -107,10 +107,20 @@ def main():
               (", listed as pending" if held else ""))
 
     # Global route overflow
+    # The route stage (flow/route.tcl) leaves at most two gcell edges, each one track over capacity,
+    # to the detailed router, whose markers router_drc judges; this applies the same rule. No report
+    # means the global route left no edge over capacity.
     def overflow():
         path = args.results / "6_route_congestion.rpt"
-        count = len(re.findall(r"^violation type:", path.read_text(), re.MULTILINE)) if path.is_file() else 0
-        judge("overflow", count > 0, f"{count} gcell edges over capacity")
+        text = path.read_text() if path.is_file() else ""
+        count = len(re.findall(r"^violation type:", text, re.MULTILINE))
+        tracks = [int(value) for value in re.findall(r"congestion:(\d+)", text)]
+        if len(tracks) != count:
+            raise ValueError(f"6_route_congestion.rpt lists {count} edges and {len(tracks)} congestion values")
+        worst = max(tracks, default=0)
+        judge("overflow", count > 2 or worst > 1,
+              f"{count} gcell edges over capacity, by at most {worst} tracks" +
+              (" (up to two edges one track over are left to the detailed router)" if count else ""))
 
     # Layout report of the route stage
     def layout():
