@@ -25,6 +25,12 @@ The sign-off rows give the worst slack over both modes and all corners of the
 the markers of the kit's DRC deck. Their area is that of the cells without fill
 or taps, plus the SRAMs.
 
+The power-01 rows are trials of the fine clock gates, each taken to the clock
+tree stage at 4 threads in a folder of its own, with the stage's own repair and
+the placement estimate. The cts-03 row is the last of that record's layouts,
+whose global route left one gcell edge one track over capacity for the detailed
+router, which closed it.
+
 The Delivered column names the database that the ECO stage handed on to the
 GDS and sign-off, as its ``7_eco_delivered.txt`` and its log line
 ``eco: delivers`` give it: ``7_eco`` when the repair routed clean, and
@@ -53,4 +59,12 @@ signoff-03              sign-off     +9.5       0            +2.8        0      
 signoff-04              sign-off     +9.0       0            -1.5        0         0      22,867       7_eco         :doc:`signoff_04`
 closure-03              ECO          +5.7       0            +5.2        0         0      23,002       7_eco         :doc:`closure_03`
 signoff-05              sign-off     +6.6       0            +5.4        0         0      22,866       7_eco         :doc:`signoff_05`
+power-01 base           clock tree   +3.9       0            +18.3       n/a       n/a    23,036       n/a           :doc:`power_01`
+power-01 E              clock tree   +3.6       0            +24.6       n/a       n/a    22,863       n/a           :doc:`power_01`
+power-01 E+Q            clock tree   +3.1       0            +23.0       n/a       n/a    22,865       n/a           :doc:`power_01`
+power-01 I+Q            clock tree   +6.2       0            +22.9       n/a       n/a    22,892       n/a           :doc:`power_01`
+power-01 A              clock tree   +10.7      0            +22.2       n/a       n/a    22,769       n/a           :doc:`power_01`
+power-01 full           clock tree   +1.4       0            +18.6       n/a       n/a    21,762       n/a           :doc:`power_01`
+cts-03                  ECO          +8.8       0            +5.4        1         0      22,893       7_eco         :doc:`cts_03`
+signoff-06              sign-off     +6.3       0            +5.4        1         0      22,757       7_eco         :doc:`signoff_06`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
