@@ -31,8 +31,9 @@ Make target        Script                      What it checks
                                                a pattern in exactly their listed length
 ``four-state``     ``scripts/four_state.py``   No control output or register read is X or Z
                                                after reset, and every read answers OKAY
-``idle-power``     ``scripts/idle_power.py``   Idle standard-cell power at most 15% of full
-                                               load
+``idle-power``     ``scripts/idle_power.py``   Standard-cell power of the workload: busy at
+                                               most 40.0 mW, idle at most 4.8 mW and 12% of
+                                               busy
 ``vt-share``       ``scripts/vt_share.py``     At most 35% of the standard cells are SLVT
 ``utilization``    ``scripts/utilization.py``  62% at the floorplan, at most
                                                ``UTILIZATION_MAX`` (72%) after it
@@ -139,13 +140,25 @@ the dump, and the database must hold the instances of the simulated netlist,
 which a layout rebuilt during the run would break.
 
 Each window's power is also split by group from the power of each instance:
-the clock trunk, the regional gates, the leaf buffers and pads, the flops of
-each unit, other logic and the SRAMs. The check prints the groups in both
-windows, largest idle power first, so that you can see what still draws power
-when the block is idle.
+the clock trunk, the regional gates, the fine clock gates, the pads, the branch
+and leaf buffers, the flops of each unit, other logic and the SRAMs, each by
+internal, switching and leakage power. The flops are also split into internal
+power, most of which their clock pins draw, and the switching of their outputs.
+Leakage is given by threshold voltage with each one's share of the cells. The
+check prints the groups in both windows, largest idle power first, and writes
+the breakdown to ``power_breakdown.json``.
 
-The bad case ``tests/cases/busy_idle.txt`` puts the idle window inside the
-saturated fill, which gives an idle power equal to the load.
+The check holds the busy power to 40.0 mW, the idle power to 4.8 mW and the
+idle share to 12% of busy. A limit that ``signoff/pending`` lists under
+``own:idle_power:load_mw``, ``idle_mw`` or ``ratio`` is reported as open and
+does not fail the check, and a listed limit that is met fails it, so that the
+list cannot hold a row that no longer applies.
+
+Three bad cases must fail: ``tests/cases/busy_idle.txt`` puts the idle window
+inside the saturated fill, which gives an idle power equal to the load;
+``tests/cases/power_over_budget/`` holds finished reports above both mW limits;
+and ``tests/cases/power_pending.txt`` lists the idle share of those reports,
+which they meet.
 
 SLVT share and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,11 +179,12 @@ Results
 -------
 
 The figures below come from the own checks of ``make signoff`` in run
-signoff-05 (``runs/signoff_05.rst``), on the routed ECO stage ``7_eco`` of
-commit ``7e908f6`` with 97,689 placed cells besides taps and fill (setup slack
-+6.6 ps and hold slack +5.4 ps at sign-off) and its extracted parasitics. The
-power figures are estimates, because the SRAM pin loads come from the SRAMs'
-typical-only Liberty views.
+signoff-06 (``runs/signoff_06.rst``), on the routed ECO stage ``7_eco`` of
+commit ``3b9f4c9`` with 95,403 placed cells besides taps and fill (setup slack
++6.3 ps and hold slack +5.4 ps at sign-off) and its extracted parasitics. The
+idle power check is that of the rerun on the same build with the pending list
+of commit ``54b2c55``. The power figures are estimates, because the SRAM pin
+loads come from the SRAMs' typical-only Liberty views.
 
 ==============  =================================================  ===========  =======
 Check           Figure                                             Bound        Verdict
@@ -180,44 +194,47 @@ scan-shift      32 chains, 20,841 flops, 85 to 670 a chain, each   exact        
                 every flop in listed order
 four-state      1,800 ``clk`` and 449 ``hclk`` samples and 36       none         pass
                 register reads, no X or Z, every read OKAY
-idle-power      load 44.44 mW, idle 6.43 mW, idle 14.5% of load    15%          pass
-                (estimate)
+idle-power      busy 42.71 mW, idle 4.91 mW, idle 11.5% of busy    40.0 mW,     pass, two
+                (estimate)                                         4.8 mW,      limits open
+                                                                   12%
 vt-share        0 SLVT standard cells (0.0%)                       35%          pass
-utilization     62.28% at the floorplan, 70.58% after the ECO      61 to 63%,   pass
+utilization     61.78% at the floorplan, 70.24% after the ECO      61 to 63%,   pass
                                                                    72%
 ==============  =================================================  ===========  =======
 
 The power windows come from the workload run on the routed netlist, which passes
 there. The load window runs from 290.7 to 1,998.8 ns (2,050 cycles) and the idle
-window covers 1,201 cycles at the end of the run. Every one of the 430,469 pins
+window covers 1,201 cycles at the end of the run. Every one of the 421,103 pins
 takes its activity from the dump. By group, in mW:
 
 ===============================  ==========  ==========
 Group                            Load        Idle
 ===============================  ==========  ==========
-Clock leaf buffers and pads      13.145      1.974
-Intake flops                     1.585       1.596
-Other logic                      4.184       0.679
+Leaf buffers                     13.296      2.312
 Crossbar flops                   1.606       0.652
-CSR flops                        0.479       0.479
-Core port flops                  6.987       0.426
-Tracker flops                    2.952       0.196
-Clock trunk                      0.146       0.146
-AHB bridge flops                 0.142       0.142
-Fill flops                       3.602       0.101
+Other logic                      3.864       0.640
+Intake flops                     0.303       0.283
+Tracker flops                    2.948       0.196
+CSR flops                        0.173       0.170
+Clock trunk                      0.145       0.145
+AHB bridge flops                 0.136       0.136
+Fill flops                       3.572       0.099
+Pads                             0.153       0.073
+Fine clock gates                 0.091       0.070
+Branch buffers                   0.192       0.056
+Core port flops                  6.623       0.038
 Reset synchronizers              0.028       0.028
-Regional gates                   0.033       0.008
-Directory bank flops             9.538       0.003
+Regional gates                   0.038       0.008
+Directory bank flops             9.537       0.003
 Lifetime bank flops              0.007       0.000
-SRAMs, left out                  47.861      2.062
+SRAMs, left out                  47.970      2.062
 ===============================  ==========  ==========
 
-In the idle window the 2,305 ungated flops and the leaf trees that clock them
-draw most of the power. Other logic and the fill flops draw 0.78 mW there
-because the testbench's memory controller drives random words on
-``mc_fill_data`` whenever it offers no beat, which toggles the 256 input
-buffers and the data flops' inputs. A controller that holds its data between
-beats gave 12.8% on the same layout (``runs/closure_02.rst``).
+In the idle window the ungated leaf trees and the crossbar, which keeps its
+enable multiplexers, draw most of the power. Other logic draws 0.64 mW there,
+partly because the testbench's memory controller drives random words on
+``mc_fill_data`` whenever it offers no beat (:doc:`../runs/power_01`). Leakage
+is 0.022 mW busy and 0.026 mW idle, 95.4% of the cells RVT and 4.6% LVT.
 
 Each bad case failed for its own reason in the same run:
 
@@ -226,11 +243,11 @@ Bad case            Failure
 ==================  =================================================================
 scan-shift-case     Chain 5: 2 flops hold another position's bit. Chain 12: scan_out
                     stays at 0. The other 30 chains pass.
-four-state-case     ``core0_rsp_valid`` to ``core3_rsp_valid`` are X from 17.6 ns on,
-                    in 1,776 of 1,800 samples. ``IRQ_ENABLE`` reads 0x000000X0
-                    (bit 6) after each reset. ``CNT_EXPIRY`` answers ERROR after
-                    each reset.
-idle-power-case     Idle 99.2% of load
+four-state-case     ``core0_rsp_valid`` to ``core3_rsp_valid`` are X from 17.6 ns on.
+                    ``IRQ_ENABLE`` reads X in bit 6 after each reset. ``CNT_EXPIRY``
+                    answers ERROR after each reset.
+idle-power-case     Idle 99.1% of load; reports above both mW limits; a pending
+                    list that holds a met limit open
 vt-share-case       SLVT share 60.0%
 utilization-case    Utilization 90.00%
 ==================  =================================================================
@@ -258,9 +275,10 @@ Clock report
 ------------
 
 ``make clock-report`` runs ``scripts/clock_report.py`` on the clock tree stage
-``5_cts`` with the stage's parasitic estimate, and CI runs it right after the
-clock tree. ``make clock-report-routed`` runs the same report on ``6_route``
-with its extracted parasitics, and ``make signoff`` runs that one. For each of
+``5_cts`` with the parasitics of the stage's last global route, and CI runs it
+right after the clock tree. ``make clock-report-routed`` runs the same report
+on the delivered ECO stage ``7_eco`` with its sign-off-style extraction, and
+``make signoff`` runs that one. For each of
 the slow, fast and typical corners the script starts OpenROAD on
 ``scripts/clock_report.tcl``, which reads the layout with the corner's
 libraries and ``constraints/func.sdc``, so that every arrival carries the
@@ -269,7 +287,11 @@ once, each on up to 4 threads, and ``--jobs 1`` runs them one after another.
 
 The Tcl script walks the ``clk`` tree through buffers and inverters from each
 of the 17 regional gates, and from the root for the ungated registers, and sorts
-every register and SRAM clock pin into its region. The walk must find every
+every register and SRAM clock pin into its region. It walks through the fine
+clock gates too, so their registers count in their tap's region, and lists each
+fine gate that it passes. Register pairs whose capture pin is a fine gate's
+clock pin are counted apart: those are the gates' enable checks, which the
+sign-off timing check judges. The walk must find every
 ``clk`` register that the timer counts. The register pairs come from the
 timer's skew search, which prints each pair with its two latencies and its
 common path credit. The script works out the skew of each pair again from these
@@ -353,7 +375,11 @@ The ``7_eco`` report ran the same way on ``7_eco.def`` with ``7_eco.spef`` at
 every corner. Skew is given as the worst setup skew and the worst hold skew, in
 that order. The routed report of run signoff-03 (``make clock-report-routed``)
 gave the same figures as the ``7_eco`` columns. The routed report of Release
-1.1, run signoff-05, is given region by region in ``runs/signoff_05.rst``.
+1.1, run signoff-05, is given region by region in ``runs/signoff_05.rst``, and
+that of Release 1.2, run signoff-06, in ``runs/signoff_06.rst``: 54.1 ps at SS
+and 48.6 ps at FF across all ``clk`` pairs on ``7_eco``. The clock tree stage's
+report of that build read 59.1 ps at SS. The table below is that of an earlier
+run, signoff-03.
 
 =============================  ======  ===========  ===========  ===========  ===========
 Figure                         Limit   5_cts SS     5_cts FF     7_eco SS     7_eco FF
@@ -471,3 +497,24 @@ block those layers. The band is judged on the global route only. The detailed
 route is left to the router's own checks in ``make check-route``. The
 floorplan checks and their bad cases take about 10 s, and the band check and its
 bad cases about 2 s.
+
+Route stage check
+-----------------
+
+``make check-route`` reads the reports of the route stage and of the ECO stage
+with ``scripts/check_route.py``: constraints read without a message, no
+unconstrained endpoint or unclocked register, no router marker, the global
+route's overflow, no unrouted net or loose supply pin, both grids connected,
+legal macros and placement, no antenna violation, and no negative slack on the
+routed database or on the one that the ECO stage delivered. The overflow part
+applies the rule of the route stage itself (``flow/route.tcl``): up to two gcell
+edges, each one track over capacity, are left to the detailed router, whose
+markers the check judges in the same run; more edges, an edge two or more
+tracks over, or a congestion report that it cannot read fail. The rule was
+widened from no edge at all in Release 1.2, after the route stage of a CI run
+left one edge one track over capacity that the detailed router closed with no
+marker; the change is in the check only and leaves the layout as it was.
+``make check-route-case`` runs ``tests/cases/bad_route``, whose reports must
+fail constraints, unconstrained endpoints, router markers, overflow (three
+edges, one of them two tracks over), unrouted nets, supply pins, the VSS grid,
+macros, slack and the ECO stage's slack and markers, and nothing else.

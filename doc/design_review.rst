@@ -11,8 +11,12 @@ review the change that moved the crossbar's core data behind the core gates
 and took the load enable off the fill input data, worked through the first
 request after a long idle, the enable's setup at its gate, reset behind a
 closed gate and scan shift. Row B1 is a fault of the plan's clock budget that
-the clock report of the routed layout showed. Each fix is part of the
-specification.
+the clock report of the routed layout showed. Rows F1 to F6 review the fine
+clock gates of Release 1.2, a new gate level below the ungated tap: F1 to F4
+come from a review of the specification and the change alone, worked through
+the enable's setup at its gate, reset behind a closed gate, the first request
+after a long idle and scan shift, and F5 and F6 from the layout runs. Each fix
+is part of the specification.
 
 A name such as ``+test=set_conflict`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
@@ -370,10 +374,82 @@ and ``model/bank_pipeline.m``.
        (165 ps, 173.2 ps derated) cannot hold for it. Every other tree is
        padded below its gate to its arrival and exceeds the terms too.
      - Low
-     - None in the design. The margin term absorbs the excess, and the
-       insertion, skew and tap limits hold. Holding the term would need the
-       L2 write registers behind a gate of their own, which the plan's 17
-       gates do not have.
+     - None in the design. The budget below the gates is derived again from
+       the routed tree, with a term for the branches and pads that spends the
+       margin term, and the insertion, skew and tap limits hold. Holding the
+       plan's term would need the L2 write registers behind a gate of their
+       own, which the plan's 17 gates do not have.
      - The clock report's budget by term (``make clock-report-routed``): gate
        clock pin to latest register 187.4 to 215.1 ps at SS, insertion
-       355.5 ps, in run signoff-05 (``runs/signoff_05.rst``)
+       355.5 ps, in run signoff-05 (``runs/signoff_05.rst``). For Release 1.2
+       the specification derives the budget below the gates again from the
+       routed tree (Insertion and skew budget), 220.5 ps derated, against
+       184.7 to 219.5 ps at SS and an insertion of 362.0 ps in run signoff-06
+   * - F1
+     - A fine gate adds a cell in series in its registers' clock path, and the
+       tree builder compensates it only to within about 20 ps, while the skew
+       budget keeps 4 ps of margin. With Release 1.1's 51.5 ps across regions,
+       intake registers 20 ps early or late would give 71.5 ps against 60 ps.
+     - Medium
+     - The layout balances every fine gate against its tree on global routes
+       and again on the sign-off extraction, moving it up the tree, padding it
+       or sizing it, and balances the trees on the middle of their range; the
+       crossbar, whose gated groups set 64 ps, keeps its multiplexers
+       (``runs/cts_03.rst``).
+     - The routed clock report, which counts the fine-gated registers in every
+       pair (``make clock-report-routed``): 53.1 and -54.1 ps at SS, 48.6
+       and -48.5 ps at FF, across all ``clk`` pairs in run signoff-06, the
+       ungated region 43.9 and -47.9 ps within
+   * - F2
+     - The gates that synthesis adds open on the shared reset ``rst``, which
+       reaches about 19,000 loads and reached the regional gates' enables about
+       175 ps late. At a fine gate moved up its tree, the reset term could miss
+       the gate's latch, so that a gated counter or control field loads on the
+       first edge after reset ends.
+     - Medium
+     - None in the RTL. The sign-off timing check times every ICG enable at SS
+       and FF with the extracted wires, and fails on a miss.
+     - The sign-off slack check in run signoff-06, which passed with +6.3 ps
+       of setup at SS over every end; ``make fine-gate-enables`` on its
+       database gives +213.8 ps from the reset synchronizers to the nearest
+       fine gate enable at SS, and +42.6 ps at the worst fine gate enable
+   * - F3
+     - The RTL gates of the intake and core port queues take their enables from
+       ``desc_valid`` and ``corek_req_valid`` at the pins, which synthesis had
+       judged too late to gate. If the enable missed the gate's latch, the
+       entry would keep the descriptor or request of one lap earlier and issue
+       it again.
+     - Medium
+     - None in the RTL. The input budgets stand in the constraints, and the
+       sign-off timing check times each gate's enable from the ports.
+     - The sign-off slack check in run signoff-06; ``make fine-gate-enables``
+       on its database gives +86.2 ps from ``desc_valid`` and +127.8 ps from
+       the core request valids to the gates' enables at SS, with the input
+       delays of the constraints
+   * - F4
+     - The crossbar's per-core request and answer data sit behind the core
+       gates, and gating ``u_dir_xbar`` in synthesis put a second gate in
+       series there, which the specification did not describe.
+     - Low
+     - The crossbar is no longer gated in synthesis (row F1), so no register
+       has two gates in series.
+     - The clock report lists every fine gate that it passes through: 101 in
+       run signoff-06, none of them in ``u_dir_xbar``
+   * - F5
+     - The RTL gates drove 54 and 32 registers directly, and the clock report
+       of the clock tree stage read 91.6 ps of clock slew at the typical corner
+       behind them, against 60 ps.
+     - Medium
+     - Each RTL gate drives at most 16 registers, as a synthesized gate does.
+     - ``make clock-report`` on the clock tree stage, which fails on slew over
+       60 ps at the typical corner: 43.3 ps at most in the ungated region in
+       the build of run signoff-06
+   * - F6
+     - Moving a late fine gate up its tree left a leaf buffer with no load, whose
+       net the extraction skipped, so that the routed clock report stopped on an
+       unannotated clock net.
+     - Low
+     - The clock tree stage takes out buffers left without loads.
+     - The clock report, which fails on a clock net without parasitics: run
+       signoff-06 read every clock net annotated
+

@@ -151,7 +151,7 @@ The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
 Chains 0 to 30 hold the ``clk`` flops and chain 31 holds the ``hclk`` flops. The
 layout flow stitches them by location after placement, so the order and length
 of each chain come from the chain list ``4_scan_chains.txt`` of the placement
-stage. Take it from the same build as the views. In run signoff-05 chains 0 to
+stage. Take it from the same build as the views. In run signoff-06 chains 0 to
 30 hold 669 or 670 flops each and chain 31 holds 85, 20,841 flops in all. The
 20 flops of the ten reset synchronizers are on no chain.
 
@@ -176,14 +176,15 @@ own analysis holds every M9 pin at the supply, so the chip must hold the block's
 M9 pins at ``VDD`` and ``VSS``. The chip's drop down to those pins adds to the
 block's own, and the chip budget must leave room for it.
 
-Fed at its own M9 pins, the block drops 2.41% (16.9 mV) on ``VDD`` and 1.76%
-(12.3 mV) on ``VSS`` at the workload's full load in run signoff-05
-(``runs/signoff_05.rst``). This is an estimate, since the SRAM power rests on
+Fed at its own M9 pins, the block drops 2.43% (17.0 mV) on ``VDD`` and 1.75%
+(12.3 mV) on ``VSS`` at the workload's full load in run signoff-06
+(``runs/signoff_06.rst``). This is an estimate, since the SRAM power rests on
 abstract views. Fed instead at bumps on its straps, the block's share grows with
 the bump pitch. With each rail's bumps about 50 um apart, placed as in
 ``runs/pdn_02.rst``, the sign-off command's drop check on the layout of
 signoff-05 gave 5.12% (35.8 mV) on ``VDD`` from the bumps to the cells, at the
-fill buffer's SRAMs in the south-west, and 3.82% (26.7 mV) on ``VSS``. Bumps at
+fill buffer's SRAMs in the south-west, and 3.82% (26.7 mV) on ``VSS``; this
+analysis was not repeated for Release 1.2. Bumps at
 that pitch therefore leave the block over
 its limit, and the chip's bump map must put supply bumps over the fill buffer
 or feed the M9 straps along their length.
@@ -192,9 +193,29 @@ Power
 -----
 
 Standard-cell power at full load and when idle is measured by the project's own
-checks on the testbench's sustained workload. The figures are given in the
-repository's ``README.rst`` (Targets) and in :doc:`checks` (Results). SRAM power
-is counted apart from the cells and is an estimate (see SRAM views).
+checks on the testbench's sustained workload, at the typical corner with the
+routed database's extraction. In run signoff-06 (Release 1.2) it gave, in mW:
+
+======================================  ==========  ==========
+Figure                                  Busy        Idle
+======================================  ==========  ==========
+Standard cells                          42.71       4.91
+Clock network (trunk, gates, buffers)   13.92       2.66
+Flops                                   24.93       1.60
+Leakage of the standard cells           0.022       0.026
+SRAMs (estimate)                        47.97       2.06
+All power, sign-off's power check       110.6       n/a
+======================================  ==========  ==========
+
+Idle is 11.5% of busy. The busy window is the saturated fill of the workload,
+the idle window 1,201 cycles with the clock running and no work, in which all
+17 regional gates are closed. Of the 101 fine clock gates below the ungated
+tap, those of the intake's and core ports' queues open only on a write. The
+targets of 40.0 mW busy and 4.8 mW idle are not met (``README.rst``). The idle
+figure includes about 0.33 mW that the testbench's memory controller causes by
+driving random data on ``mc_fill_data`` between beats; a controller that holds
+its data would not toggle these cells. SRAM power is counted apart from the cells and is
+an estimate (see SRAM views).
 
 SRAM views
 ----------
@@ -223,9 +244,8 @@ Hand-off views
 checks each of them. Give it the build's ``LAYOUT_DIR`` and, if you like,
 ``VIEWS_DIR``, which defaults to ``views`` beside the layout folder
 (``build/views``). It makes the GDS first if it is missing. Logs, intermediate
-files and check reports go to ``work/`` in the views folder. In run signoff-05
-the five sessions that write the views took 38 s in all, and the checks about
-as long again.
+files and check reports go to ``work/`` in the views folder. In run signoff-06
+the five sessions that write the views took 28 s in all.
 
 The ECO stage delivers a copy of the route stage's database when its repair
 does not route clean. ``kasese_tsc_delivered.txt`` names the database that was
@@ -285,7 +305,7 @@ nets, and the model gives the block's flat slack, as the probe check shows. The
 probes are one control and one data bit of each interface on each clock, timed
 at setup and hold with a zero external delay.
 
-Inside the block the worst hold slack is +5.4 ps at FF (signoff-05), because
+Inside the block the worst hold slack is +5.4 ps at FF (signoff-06), because
 the ECO stage repairs every hold end under 5 ps. A chip that times the block
 flat, with its own clock arriving at ``clk``, can read hold inside it a few ps
 worse than the block's own run, and that margin is meant to cover it.
@@ -310,7 +330,7 @@ reads at either corner alone.
 
 The LEF view blocks every layer that the block uses, M1 to M9, over the whole
 outline, so the chip routes nothing across the block. The floorplan places
-every pin against the die edge, inside the outline, and in signoff-05 no LEF pin
+every pin against the die edge, inside the outline, and in signoff-06 no LEF pin
 shape and no GDS shape reaches past it. The Release 1.0 views of run signoff-03
 were built before that change. Their pin shapes are centred on the die edge and
 reach 35 nm (M6 and M7) to 42 nm (M4 and M5) past the outline, so they fail the
@@ -323,4 +343,4 @@ The pin order is given in :doc:`pin_order`. The clock report (``make
 clock-report-routed`` on the routed layout) gives insertion, skew and tap
 arrival for each regional gate at SS and FF with the sign-off derates. The
 report of the released layout, region by region and term by term against the
-budget, is in ``runs/signoff_05.rst``.
+budget, is in ``runs/signoff_06.rst``.

@@ -41,6 +41,7 @@ Netlist                             Cells       Record
 4 banks, same RTL                   63,252      ``runs/synthesis.rst``
 8 banks, first sign-off run         85,030      ``runs/signoff_01.rst``
 8 banks, releases 1.0 and 1.1       84,894      ``runs/signoff_05.rst``
+8 banks, release 1.2                82,860      ``runs/signoff_06.rst``
 ==================================  ==========  ==========================
 
 At 4 banks the lookup rate halves and about a quarter of the cells go, not the
@@ -502,9 +503,9 @@ Fill buffer read to far L2 write pins    750           about 640        about 11
 
 The D2 figure dates from before the busy search moved to D1, so D2 now has less
 logic than estimated. Because the SRAM and the D2 registers share a regional
-gate, their real OCV is below the 28 ps charged. In signoff-05 the worst
-functional setup slack was +6.6 ps at SS, from ``core2_fill_ready`` to
-``g_core[2].u_core_port.fill_q[27]`` (``runs/signoff_05.rst``). Its timing through the SRAMs
+gate, their real OCV is below the 28 ps charged. In signoff-06 the worst
+functional setup slack was +6.3 ps at SS, from ``desc_data[66]`` to an intake
+queue entry register (``runs/signoff_06.rst``). Its timing through the SRAMs
 rests on their typical views and is an estimate.
 
 A regional gate sees the clock about 180 ps before the flops of its region (the
@@ -616,22 +617,28 @@ South-east  Middle of its gates    ``u_gate_core_2``, ``u_gate_core_3``,
 North       On the spine           ``u_gate_dir_0`` to ``u_gate_dir_7``
 ==========  =====================  =============================================
 
-The trunk, from the mux to the gates, is routed on M6 and M7 at double width and
-double spacing. The 17 regional gates are fixed by name and placed at the middle
+The trunk, from the mux to the gates, is routed on M6 and M7. Its nets carry a
+rule of double width and double spacing, but the router writes every segment of
+them as a taper at the default width, so the trunk is routed at single width
+(``runs/extraction_01.rst``). The 17 regional gates are fixed by name and placed at the middle
 of their regions, each with a leaf tree below it. Two groups of registers lie in
 far clusters and get one branch buffer for each cluster: the fill region (fill
 buffer, tracker and memory-controller port in the west, L2 write registers in
 the east) and the ungated registers (CSR, crossbar and intake clusters). A
 branch whose cluster lies more than 100 um from its head gets a trunk buffer
 halfway, which the fill region's east branch and one ungated branch need
-(``runs/closure_03.rst``). After the leaf trees are built, each tree that is more than 12 ps earlier than the
-latest gets pad buffers right behind its gate or branch buffer, which keeps the
-gate clock pins early. The SRAM clock pins hang on the leaf tree of their
+(``runs/closure_03.rst``). After the leaf trees are built, on global routes,
+each tree that is more than 16 ps earlier than the latest gets pad buffers right
+behind its gate or branch buffer, which keeps the gate clock pins early. The
+branch buffer, the last pad and the tree's first buffers are then sized to
+bring the middle of the tree's range of arrivals to the latest tree's, and the
+ECO stage sizes them again on the sign-off extraction, towards the median tree
+(``runs/cts_03.rst``). The SRAM clock pins hang on the leaf tree of their
 region. ``scan_clk`` enters on the west edge and is buffered on its way to the
 mux. The trials that led to this structure are in ``runs/cts_01.rst``.
 
-In signoff-05, 18,469 of the 20,774 ``clk`` registers (88.9%) are behind a
-regional gate, against the 85% required (``runs/signoff_05.rst``). The estimate
+In signoff-06, 18,469 of the 20,774 ``clk`` registers (88.9%) are behind a
+regional gate, against the 85% required (``runs/signoff_06.rst``). The estimate
 before the RTL was about 92%. The 2,305 ungated registers (11.1%) are the
 intake, the crossbar's queue counts and pointers and the intake's own queued
 requests and answers, the CSRs, the request queues of the core ports, the
@@ -678,6 +685,52 @@ from the registered requests of the same cycle. The enable therefore uses the
 registered bank field of each request, which is a superset of the grants, not
 the grant itself.
 
+Fine clock gates
+~~~~~~~~~~~~~~~~
+
+Below the ungated tap, registers that load on an enable get clock gates of
+their own. They are ICG cells like the regional gates, each
+with its test pin on ``scan_en``, so that every register is clocked in shift.
+A fine gate adds no region: its registers keep the region of the tap above it,
+and the 85% share of registers behind a regional gate is counted as before.
+
+==========================================  ==========================================  ==============================
+Registers                                   Enable                                      Inserted by
+==========================================  ==========================================  ==============================
+Intake and CSRs (``u_intake``, ``u_csr``)   The register's own load enable, as          Synthesis, for enables shared
+                                            written in the RTL                          by 8 or more bits, at most 16
+                                                                                        registers a gate
+Each entry of the intake's descriptor       The queue push for that entry               RTL, ``tsc_intake``, a gate
+queue (54 bits)                                                                         for each 16 bits
+Each entry of a core port's request queue   The queue push for that entry               RTL, ``tsc_core_port``, a gate
+(32 bits)                                                                               for each 16 bits
+==========================================  ==========================================  ==============================
+
+The two queues get gates in the RTL because their writes follow a valid at the
+port, and synthesis judges an enable of that depth too late to gate. They are
+the ungated registers that draw the most in the idle window. A register with a
+synchronous reset keeps it behind its gate: synthesis opens the gate whenever
+the reset is asserted, so the reset takes effect on the next edge as before.
+Every fine gate drives at most 16 registers directly, so the clock tree stage
+builds nothing behind it.
+
+The crossbar keeps its enable multiplexers. With fine gates its gated groups
+came up to 9 ps before their tree at routing and set the block's worst skew, on
+crossbar to bank pairs, while they saved 0.4 mW of busy power
+(``runs/cts_03.rst``). The units under the regional gates keep theirs too.
+Gating every unit took the busy-window power from 41.9 mW to 26.8 mW in a trial
+on the clock tree stage, but it also took the enable multiplexers out of the
+starting utilization, which fell to 56.45% against the 61% floor with the die
+held (``runs/power_01.rst``).
+
+The layout flow balances each fine gate against the registers that its leaf
+tree drives directly. The tree builder takes a gate's clock pin for a register
+and compensates its delay only to within about 20 ps. On global routes, a gate
+whose registers come late is moved up the leaf tree one buffer at a time, one
+whose registers come early gets a pad ahead of its clock pin, and each gate is
+then sized among the ICG cells, which moves its registers a few ps a step. The
+ECO stage sizes the gates again on the sign-off extraction.
+
 Insertion and skew budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -720,34 +773,65 @@ Each gate taps the trunk at 30 + 25 + 100 = 155 ps nominal, or 163 ps with the
 ``make clock-report`` gives the arrival at each ``u_gate_*`` clock pin and the
 skew by region on the clock tree stage, and ``make clock-report-routed`` gives
 the same on the routed layout with its extracted wires. On the routed layout of
-signoff-05 it gave these figures in ps (``runs/signoff_05.rst``):
+signoff-06 it gave these figures in ps (``runs/signoff_06.rst``):
 
 ==============================  ======  ==========  ==========
 Figure                          Limit   Slow        Fast
 ==============================  ======  ==========  ==========
-Latest register or SRAM         380     355.5       220.8
-Latest gate clock pin           170     159.2       103.9
-Setup skew across regions       60      51.5        40.9
-Hold skew across regions        60      51.4        41.2
-Worst skew within a region      60      41.7        26.4
+Latest register or SRAM         380     362.0       231.8
+Latest gate clock pin           170     162.3       107.4
+Setup skew across regions       60      53.1        48.6
+Hold skew across regions        60      54.1        48.5
+Worst skew within a region      60      46.0        38.9
 ==============================  ======  ==========  ==========
 
 Hold skew is given as a magnitude. At the slow corner the worst pairs across
-regions run between the ungated intake and the lifetime banks. The widest region
-is the ungated one, whose three clusters share a common point about 200 ps above
-their registers. The largest clock pin slew at the typical corner was 30.7 ps,
-against a limit of 60 ps.
+regions run between the fill region and the intake's queue entries and the
+core ports. The widest region is the fill region, whose west and east trees
+lie up to 20 ps apart, then the ungated one, whose three clusters share a
+common point about 200 ps above their registers. The largest clock pin slew at
+the typical corner was 48.4 ps, in the ungated region, against a limit of 60
+ps.
 
-The report also sets each term of the budget above against the tree. At SS the
-latest gate clock pin, 159.2 ps, lies within the 162.8 ps of the mux, root and
-trunk terms with their derate. Below the gates the latest register is 187.4 to
-215.1 ps from its gate clock pin, against 173.2 ps for the gate and leaf terms.
-The fill region sets it: its L2 write registers lie about 150 um east of the
-fill buffer, so its gate drives a branch buffer ahead of a west and an east
-branch, and the east branch has a repeater, before the leaf trees begin. Every
-other region's tree is padded below its gate up to the fill region's arrival,
-so each of them exceeds the term too (:doc:`design_review`, row B1). The margin
-term absorbs the excess, and the insertion stays 24.5 ps inside its limit.
+Derived again from the routed tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The terms above are the plan's. The routed tree cannot hold the gate and leaf
+terms: the fill region's L2 write registers lie about 150 um east of the fill
+buffer behind the same gate, so that gate drives a head buffer, a west and an
+east branch buffer and, on the east branch, a repeater before the leaf trees
+begin, and every other tree is padded below its gate to that arrival
+(:doc:`design_review`, row B1). From the routed tree of Release 1.2 the budget
+below the gates is therefore:
+
+================================================  ===========  ==========
+Term (SS, nominal)                                Insertion    Skew
+================================================  ===========  ==========
+Scan clock mux, root buffer, trunk to tap         155 ps       8 ps
+Regional gate                                     40 ps        5 ps
+Branches and repeater (fill), pads (elsewhere)    45 ps        in the
+                                                               leaf term
+Leaf tree                                         125 ps       15 ps
+OCV                                               18 ps        28 ps
+Margin                                            -3 ps        4 ps
+Total                                             380 ps       60 ps
+================================================  ===========  ==========
+
+* Below the gate the budget is 40 + 45 + 125 = 210 ps nominal, 220.5 ps with
+  the late derate, against 184.7 to 219.5 ps measured at SS in run signoff-06.
+* The fill gate, whose tree is the deepest, taps the trunk 20 ps earlier than
+  the north gates (142.5 against 162.3 ps), since the gates sit at the middle
+  of their regions. Its path is therefore 142.5 + 219.5 = 362.0 ps, and a north
+  gate's 162.3 + 187.7 = 350.0 ps. The plan's margin term is spent: the sum of
+  the largest terms, 162.8 + 220.5 = 383.3 ps, is over the 380 ps limit, and
+  only the fill gate's early tap keeps the insertion 18 ps inside it. A fill
+  gate moved further from the clock pin would break the limit.
+* The skew terms are unchanged. Within the fill region the west and east trees
+  differ by up to 20 ps, and its skew reads 43.6 and -46.0 ps against the 36.5
+  ps of the region term; across all pairs the 60 ps limit holds.
+
+The clock report still prints the plan's first terms, 173.2 ps below the gate
+and 36.5 ps within a region, so it reads the fill region over both.
 
 Floorplan
 ---------
@@ -770,9 +854,9 @@ Total                    16                       7,678
 Synthesis gave 12,449 um2 of standard cells at 8 banks (``runs/synthesis.rst``).
 At 62% the core needs (12,449 + 7,678) / 0.62 = 32,460 um2. The outline was
 fixed at the RTL freeze as a core of 255.744 x 127.44 um, 2.16 um inside a die
-of 260.064 x 131.76 um (34,266 um2). In signoff-05, after placement, the clock
-tree and hold repair, the cells, taps and SRAMs filled 70.58% of the core
-(``runs/signoff_05.rst``).
+of 260.064 x 131.76 um (34,266 um2). In signoff-06, after placement, the clock
+tree and hold repair, the cells, taps and SRAMs filled 70.24% of the core
+(``runs/signoff_06.rst``).
 
 Macros
 ~~~~~~
@@ -866,6 +950,12 @@ full load. When idle, all 17 gates are closed and only the trunk, the ungated
 flops and leakage draw power. The sustained workload of the testbench measures
 both figures, from its busy phase and its idle window.
 
+For Release 1.2 the standard-cell power of the sustained workload has targets of
+its own: at most 40.0 mW in the busy window, and at most 4.8 mW and 12% of busy
+in the idle window. The fine clock gates serve them. Leakage is about 0.02 mW at
+the typical corner, half of it in the LVT cells, so moving cells from LVT to RVT
+cannot pay a measurable share of either target.
+
 Static IR drop must be at most 3% of the supply on each rail. The analysis
 assumes 1.5 mW for each 256x64 SRAM and 1.1 mW for each two-port SRAM. These are
 estimates. The sign-off power analysis adds the clock-pin energy of the SRAM
@@ -920,8 +1010,8 @@ request in flight without an answer.
 The self-checking testbench is written from this page and :doc:`interface`. Its
 runs are listed in :doc:`design_review` against the cases that they cover.
 ``+test=latency`` measures the fill latency and ``+test=workload`` the sustained
-fill rate (``FIGURE fill_cycles_per_slice``). The release run signoff-05
-measured 4 cycles and 16.0 cycles a slice (``runs/signoff_05.rst``).
+fill rate (``FIGURE fill_cycles_per_slice``). The release run signoff-06
+measured 4 cycles and 16.0 cycles a slice (``runs/signoff_06.rst``).
 
 References
 ----------

@@ -316,7 +316,7 @@ Figures
 The runs print these figures, which the sign-off reads as ``bench_NAME``:
 
 ==========================  ============  ===========  ===========================
-Figure                      Run           Goal         Measured in ``signoff-05``
+Figure                      Run           Goal         Measured in ``signoff-06``
 ==========================  ============  ===========  ===========================
 ``fill_cycles_per_slice``   workload      at most 16   16.0
 ``bank_lookups_per_cycle``  lookup_rate   at least 1   1.0
@@ -330,9 +330,10 @@ Figure                      Run           Goal         Measured in ``signoff-05`
 At 4 banks the workload prints ``fill_cycles_per_slice`` 32.0, which is one beat
 a cycle for a slice of 32 beats. The sign-off does not read that build.
 
-The sign-off coverage check of ``signoff-05`` found 100% of the RTL's lines
-(1,470 of 1,470) and 99.8% of its branches (561 of 562) covered. The branch left
-out is the ``else`` of ``if (grant_register)`` at ``rtl/tsc_intake.sv:340``.
+The sign-off coverage check of ``signoff-06`` found 100% of the RTL's lines
+(1,468 of 1,468) and 99.8% of its branches (557 of 558) covered. The branch left
+out is the ``else`` at ``rtl/tsc_intake.sv:375``, the same ``if
+(grant_register)`` as in ``signoff-05``, moved by the queue entry gates.
 
 Model counterexamples
 ---------------------
@@ -442,9 +443,13 @@ Mutant  Change                                           Now
 ======  ===============================================  ==========================================
 
 In ``signoff-05`` the check caught 28 of 30 mutants over all modules (93.3%, 26
-before) and 20 of 20 in control logic (100%, 18 before).
+before) and 20 of 20 in control logic (100%, 18 before). In ``signoff-06``, on
+the RTL with the fine clock gates, it caught 29 of 30 (96.7%) and 20 of 20 in
+control logic. The changed RTL changed the draw: mutant 8 is now a change in the
+AHB bridge, which ``+test=latency`` catches, and mutant 14 is the same
+synchronizer stage as before.
 
-Mutants 8 and 14 only open clock gates. With its test pin at 1, ``u_gate_dir_5``
+In the draw of ``signoff-05``, mutants 8 and 14 only open clock gates. With its test pin at 1, ``u_gate_dir_5``
 passes every edge. With the second synchronizer stage at 0, the gates' reset term
 stays asserted, so every regional gate stays open. The gated flops then see
 edges that they would otherwise have missed, but each enable already covers all
