@@ -11,7 +11,7 @@ FLOORPLAN_DEF = $(LAYOUT_DIR)/1_floorplan.def
 
 .PHONY: all model bench early signoff ci ci-signoff check-floorplan check-floorplan-case picture picture-routed clock-report clock-report-routed clock-report-case clock-picture
 .PHONY: check-floorplan-pins-case check-floorplan-band check-floorplan-band-case
-.PHONY: check-route check-route-case equivalence-final fine-gate-enables
+.PHONY: check-route check-route-case equivalence-final fine-gate-enables clock-power clock-power-case
 
 all: place
 
@@ -228,6 +228,18 @@ idle-power-case: $(CHECK_NETLIST) $(CHECK_SPEF)
 	$(call expect_failure,idle-power-pending-case,python3 scripts/idle_power.py --results tests/cases/power_over_budget \
 	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --pending tests/cases/power_pending.txt \
 	  --build $(CHECKS_DIR)/idle_power_budget_case,FAIL .* lists own:idle_power:ratio. which is met,1)
+
+# Clock network power by region and kind of clock cell, on the idle-power build's dump of the same stage
+# Run after make idle-power, outside make signoff; its case compares with a breakdown whose clock groups
+# are wrong.
+clock-power:
+	python3 scripts/clock_power.py --odb $(CHECK_ODB) --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --power $(CHECKS_DIR)/idle_power --build $(CHECKS_DIR)/clock_power
+
+clock-power-case:
+	$(call expect_failure,clock-power-case,python3 scripts/clock_power.py --odb $(CHECK_ODB) --pnr '$(PNR)' \
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --power $(CHECKS_DIR)/idle_power \
+	  --reference tests/cases/clock_power_reference.json --build $(CHECKS_DIR)/clock_power_case,FAIL the .* window's clock cells,2)
 
 vt-share: $(CHECK_ODB)
 	python3 scripts/vt_share.py $(CHECK_DEF) --max 35
