@@ -31,6 +31,10 @@ the placement estimate. The cts-03 row is the last of that record's layouts,
 whose global route left one gcell edge one track over capacity for the detailed
 router, which closed it.
 
+Run signoff-07 repeated signoff-06's layout from a clean checkout of a later
+commit on a new machine, with equal figures. The clock network's power by
+region, which changes no layout, is recorded in :doc:`power_02`.
+
 The Delivered column names the database that the ECO stage handed on to the
 GDS and sign-off, as its ``7_eco_delivered.txt`` and its log line
 ``eco: delivers`` give it: ``7_eco`` when the repair routed clean, and
@@ -67,4 +71,5 @@ power-01 A              clock tree   +10.7      0            +22.2       n/a    
 power-01 full           clock tree   +1.4       0            +18.6       n/a       n/a    21,762       n/a           :doc:`power_01`
 cts-03                  ECO          +8.8       0            +5.4        1         0      22,893       7_eco         :doc:`cts_03`
 signoff-06              sign-off     +6.3       0            +5.4        1         0      22,757       7_eco         :doc:`signoff_06`
+signoff-07              sign-off     +6.3       0            +5.4        1         0      22,757       7_eco         :doc:`signoff_07`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
