@@ -183,7 +183,10 @@ signoff-06 (``runs/signoff_06.rst``), on the routed ECO stage ``7_eco`` of
 commit ``3b9f4c9`` with 95,403 placed cells besides taps and fill (setup slack
 +6.3 ps and hold slack +5.4 ps at sign-off) and its extracted parasitics. The
 idle power check is that of the rerun on the same build with the pending list
-of commit ``54b2c55``. The power figures are estimates, because the SRAM pin
+of commit ``54b2c55``. Run signoff-07 (``runs/signoff_07.rst``), a clean
+``make signoff`` of commit ``3ff2d5d`` with the same design and flow, gave
+every figure below again, the idle power check with both power limits held
+open by the pending list. The power figures are estimates, because the SRAM pin
 loads come from the SRAMs' typical-only Liberty views.
 
 ==============  =================================================  ===========  =======
@@ -252,8 +255,39 @@ vt-share-case       SLVT share 60.0%
 utilization-case    Utilization 90.00%
 ==================  =================================================================
 
+Clock power by region
+---------------------
+
+``make clock-power`` runs ``scripts/clock_power.py`` after ``make
+idle-power``, on the same stage and the workload dump that the idle power check
+left in ``build/checks/idle_power``. For each window it walks each region's
+tree in the layout tool from its regional gate, from the ungated tap
+``clk_ungated`` or from the ``hclk`` scan multiplexer down to the sinks, and
+prints each region's sinks and the power of its regional gate, fine gates,
+pads, branch and leaf buffers, with the masters of each. Cells of the trunk are
+those that no walk reaches and that bear the trunk's names. The script fails
+when a clock cell is reached from no root, when the sum over regions and trunk
+differs by more than 0.5% from the layout tool's own clock group in the same
+session (or, with ``--reference``, from the clock groups of a breakdown of the
+idle power check), or when a file or a line cannot be read. It is a
+measurement outside ``make signoff`` and CI. ``make clock-power-case`` gives it
+``tests/cases/clock_power_reference.json``, whose clock groups of 0.5 mW each
+no layout of the block gives, and must fail in both windows; it failed so on
+the build of signoff-07. Its first run there also failed on 16 cells of the
+``hclk`` tree, reached from no root while the walk started at the ``hclk``
+port rather than at its scan multiplexer. On that build the sums were 13.914
+and 2.663 mW against the tool's 13.912 and 2.661 mW, and the figures by region
+are in ``runs/power_02.rst``. Two windows take about 80 s.
+
 Not run
 -------
+
+* ``make idle-power-case`` writes its first bad case's reports into the idle
+  power check's own folder, to reuse its dump, so after ``make own-checks`` the
+  file ``build/checks/idle_power/power_breakdown.json`` holds the bad case's
+  windows, not the check's. The check's figures are those it prints; ``make
+  clock-power`` compares with the layout tool's clock group and not with that
+  file.
 
 * The scan check shifts only. It runs without delays, so hold on the shift
   paths is left to the timing of sign-off's shift mode, and no capture cycle

@@ -245,7 +245,11 @@ checks each of them. Give it the build's ``LAYOUT_DIR`` and, if you like,
 ``VIEWS_DIR``, which defaults to ``views`` beside the layout folder
 (``build/views``). It makes the GDS first if it is missing. Logs, intermediate
 files and check reports go to ``work/`` in the views folder. In run signoff-06
-the five sessions that write the views took 28 s in all.
+the five sessions that write the views took 28 s in all. Each timing view is
+written in a session that loads its own corner's libraries alone, since with
+both corners loaded the fast view would take the slow clock-to-output and hide
+hold misses at the chip. Run signoff-07 (Release 1.2, commit ``3ff2d5d``)
+wrote and checked the views again from the same layout as signoff-06.
 
 The ECO stage delivers a copy of the route stage's database when its repair
 does not route clean. ``kasese_tsc_delivered.txt`` names the database that was
