@@ -40,13 +40,13 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {rst_n hresetn}
 
-# Gate the clocks of register groups that load on an enable, below the ungated tap
-# The intake and the CSRs are clocked through the idle window. Each gate drives at most 16 registers
-# directly, so the clock tree builds nothing behind it. Layout ties the test pin to scan_en. Gating
-# the units under the regional gates as well would take the enable multiplexers out of the starting
-# utilization, below its 61% floor. The crossbar keeps its multiplexers: its gated groups came up to
-# 9 ps early at routing and set the worst skew of the block, 64 ps, on crossbar to bank pairs.
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -max_bits 16 {u_intake.* u_csr.*}
+# Gate the clocks of register groups that load on an enable, in every clk unit
+# Each gate drives at most 16 registers directly, and its level replaces a leaf buffer level of the
+# tree. Layout ties the test pin to scan_en. The ungated units and the AHB bridge are clocked through
+# the idle window, so groups of 2 bits pay there; under the regional gates groups of fewer than 8 bits
+# do not.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -max_bits 16 {g_dir* g_core* u_fill.* u_tracker.* g_life*}
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 2 -max_bits 16 {u_intake.* u_csr.* u_dir_xbar.* u_ahb_bridge.*}
 
 set_thread_count $option(-threads)
 
