@@ -183,6 +183,25 @@ proc add_branches {name net point groups} {
   return $branches
 }
 
+proc register_centre {groups} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set total 0
+  foreach group $groups {
+    foreach iterm $group {
+      set weight 1
+      if {[is_fine_gate [$iterm getInst]]} {
+        set weight [llength [clock_sinks [[output_of [$iterm getInst]] getNet]]]
+      }
+      lassign [iterm_location $iterm] x y
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      incr total $weight
+    }
+  }
+  return [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
+}
+
 proc report_leaves {} {
   foreach inst $::leaf_drivers {
     set arrivals [lmap iterm [clock_sinks [[output_of $inst] getNet]] {late_arrival $iterm}]
@@ -225,8 +244,11 @@ set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $dbu}]
 place_centre $mux [list $clk_x [expr {$core_ly + 2 * $row_height}]]
 set root_net [[$mux findITerm Y] getNet]
 
-# Place each gate at the middle of its registers and SRAMs
+# Place each gate at the middle of its registers and SRAMs, as the faster LVT cell of its size
+# The fill region's west tree, behind its gate, head and branch buffers, sets the latest arrival that
+# every other tree is padded to, and the RVT gate took about 10 ps more of it.
 foreach name $gate_names {
+  replace_cell [$gate($name) getName] $regional_gate_master
   place_centre $gate($name) $gate_point($name)
 }
 
@@ -250,10 +272,20 @@ dict for {name count} $branch_groups {
   } else {
     set net [[$gate($name) findITerm GCLK] getNet]
     set loads [loads_of $net]
-    set point [iterm_location [$gate($name) findITerm GCLK]]
     lappend trunk_nets $net
   }
-  lappend leaf_drivers {*}[add_branches $name $net $point [split_by_x $loads $count]]
+  set groups [split_by_x $loads $count]
+
+  # Put the head of the branches at the middle of the registers, those behind fine gates counted
+  # The fill region's west cluster has the deepest leaf trees of the block, so its branch is kept
+  # short. At the middle of the gate's loads, which count a fine gate as one, the head stood 98 um
+  # from the west cluster and needed a repeater there, which made that tree 34 ps later.
+  set point [register_centre $groups]
+  if {$name ne "ungated"} {
+    place_centre $gate($name) [clear_of_blocks $point]
+    set point [iterm_location [$gate($name) findITerm GCLK]]
+  }
+  lappend leaf_drivers {*}[add_branches $name $net $point $groups]
 }
 
 # Build the ribs and the spine from the gates down to the clk pin
@@ -338,12 +370,23 @@ foreach net $trunk_nets {
 set leaf_nets [lmap inst $leaf_drivers {[[output_of $inst] getNet] getName}]
 lappend leaf_nets [[[output_of [find_inst u_scan_mux_hclk.u_mux]] getNet] getName]
 
+# Place each fine clock gate at the middle of its registers
+# The placer leaves a gate beside its enable logic, up to 60 um from most of its registers, which
+# gave 77 ps of clock slew at the slow corner in a directory bank.
+set fine_moved 0
+foreach inst [$block getInsts] {
+  if {[is_fine_gate $inst] && [$inst getPlacementStatus] ne "FIRM"} {
+    place_centre $inst [clear_of_blocks [centroid [loads_of [[$inst findITerm GCLK] getNet]]]]
+    incr fine_moved
+  }
+}
+detailed_placement
+puts "cts: $fine_moved fine clock gates placed at the middle of their registers"
+
 # Build a tree behind each fine clock gate that drives more registers than synthesis puts behind one
-# The RTL gates of the intake's queue entries drive 54 registers each, which left 92 ps of clock slew
-# at the typical corner on the wires estimated from the placement.
 set fine_trees 0
 foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]] && ![regexp {^u_gate_} [$inst getName]]} {
+  if {[is_fine_gate $inst]} {
     set net [[$inst findITerm GCLK] getNet]
     if {[llength [loads_of $net]] > $fine_gate_tree_sinks} {
       lappend leaf_nets [$net getName]
@@ -352,7 +395,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $fine_trees fine clock gates drive more than $fine_gate_tree_sinks registers and get a tree"
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -no_gate_clones
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -no_gate_clones {*}$leaf_tree_options
 
 # Time the tree as built, on global routes
 # Balancing reads the clock wires from global routes. With the placement estimate, which gives every
@@ -476,6 +519,102 @@ foreach pad $fine_pads {
 }
 clock_wires
 puts "cts: $fine_gates fine clock gates, $lifted lifts by one buffer, [llength $fine_pads] pads"
+report_leaves
+
+# Even out the groups of registers within each leaf tree
+# The tree builder leaves the registers of one leaf buffer or fine gate up to 30 ps from those of the
+# next in the same tree. Each group's driver is sized towards the tree's median arrival, and a group
+# still early gets a pad ahead of its driver, sized to come nearest.
+proc group_drivers {inst} {
+  set drivers {}
+  set nets [list [[output_of $inst] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    set registers {}
+    foreach iterm [loads_of $current] {
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+        lappend nets [[output_of $load] getNet]
+      } else {
+        lappend registers $iterm
+      }
+    }
+    set driver [driver_of $current]
+    if {[llength $registers] > 0 && $driver ne "" && [$driver getInst] ne $inst} {
+      lappend drivers [list [$driver getInst] $registers]
+    }
+  }
+  return $drivers
+}
+
+proc size_group {driver registers target} {
+  set masters [expr {[is_fine_gate $driver] ? $::fine_gate_masters : $::tuning_buffers}]
+  set best [list [[$driver getMaster] getName] [expr {abs([sample_mean $registers] - $target)}]]
+  foreach master $masters {
+    replace_cell [$driver getName] $master
+    set miss [expr {abs([sample_mean $registers] - $target)}]
+    if {$miss < [lindex $best 1] - 0.05} {
+      set best [list $master $miss]
+    }
+  }
+  replace_cell [$driver getName] [lindex $best 0]
+  return [lindex $best 1]
+}
+
+set group_pads {}
+for {set round 0} {$round < 2} {incr round} {
+  set sized 0
+  set padded 0
+  foreach inst $leaf_drivers {
+    set groups [group_drivers $inst]
+    set target [lindex [lsort -real [lmap iterm [clock_sinks [[output_of $inst] getNet]] {late_arrival $iterm}]] \
+                  [expr {[llength [clock_sinks [[output_of $inst] getNet]]] / 2}]]
+    foreach group $groups {
+      lassign $group driver registers
+      set excess [expr {[sample_mean $registers] - $target}]
+      if {abs($excess) <= $group_threshold} {
+        continue
+      }
+      set keep [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      set miss [size_group $driver $registers $target]
+      incr sized
+      set excess [expr {[sample_mean $registers] - $target}]
+      if {$excess < -$group_threshold} {
+        set input [$driver findITerm [expr {[is_fine_gate $driver] ? "CLK" : "A"}]]
+        set net [$input getNet]
+        set pad [add_buffer clk_pad_group_[llength $group_pads] $pad_buffer [iterm_location $input] $net [list $input]]
+        set best {}
+        foreach master $tuning_buffers {
+          replace_cell [$pad getName] $master
+          set miss [expr {abs([sample_mean $registers] - $target)}]
+          if {$best eq "" || $miss < [lindex $best 1]} {
+            set best [list $master $miss]
+          }
+        }
+        if {[lindex $best 1] < abs($excess)} {
+          replace_cell [$pad getName] [lindex $best 0]
+          lappend group_pads $pad
+          incr padded
+        } else {
+          set pad_net [[$pad findITerm Y] getNet]
+          $input disconnect
+          odb::dbInst_destroy $pad
+          odb::dbNet_destroy $pad_net
+          $input connect $net
+          set ::trunk_cells [lrange $::trunk_cells 0 end-1]
+        }
+      }
+      $driver setDoNotTouch $keep
+    }
+  }
+  detailed_placement
+  clock_wires
+  puts "cts: groups within the leaf trees, round $round: $sized sized, $padded padded"
+}
+foreach pad $group_pads {
+  $pad setPlacementStatus FIRM
+}
 report_leaves
 
 # Pad the early leaf trees up to the latest

@@ -19,7 +19,12 @@ foreach master $sram_masters {
 }
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
+# Threads, 8 for every release build, since results repeat only at one count; trials may set
+# FLOW_THREADS, and every stage's log names the count it ran at
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
 
 # Keep the platform's bar on the thin cells, and bar the flops that have no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
@@ -27,10 +32,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # floorplan
 # The margin and halo are 8 rows, a step that lies on both the row grid and the M4 track grid. The
 # halo leaves the SRAM pins free for the router, and hold buffers stand just outside it.
-# The outline is fixed at the RTL freeze: a core of 255.744 x 127.44 um in a die of 260.064 x
-# 131.76 um (34,266 um2), sized then at 62% starting utilization with the die twice as wide as tall.
-set fixed_core_width 255.744
-set fixed_core_height 127.44
+# The outline is fixed at the RTL freeze of Release 1.3: a core of 246.24 x 120.96 um in a die of
+# 250.56 x 125.28 um (31,390 um2), twice as wide as tall, sized at 62% starting utilization from the
+# gated netlist (doc/floorplan.rst).
+set fixed_core_width 246.24
+set fixed_core_height 120.96
 set core_margin 2.16
 set macro_halo 2.16
 set min_row_width 14.0
@@ -63,6 +69,7 @@ set sram_strap_m5 {width 0.12 pitch 2.16 offset 0.54}
 set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set typical_libs [string map {_SS_ _TT_} $slow_libs]
 set root_buffer BUFx12f_ASAP7_75t_L
+set regional_gate_master ICGx4_ASAP7_75t_L
 set trunk_buffer BUFx24_ASAP7_75t_L
 set trunk_layers M6-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -86,8 +93,14 @@ set tuning_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_
 # ahead of a single gate clock pin adds 10 to 15 ps, and its size is chosen to come nearest.
 set fine_gate_threshold 3.0
 
+# Even out a group of registers within its leaf tree when its mean lies over 4 ps from the tree's median
+set group_threshold 4.0
+
 # A fine clock gate with more registers than synthesis puts behind one gets a tree of its own
 set fine_gate_tree_sinks 16
+
+# Leaf trees of up to 20 sinks a buffer
+set leaf_tree_options {-sink_clustering_size 20}
 
 # Sizes of the fine clock gates, from the slowest, for their balance
 set fine_gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L

@@ -16,14 +16,17 @@ UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.05
-# Outline fixed at the RTL freeze, and the locked ceiling on its area
-DIE_SIZE = (260.064, 131.76)
+# Outline fixed at the RTL freeze of Release 1.3, and the locked ceiling on its area
+DIE_SIZE = (250.56, 125.28)
 DIE_AREA_MAX = 34270.0
 TOP_SIGNAL_LAYER = 7
 CHAINS = 32
 CLOCK_GAP = 6.0
 EDGE_TOLERANCE = 0.5
 SOUTH_PINS_PER_UM = {"M5": 6.0, "M7": 3.0}
+# The floorplan raises both densities in steps of 2 % where the core is narrower than the nominal span;
+# Release 1.3's outline takes two steps
+SOUTH_DENSITY_OVER = 1.05
 WEST_LAYERS = ("M4", "M6")
 SPAN_TOLERANCE = 1.0
 SOUTH_BAND_DEPTH = 20.0
@@ -498,7 +501,7 @@ def check_pins(design, listed, doc, doc_path):
             densities.append("%s %.2f" % (layer, density))
             if layer not in SOUTH_PINS_PER_UM:
                 fail("%d south pins are on %s, not on %s" % (count, layer, " or ".join(SOUTH_PINS_PER_UM)))
-            elif density > SOUTH_PINS_PER_UM[layer] * 1.01:
+            elif density > SOUTH_PINS_PER_UM[layer] * SOUTH_DENSITY_OVER:
                 fail("%d south pins on %s come at %.2f a micron, over %.0f" % (count, layer, density, SOUTH_PINS_PER_UM[layer]))
         if len(failures) == start:
             passed("%d south pins from %.2f to %.2f um (%.1f um) inside the core, pins a micron %s" %
