@@ -3,6 +3,8 @@
 include tools/tools.mk
 include tools/pnr.mk
 include tools/simulator.mk
+include flow/pin_doc.mk
+include flow/trunk.mk
 
 SIGNOFF_CONFIG = signoff/kasese_tsc.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
@@ -33,7 +35,7 @@ early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
 
 # Own scripts that sign-off leaves to the project, and the hand-off views, run after it
-SIGNOFF_SCRIPTS = own-checks clock-report-routed equivalence-final views
+SIGNOFF_SCRIPTS = own-checks clock-report-routed check-trunk-width equivalence-final views
 
 # Every stage to the GDS, then sign-off and the own scripts; a failure of either fails the target
 signoff: gds
@@ -151,7 +153,7 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 
 # The route stage and its check join once the clock tree stage is in the flow, which they start from
-ci: ci-signoff bench synth place early equivalence check-floorplan check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route equivalence-final)
+ci: ci-signoff bench synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route check-trunk-width-case equivalence-final)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its
@@ -212,9 +214,14 @@ four-state-case:
 	  --patch tests/cases/unmapped_expiry.patch \
 	  --build $(CHECKS_DIR)/four_state_response_case,FAIL CNT_EXPIRY .* answered ERROR,3)
 
+# Standard-cell power limits of the workload's busy and idle windows
+BUSY_MAX_MW = 32.0
+IDLE_MAX_MW = 3.6
+IDLE_MAX_PCT = 12
+
 idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
 	python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --pending signoff/pending --build $(CHECKS_DIR)/idle_power
+	  --max $(IDLE_MAX_PCT) --max-load-mw $(BUSY_MAX_MW) --max-idle-mw $(IDLE_MAX_MW) --pending signoff/pending --build $(CHECKS_DIR)/idle_power
 
 # Three bad cases: an idle window inside the saturated fill, finished reports above both mW limits, and
 # a pending list that holds open a limit which those reports meet
@@ -224,9 +231,9 @@ idle-power-case: $(CHECK_NETLIST) $(CHECK_SPEF)
 	  --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --windows tests/cases/busy_idle.txt \
 	  --build $(CHECKS_DIR)/idle_power,FAIL idle power is .* of load,1)
 	$(call expect_failure,idle-power-budget-case,python3 scripts/idle_power.py --results tests/cases/power_over_budget \
-	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --build $(CHECKS_DIR)/idle_power_budget_case,FAIL (load|idle) power [0-9.]+ mW is above,2)
+	  --max $(IDLE_MAX_PCT) --max-load-mw $(BUSY_MAX_MW) --max-idle-mw $(IDLE_MAX_MW) --build $(CHECKS_DIR)/idle_power_budget_case,FAIL (load|idle) power [0-9.]+ mW is above,2)
 	$(call expect_failure,idle-power-pending-case,python3 scripts/idle_power.py --results tests/cases/power_over_budget \
-	  --max 12 --max-load-mw 40.0 --max-idle-mw 4.8 --pending tests/cases/power_pending.txt \
+	  --max $(IDLE_MAX_PCT) --max-load-mw $(BUSY_MAX_MW) --max-idle-mw $(IDLE_MAX_MW) --pending tests/cases/power_pending.txt \
 	  --build $(CHECKS_DIR)/idle_power_budget_case,FAIL .* lists own:idle_power:ratio. which is met,1)
 
 # Clock network power by region and kind of clock cell, on the idle-power build's dump of the same stage

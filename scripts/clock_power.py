@@ -33,7 +33,7 @@ def stop(message):
 
 def read_table(path):
     # Read the cells, masters and sinks lines that scripts/clock_power.tcl wrote
-    cells, masters, sinks = {}, {}, {}
+    cells, masters, sinks, gates = {}, {}, {}, {}
     try:
         with open(path) as text:
             for line in text:
@@ -48,13 +48,15 @@ def read_table(path):
                     masters[tuple(fields[1].split("|"))] = fields[2:]
                 elif fields[0] == "sinks" and len(fields) == 3:
                     sinks[fields[2]] = int(fields[1])
+                elif fields[0] == "gates" and len(fields) == 3:
+                    gates[fields[2]] = int(fields[1])
                 else:
                     stop("%s: cannot read %s" % (path, line.strip()))
     except (OSError, ValueError) as error:
         stop("cannot read %s: %s" % (path, error))
     if not cells or not sinks:
         stop("%s holds no clock cells or no sinks" % path)
-    return cells, masters, sinks
+    return cells, masters, sinks, gates
 
 
 def main():
@@ -126,7 +128,7 @@ def main():
             stop("cannot read the clock group of %s.json: %s" % (out, error))
 
     # Power of each region by kind, busy / idle in mW
-    load_cells, masters, sinks = tables["load"]
+    load_cells, masters, sinks, gates = tables["load"]
     idle_cells = tables["idle"][0]
     regions = sorted({region for region, kind in load_cells} | {region for region, kind in idle_cells})
     say("%-10s %6s %6s  %-20s %s" % ("region", "sinks", "cells", "busy / idle mW", "by kind, busy / idle mW"))
@@ -145,10 +147,12 @@ def main():
                                                    "; ".join(parts)))
     for key in sorted(masters):
         say("masters %s %s: %s" % (key[0], key[1], " ".join(masters[key])))
+    say("fine gates by unit: %s (%d in all)" % (", ".join("%s %d" % item for item in sorted(gates.items())) or "none",
+                                                sum(gates.values())))
 
     # The clock groups of idle_power's breakdown must hold the same power
     failures = []
-    for name, (cells, masters_unused, sinks_unused) in tables.items():
+    for name, (cells, masters_unused, sinks_unused, gates_unused) in tables.items():
         ours = sum(figures[part] for figures in cells.values() for part in ("internal", "switching", "leakage"))
         if breakdown is None:
             theirs, source = tool_clock[name], "the layout tool's clock group"

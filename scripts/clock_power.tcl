@@ -70,8 +70,30 @@ if {$hclk eq "NULL"} {
 }
 lappend roots hclk "" [output_net $hclk]
 
+# Unit of a fine gate, from the first register behind it, with the bank and port numbers left out
+proc unit_of {gate} {
+  set nets [list [output_net $gate]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_clock_cell $load]} {
+        lappend nets [output_net $load]
+      } else {
+        set name [string map {\\ ""} [$load getName]]
+        return [regsub {\[[0-9]+\]$} [lindex [split $name .] 0] {}]
+      }
+    }
+  }
+  return "none"
+}
+
 set region_of [dict create]
 set sinks [dict create]
+set gate_units [dict create]
 foreach {region root net} $roots {
   if {$root ne ""} {
     dict set region_of [$root getName] $region
@@ -98,6 +120,9 @@ foreach {region root net} $roots {
         }
         dict set region_of [$inst getName] $region
         lappend queue [output_net $inst]
+        if {[kind_of $inst] eq "fine gates"} {
+          dict incr gate_units [unit_of $inst]
+        }
       } else {
         dict incr sinks $region
       }
@@ -163,6 +188,9 @@ dict for {key list} $masters {
 }
 dict for {region count} $sinks {
   puts $out "sinks $count $region"
+}
+dict for {unit count} $gate_units {
+  puts $out "gates $count $unit"
 }
 close $out
 puts "clock_power: written $::env(CLOCK_POWER_OUT)"

@@ -317,9 +317,9 @@ def main():
                                           "without the workload run and the layout tool")
     parser.add_argument("--max", type=float, default=15.0, help="highest idle share of full load in percent")
     parser.add_argument("--pending", help="pending list whose own:idle_power:LIMIT rows hold a miss open")
-    parser.add_argument("--max-load-mw", type=float, default=40.0,
+    parser.add_argument("--max-load-mw", type=float, default=32.0,
                         help="highest standard-cell power of the load window in mW")
-    parser.add_argument("--max-idle-mw", type=float, default=4.8,
+    parser.add_argument("--max-idle-mw", type=float, default=3.6,
                         help="highest standard-cell power of the idle window in mW")
     parser.add_argument("--min-annotated", type=float, default=95.0,
                         help="lowest share of pins with activity from the dump, in percent")
