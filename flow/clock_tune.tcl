@@ -210,3 +210,46 @@ proc tree_members {inst} {
   }
   return [list $direct $below]
 }
+
+# The groups of a leaf tree: each cell below its driver that drives registers or SRAMs, with those pins
+proc group_drivers {inst} {
+  set drivers {}
+  set nets [list [[output_of $inst] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    set registers {}
+    foreach iterm [loads_of $current] {
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+        lappend nets [[output_of $load] getNet]
+      } else {
+        lappend registers $iterm
+      }
+    }
+    set driver [driver_of $current]
+    if {[llength $registers] > 0 && $driver ne "" && [$driver getInst] ne $inst} {
+      lappend drivers [list [$driver getInst] $registers]
+    }
+  }
+  return $drivers
+}
+
+proc size_group {driver registers target} {
+  set masters [expr {[is_fine_gate $driver] ? $::fine_gate_masters : $::tuning_buffers}]
+  set best [list [[$driver getMaster] getName] [expr {abs([sample_mean $registers] - $target)}]]
+  foreach master $masters {
+    replace_cell [$driver getName] $master
+    set miss [expr {abs([sample_mean $registers] - $target)}]
+    if {$miss < [lindex $best 1] - 0.05} {
+      set best [list $master $miss]
+    }
+  }
+  replace_cell [$driver getName] [lindex $best 0]
+  return [lindex $best 1]
+}
+
+# The median late arrival over a leaf tree's registers and SRAMs
+proc tree_median {inst} {
+  set arrivals [lsort -real [lmap iterm [clock_sinks [[output_of $inst] getNet]] {late_arrival $iterm}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}

@@ -525,50 +525,13 @@ report_leaves
 # The tree builder leaves the registers of one leaf buffer or fine gate up to 30 ps from those of the
 # next in the same tree. Each group's driver is sized towards the tree's median arrival, and a group
 # still early gets a pad ahead of its driver, sized to come nearest.
-proc group_drivers {inst} {
-  set drivers {}
-  set nets [list [[output_of $inst] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    set registers {}
-    foreach iterm [loads_of $current] {
-      set load [$iterm getInst]
-      if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
-        lappend nets [[output_of $load] getNet]
-      } else {
-        lappend registers $iterm
-      }
-    }
-    set driver [driver_of $current]
-    if {[llength $registers] > 0 && $driver ne "" && [$driver getInst] ne $inst} {
-      lappend drivers [list [$driver getInst] $registers]
-    }
-  }
-  return $drivers
-}
-
-proc size_group {driver registers target} {
-  set masters [expr {[is_fine_gate $driver] ? $::fine_gate_masters : $::tuning_buffers}]
-  set best [list [[$driver getMaster] getName] [expr {abs([sample_mean $registers] - $target)}]]
-  foreach master $masters {
-    replace_cell [$driver getName] $master
-    set miss [expr {abs([sample_mean $registers] - $target)}]
-    if {$miss < [lindex $best 1] - 0.05} {
-      set best [list $master $miss]
-    }
-  }
-  replace_cell [$driver getName] [lindex $best 0]
-  return [lindex $best 1]
-}
-
 set group_pads {}
 for {set round 0} {$round < 2} {incr round} {
   set sized 0
   set padded 0
   foreach inst $leaf_drivers {
     set groups [group_drivers $inst]
-    set target [lindex [lsort -real [lmap iterm [clock_sinks [[output_of $inst] getNet]] {late_arrival $iterm}]] \
-                  [expr {[llength [clock_sinks [[output_of $inst] getNet]]] / 2}]]
+    set target [tree_median $inst]
     foreach group $groups {
       lassign $group driver registers
       set excess [expr {[sample_mean $registers] - $target}]
