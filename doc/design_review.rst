@@ -15,7 +15,13 @@ the clock report of the routed layout showed. Rows F1 to F6 review the fine
 clock gates of Release 1.2, a new gate level below the ungated tap: F1 to F4
 come from a review of the specification and the change alone, worked through
 the enable's setup at its gate, reset behind a closed gate, the first request
-after a long idle and scan shift, and F5 and F6 from the layout runs. Each fix
+after a long idle and scan shift, and F5 and F6 from the layout runs. Rows G1
+to G9 review the fine clock gates of Release 1.3 in every ``clk`` unit, a second
+gate in series below each regional gate. They come from one reading of the
+specification and the change alone, worked through the enable's setup at a fine
+gate below a regional gate, reset behind two closed gates, the first request
+after a long idle with both levels closed, scan shift through both levels and
+an SRAM's clock during a gated cycle. Cases that held are not listed. Each fix
 is part of the specification.
 
 A name such as ``+test=set_conflict`` is a run of the testbench
@@ -452,4 +458,99 @@ and ``model/bank_pipeline.m``.
      - The clock tree stage takes out buffers left without loads.
      - The clock report, which fails on a clock net without parasitics: run
        signoff-06 read every clock net annotated
-
+   * - G1
+     - A fine gate's enable is a register's load enable, such as a bank grant or
+       the D2 hit after the SRAM read, now checked at the ICG's enable pin,
+       whose clock arrives a gate delay ahead of the registers and needs more
+       setup than a flop's D. The clock tree stage also moves each gate to the
+       middle of its registers, away from its enable logic.
+     - Medium
+     - None in the RTL. The sign-off timing check times every ICG enable at SS
+       and FF with the extracted wires, and fails on a miss.
+     - ``make fine-gate-enables`` on the ECO stage of the Release 1.3 flow
+       (build of run signoff-08): +60.0 ps of setup at the worst of 1,378 fine
+       gate enables at SS, +71.3 ps of hold; the sign-off slack check of run
+       signoff-08
+   * - G2
+     - The fine gates below a regional gate open on the shared reset ``rst``,
+       which reached the regional gates' enables about 175 ps late. A fine
+       gate has a clock a gate delay earlier than a register, so the reset
+       term could miss it at release, and a register behind two closed gates
+       would load data on the first edge after reset instead of keeping its
+       reset value.
+     - High
+     - None in the RTL. Synthesis opens every fine gate whose registers have a
+       synchronous reset while the reset is asserted; the equivalence proof
+       of the final netlist covers that term, and the timing checks cover its
+       arrival.
+     - ``make fine-gate-enables``: +138.6 ps from the reset synchronizers to
+       the nearest fine gate enable at SS; the equivalence proof of the final
+       netlist and the four-state reset run of run signoff-08
+   * - G3
+     - The RTL gates of the intake and core port queues take their pushes from
+       ``desc_valid`` and ``corek_req_valid``, and the clock tree stage now
+       moves them to the middle of their registers, further from the input
+       pins, on the paths that held the block's worst setup slack in Release
+       1.2.
+     - Medium
+     - None in the RTL. The input budgets stand in the constraints.
+     - ``make fine-gate-enables``: +110.6 ps from ``desc_valid`` and +114.3 ps
+       from the core request valids at SS; the sign-off slack check of run
+       signoff-08
+   * - G4
+     - Scan shift needs every one of the 1,378 fine gates open on
+       ``scan_en``; a gate whose test pin the layout missed would stop its
+       registers' shift, and the second gate in series below a regional gate
+       doubles the places where that can happen.
+     - Low
+     - The layout ties the test pin of every ICG outside the regional gates to
+       ``scan_en`` after the floorplan.
+     - The scan swap's log ("1374 fine clock gates opened by scan_en" in
+       ``clk``, and the AHB bridge's four) and ``make scan-shift``, which
+       shifts every chain through the final netlist in run signoff-08
+   * - G5
+     - Gating the crossbar in synthesis in Release 1.2 set 64 ps of skew on
+       crossbar to bank pairs, and Release 1.3 gates it again, in groups of 2
+       bits or more, beside registers that load every cycle.
+     - High
+     - The clock tree stage places each fine gate at its registers and evens
+       out the register groups of each leaf tree towards its median, by
+       sizing and pads, and the ECO stage does the same again on the sign-off
+       extraction.
+     - ``make clock-report`` and ``make clock-report-routed``, which list the
+       crossbar to bank pairs against 60 ps at SS and FF: 56.5 ps at SS
+       across all ``clk`` pairs on the routed build of the Release 1.3 flow,
+       and the figures of run signoff-08
+   * - G6
+     - The fill region's insertion had 18 ps left under 380 ps, and a fine
+       gate added as a level below the leaf buffers would take 25 to 35 ps.
+     - Medium
+     - The fine gate takes the place of a leaf buffer: it is a sink of the
+       leaf tree whose delay the tree builder counts. The regional gates are
+       the LVT cell of their size, and the head of the fill region's
+       branches stands at the middle of its registers, which keeps the west
+       branch without a repeater.
+     - The clock report's insertion: 366.5 ps on the clock tree stage and
+       363.2 ps routed in the builds of the Release 1.3 flow, against 380 ps
+   * - G7
+     - Synthesis inserts RVT gates while the leaf trees are LVT, so groups
+       evened at SS could split apart at FF.
+     - Low
+     - The clock tree stage sizes every fine gate among the LVT ICG cells.
+     - The routed DEF of the Release 1.3 flow holds no RVT ICG cell; the
+       clock report's FF skew, 39.9 ps across all ``clk`` pairs
+   * - G8
+     - The outline of the RTL freeze no longer follows the gated netlist, and
+       the south pins' nominal span of about 254 um does not fit a core sized
+       at 62%.
+     - High
+     - The outline is derived again from the gated netlist (Floorplan,
+       Outline), and the south pin densities are raised by 4%.
+     - ``make check-floorplan`` and ``make utilization`` (61.68% at the
+       floorplan), ``make pin-doc-check``
+   * - G9
+     - A trial setting of the thread count (``FLOW_THREADS``) would give a
+       release build other results than the recorded runs.
+     - Low
+     - None. No make target and no CI step sets it; trials only.
+     - The stage logs of run signoff-08, which run at 8 threads

@@ -618,10 +618,14 @@ North       On the spine           ``u_gate_dir_0`` to ``u_gate_dir_7``
 ==========  =====================  =============================================
 
 The trunk, from the mux to the gates, is routed on M6 and M7. Its nets carry a
-rule of double width and double spacing, but the router writes every segment of
-them as a taper at the default width, so the trunk is routed at single width
-(``runs/extraction_01.rst``). The 17 regional gates are fixed by name and placed at the middle
-of their regions, each with a leaf tree below it. Two groups of registers lie in
+rule of double width and double spacing, but the kit's width table for M6 and M7
+holds only 0.032, 0.16, 0.288, 0.416 and 0.544 um, so the router writes every
+segment at the default 0.032 um. The next legal width took the gates' taps 8 to
+13 ps later, past the tap limit, so the trunk stays at single width and the item
+is open in ``signoff/pending`` (``runs/trunk_01.rst``). The 17 regional gates
+are fixed by name, placed at the middle of their regions and swapped in layout
+to the LVT cell of their size, ``ICGx4_ASAP7_75t_L``, each with a leaf tree
+below it. Two groups of registers lie in
 far clusters and get one branch buffer for each cluster: the fill region (fill
 buffer, tracker and memory-controller port in the west, L2 write registers in
 the east) and the ungated registers (CSR, crossbar and intake clusters). A
@@ -688,48 +692,53 @@ the grant itself.
 Fine clock gates
 ~~~~~~~~~~~~~~~~
 
-Below the ungated tap, registers that load on an enable get clock gates of
-their own. They are ICG cells like the regional gates, each
-with its test pin on ``scan_en``, so that every register is clocked in shift.
-A fine gate adds no region: its registers keep the region of the tap above it,
-and the 85% share of registers behind a regional gate is counted as before.
+Registers that load on an enable get clock gates of their own in every ``clk``
+unit, below the regional gates and below the ungated tap. They are ICG cells
+like the regional gates, each with its test pin on ``scan_en``, so that every
+register is clocked in shift. A fine gate adds no region: its registers keep the
+region of the tap above it, and the 85% share of registers behind a regional
+gate is counted as before.
 
-==========================================  ==========================================  ==============================
-Registers                                   Enable                                      Inserted by
-==========================================  ==========================================  ==============================
-Intake and CSRs (``u_intake``, ``u_csr``)   The register's own load enable, as          Synthesis, for enables shared
-                                            written in the RTL                          by 8 or more bits, at most 16
-                                                                                        registers a gate
-Each entry of the intake's descriptor       The queue push for that entry               RTL, ``tsc_intake``, a gate
-queue (54 bits)                                                                         for each 16 bits
-Each entry of a core port's request queue   The queue push for that entry               RTL, ``tsc_core_port``, a gate
-(32 bits)                                                                               for each 16 bits
-==========================================  ==========================================  ==============================
+=============================================  ==========================================  ==============================
+Registers                                      Enable                                      Inserted by
+=============================================  ==========================================  ==============================
+Directory banks, core ports, fill path,        The register's own load enable, as          Synthesis, for enables shared
+tracker, lifetime banks                        written in the RTL                          by 8 or more bits, at most 16
+                                                                                           registers a gate
+Intake, CSRs, crossbar, AHB bridge (both       The register's own load enable              Synthesis, for enables shared
+clocks)                                                                                    by 2 or more bits, at most 16
+                                                                                           registers a gate
+Each entry of the intake's descriptor queue    The queue push for that entry               RTL, ``tsc_intake``, a gate
+(54 bits)                                                                                  for each 16 bits
+Each entry of a core port's request queue      The queue push for that entry               RTL, ``tsc_core_port``, a gate
+(32 bits)                                                                                  for each 16 bits
+=============================================  ==========================================  ==============================
 
-The two queues get gates in the RTL because their writes follow a valid at the
-port, and synthesis judges an enable of that depth too late to gate. They are
-the ungated registers that draw the most in the idle window. A register with a
-synchronous reset keeps it behind its gate: synthesis opens the gate whenever
-the reset is asserted, so the reset takes effect on the next edge as before.
-Every fine gate drives at most 16 registers directly, so the clock tree stage
-builds nothing behind it.
+The units under the regional gates take groups of 8 bits or more, because a
+smaller group saves less in the busy window than its gate draws. The ungated
+units and the AHB bridge take groups of 2 bits or more, because they are clocked
+through the idle window. The two queues get gates in the RTL because their writes follow a valid
+at the port, and synthesis judges an enable of that depth too late to gate. A
+register with a synchronous reset keeps it behind its gate: synthesis opens the
+gate whenever the reset is asserted, so the reset takes effect on the next edge
+as before. The reset synchronizers and the crossing synchronizers have no
+enable and get no gate.
 
-The crossbar keeps its enable multiplexers. With fine gates its gated groups
-came up to 9 ps before their tree at routing and set the block's worst skew, on
-crossbar to bank pairs, while they saved 0.4 mW of busy power
-(``runs/cts_03.rst``). The units under the regional gates keep theirs too.
-Gating every unit took the busy-window power from 41.9 mW to 26.8 mW in a trial
-on the clock tree stage, but it also took the enable multiplexers out of the
-starting utilization, which fell to 56.45% against the 61% floor with the die
-held (``runs/power_01.rst``).
+Below a regional gate a fine gate is a second gate in series. It takes the place
+of the last buffer level of the leaf tree: the leaf tree's buffers drive the
+fine gates and the registers that load every cycle, and each fine gate drives
+its registers directly. The layout flow places each fine gate at the middle of
+its registers, and the tree builder counts the gate's delay and wire when it
+balances the leaf tree, so a gate's registers and the registers beside them
+arrive together. A gate whose registers still come late is moved up the tree
+one buffer at a time, and one whose registers come early gets a pad ahead of its
+clock pin. The ECO stage sizes the gates again on the sign-off extraction.
 
-The layout flow balances each fine gate against the registers that its leaf
-tree drives directly. The tree builder takes a gate's clock pin for a register
-and compensates its delay only to within about 20 ps. On global routes, a gate
-whose registers come late is moved up the leaf tree one buffer at a time, one
-whose registers come early gets a pad ahead of its clock pin, and each gate is
-then sized among the ICG cells, which moves its registers a few ps a step. The
-ECO stage sizes the gates again on the sign-off extraction.
+The SRAM clock pins stay on their regional gate's leaf tree and get no fine
+gate. Each SRAM already gates its array with its own enables, so a fine gate in
+front of it would save only the clock pin's energy, and it would add a gate's
+delay to the macro pin whose arrival the tree balances against the registers
+beside it.
 
 Insertion and skew budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -851,12 +860,24 @@ SRAM                     Count  Size (um)         Area (um2)
 Total                    16                       7,678
 =======================  =====  ================  ==========
 
-Synthesis gave 12,449 um2 of standard cells at 8 banks (``runs/synthesis.rst``).
-At 62% the core needs (12,449 + 7,678) / 0.62 = 32,460 um2. The outline was
-fixed at the RTL freeze as a core of 255.744 x 127.44 um, 2.16 um inside a die
-of 260.064 x 131.76 um (34,266 um2). In signoff-06, after placement, the clock
-tree and hold repair, the cells, taps and SRAMs filled 70.24% of the core
-(``runs/signoff_06.rst``).
+The outline follows the gated netlist of Release 1.3, whose fine clock gates
+take the enable multiplexers out of the cell area. At the floorplan the
+netlist holds 10,574 um2 of standard cells, so at 62% the core needs (10,574 +
+7,678) / 0.62 = 29,439 um2. The core's height is a whole number of 2.16 um steps
+(8 rows), so that its edges lie on both the row grid and the M4 track grid, and
+its width is a whole number of sites. The outline is fixed as a core of 246.24 x
+120.96 um (56 steps), 2.16 um inside a die of 250.56 x 125.28 um (31,390 um2),
+exactly twice as wide as tall. The next step down, 118.8 um, would give 62.8%
+and a die 2.04 times as wide as tall, and the next step up 60.6%. The cells,
+taps and SRAMs fill 61.68% of the core at the floorplan by ``make
+utilization``.
+
+The south pins bound the width. At their nominal 6 and 3 pins per micron on M5
+and M7 they need about 254 um, with the M5 slots under the core straps left
+empty, so the floorplan raises both densities by two 2% steps, to 6.24 and 3.12
+pins per micron, to fit them on the 246.24 um core. The Release 1.2 outline, a
+core of 255.744 x 127.44 um in a die of 260.064 x 131.76 um (34,266 um2), was
+sized at 62% from the netlist with multiplexers.
 
 Macros
 ~~~~~~
@@ -885,11 +906,10 @@ gap between core 1 and core 2, near the middle of the edge. AHB-Lite, ``hclk``,
 pin counts are given in :doc:`pin_order`.
 
 The south edge carries about 2,090 pins. At 8 pins per micron they would need
-about 262 um, more than the core's width of 255.7 um. They are therefore placed
-at about 6 per micron on M5 (48 nm pitch) and 3 per micron on M7 (64 nm pitch).
-At 9 pins per micron they would take about 232 um, or 238 um with the ``clk``
-gap. The M5 slots under the core M5 straps stay empty, so the placed pins span
-254.4 um (:doc:`pin_order`).
+about 262 um, more than the core's width of 246.24 um. They are therefore placed
+at about 6 per micron on M5 (48 nm pitch) and 3 per micron on M7 (64 nm pitch),
+raised by 4% to fit the core (Outline). The M5 slots under the core M5 straps
+stay empty, so the placed pins span 244.5 um (:doc:`pin_order`).
 
 The fill fanout and the crossbar crowd the south band while the banks pull the
 trunk north. Each port is registered within about 20 um of its pins, and every
