@@ -165,7 +165,9 @@ CHECK_DEF = $(LAYOUT_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST = $(CHECKS_DIR)/$(CHECK_STAGE).v
 SCAN_CHAINS = $(LAYOUT_DIR)/4_scan_chains.txt
 CHECK_SPEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).spef
-UTILIZATION_MAX ?= 72
+# Ceiling on the routed utilization, a guard for routability: Release 1.3's outline at 62% of the gated
+# netlist, with its fine gates and the pads that balance them, routed clean at 73.0%
+UTILIZATION_MAX ?= 75
 
 .PHONY: own-checks own-checks-cases scan-shift scan-shift-case four-state four-state-case idle-power \
   idle-power-case vt-share vt-share-case utilization utilization-case

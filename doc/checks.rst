@@ -32,11 +32,11 @@ Make target        Script                      What it checks
 ``four-state``     ``scripts/four_state.py``   No control output or register read is X or Z
                                                after reset, and every read answers OKAY
 ``idle-power``     ``scripts/idle_power.py``   Standard-cell power of the workload: busy at
-                                               most 40.0 mW, idle at most 4.8 mW and 12% of
+                                               most 32.0 mW, idle at most 3.6 mW and 12% of
                                                busy
 ``vt-share``       ``scripts/vt_share.py``     At most 35% of the standard cells are SLVT
 ``utilization``    ``scripts/utilization.py``  62% at the floorplan, at most
-                                               ``UTILIZATION_MAX`` (72%) after it
+                                               ``UTILIZATION_MAX`` (75%) after it
 =================  ==========================  ===============================================
 
 Each target ``NAME`` has a ``NAME-case`` target that runs its script on the bad
@@ -449,7 +449,7 @@ after placement. It checks:
 Part            What it checks
 ==============  ==============================================================
 Utilization     62% at the floorplan, within 1 point
-Outline         The die fixed at the RTL freeze, 260.064 x 131.76 um
+Outline         The die fixed at the RTL freeze, 250.56 x 125.28 um
 SRAMs           The 16 SRAMs by master, R0 or MY, inside the core with free
                 halos, and the directory row along the north edge
 Pins            Order, edges, counts and spans against :doc:`pin_order`, the
