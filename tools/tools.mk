@@ -47,4 +47,10 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/liberty.txt
 	@echo "eqcheck: running, log in $(EQ_DIR)/eqcheck.log"
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.log; \
-	  echo "eqcheck: exit $$status"; exit $$status
+	  echo "eqcheck: exit $$status"; \
+	  if [ $$status -eq 2 ] && grep -q '^own:equivalence ' $(CURDIR)/signoff/pending; then \
+	    echo "eqcheck: OPEN no verdict, held open by signoff/pending: $$(grep '^own:equivalence ' $(CURDIR)/signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
+	    exit 0; fi; \
+	  if [ $$status -eq 0 ] && grep -q '^own:equivalence ' $(CURDIR)/signoff/pending; then \
+	    echo "eqcheck: FAIL signoff/pending lists own:equivalence, which is proved"; exit 1; fi; \
+	  exit $$status
