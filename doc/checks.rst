@@ -148,7 +148,7 @@ Leakage is given by threshold voltage with each one's share of the cells. The
 check prints the groups in both windows, largest idle power first, and writes
 the breakdown to ``power_breakdown.json``.
 
-The check holds the busy power to 40.0 mW, the idle power to 4.8 mW and the
+The check holds the busy power to 32.0 mW, the idle power to 3.6 mW and the
 idle share to 12% of busy. A limit that ``signoff/pending`` lists under
 ``own:idle_power:load_mw``, ``idle_mw`` or ``ratio`` is reported as open and
 does not fail the check, and a listed limit that is met fails it, so that the
@@ -179,65 +179,60 @@ Results
 -------
 
 The figures below come from the own checks of ``make signoff`` in run
-signoff-06 (``runs/signoff_06.rst``), on the routed ECO stage ``7_eco`` of
-commit ``3b9f4c9`` with 95,403 placed cells besides taps and fill (setup slack
-+6.3 ps and hold slack +5.4 ps at sign-off) and its extracted parasitics. The
-idle power check is that of the rerun on the same build with the pending list
-of commit ``54b2c55``. Run signoff-07 (``runs/signoff_07.rst``), a clean
-``make signoff`` of commit ``3ff2d5d`` with the same design and flow, gave
-every figure below again, the idle power check with both power limits held
-open by the pending list. The power figures are estimates, because the SRAM pin
-loads come from the SRAMs' typical-only Liberty views.
+signoff-08 (``runs/signoff_08.rst``), on the routed ECO stage ``7_eco`` of
+commit ``e2d5c98`` (setup slack +26.1 ps and hold slack +3.9 ps at sign-off)
+and its extracted parasitics. The power figures are estimates, because the SRAM
+pin loads come from the SRAMs' typical-only Liberty views.
 
 ==============  =================================================  ===========  =======
 Check           Figure                                             Bound        Verdict
 ==============  =================================================  ===========  =======
-scan-shift      32 chains, 20,841 flops, 85 to 670 a chain, each   exact        pass
-                pattern out after exactly its listed length and
-                every flop in listed order
-four-state      1,800 ``clk`` and 449 ``hclk`` samples and 36       none         pass
-                register reads, no X or Z, every read OKAY
-idle-power      busy 42.71 mW, idle 4.91 mW, idle 11.5% of busy    40.0 mW,     pass, two
-                (estimate)                                         4.8 mW,      limits open
+scan-shift      32 chains, 20,841 flops, each pattern out after    exact        pass
+                exactly its listed length and every flop in
+                listed order
+four-state      no X or Z on a control output, 36 register         none         pass
+                reads, every read OKAY
+idle-power      busy 27.90 mW, idle 4.35 mW, idle 15.6% of busy    32.0 mW,     pass, two
+                (estimate)                                         3.6 mW,      limits open
                                                                    12%
 vt-share        0 SLVT standard cells (0.0%)                       35%          pass
-utilization     61.78% at the floorplan, 70.24% after the ECO      61 to 63%,   pass
-                                                                   72%
+utilization     61.68% at the floorplan, 73.03% after the ECO      61 to 63%,   pass
+                                                                   75%
+trunk width     every trunk net at 0.032 um on M6 and M7 away      0.064 um     open
+                from its pins
 ==============  =================================================  ===========  =======
 
 The power windows come from the workload run on the routed netlist, which passes
 there. The load window runs from 290.7 to 1,998.8 ns (2,050 cycles) and the idle
-window covers 1,201 cycles at the end of the run. Every one of the 421,103 pins
-takes its activity from the dump. By group, in mW:
+window covers 1,201 cycles at the end of the run. Every pin takes its activity
+from the dump. By group, in mW:
 
 ===============================  ==========  ==========
 Group                            Load        Idle
 ===============================  ==========  ==========
-Leaf buffers                     13.296      2.312
-Crossbar flops                   1.606       0.652
-Other logic                      3.864       0.640
-Intake flops                     0.303       0.283
-Tracker flops                    2.948       0.196
-CSR flops                        0.173       0.170
-Clock trunk                      0.145       0.145
-AHB bridge flops                 0.136       0.136
-Fill flops                       3.572       0.099
-Pads                             0.153       0.073
-Fine clock gates                 0.091       0.070
-Branch buffers                   0.192       0.056
-Core port flops                  6.623       0.038
+Leaf buffers                     13.070      2.347
+Other logic                      3.803       0.588
+Crossbar flops                   0.379       0.296
+Intake flops                     0.209       0.190
+CSR flops                        0.162       0.159
+Clock trunk                      0.152       0.152
+Fine clock gates                 1.654       0.148
+Tracker flops                    0.549       0.128
+Fill flops                       2.434       0.098
+Branch buffers                   0.170       0.070
+Pads                             0.450       0.066
+Core port flops                  3.516       0.038
+AHB bridge flops                 0.032       0.032
 Reset synchronizers              0.028       0.028
-Regional gates                   0.038       0.008
-Directory bank flops             9.537       0.003
-Lifetime bank flops              0.007       0.000
-SRAMs, left out                  47.970      2.062
+Regional gates                   0.035       0.008
+Directory bank flops             1.253       0.003
+Lifetime bank flops              0.003       0.000
+SRAMs, left out                  47.780      2.062
 ===============================  ==========  ==========
 
-In the idle window the ungated leaf trees and the crossbar, which keeps its
-enable multiplexers, draw most of the power. Other logic draws 0.64 mW there,
-partly because the testbench's memory controller drives random words on
-``mc_fill_data`` whenever it offers no beat (:doc:`../runs/power_01`). Leakage
-is 0.022 mW busy and 0.026 mW idle, 95.4% of the cells RVT and 4.6% LVT.
+In the idle window the ungated region's leaf trees draw most of the power.
+Leakage is 0.033 mW busy and 0.037 mW idle, 89.6% of the cells RVT and 10.4%
+LVT.
 
 Each bad case failed for its own reason in the same run:
 
@@ -264,7 +259,8 @@ left in ``build/checks/idle_power``. For each window it walks each region's
 tree in the layout tool from its regional gate, from the ungated tap
 ``clk_ungated`` or from the ``hclk`` scan multiplexer down to the sinks, and
 prints each region's sinks and the power of its regional gate, fine gates,
-pads, branch and leaf buffers, with the masters of each. Cells of the trunk are
+pads, branch and leaf buffers, with the masters of each, and the fine gates by
+the unit of the registers behind them. Cells of the trunk are
 those that no walk reaches and that bear the trunk's names. The script fails
 when a clock cell is reached from no root, when the sum over regions and trunk
 differs by more than 0.5% from the layout tool's own clock group in the same
@@ -278,6 +274,37 @@ the build of signoff-07. Its first run there also failed on 16 cells of the
 port rather than at its scan multiplexer. On that build the sums were 13.914
 and 2.663 mW against the tool's 13.912 and 2.661 mW, and the figures by region
 are in ``runs/power_02.rst``. Two windows take about 80 s.
+
+Trunk width
+-----------
+
+``make check-trunk-width`` runs ``scripts/check_trunk_width.py`` on the
+delivered ECO stage's DEF. It finds the trunk nets from the trunk cells, sums
+each net's wire on M6 and M7 by width, apart from the wire within 1 um of its
+pins, and fails where that wire is not at the planned double width. The row
+``own:trunk_width`` of ``signoff/pending`` holds the miss open, since the kit's
+width table has no such width (``runs/trunk_01.rst``), and the check fails on
+that row once the trunk is routed at its planned width. Its bad case,
+``tests/cases/trunk_single_width.def``, must fail on three lines.
+
+Pin tables
+----------
+
+``make pin-doc`` writes the marked tables of :doc:`pin_order` and the outline
+in :doc:`integration` from the floorplan DEF with ``scripts/pin_doc.py``, and
+``make pin-doc-check``, which CI runs, fails when they differ from it. Its bad
+cases are a copy of the pages with one span changed and a DEF cut off inside a
+pin shape.
+
+Equivalence held open
+---------------------
+
+``make equivalence`` passes a run of the equivalence tool that ends without a
+verdict (exit 2) only while ``signoff/pending`` holds the row
+``own:equivalence``, and prints the row's reason as ``OPEN``. A difference
+(exit 1) always fails, and a proof fails while the row still stands. In
+Release 1.3 both the synthesized and the final netlist end without a verdict
+(``runs/signoff_08.rst``).
 
 Not run
 -------

@@ -467,8 +467,8 @@ and ``model/bank_pipeline.m``.
      - Medium
      - None in the RTL. The sign-off timing check times every ICG enable at SS
        and FF with the extracted wires, and fails on a miss.
-     - ``make fine-gate-enables`` on the ECO stage of the Release 1.3 flow
-       (build of run signoff-08): +60.0 ps of setup at the worst of 1,378 fine
+     - ``make fine-gate-enables`` on the routed build of commit 28168d8,
+       whose layout run signoff-08 repeated exactly: +60.0 ps of setup at the worst of 1,378 fine
        gate enables at SS, +71.3 ps of hold; the sign-off slack check of run
        signoff-08
    * - G2

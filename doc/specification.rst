@@ -641,7 +641,7 @@ ECO stage sizes them again on the sign-off extraction, towards the median tree
 region. ``scan_clk`` enters on the west edge and is buffered on its way to the
 mux. The trials that led to this structure are in ``runs/cts_01.rst``.
 
-In signoff-06, 18,469 of the 20,774 ``clk`` registers (88.9%) are behind a
+In signoff-08, 18,469 of the 20,774 ``clk`` registers (88.9%) are behind a
 regional gate, against the 85% required (``runs/signoff_06.rst``). The estimate
 before the RTL was about 92%. The 2,305 ungated registers (11.1%) are the
 intake, the crossbar's queue counts and pointers and the intake's own queued
@@ -782,25 +782,22 @@ Each gate taps the trunk at 30 + 25 + 100 = 155 ps nominal, or 163 ps with the
 ``make clock-report`` gives the arrival at each ``u_gate_*`` clock pin and the
 skew by region on the clock tree stage, and ``make clock-report-routed`` gives
 the same on the routed layout with its extracted wires. On the routed layout of
-signoff-06 it gave these figures in ps (``runs/signoff_06.rst``):
+signoff-08 it gave these figures in ps (``runs/signoff_08.rst``):
 
 ==============================  ======  ==========  ==========
 Figure                          Limit   Slow        Fast
 ==============================  ======  ==========  ==========
-Latest register or SRAM         380     362.0       231.8
-Latest gate clock pin           170     162.3       107.4
-Setup skew across regions       60      53.1        48.6
-Hold skew across regions        60      54.1        48.5
-Worst skew within a region      60      46.0        38.9
+Latest register or SRAM         380     363.2
+Latest gate clock pin           170     162.4
+Skew across all ``clk`` pairs   60      56.5        39.9
+Worst skew within a region      60      33.8
 ==============================  ======  ==========  ==========
 
-Hold skew is given as a magnitude. At the slow corner the worst pairs across
-regions run between the fill region and the intake's queue entries and the
-core ports. The widest region is the fill region, whose west and east trees
-lie up to 20 ps apart, then the ungated one, whose three clusters share a
-common point about 200 ps above their registers. The largest clock pin slew at
-the typical corner was 48.4 ps, in the ungated region, against a limit of 60
-ps.
+Skew is given as a magnitude. At the slow corner the worst pairs run between
+directory bank 5's answer queue and the crossbar, and between the tracker and
+directory bank 5. The widest region is the ungated one, whose three clusters
+share a common point about 200 ps above their registers. The largest clock pin
+slew at the typical corner was 51.0 ps, against a limit of 60 ps.
 
 Derived again from the routed tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -838,6 +835,16 @@ Total                                             380 ps       60 ps
 * The skew terms are unchanged. Within the fill region the west and east trees
   differ by up to 20 ps, and its skew reads 43.6 and -46.0 ps against the 36.5
   ps of the region term; across all pairs the 60 ps limit holds.
+
+In Release 1.3 each fine gate takes the place of the last leaf buffer level, so
+the leaf term holds it, and the regional gates are LVT, which takes about 10 ps
+off the gate term. The fill gate and its head buffer stand at the middle of the
+region's registers, those behind fine gates counted, about 46 um from the west
+branch buffer. The east branch runs about 180 um (153 um east and 27 um south)
+to the L2 write registers, with a repeater at its middle. In the routed build
+of the Release 1.3 flow the term from the gate clock pin to the latest register
+read 216.4 ps at SS in the fill region, and the insertion 363.2 ps
+(``runs/cts_04.rst``).
 
 The clock report still prints the plan's first terms, 173.2 ps below the gate
 and 36.5 ps within a region, so it reads the fill region over both.
@@ -970,11 +977,12 @@ full load. When idle, all 17 gates are closed and only the trunk, the ungated
 flops and leakage draw power. The sustained workload of the testbench measures
 both figures, from its busy phase and its idle window.
 
-For Release 1.2 the standard-cell power of the sustained workload has targets of
-its own: at most 40.0 mW in the busy window, and at most 4.8 mW and 12% of busy
-in the idle window. The fine clock gates serve them. Leakage is about 0.02 mW at
-the typical corner, half of it in the LVT cells, so moving cells from LVT to RVT
-cannot pay a measurable share of either target.
+From Release 1.3 the standard-cell power of the sustained workload has targets
+of its own: at most 32.0 mW in the busy window, and at most 3.6 mW and 12% of
+busy in the idle window (Release 1.2: 40.0 mW, 4.8 mW and 12%). The fine clock
+gates in every unit serve them. Leakage is about 0.03 mW at the typical corner,
+two thirds of it in the LVT cells, so moving cells from LVT to RVT cannot pay a
+measurable share of either target.
 
 Static IR drop must be at most 3% of the supply on each rail. The analysis
 assumes 1.5 mW for each 256x64 SRAM and 1.1 mW for each two-port SRAM. These are

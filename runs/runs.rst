@@ -31,6 +31,12 @@ the placement estimate. The cts-03 row is the last of that record's layouts,
 whose global route left one gcell edge one track over capacity for the detailed
 router, which closed it.
 
+The cts-04 and power-03 clock tree rows are trials of Release 1.3's clock tree
+stage on the gated netlist at the new outline, at 4 threads in folders of their
+own; the release rows ran at 8 threads, and their ECO row is the routed build
+that run signoff-08 repeated. The study of the trunk's width is recorded in
+:doc:`trunk_01`, on Release 1.2's layout.
+
 Run signoff-07 repeated signoff-06's layout from a clean checkout of a later
 commit on a new machine, with equal figures. The clock network's power by
 region, which changes no layout, is recorded in :doc:`power_02`.
@@ -72,4 +78,16 @@ power-01 full           clock tree   +1.4       0            +18.6       n/a    
 cts-03                  ECO          +8.8       0            +5.4        1         0      22,893       7_eco         :doc:`cts_03`
 signoff-06              sign-off     +6.3       0            +5.4        1         0      22,757       7_eco         :doc:`signoff_06`
 signoff-07              sign-off     +6.3       0            +5.4        1         0      22,757       7_eco         :doc:`signoff_07`
+cts-04 c4               clock tree   -33.5      -236.0       +0.9        n/a       n/a    21,828       n/a           :doc:`cts_04`
+cts-04 c6               clock tree   -24.7      -380.4       -1.5        n/a       n/a    21,786       n/a           :doc:`cts_04`
+cts-04 c8               clock tree   -31.7      -145.2       +1.4        n/a       n/a    21,782       n/a           :doc:`cts_04`
+cts-04 c9               clock tree   -16.7      -30.0        +1.2        n/a       n/a    21,818       n/a           :doc:`cts_04`
+cts-04 c11              clock tree   -8.1       -30.5        +1.5        n/a       n/a    21,767       n/a           :doc:`cts_04`
+cts-04 c12              clock tree   -16.4      -170.7       +1.2        n/a       n/a    21,851       n/a           :doc:`cts_04`
+power-03 s2             clock tree   -0.0       -0.0         -5.0        n/a       n/a    21,678       n/a           :doc:`power_03`
+power-03 c16            clock tree   -0.9       -0.9         +3.9        n/a       n/a    21,689       n/a           :doc:`power_03`
+power-03 c17            clock tree   -7.5       -12.1        +4.6        n/a       n/a    21,756       n/a           :doc:`power_03`
+cts-04 release          clock tree   -12.0      -12.0        +2.7        n/a       n/a    21,752       n/a           :doc:`cts_04`
+cts-04 release          ECO          +25.9      0            +3.9        1         0      21,751       7_eco         :doc:`cts_04`
+signoff-08              sign-off     +26.1      0            +3.9        1         0      21,631       7_eco         :doc:`signoff_08`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
