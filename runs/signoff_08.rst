@@ -44,7 +44,15 @@ corner, 100% of lines and 99.8% of branches covered, and 96.7% of all mutants
 and 100% of control mutants caught. The survivor is mutant 14, the second stage
 of the gate reset synchronizer, as in every release.
 
-RELEASE_RESULT
+``signoff run signoff/kasese_tsc.toml -j 4 -D layout=build/layout --release
+--out build/signoff_release`` on the same build found nothing open that blocks
+a release and met the figures just recorded; the own rows of
+``signoff/pending`` name no sign-off check:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kasese_tsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Own scripts
 -----------
