@@ -169,7 +169,7 @@ CHECK_SPEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).spef
 # netlist, with its fine gates and the pads that balance them, routed clean at 73.0%
 UTILIZATION_MAX ?= 75
 
-.PHONY: own-checks own-checks-cases scan-shift scan-shift-case four-state four-state-case idle-power \
+.PHONY: own-checks own-checks-cases scan-shift scan-shift-case four-state four-state-case idle-power idle-registers idle-registers-case \
   idle-power-case vt-share vt-share-case utilization utilization-case
 
 own-checks: scan-shift four-state idle-power vt-share utilization own-checks-cases
@@ -199,7 +199,7 @@ scan-shift: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS_DIR)/scan_shift
 
 scan-shift-case:
-	$(call expect_failure,scan-shift-case,python3 scripts/scan_shift.py tests/cases/bad_scan.v \
+	$(call expect_failure,scan-shift-case,python3 scripts/scan_shift.py tests/cases/idle_registers_renamed.v \
 	  --chains tests/cases/bad_scan_chains.txt --build $(CHECKS_DIR)/scan_shift_case,FAIL chain (5|12) ,2)
 
 four-state:
@@ -220,13 +220,15 @@ four-state-case:
 BUSY_MAX_MW = 32.0
 IDLE_MAX_MW = 3.6
 IDLE_MAX_PCT = 12
+IDLE_REQUIRED_PCT = 15
 
 idle-power: $(CHECK_NETLIST) $(CHECK_SPEF)
 	python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) --pnr '$(PNR)' $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  --max $(IDLE_MAX_PCT) --max-load-mw $(BUSY_MAX_MW) --max-idle-mw $(IDLE_MAX_MW) --pending signoff/pending --build $(CHECKS_DIR)/idle_power
+	  --max $(IDLE_MAX_PCT) --required $(IDLE_REQUIRED_PCT) --max-load-mw $(BUSY_MAX_MW) --max-idle-mw $(IDLE_MAX_MW) \
+	  --pending signoff/pending --build $(CHECKS_DIR)/idle_power
 
-# Three bad cases: an idle window inside the saturated fill, finished reports above both mW limits, and
-# a pending list that holds open a limit which those reports meet
+# Four bad cases: an idle window inside the saturated fill, finished reports above both mW limits, a
+# pending list that holds open a limit which those reports meet, and a required share that no row holds open
 # The first takes the workload's dump from the idle-power build folder, and runs the workload first if needed
 idle-power-case: $(CHECK_NETLIST) $(CHECK_SPEF)
 	$(call expect_failure,idle-power-case,python3 scripts/idle_power.py $(CHECK_NETLIST) --odb $(CHECK_ODB) \
@@ -237,6 +239,9 @@ idle-power-case: $(CHECK_NETLIST) $(CHECK_SPEF)
 	$(call expect_failure,idle-power-pending-case,python3 scripts/idle_power.py --results tests/cases/power_over_budget \
 	  --max $(IDLE_MAX_PCT) --max-load-mw $(BUSY_MAX_MW) --max-idle-mw $(IDLE_MAX_MW) --pending tests/cases/power_pending.txt \
 	  --build $(CHECKS_DIR)/idle_power_budget_case,FAIL .* lists own:idle_power:ratio. which is met,1)
+	$(call expect_failure,idle-power-required-case,python3 scripts/idle_power.py --results tests/cases/power_over_budget \
+	  --max 10 --required 10 --max-load-mw $(BUSY_MAX_MW) --max-idle-mw $(IDLE_MAX_MW) \
+	  --pending tests/cases/power_required_pending.txt --build $(CHECKS_DIR)/idle_power_budget_case,FAIL idle power is 11.9 % of load. above the 10.0 % that the specification requires,1)
 
 # Clock network power by region and kind of clock cell, on the idle-power build's dump of the same stage
 # Run after make idle-power, outside make signoff; its case compares with a breakdown whose clock groups
@@ -249,6 +254,15 @@ clock-power-case:
 	$(call expect_failure,clock-power-case,python3 scripts/clock_power.py --odb $(CHECK_ODB) --pnr '$(PNR)' \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --power $(CHECKS_DIR)/idle_power \
 	  --reference tests/cases/clock_power_reference.json --build $(CHECKS_DIR)/clock_power_case,FAIL the .* window's clock cells,2)
+
+# Registers of the ungated units clocked in the idle window, by unit and group, on the idle-power build's
+# dump of the same stage; run after make idle-power. Its case reads a netlist that the dump does not hold.
+idle-registers: $(CHECK_NETLIST)
+	python3 scripts/idle_registers.py $(CHECK_NETLIST) --power $(CHECKS_DIR)/idle_power --json $(CHECKS_DIR)/idle_registers.json
+
+idle-registers-case:
+	$(call expect_failure,idle-registers-case,python3 scripts/idle_registers.py tests/cases/idle_registers_renamed.v \
+	  --power $(CHECKS_DIR)/idle_power,FAIL net .* is not in the dump,1)
 
 vt-share: $(CHECK_ODB)
 	python3 scripts/vt_share.py $(CHECK_DEF) --max 35

@@ -316,6 +316,8 @@ def main():
     parser.add_argument("--results", help="folder with the power reports of a finished run, to judge them again "
                                           "without the workload run and the layout tool")
     parser.add_argument("--max", type=float, default=15.0, help="highest idle share of full load in percent")
+    parser.add_argument("--required", type=float, help="idle share of full load in percent that the specification "
+                                                       "requires; a pending row never holds a miss of it open")
     parser.add_argument("--pending", help="pending list whose own:idle_power:LIMIT rows hold a miss open")
     parser.add_argument("--max-load-mw", type=float, default=32.0,
                         help="highest standard-cell power of the load window in mW")
@@ -415,6 +417,9 @@ def main():
         "ratio": (ratio > args.max, "idle power is %.1f %% of load, above %.1f %%" % (ratio, args.max)),
     }
     failures = []
+    if args.required is not None and ratio > args.required:
+        failures.append("idle power is %.1f %% of load, above the %.1f %% that the specification requires"
+                        % (ratio, args.required))
     for key, (missed, message) in misses.items():
         if missed and key in held:
             say("OPEN %s, listed in %s" % (message, args.pending))
@@ -426,9 +431,10 @@ def main():
         print("idle_power: FAIL " + message, flush=True)
     if failures:
         stop(failures[-1])
-    say("PASS%s: load %.3f mW (limit %.1f mW), idle %.3f mW (limit %.1f mW), idle power %.1f %% of load (limit %.1f %%)"
+    say("PASS%s: load %.3f mW (limit %.1f mW), idle %.3f mW (limit %.1f mW), idle power %.1f %% of load (limit %.1f %%%s)"
         % (" but for the misses held open above" if held else "", results["load"]["cells"], args.max_load_mw,
-           results["idle"]["cells"], args.max_idle_mw, ratio, args.max))
+           results["idle"]["cells"], args.max_idle_mw, ratio, args.max,
+           ", required %.1f %%" % args.required if args.required is not None else ""))
 
 
 if __name__ == "__main__":
