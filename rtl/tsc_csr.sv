@@ -50,6 +50,20 @@ module tsc_csr #(
   // counter adders leave no time for the wires. Every event is counted one cycle later.
   logic [3:0] step_q [COUNTERS];
   logic [6:0] cause_q;
+  logic [3:0] step_next [COUNTERS];
+  logic [6:0] cause_next;
+
+  always_comb begin
+    step_next[0] = 4'(events.hit);
+    step_next[1] = 4'(events.miss);
+    step_next[2] = 4'(events.fill_done);
+    step_next[3] = 4'(events.writeback_done);
+    step_next[4] = 4'(events.set_full);
+    step_next[5] = 4'(events.desc_error) + 4'(events.consume_error) + 4'(events.req_errors) + 4'(events.mc_errors);
+    step_next[6] = 4'(events.expiry);
+    cause_next   = {events.mc_error, events.req_error, events.desc_error, events.count_overflow, events.expiry,
+                    events.consume_error, events.set_full};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,15 +71,12 @@ module tsc_csr #(
         step_q[i] <= '0;
       cause_q <= '0;
     end else begin
-      step_q[0] <= 4'(events.hit);
-      step_q[1] <= 4'(events.miss);
-      step_q[2] <= 4'(events.fill_done);
-      step_q[3] <= 4'(events.writeback_done);
-      step_q[4] <= 4'(events.set_full);
-      step_q[5] <= 4'(events.desc_error) + 4'(events.consume_error) + 4'(events.req_errors) + 4'(events.mc_errors);
-      step_q[6] <= 4'(events.expiry);
-      cause_q   <= {events.mc_error, events.req_error, events.desc_error, events.count_overflow, events.expiry,
-                    events.consume_error, events.set_full};
+      // each loads only while it or its events are not zero, so it holds zero through idle cycles
+      for (int i = 0; i < COUNTERS; i++)
+        if ((step_next[i] != '0) || (step_q[i] != '0))
+          step_q[i] <= step_next[i];
+      if ((cause_next != '0) || (cause_q != '0))
+        cause_q <= cause_next;
     end
   end
 
@@ -141,7 +152,9 @@ module tsc_csr #(
         distance_q <= req.wdata[3:0];
         cores_q    <= req.wdata[11:8];
       end
-      irq_status <= irq_status_next;
+      // the status changes only on a cause or a write
+      if ((cause_q != '0) || (write && req.word == WORD_IRQ_STATUS))
+        irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
       irq_q      <= |(irq_status_next & irq_enable_next);
 
@@ -149,7 +162,7 @@ module tsc_csr #(
       for (int i = 0; i < COUNTERS; i++) begin
         if (write && req.word == WORD_CNT_HIT + 10'(i))
           count[i] <= 32'(step_q[i]);
-        else
+        else if (step_q[i] != '0)
           count[i] <= count_next[i];
       end
 

@@ -905,7 +905,11 @@ module tsc_intake #(
     end
   end
 
-  // lifetime operation register
+  // lifetime operation register, loaded in a cycle that grants an operation
+  logic grant_any;
+
+  assign grant_any = grant_release_end || grant_register || grant_consume || grant_sweep;
+
   logic [9:0] operation_tensor;
 
   always_comb begin
@@ -925,20 +929,25 @@ module tsc_intake #(
       life_valid <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++)
-        life_valid[k] <= (grant_release_end || grant_register || grant_consume || grant_sweep) && (operation_tensor[1:0] == 2'(k));
+        life_valid[k] <= grant_any && (operation_tensor[1:0] == 2'(k));
     end
   end
 
+  // The operation is loaded only in a cycle that grants one. The lifetime
+  // banks read it only under their valid, so it keeps the last operation
+  // through idle cycles instead of reloading every cycle.
   always_ff @(posedge clk) begin
-    life_register <= grant_register;
-    life_consume <= grant_consume;
-    life_release_end <= grant_release_end;
-    life_sweep <= grant_sweep;
-    life_tensor <= operation_tensor;
-    life_kind <= head.kind;
-    life_count <= head.count;
-    life_last <= head.last;
-    life_slices <= head.slices[11:0] - 12'd1;
+    if (grant_any) begin
+      life_register <= grant_register;
+      life_consume <= grant_consume;
+      life_release_end <= grant_release_end;
+      life_sweep <= grant_sweep;
+      life_tensor <= operation_tensor;
+      life_kind <= head.kind;
+      life_count <= head.count;
+      life_last <= head.last;
+      life_slices <= head.slices[11:0] - 12'd1;
+    end
   end
 
   // Count the expiries of a row one a cycle, because the counter takes one.
