@@ -359,8 +359,11 @@ foreach net $trunk_nets {
   set_dont_touch [$net getName]
 }
 
-# Route the trunk on M6 and M7 at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Route the trunk on M6 and M7 at the default width and double spacing
+# The M6 and M7 width table lacks twice the default width, and the router wrote such a rule at the
+# default width without its spacing. The next legal width, 0.16 um, made the regional gates' taps
+# 7 to 13 ps later.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_net_routing -layers $trunk_layers [$net getName]
