@@ -91,6 +91,7 @@ if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
   foreach name [split [string trim [read $channel]] "\n"] {
     if {$name ne "" && [$block findInst $name] ne "NULL"} {
       set_dont_touch $name
+      set ::avoided_cells($name) 1
       incr avoided
     }
   }
@@ -139,6 +140,15 @@ set aim [lindex $centres [expr {[llength $centres] / 2}]]
 foreach inst $leaf_drivers {
   set pads [pads_below $inst]
   set centre [leaf_centre $inst]
+
+  # Keep a tree whose pads stood beside an earlier attempt's markers
+  # A resized pad beside the others of its chain left shorts between their pins on M1 that the
+  # incremental route could not clear.
+  if {[llength [lmap pad $pads {expr {[info exists ::avoided_cells([$pad getName])] ? $pad : [continue]}}]] > 0} {
+    puts [format "eco: clock %-16s kept, its pads stand beside an earlier attempt's markers" \
+      [string map {u_gate_ "" .u_icg ""} [$inst getName]]]
+    continue
+  }
   set tuned [tune_tree $inst $pads $aim]
   if {$tuned ne ""} {
     puts [format "eco: clock %-16s %d pads, %s sized, %.1f ps from %.1f, was %.1f" \
@@ -178,9 +188,10 @@ report_corners "after the clock balance"
 # Only the ends under that margin get cells, since the router fits a few dozen new cells into the
 # crowded bottom rows and not a thousand. A design that meets both comes through unchanged.
 # Hold aims at 5 ps, since sign-off read one scan path 4.7 ps worse than this stage, and a chip
-# that times the block flat reads its hold a few ps worse again.
+# that times the block flat reads its hold a few ps worse again. The repair asks for 7.5 ps, since the
+# new cells' routes took 2.5 ps of the 5 ps that it left.
 set eco_margin 1.0
-set eco_hold_margin 5.0
+set eco_hold_margin 7.5
 if {$setup_before < $eco_margin} {
   repair_timing -setup -setup_margin $eco_margin
 }
