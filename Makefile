@@ -199,7 +199,7 @@ scan-shift: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS_DIR)/scan_shift
 
 scan-shift-case:
-	$(call expect_failure,scan-shift-case,python3 scripts/scan_shift.py tests/cases/idle_registers_renamed.v \
+	$(call expect_failure,scan-shift-case,python3 scripts/scan_shift.py tests/cases/bad_scan.v \
 	  --chains tests/cases/bad_scan_chains.txt --build $(CHECKS_DIR)/scan_shift_case,FAIL chain (5|12) ,2)
 
 four-state:
