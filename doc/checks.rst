@@ -31,9 +31,9 @@ Make target        Script                      What it checks
                                                a pattern in exactly their listed length
 ``four-state``     ``scripts/four_state.py``   No control output or register read is X or Z
                                                after reset, and every read answers OKAY
-``idle-power``     ``scripts/idle_power.py``   Standard-cell power of the workload: busy at
-                                               most 32.0 mW, idle at most 3.6 mW and 12% of
-                                               busy
+``idle-power``     ``scripts/idle_power.py``   Standard-cell power of the workload: idle at
+                                               most 15% of busy as required, with aims of
+                                               32.0 mW busy, 3.6 mW and 12% idle
 ``vt-share``       ``scripts/vt_share.py``     At most 35% of the standard cells are SLVT
 ``utilization``    ``scripts/utilization.py``  62% at the floorplan, at most
                                                ``UTILIZATION_MAX`` (75%) after it
@@ -148,17 +148,34 @@ Leakage is given by threshold voltage with each one's share of the cells. The
 check prints the groups in both windows, largest idle power first, and writes
 the breakdown to ``power_breakdown.json``.
 
-The check holds the busy power to 32.0 mW, the idle power to 3.6 mW and the
-idle share to 12% of busy. A limit that ``signoff/pending`` lists under
-``own:idle_power:load_mw``, ``idle_mw`` or ``ratio`` is reported as open and
-does not fail the check, and a listed limit that is met fails it, so that the
-list cannot hold a row that no longer applies.
+The check fails when idle power is above the 15% of busy that the
+specification requires, whatever ``signoff/pending`` holds. It also holds the
+busy power to 32.0 mW, the idle power to 3.6 mW and the idle share to 12% of
+busy. A limit that ``signoff/pending`` lists under ``own:idle_power:load_mw``,
+``idle_mw`` or ``ratio`` is reported as open and does not fail the check, and a
+listed limit that is met fails it, so that the list cannot hold a row that no
+longer applies.
 
-Three bad cases must fail: ``tests/cases/busy_idle.txt`` puts the idle window
+Four bad cases must fail: ``tests/cases/busy_idle.txt`` puts the idle window
 inside the saturated fill, which gives an idle power equal to the load;
 ``tests/cases/power_over_budget/`` holds finished reports above both mW limits;
-and ``tests/cases/power_pending.txt`` lists the idle share of those reports,
-which they meet.
+``tests/cases/power_pending.txt`` lists the idle share of those reports,
+which they meet; and ``tests/cases/power_required_pending.txt`` holds every
+limit of those reports open while the check is given a required share of 10%,
+below their 11.9%.
+
+Registers clocked in the idle window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make idle-registers`` runs ``scripts/idle_registers.py`` after ``make
+idle-power``, on the same stage's netlist and the dump of the workload run. It
+traces each flop's clock pin up through the clock buffers to the first clock
+gate, and for every register group of the units that no regional gate clocks it
+prints the bits, whether they hang on the ungated tree or behind a fine gate,
+how many see a clock edge in the idle window and how many change there. A net
+that the dump does not hold, or a window outside it, fails the script, and its
+bad case ``tests/cases/idle_registers_renamed.v`` is such a netlist. It is a
+measurement for the run records, not run by ``make signoff``.
 
 SLVT share and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,8 +196,8 @@ Results
 -------
 
 The figures below come from the own checks of ``make signoff`` in run
-signoff-08 (``runs/signoff_08.rst``), on the routed ECO stage ``7_eco`` of
-commit ``e2d5c98`` (setup slack +26.1 ps and hold slack +3.9 ps at sign-off)
+signoff-09 (``runs/signoff_09.rst``), on the routed ECO stage ``7_eco`` of
+commit ``5c065ad`` (setup slack +15.1 ps and hold slack +5.3 ps at sign-off)
 and its extracted parasitics. The power figures are estimates, because the SRAM
 pin loads come from the SRAMs' typical-only Liberty views.
 
@@ -192,14 +209,17 @@ scan-shift      32 chains, 20,841 flops, each pattern out after    exact        
                 listed order
 four-state      no X or Z on a control output, 36 register         none         pass
                 reads, every read OKAY
-idle-power      busy 27.90 mW, idle 4.35 mW, idle 15.6% of busy    32.0 mW,     pass, two
-                (estimate)                                         3.6 mW,      limits open
-                                                                   12%
+idle-power      busy 27.43 mW, idle 3.69 mW, idle 13.4% of busy    15%          pass, two
+                (estimate)                                         required;    aims open
+                                                                   32.0 mW,
+                                                                   3.6 mW,
+                                                                   12% aims
 vt-share        0 SLVT standard cells (0.0%)                       35%          pass
-utilization     61.68% at the floorplan, 73.03% after the ECO      61 to 63%,   pass
+utilization     61.71% at the floorplan, 72.96% after the ECO      61 to 63%,   pass
                                                                    75%
-trunk width     every trunk net at 0.032 um on M6 and M7 away      0.064 um     open
-                from its pins
+trunk rule      every trunk net at 0.032 um on M6 and M7 away      0.032 um,    pass
+                from its pins, none nearer than 0.064 um to        0.064 um
+                another net
 ==============  =================================================  ===========  =======
 
 The power windows come from the workload run on the routed netlist, which passes
@@ -210,28 +230,28 @@ from the dump. By group, in mW:
 ===============================  ==========  ==========
 Group                            Load        Idle
 ===============================  ==========  ==========
-Leaf buffers                     13.070      2.347
-Other logic                      3.803       0.588
+Leaf buffers                     12.765      1.832
+Other logic                      3.795       0.582
 Crossbar flops                   0.379       0.296
-Intake flops                     0.209       0.190
-CSR flops                        0.162       0.159
-Clock trunk                      0.152       0.152
-Fine clock gates                 1.654       0.148
+Clock trunk                      0.149       0.149
+Fine clock gates                 1.662       0.145
+Intake flops                     0.149       0.129
 Tracker flops                    0.549       0.128
-Fill flops                       2.434       0.098
-Branch buffers                   0.170       0.070
-Pads                             0.450       0.066
-Core port flops                  3.516       0.038
+Fill flops                       2.437       0.098
+Branch buffers                   0.211       0.076
+CSR flops                        0.087       0.074
+Pads                             0.389       0.068
+Core port flops                  3.511       0.038
 AHB bridge flops                 0.032       0.032
 Reset synchronizers              0.028       0.028
-Regional gates                   0.035       0.008
-Directory bank flops             1.253       0.003
+Regional gates                   0.042       0.008
+Directory bank flops             1.240       0.003
 Lifetime bank flops              0.003       0.000
-SRAMs, left out                  47.780      2.062
+SRAMs, left out                  47.774      2.062
 ===============================  ==========  ==========
 
 In the idle window the ungated region's leaf trees draw most of the power.
-Leakage is 0.033 mW busy and 0.037 mW idle, 89.6% of the cells RVT and 10.4%
+Leakage is 0.033 mW busy and 0.037 mW idle, 89.7% of the cells RVT and 10.3%
 LVT.
 
 Each bad case failed for its own reason in the same run:
@@ -244,8 +264,11 @@ scan-shift-case     Chain 5: 2 flops hold another position's bit. Chain 12: scan
 four-state-case     ``core0_rsp_valid`` to ``core3_rsp_valid`` are X from 17.6 ns on.
                     ``IRQ_ENABLE`` reads X in bit 6 after each reset. ``CNT_EXPIRY``
                     answers ERROR after each reset.
-idle-power-case     Idle 99.1% of load; reports above both mW limits; a pending
-                    list that holds a met limit open
+idle-power-case     Idle 99.0% of load; reports above both mW limits; a pending
+                    list that holds a met limit open; a required share of 10%
+                    that a pending list holding every limit cannot hold open
+idle-registers-     A netlist whose intake flop has nets that the dump does not
+case                hold
 vt-share-case       SLVT share 60.0%
 utilization-case    Utilization 90.00%
 ==================  =================================================================
@@ -275,17 +298,20 @@ port rather than at its scan multiplexer. On that build the sums were 13.914
 and 2.663 mW against the tool's 13.912 and 2.661 mW, and the figures by region
 are in ``runs/power_02.rst``. Two windows take about 80 s.
 
-Trunk width
------------
+Trunk width and spacing
+-----------------------
 
 ``make check-trunk-width`` runs ``scripts/check_trunk_width.py`` on the
-delivered ECO stage's DEF. It finds the trunk nets from the trunk cells, sums
-each net's wire on M6 and M7 by width, apart from the wire within 1 um of its
-pins, and fails where that wire is not at the planned double width. The row
-``own:trunk_width`` of ``signoff/pending`` holds the miss open, since the kit's
-width table has no such width (``runs/trunk_01.rst``), and the check fails on
-that row once the trunk is routed at its planned width. Its bad case,
-``tests/cases/trunk_single_width.def``, must fail on three lines.
+delivered ECO stage's DEF and the technology LEF. It finds the trunk nets from
+the trunk cells and sums each net's wire on M6 and M7 by width, apart from the
+wire within 1 um of its pins. It fails where that wire is not at the default
+width, and where it runs closer than twice the layer's spacing to any other
+net's wire, via or special wire on the same layer (``runs/trunk_02.rst``). A
+miss would be held open by a row ``own:trunk_width`` of ``signoff/pending``, and
+the check fails on that row once the trunk meets its rule. Its bad cases are
+``tests/cases/trunk_single_width.def``, checked against double width, which
+must fail on three lines, and ``tests/cases/trunk_single_spacing.def``, a rib
+one track from two signal nets, which must fail on its spacing.
 
 Pin tables
 ----------

@@ -21,8 +21,14 @@ gate in series below each regional gate. They come from one reading of the
 specification and the change alone, worked through the enable's setup at a fine
 gate below a regional gate, reset behind two closed gates, the first request
 after a long idle with both levels closed, scan shift through both levels and
-an SRAM's clock during a gated cycle. Cases that held are not listed. Each fix
-is part of the specification.
+an SRAM's clock during a gated cycle. Rows H1 to H3 review the load enables
+that Release 1.4 gives registers of the intake and the CSRs, from one reading
+of the specification and the change alone, worked through the first request
+after a long idle with its enable set in the same cycle as the valid, a stall
+with valid held and ready low, back-to-back requests across an enable change, an
+AHB-Lite write to a CSR in the idle window, reset and scan shift, and rows H4 and
+H5 come from the release's layout and equivalence runs. Cases that held are not
+listed. Each fix is part of the specification.
 
 A name such as ``+test=set_conflict`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
@@ -554,3 +560,53 @@ and ``model/bank_pipeline.m``.
      - Low
      - None. No make target and no CI step sets it; trials only.
      - The stage logs of run signoff-08, which run at 8 threads
+   * - H1
+     - An X on an event input of the CSRs no longer reaches the counters in
+       four-state RTL simulation, since a step register whose next value is
+       X holds its value; the four-state check would then miss such an X, which
+       a gate-level run still shows.
+     - Low
+     - None. Every event comes from a register with a reset, and no event is X
+       after reset in any run.
+     - ``make four-state``; a lockstep run of the released and changed CSRs
+       over 525,000 cycles with no difference at any read
+   * - H2
+     - The lifetime operation register has no reset and now loads only on a
+       grant, so ``life_tensor``, and with it the read address of the four
+       lifetime SRAMs, is X from reset until the first lifetime grant.
+     - Low
+     - None. The SRAMs' read enable is low until then, and the banks read the
+       operation only under ``life_valid``.
+     - ``make four-state`` (no X at any control output or register read);
+       all 12 testbench runs, and a lockstep run of the block against the
+       Release 1.3 RTL under the testbench with no difference at the ports
+   * - H3
+     - The new enables come from late paths, the event wires from every unit
+       and the lifetime grant arbitration, so synthesis might keep their
+       multiplexers and save nothing.
+     - Low
+     - None needed: synthesis gates them with 17 more fine gates.
+     - The register record of synthesis and ``make idle-registers``: 96 fewer
+       flops clocked in the idle window (``runs/power_04.rst``);
+       ``make fine-gate-enables`` on the build of run signoff-09, whose worst
+       enable setup over all 1,395 fine gates is +45.2 ps at SS
+   * - H4
+     - The clock trunk's planned double width is not a width of the kit's M6
+       and M7 table, and the router wrote it at the default width without the
+       rule's spacing, so the trunk had neither the width nor the spacing
+       that the plan gives it.
+     - Medium
+     - The trunk's rule is the default width at double spacing (Clocks); the
+       wider legal width made the taps about 7 ps later.
+     - ``make check-trunk-width``, which measures width and spacing from the
+       delivered DEF (``runs/trunk_02.rst``)
+   * - H5
+     - The equivalence tool cannot pair fine clock gates behind a regional
+       gate that the scan clock multiplexer feeds, so the final netlist has no
+       proof from it.
+     - Medium
+     - None in the design. The sign-off command's equivalence check proves the
+       final netlist, and the row ``own:equivalence`` of ``signoff/pending``
+       holds the tool's missing verdict open.
+     - The equivalence cases in ``tools/`` and ``runs/equivalence_01.rst``;
+       the sign-off command's equivalence check of the release run

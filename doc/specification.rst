@@ -617,12 +617,13 @@ South-east  Middle of its gates    ``u_gate_core_2``, ``u_gate_core_3``,
 North       On the spine           ``u_gate_dir_0`` to ``u_gate_dir_7``
 ==========  =====================  =============================================
 
-The trunk, from the mux to the gates, is routed on M6 and M7. Its nets carry a
-rule of double width and double spacing, but the kit's width table for M6 and M7
-holds only 0.032, 0.16, 0.288, 0.416 and 0.544 um, so the router writes every
-segment at the default 0.032 um. The next legal width took the gates' taps 8 to
-13 ps later, past the tap limit, so the trunk stays at single width and the item
-is open in ``signoff/pending`` (``runs/trunk_01.rst``). The 17 regional gates
+The trunk, from the mux to the gates, is routed on M6 and M7 at the default
+width of 0.032 um and twice the default spacing, 0.064 um from any other net.
+The double spacing keeps the coupling off the trunk. A wider trunk is not used.
+The kit's width table for M6 and M7 holds only 0.032, 0.16, 0.288, 0.416 and
+0.544 um, so the planned double width of 0.064 um cannot be routed, and 0.16 um
+on the spine and ribs made the latest tap 7 ps later with the same drivers
+(``runs/trunk_02.rst``). The 17 regional gates
 are fixed by name, placed at the middle of their regions and swapped in layout
 to the LVT cell of their size, ``ICGx4_ASAP7_75t_L``, each with a leaf tree
 below it. Two groups of registers lie in
@@ -713,6 +714,24 @@ Each entry of the intake's descriptor queue    The queue push for that entry    
 Each entry of a core port's request queue      The queue push for that entry               RTL, ``tsc_core_port``, a gate
 (32 bits)                                                                                  for each 16 bits
 =============================================  ==========================================  ==============================
+
+Some registers of the ungated units would otherwise reload their own value in
+every idle cycle, so their RTL gives them a load enable from the valid that
+they carry or hold. Synthesis then gates them with the others.
+
+=============================================  ==========================================
+Registers                                      Load enable in the RTL
+=============================================  ==========================================
+Intake's lifetime operation (``life_tensor``,  A cycle that grants a lifetime operation.
+``life_kind``, ``life_count``, ``life_last``,  The lifetime banks read the operation only
+``life_slices`` and the four kind flags,       under ``life_valid``, which still loads
+44 bits)                                       every cycle
+CSR event steps (``step_q``, 4 bits a          The step or its next value is not zero
+counter) and causes (``cause_q``)
+CSR counters, low 4 bits                       A write to the counter, or a step that is
+                                               not zero
+CSR interrupt status                           A cause, or a write to ``IRQ_STATUS``
+=============================================  ==========================================
 
 The units under the regional gates take groups of 8 bits or more, because a
 smaller group saves less in the busy window than its gate draws. The ungated
@@ -974,13 +993,14 @@ most 35% of cells may be SLVT. The clock trunk and leaf trees are LVT.
 
 With the clock running and no work, standard-cell power must be at most 15% of
 full load. When idle, all 17 gates are closed and only the trunk, the ungated
-flops and leakage draw power. The sustained workload of the testbench measures
-both figures, from its busy phase and its idle window.
+tree, the ungated flops and leakage draw power. The sustained workload of the
+testbench measures both figures, from its busy phase and its idle window.
 
-From Release 1.3 the standard-cell power of the sustained workload has targets
-of its own: at most 32.0 mW in the busy window, and at most 3.6 mW and 12% of
-busy in the idle window (Release 1.2: 40.0 mW, 4.8 mW and 12%). The fine clock
-gates in every unit serve them. Leakage is about 0.03 mW at the typical corner,
+From Release 1.3 the standard-cell power of the sustained workload has aims of
+its own on top of the 15%: at most 32.0 mW in the busy window, and at most
+3.6 mW and 12% of busy in the idle window (Release 1.2: 40.0 mW, 4.8 mW and
+12%). The fine clock gates in every unit serve them, and the load enables of
+the ungated units above take registers off the ungated tree in idle cycles. Leakage is about 0.03 mW at the typical corner,
 two thirds of it in the LVT cells, so moving cells from LVT to RVT cannot pay a
 measurable share of either target.
 
