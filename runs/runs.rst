@@ -37,6 +37,14 @@ own; the release rows ran at 8 threads, and their ECO row is the routed build
 that run signoff-08 repeated. The study of the trunk's width is recorded in
 :doc:`trunk_01`, on Release 1.2's layout.
 
+The power-04 and cts-05 rows are Release 1.4's builds, each the full flow from
+one synthesis at 8 threads: the Release 1.3 flow built again as the reference,
+the load enables of the intake and CSRs with the Release 1.3 trunk rule, the
+trial that sized every pad, and the release flow, whose ECO row is the routed
+build that the release run repeats. The trunk rule's trials are in
+:doc:`trunk_02` and the equivalence trace in :doc:`equivalence_01`; neither
+changes the rows.
+
 Run signoff-07 repeated signoff-06's layout from a clean checkout of a later
 commit on a new machine, with equal figures. The clock network's power by
 region, which changes no layout, is recorded in :doc:`power_02`.
@@ -90,4 +98,10 @@ power-03 c17            clock tree   -7.5       -12.1        +4.6        n/a    
 cts-04 release          clock tree   -12.0      -12.0        +2.7        n/a       n/a    21,752       n/a           :doc:`cts_04`
 cts-04 release          ECO          +25.9      0            +3.9        1         0      21,751       7_eco         :doc:`cts_04`
 signoff-08              sign-off     +26.1      0            +3.9        1         0      21,631       7_eco         :doc:`signoff_08`
+power-04 1.3 flow       clock tree   -12.0      -12.0        +2.7        n/a       n/a    21,752       n/a           :doc:`power_04`
+power-04 step 1         clock tree   -13.1      -91.8        +2.0        n/a       n/a    not kept     n/a           :doc:`power_04`
+cts-05 p1               clock tree   -12.1      -42.3        +2.1        n/a       n/a    21,708       n/a           :doc:`cts_05`
+cts-05 release          clock tree   -9.8       -30.5        -3.1        n/a       n/a    21,731       n/a           :doc:`cts_05`
+cts-05 release          route        +4.0       0            +10.4       1         0      21,731       n/a           :doc:`cts_05`
+cts-05 release          ECO          +8.0       0            +5.4        1         0      21,730       7_eco         :doc:`cts_05`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
