@@ -104,4 +104,5 @@ cts-05 p1               clock tree   -12.1      -42.3        +2.1        n/a    
 cts-05 release          clock tree   -9.8       -30.5        -3.1        n/a       n/a    21,731       n/a           :doc:`cts_05`
 cts-05 release          route        +4.0       0            +10.4       1         0      21,731       n/a           :doc:`cts_05`
 cts-05 release          ECO          +8.0       0            +5.4        1         0      21,730       7_eco         :doc:`cts_05`
+signoff-09              sign-off     +15.1      0            +5.3        1         0      21,610       7_eco         :doc:`signoff_09`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
