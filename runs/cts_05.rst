@@ -1,5 +1,5 @@
 cts-05: clock tree and ECO of Release 1.4
-========================================
+=========================================
 
 Release 1.4 changes the netlist (``runs/power_04.rst``) and the trunk's rule
 (``runs/trunk_02.rst``). Both moved the placement and the trees, so the clock

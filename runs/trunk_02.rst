@@ -1,5 +1,5 @@
 trunk-02: a clock trunk rule that the kit can route
-=================================================
+===================================================
 
 The trunk's planned rule, double width and double spacing on M6 and M7, cannot
 be routed: the technology LEF's width table for both layers holds 0.032, 0.16,
@@ -44,8 +44,7 @@ turns round:
 ==================================  ==============  ==============
 Route stage                         Trial 0         Trial B
 ==================================  ==============  ==============
-Router warnings on M6 and M7        DRT-9973, 1,109 none
-                                    um as taper
+Taper warning on M6 and M7          yes, 1,109 um   none
 Router markers                      0               0
 Setup / hold WNS                    +5.5 / +21.3    +4.0 / +10.4
 Latest tap                          161.6           161.0
