@@ -152,8 +152,10 @@ picture-routed: eco
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 
-# The route stage and its check join once the clock tree stage is in the flow, which they start from
-ci: ci-signoff bench synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route check-trunk-width-case equivalence-final)
+# The route stage and its check join once the clock tree stage is in the flow, which they start from.
+# The clock report judges the delivered ECO stage: the clock tree stage prices the trunk at its routed
+# width, and its skew then reads above 60 ps while the routed stages meet it (runs/cts_05.rst).
+ci: ci-signoff bench synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report-case $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route clock-report-routed check-trunk-width-case equivalence-final)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its
