@@ -205,3 +205,15 @@ views-check-case: views-check
 # Equivalence of the synthesized netlist, by a name free of the tool's
 .PHONY: equivalence
 equivalence: eqcheck
+
+# The timing model writer on a full adder timed through its carry output, against the netlist
+MODEL_CASE_DIR = $(LAYOUT_DIR)/model_case
+
+.PHONY: views-model-case
+views-model-case:
+	@mkdir -p $(MODEL_CASE_DIR)
+	@MODEL_CASE_DIR=$(MODEL_CASE_DIR) MODEL_CASE_PART=netlist $(PNR) tools/model_case.tcl > $(MODEL_CASE_DIR)/netlist.log 2>&1 || \
+	  { tail -20 $(MODEL_CASE_DIR)/netlist.log; exit 1; }
+	@MODEL_CASE_DIR=$(MODEL_CASE_DIR) MODEL_CASE_PART=model $(PNR) tools/model_case.tcl > $(MODEL_CASE_DIR)/model.log 2>&1 || \
+	  { tail -20 $(MODEL_CASE_DIR)/model.log; exit 1; }
+	@grep '^model_case:' $(MODEL_CASE_DIR)/model.log

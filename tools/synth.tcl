@@ -32,7 +32,11 @@ close $record
 
 # Bar the platform's congested cells and the scan flops, which layout swaps in.
 # DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+# FAx1 is barred because the layout tool's timing model writer undercounts a path
+# that runs through its carry output into its sum (the arc CON to SN): the hand-off
+# model of Release 1.4 gave desc_valid 1.01 ps more setup slack than flat timing
+# (tests/cases/model_carry_sum.v, runs/cts_06.rst).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 # keep every register under its own name and polarity for the equivalence checks
 set_design_rules -same_polarity
