@@ -26,8 +26,10 @@ if {[info exists ::env(FLOW_THREADS)]} {
   set threads $::env(FLOW_THREADS)
 }
 
-# Keep the platform's bar on the thin cells, and bar the flops that have no scan twin.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+# Keep the platform's bar on the thin cells, and bar the flops that have no scan twin. Keep the
+# full adder FAx1 out as synthesis does, since the hand-off timing model undercounts its carry to
+# sum arc.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # floorplan
 # The margin and halo are 8 rows, a step that lies on both the row grid and the M4 track grid. The
@@ -84,10 +86,14 @@ set branch_repeat_distance 100.0
 
 # Pad a leaf tree that is more than 16 ps early, since a pad adds 22 to 35 ps and the sizes of the
 # last pad and the tree's first buffer make up the rest
+# The tuning list holds every buffer size of the kit that no bar takes out. A pad that drives a
+# dozen first buffers moved its tree by about 21 ps from BUFx4 to BUFx5, so that the ungated
+# region's middle tree stayed 9 ps early after the ECO; BUFx4f lies between them (runs/cts_06.rst).
 set pad_buffer BUFx4_ASAP7_75t_L
 set pad_threshold 16.0
-set tuning_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tuning_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
 
 # Balance a fine clock gate whose registers lie more than 3 ps off their leaf tree's mean. A pad
 # ahead of a single gate clock pin adds 10 to 15 ps, and its size is chosen to come nearest.
