@@ -384,11 +384,18 @@ timer's skew search, which prints each pair with its two latencies and its
 common path credit. The script works out the skew of each pair again from these
 parts, and checks its worst setup skew against the timer's own figure.
 
-The tracker-to-bank, crossbar-to-bank and bank-to-core pairs split near the
+The tracker-to-bank, crossbar-to-bank and bank-to-crossbar pairs split near the
 trunk root and carry the largest derate term of the skew budget in
 :doc:`specification`. A pin belongs to the tracker in ``u_tracker``, to the
-crossbar in ``u_dir_xbar``, to a bank in ``g_dir[k].u_dir_bank`` and to a core
-port in ``g_core[k].u_core_port``. For each of the three kinds the report gives
+crossbar in ``u_dir_xbar`` and to a bank in ``g_dir[k].u_dir_bank``. Up to
+Release 1.4 the third kind was bank to core port (``g_core[k].u_core_port``).
+Every pair of that kind that the report traced was a scan chain link, a bank
+register's ``QN`` into a core port register's ``SI``, since the answers reach
+the core ports through the crossbar's answer queues. A layout whose chains
+link no bank to a core port then failed the report, although nothing was
+wrong with its clock. The banks' answers into the crossbar's queues are the
+functional pairs of that route, and the worst setup pair of the whole block
+in runs signoff-09 and views-01 is such a pair. For each of the three kinds the report gives
 the number of traced pairs and the worst setup and hold skew for every pair of
 regions at the two ends. A skew corner without any pair of one kind fails the
 report.
@@ -423,7 +430,8 @@ agree). It writes ``clock_report.txt`` and ``figures.json`` to the folder given
 with ``--out``, and ``--judge figures.json`` judges saved figures again.
 
 ``make clock-report-case`` runs the two bad cases. The figures in
-``tests/cases/clock_report_missed.json`` come from a real run, with five figures
+``tests/cases/clock_report_missed.json`` come from a real run, written by
+``scripts/clock_report_case.py`` from that run's ``figures.json``, with five figures
 pushed past their limits: the slow insertion of the fill region (391.2 ps), the
 slow arrival at ``u_gate_dir_4`` (174.3 ps), the fast hold skew of a
 crossbar-to-bank pair (-63.5 ps), the typical slew in ``core_1`` (64.0 ps) and

@@ -788,7 +788,7 @@ The terms are derived as follows:
   insertion but no skew.
 * The nominal path from the pin to a leaf is 30 + 25 + 100 + 40 + 125 = 320 ps.
   The 5% late derate on it adds 16 ps of insertion.
-* The worst pairs, such as tracker to bank, crossbar to bank and bank to core,
+* The worst pairs, such as tracker to bank, crossbar to bank and bank to crossbar,
   split near the trunk root. About 280 ps of trunk, gate and leaf then lie below
   their common point. One side late by 5% and the other early by 5% gives 0.10 x
   280 = 28 ps of skew.

@@ -32,7 +32,7 @@ TOLERANCE = 0.0015
 # Modules at the ends of the budget's worst pairs, which split near the trunk root
 MODULES = (("tracker", re.compile(r"u_tracker\.")), ("crossbar", re.compile(r"u_dir_xbar\.")),
            ("bank", re.compile(r"g_dir\[\d+\]\.u_dir_bank\.")), ("core", re.compile(r"g_core\[\d+\]\.u_core_port\.")))
-PAIR_CLASSES = (("tracker", "bank"), ("crossbar", "bank"), ("bank", "core"))
+PAIR_CLASSES = (("tracker", "bank"), ("crossbar", "bank"), ("bank", "crossbar"))
 
 
 class ReportError(Exception):
@@ -319,7 +319,7 @@ def main():
     return summarize(arguments, arguments.def_file, corners, figures)
 
 
-# Tabulate the tracker-to-bank, crossbar-to-bank and bank-to-core pairs by the regions at their ends
+# Tabulate the tracker-to-bank, crossbar-to-bank and bank-to-crossbar pairs by the regions at their ends
 def summarize_classes(arguments, name, corner, misses):
     if "classes" not in corner:
         raise ReportError(f"{name}: the figures hold no pairs by class")
