@@ -61,3 +61,12 @@ proof of the final netlist.
 Not run: the full design with any of these settings, since none proved the
 small case; and the directory, core and lifetime regions on their own, which
 sit behind the same multiplexer but are not the ones the tool lists first.
+
+Tried again
+-----------
+
+The case ``fill_behind_mux`` was run once more with ``make -f
+tools/eqcheck_cases.mk eqcheck-case-fill_behind_mux`` on the same tool version
+(0.14.0, the version in ``tools/README.rst``), after ``fill_behind_gate`` was
+proved again. It ended as before, with no verdict (exit 2). The row
+``own:equivalence`` stays open with its ``tool:`` reason.
