@@ -388,14 +388,17 @@ The tracker-to-bank, crossbar-to-bank and bank-to-crossbar pairs split near the
 trunk root and carry the largest derate term of the skew budget in
 :doc:`specification`. A pin belongs to the tracker in ``u_tracker``, to the
 crossbar in ``u_dir_xbar`` and to a bank in ``g_dir[k].u_dir_bank``. Up to
-Release 1.4 the third kind was bank to core port (``g_core[k].u_core_port``).
-Every pair of that kind that the report traced was a scan chain link, a bank
-register's ``QN`` into a core port register's ``SI``, since the answers reach
-the core ports through the crossbar's answer queues. A layout whose chains
+the first build of Release 1.4 the third kind was bank to core port
+(``g_core[k].u_core_port``). On that build's layout every timing path from a
+bank register to a core port register ends at a scan input: a bank register's
+``QN`` into a core port register's ``SI``, where a scan chain passes from one
+to the other, since the answers reach the core ports through the crossbar's
+answer queues. A layout whose chains
 link no bank to a core port then failed the report, although nothing was
 wrong with its clock. The banks' answers into the crossbar's queues are the
-functional pairs of that route, and the worst setup pair of the whole block
-in runs signoff-09 and views-01 is such a pair. For each of the three kinds the report gives
+functional pairs of that route, and the pair of largest skew in the routed
+reports of run signoff-09 and of both trials of ``runs/cts_06.rst`` is such a
+pair. For each of the three kinds the report gives
 the number of traced pairs and the worst setup and hold skew for every pair of
 regions at the two ends. A skew corner without any pair of one kind fails the
 report.
