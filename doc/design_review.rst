@@ -610,3 +610,23 @@ and ``model/bank_pipeline.m``.
        holds the tool's missing verdict open.
      - The equivalence cases in ``tools/`` and ``runs/equivalence_01.rst``;
        the sign-off command's equivalence check of the release run
+   * - H6
+     - The layout tool's timing model writer undercounts a path through the
+       full adder's carry-to-sum arc (``FAx1``, CON to SN), so the hand-off
+       Liberty model gave ``desc_valid`` 1.01 ps more setup slack at SS than
+       flat timing, an optimistic model at the chip.
+     - Medium
+     - Synthesis and repair leave ``FAx1`` out, so no such arc is in the
+       block.
+     - The views' model check (``make views``), and ``make views-model-case``
+       on a four-cell case (``runs/cts_06.rst``)
+   * - H7
+     - The clock report required bank-to-core-port pairs, and every such path
+       on the layout ran through a scan chain link into a scan input, so a
+       layout whose chains link no bank to a core port failed the report for
+       no fault of its clock.
+     - Low
+     - The third pair class is bank to crossbar, the answers' functional
+       route.
+     - ``make clock-report-case``, with its bad case written from a real run
+       by ``scripts/clock_report_case.py`` (``doc/checks.rst``)
