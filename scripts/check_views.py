@@ -131,10 +131,11 @@ def liberty_delays(path):
 
 
 def read_slacks(path):
+    # A port without a timing path on one side reads "none" there
     slacks = {}
     for line in open(path):
         port, direction, side, slack = line.split()
-        slacks[(port, direction, side)] = float(slack)
+        slacks[(port, direction, side)] = None if slack == "none" else float(slack)
     return slacks
 
 
@@ -147,11 +148,20 @@ def models(args):
         if set(flat) != set(model) or not flat:
             fail(f"{corner}: the flat and model probes differ")
             continue
-        worst = max(flat, key=lambda key: abs(model[key] - flat[key]))
+        unpaired = [key for key in sorted(flat) if (flat[key] is None) != (model[key] is None)]
+        for key in unpaired:
+            fail(f"{corner}: {key[0]} {key[2]} has a path in only one of flat timing ({flat[key]}) "
+                 f"and the model ({model[key]})")
+        timed = [key for key in flat if flat[key] is not None and model[key] is not None]
+        if not timed:
+            fail(f"{corner}: no probe has a path")
+            continue
+        worst = max(timed, key=lambda key: abs(model[key] - flat[key]))
         gap = model[worst] - flat[worst]
-        print(f"check_views: {corner} model against flat timing, {len(flat)} probes, largest gap "
-              f"{gap:+.2f} ps at {worst[0]} {worst[2]}")
-        for key in sorted(flat):
+        untimed = len(flat) - len(timed) - len(unpaired)
+        print(f"check_views: {corner} model against flat timing, {len(timed)} probes, largest gap "
+              f"{gap:+.2f} ps at {worst[0]} {worst[2]}" + (f", {untimed} without a path in both" if untimed else ""))
+        for key in sorted(timed):
             if abs(model[key] - flat[key]) > args.tolerance:
                 fail(f"{corner}: {key[0]} {key[2]} slack {model[key]:.2f} ps with the model, "
                      f"{flat[key]:.2f} flat")

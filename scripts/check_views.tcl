@@ -80,8 +80,22 @@ set probe_ports {mc_fill_valid {mc_fill_data[7]} mc_req_valid mc_done_valid desc
   core0_req_valid core0_rsp_valid {core2_fill_data[100]} core3_fill_valid l2w_ready l2w_valid {l2w_data[200]}
   ahb_hsel {ahb_hwdata[3]} ahb_hreadyout {ahb_hrdata[0]}}
 
+# With CHECK_PORTS=all every signal port but the clocks, resets and scan ports is probed, into files
+# of their own, and a port without a timing path on one side is written as such
+set all_ports [expr {[info exists ::env(CHECK_PORTS)] && $::env(CHECK_PORTS) eq "all"}]
+set probe_prefix [expr {$all_ports ? "check_all" : "check"}]
+
 proc apply_probe_constraints {sdc} {
-  global probe_ports
+  global probe_ports all_ports
+  if {$all_ports} {
+    set probe_ports {}
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      if {![regexp {^(clk|hclk|rst_n|hresetn|scan_.*)$} [regsub {\[\d+\]$} $name {}]]} {
+        lappend probe_ports $name
+      }
+    }
+  }
   set clock_of {}
   foreach line [read_lines $sdc] {
     if {[regexp {^(create_clock|set_case_analysis) } $line]
@@ -109,7 +123,7 @@ proc apply_probe_constraints {sdc} {
 }
 
 proc write_probe_slacks {file} {
-  global probe_ports
+  global probe_ports all_ports
   set channel [open $file w]
   foreach port $probe_ports {
     set object [get_ports $port]
@@ -119,6 +133,10 @@ proc write_probe_slacks {file} {
         set paths [find_timing_paths -from $object -path_delay $side]
       } else {
         set paths [find_timing_paths -to $object -path_delay $side]
+      }
+      if {[llength $paths] == 0 && $all_ports} {
+        puts $channel "$port $direction $side none"
+        continue
       }
       if {[llength $paths] == 0} {
         error "no $side path at $port"
@@ -239,7 +257,7 @@ switch $part {
     }
 
     apply_probe_constraints $views/${design}_func.sdc
-    write_probe_slacks $work/check_flat_$corner.txt
+    write_probe_slacks $work/${probe_prefix}_flat_$corner.txt
   }
   model {
     # Put the model into a top that passes every port through, and time the same probes
@@ -267,7 +285,7 @@ switch $part {
       }
     }
     apply_probe_constraints $views/${design}_func.sdc
-    write_probe_slacks $work/check_model_$corner.txt
+    write_probe_slacks $work/${probe_prefix}_model_$corner.txt
   }
   sdc {
     # Read the written constraints back on the netlist at both corners
