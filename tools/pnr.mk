@@ -206,6 +206,24 @@ views-check-case: views-check
 .PHONY: equivalence
 equivalence: eqcheck
 
+# Every signal port's setup and hold slack, the models against flat timing at both corners, outside
+# make signoff; the same comparison with the two corners' files swapped must fail
+.PHONY: views-all-ports
+views-all-ports: $(VIEW_FILES)
+	$(call view_check,all_flat_slow,CHECK_PART=flat CHECK_CORNER=slow CHECK_PORTS=all)
+	$(call view_check,all_flat_fast,CHECK_PART=flat CHECK_CORNER=fast CHECK_PORTS=all)
+	$(call view_check,all_model_slow,CHECK_PART=model CHECK_CORNER=slow CHECK_PORTS=all)
+	$(call view_check,all_model_fast,CHECK_PART=model CHECK_CORNER=fast CHECK_PORTS=all)
+	@$(VIEW_CHECK_SCRIPT) models --flat-slow $(VIEW_WORK)/check_all_flat_slow.txt --model-slow $(VIEW_WORK)/check_all_model_slow.txt \
+	  --flat-fast $(VIEW_WORK)/check_all_flat_fast.txt --model-fast $(VIEW_WORK)/check_all_model_fast.txt \
+	  --slow-lib $(VIEWS_DIR)/kasese_tsc_ss.lib --fast-lib $(VIEWS_DIR)/kasese_tsc_ff.lib
+	@echo "views-all-ports: the slow flat timing against the fast model must fail"
+	@if $(VIEW_CHECK_SCRIPT) models --flat-slow $(VIEW_WORK)/check_all_flat_slow.txt --model-slow $(VIEW_WORK)/check_all_model_fast.txt \
+	    --flat-fast $(VIEW_WORK)/check_all_flat_fast.txt --model-fast $(VIEW_WORK)/check_all_model_fast.txt \
+	    --slow-lib $(VIEWS_DIR)/kasese_tsc_ss.lib --fast-lib $(VIEWS_DIR)/kasese_tsc_ff.lib > $(VIEW_WORK)/case_all_ports.txt 2>&1; then \
+	  cat $(VIEW_WORK)/case_all_ports.txt; echo "views-all-ports: the swapped models passed"; exit 1; fi
+	@grep -c 'FAIL slow: .* flat$$' $(VIEW_WORK)/case_all_ports.txt | sed 's/^/views-all-ports: failed as expected, probes off: /'
+
 # The timing model writer on a full adder timed through its carry output, against the netlist
 MODEL_CASE_DIR = $(LAYOUT_DIR)/model_case
 
