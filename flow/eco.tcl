@@ -220,7 +220,24 @@ foreach inst [$block getInsts] {
 }
 
 # Legalize new and resized cells
+# The clock tree stage fixes its pads (FIRM), which the legalizer leaves where they stand. A pad
+# resized here to a wider master then overlapped the tap cell beside it, so each resized fixed cell
+# may move while the cells are legalized, and is fixed again after.
+set refixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] ne [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend refixed $inst
+  }
+}
 detailed_placement
+foreach inst $refixed {
+  $inst setPlacementStatus FIRM
+}
+puts "eco: [llength $refixed] resized fixed cells legalized"
+check_placement -verbose
 
 # Take the wires off the nets of every added, resized or moved cell
 set changed 0
