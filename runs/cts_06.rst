@@ -124,7 +124,36 @@ measured apart, so the record does not split the rise between the adder
 without ``FAx1`` and the clock tuning. The rows ``own:idle_power:idle_mw``
 and ``own:idle_power:ratio`` of ``signoff/pending`` carry these figures.
 
-B2 is the flow of the second build of Release 1.4, run again from a clean
+``make views-all-ports`` on B2's views compared the models with flat timing
+at every signal port, setup and hold: 4,312 probes a corner with a path, the
+largest gap -0.64 ps at SS and -0.61 ps at FF, the most optimistic +0.009 ps at
+SS, and 44 probes without a path in either (``ahb_htrans[0]`` and 21 bits of
+``ahb_hwdata``, which the bridge does not read).
+
+The pads' placement (B3)
+------------------------
+
+A clean build of B2's flow (commit 592d752), taken through the sign-off
+command, failed its placement check on two overlaps: a pad resized to BUFx4f
+overlapped a tap cell, and one resized to BUFx6f an end cap. The clock tree stage fixes its pads in
+place (FIRM) after legalizing them, and the ECO stage's tuning resized them
+without moving them, since the legalizer leaves fixed cells where they stand.
+Every other check of that run passed, with setup +15.4 ps and hold +5.8 ps.
+The ECO stage now lets each resized fixed cell move while it legalizes, fixes
+it again, and checks the placement (``flow/eco.tcl``). On B2's route stage this
+legalized 12 resized pads, and the sign-off placement check passed:
+
+=============================================  ===========  ======  ======  ========  =========
+Build                                          Stage        Tap     Ins.    Skew      Hold WNS
+=============================================  ===========  ======  ======  ========  =========
+B3, B2 with the pads legalized                 ECO          161.3   356.1   54.9      +7.2
+=============================================  ===========  ======  ======  ========  =========
+
+Routed skew at FF is 45.3 ps, and setup +7.6 ps in the stage's own timing.
+The idle power check gave the same figures as B2's: busy 27.208 mW, idle
+3.810 mW, 14.0%.
+
+B3 is the flow of the second build of Release 1.4, run again from a clean
 checkout as signoff-10.
 
 The clock report's third pair class
