@@ -45,6 +45,12 @@ build that the release run repeats. The trunk rule's trials are in
 :doc:`trunk_02` and the equivalence trace in :doc:`equivalence_01`; neither
 changes the rows.
 
+The cts-06 rows are the second build of Release 1.4: the netlist without the
+full adder ``FAx1`` (B1), with every buffer size in the clock tuning (B2), and
+with resized pads legalized in the ECO stage (B3), each the full flow at 8
+threads in a folder of its own, B3 from B2's route stage. B3's flow is the one
+that the release run repeats.
+
 Run signoff-07 repeated signoff-06's layout from a clean checkout of a later
 commit on a new machine, with equal figures. The clock network's power by
 region, which changes no layout, is recorded in :doc:`power_02`.
@@ -105,4 +111,11 @@ cts-05 release          clock tree   -9.8       -30.5        -3.1        n/a    
 cts-05 release          route        +4.0       0            +10.4       1         0      21,731       n/a           :doc:`cts_05`
 cts-05 release          ECO          +8.0       0            +5.4        1         0      21,730       7_eco         :doc:`cts_05`
 signoff-09              sign-off     +15.1      0            +5.3        1         0      21,610       7_eco         :doc:`signoff_09`
+cts-06 B1               clock tree   +3.7       0            +2.9        n/a       n/a    not kept     n/a           :doc:`cts_06`
+cts-06 B1               route        +8.4       0            +22.2       1         0      21,799       n/a           :doc:`cts_06`
+cts-06 B1               ECO          +14.6      0            +7.2        1         0      21,798       7_eco         :doc:`cts_06`
+cts-06 B2               clock tree   -0.2       -0.2         +1.3        n/a       n/a    21,801       n/a           :doc:`cts_06`
+cts-06 B2               route        +0.9       0            +17.8       1         0      21,801       n/a           :doc:`cts_06`
+cts-06 B2               ECO          +7.2       0            +5.8        1         0      21,797       7_eco         :doc:`cts_06`
+cts-06 B3               ECO          +7.6       0            +7.2        1         0      21,797       7_eco         :doc:`cts_06`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
