@@ -49,7 +49,7 @@ The cts-06 rows are the second build of Release 1.4: the netlist without the
 full adder ``FAx1`` (B1), with every buffer size in the clock tuning (B2), and
 with resized pads legalized in the ECO stage (B3), each the full flow at 8
 threads in a folder of its own, B3 from B2's route stage. B3's flow is the one
-that the release run repeats.
+that the release run signoff-10 repeats.
 
 Run signoff-07 repeated signoff-06's layout from a clean checkout of a later
 commit on a new machine, with equal figures. The clock network's power by
@@ -118,4 +118,5 @@ cts-06 B2               clock tree   -0.2       -0.2         +1.3        n/a    
 cts-06 B2               route        +0.9       0            +17.8       1         0      21,801       n/a           :doc:`cts_06`
 cts-06 B2               ECO          +7.2       0            +5.8        1         0      21,797       7_eco         :doc:`cts_06`
 cts-06 B3               ECO          +7.6       0            +7.2        1         0      21,797       7_eco         :doc:`cts_06`
+signoff-10              sign-off     +15.1      0            +6.5        1         0      21,677       7_eco         :doc:`signoff_10`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
