@@ -388,7 +388,14 @@ Offset   Name               Access  Fields
 0x030    ``CNT_SET_FULL``   WC      Prefetch slices that found their set full
 0x034    ``CNT_ERROR``      WC      Dropped descriptors, requests, consumes, beats and dones
 0x038    ``CNT_EXPIRY``     WC      Records released by the expiry sweep
+0x044    ``REVISION``       RO      [3:0] metal revision, 0 in Release 1.5
 =======  =================  ======  =========================================================
+
+``REVISION`` is a constant of the layout: it counts the metal-only changes
+of the base layers, from 0 in the first base release, and starts again at 0
+with each release of new base layers. ``ID`` does not change between metal
+revisions. Releases before 1.5 answer ERROR at ``0x044``, and like every
+register ``REVISION`` answers ERROR while the ``clk`` domain is in reset.
 
 WC counters are 32 bits, reset to 0, wrap, and clear when written with any
 value. An event that reaches a counter in the cycle of its clearing write is

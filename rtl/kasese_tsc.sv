@@ -1,6 +1,8 @@
 // Kasese-TSC top
 module kasese_tsc #(
-  parameter int DIR_BANKS = 8
+  parameter int DIR_BANKS = 8,
+  // metal revision read from REVISION; a metal-only change sets it (doc/specification.rst)
+  parameter logic [3:0] METAL_REVISION = 4'd0
 ) (
   // clocks, resets and scan
   input  logic         clk,
@@ -381,7 +383,8 @@ module kasese_tsc #(
   );
 
   tsc_csr #(
-    .DIR_BANKS (DIR_BANKS)
+    .DIR_BANKS      (DIR_BANKS),
+    .METAL_REVISION (METAL_REVISION)
   ) u_csr (
     .clk       (clk_root),
     .rst       (rst),

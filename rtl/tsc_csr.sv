@@ -1,6 +1,7 @@
 // Control and status registers
 module tsc_csr #(
-  parameter int DIR_BANKS = 8
+  parameter int DIR_BANKS = 8,
+  parameter logic [3:0] METAL_REVISION = 4'd0
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -33,6 +34,7 @@ module tsc_csr #(
   localparam logic [9:0] WORD_CNT_SET_FULL  = 10'h00c;
   localparam logic [9:0] WORD_CNT_ERROR     = 10'h00d;
   localparam logic [9:0] WORD_CNT_EXPIRY    = 10'h00e;
+  localparam logic [9:0] WORD_REVISION      = 10'h011;
 
   localparam int COUNTERS = 7;
   localparam logic [7:0] VERSION = 8'd1;
@@ -94,6 +96,28 @@ module tsc_csr #(
     end
   end
 
+  // Metal revision. Each bit has a tie-high and a tie-low cell of its own, placed side by side, and
+  // its net runs from one of them to the read multiplexer. A metal-only change sets a bit by moving
+  // that net to the other cell of its pair, so synthesis and layout keep both cells and the net
+  // (hand-off requirement, doc/specification.rst, Metal revision).
+  logic [3:0] tie_high;
+  logic [3:0] tie_low;
+  logic [3:0] metal_revision;
+
+  for (genvar i = 0; i < 4; i++) begin : g_revision
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H (tie_high[i])
+    );
+    TIELOx1_ASAP7_75t_R u_tie_low (
+      .L (tie_low[i])
+    );
+    if (METAL_REVISION[i]) begin : g_one
+      assign metal_revision[i] = tie_high[i];
+    end else begin : g_zero
+      assign metal_revision[i] = tie_low[i];
+    end
+  end
+
   // decode the access
   logic        write;
   logic        mapped;
@@ -118,6 +142,7 @@ module tsc_csr #(
       WORD_CNT_SET_FULL:  read_data = count[4];
       WORD_CNT_ERROR:     read_data = count[5];
       WORD_CNT_EXPIRY:    read_data = count[6];
+      WORD_REVISION:      read_data = {28'd0, metal_revision};
       default:            mapped = 1'b0;
     endcase
   end

@@ -12,3 +12,8 @@ lint_off -rule UNUSEDPARAM -file "*rtl/tsc_pkg.sv"
 // A fill and a writeback completion both end the busy state, so a directory
 // bank does not read the write bit of the completion bus.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_dir_bank.sv" -match "*'completion'*"
+
+// Each metal revision bit reads one cell of its tie pair; the other is the spare
+// that a metal-only change moves the bit's net to.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_csr.sv" -match "*'tie_high'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_csr.sv" -match "*'tie_low'*"
