@@ -22,7 +22,7 @@ cts: $(LAYOUT_DIR)/5_cts.odb
 STAGE_INPUTS_1_floorplan = $(FLOW_COMMON) flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 STAGE_INPUTS_2_scan = $(FLOW_COMMON) flow/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC)
 STAGE_INPUTS_3_pdn = $(FLOW_COMMON) flow/pdn.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC)
-STAGE_INPUTS_4_place = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC)
+STAGE_INPUTS_4_place = $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC)
 STAGE_INPUTS_5_cts = $(FLOW_COMMON) flow/cts.tcl flow/clock_tune.tcl $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC)
 
 STAGE_SCRIPT_1_floorplan = flow/floorplan.tcl
@@ -48,7 +48,7 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum
 	@echo "layout: $*, log in $(LAYOUT_DIR)/$*.log"
 	@/usr/bin/time -f "layout: $* took %e s, %M KB" -o $(LAYOUT_DIR)/$*.time \
 	  $(PNR) $(STAGE_SCRIPT_$*) > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; rm -f $@; exit 1; }
-	@grep -h -E '^(floorplan|scan_swap|scan_stitch|place|cts|route|eco):' $(LAYOUT_DIR)/$*.log || true
+	@grep -h -E '^(floorplan|scan_swap|scan_stitch|spares|place|cts|route|eco):' $(LAYOUT_DIR)/$*.log || true
 	@cat $(LAYOUT_DIR)/$*.time
 
 .PRECIOUS: $(LAYOUT_DIR)/%.sum $(LAYOUT_DIR)/%.odb
@@ -69,7 +69,10 @@ $(LAYOUT_DIR)/6_route.sum: $(LAYOUT_DIR)/5_cts.odb
 $(LAYOUT_DIR)/7_eco.sum: $(LAYOUT_DIR)/6_route.odb
 
 # The ECO ends with status 3 when its repair does not route clean, and the routed database stands;
-# either way 7_eco_delivered.txt names the database delivered, its slack and its router markers
+# either way 7_eco_delivered.txt names the database delivered, its slack and its router markers.
+# Where the delivered database still has setup under 0 or hold under ECO_HOLD_AIM after its routes,
+# a second pass repairs once more from it, with its clock trees as they are.
+ECO_HOLD_AIM = 5.0
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sum
 	@echo "layout: 7_eco, log in $(LAYOUT_DIR)/7_eco.log"
 	@rm -f $(LAYOUT_DIR)/7_eco_delivered.txt $(LAYOUT_DIR)/7_eco_avoid.txt
@@ -89,6 +92,21 @@ $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sum
 	elif [ $$status -ne 0 ]; then tail -30 $(LAYOUT_DIR)/7_eco.log; rm -f $@; exit 1; fi
 	@grep -h -E '^eco:' $(LAYOUT_DIR)/7_eco.log || true
 	@cat $(LAYOUT_DIR)/7_eco.time
+	@if grep -q '^database 7_eco$$' $(LAYOUT_DIR)/7_eco_delivered.txt && \
+	  awk '/^setup_wns/ {setup = $$2} /^hold_wns/ {hold = $$2} END {exit !(setup < 0 || hold < $(ECO_HOLD_AIM))}' \
+	    $(LAYOUT_DIR)/7_eco_delivered.txt; then \
+	  echo "eco: setup under 0 or hold under $(ECO_HOLD_AIM) ps after routing, so a second pass repairs from the first pass's database"; \
+	  for kind in odb def spef; do mv $(LAYOUT_DIR)/7_eco.$$kind $(LAYOUT_DIR)/7_eco_pass1.$$kind || exit 1; done; \
+	  for name in .log _drc.rpt _delivered.txt; do cp $(LAYOUT_DIR)/7_eco$$name $(LAYOUT_DIR)/7_eco_pass1$$name || exit 1; done; \
+	  status=0; ECO_START=7_eco_pass1 /usr/bin/time -f "layout: 7_eco second pass took %e s, %M KB" -o $(LAYOUT_DIR)/7_eco.time \
+	    $(PNR) $(STAGE_SCRIPT_7_eco) > $(LAYOUT_DIR)/7_eco.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 3 ]; then \
+	    for kind in odb def spef; do cp $(LAYOUT_DIR)/7_eco_pass1.$$kind $(LAYOUT_DIR)/7_eco.$$kind || exit 1; done; \
+	    echo "eco: the second pass did not route clean, so 7_eco is the first pass's database"; \
+	  elif [ $$status -ne 0 ]; then tail -30 $(LAYOUT_DIR)/7_eco.log; rm -f $@; exit 1; fi; \
+	  grep -h -E '^eco:' $(LAYOUT_DIR)/7_eco.log || true; \
+	  cat $(LAYOUT_DIR)/7_eco.time; \
+	fi
 $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef: $(LAYOUT_DIR)/7_eco.odb
 
 # GDS streamed from the ECO stage's DEF
@@ -235,3 +253,37 @@ views-model-case:
 	@MODEL_CASE_DIR=$(MODEL_CASE_DIR) MODEL_CASE_PART=model $(PNR) tools/model_case.tcl > $(MODEL_CASE_DIR)/model.log 2>&1 || \
 	  { tail -20 $(MODEL_CASE_DIR)/model.log; exit 1; }
 	@grep '^model_case:' $(MODEL_CASE_DIR)/model.log
+
+# Metal-only change on the released routed database, and its sign-off checks
+# The change sets the metal revision to METAL_CHANGE_REVISION and wires a spare inverter and flop of
+# METAL_CHANGE_CLUSTER into a net pair; its configuration compares it with the released database.
+METAL_DIR ?= $(dir $(LAYOUT_DIR:%/=%))metal
+METAL_CHANGE_REVISION ?= 1
+METAL_CHANGE_CLUSTER ?= spare_r3c4
+METAL_CHECKS ?= frozen,equiv,routing,drc,slack
+
+.PHONY: metal metal-signoff
+
+metal: $(METAL_DIR)/8_metal.gds
+
+$(METAL_DIR)/8_metal.odb: $(FLOW_COMMON) flow/metal_change.tcl $(LAYOUT_DIR)/7_eco.odb
+	@mkdir -p $(METAL_DIR)
+	@echo "metal: revision $(METAL_CHANGE_REVISION) on $(LAYOUT_DIR)/7_eco.odb, log in $(METAL_DIR)/8_metal.log"
+	@FLOW_RESULTS=$(METAL_DIR) METAL_START=$(LAYOUT_DIR)/7_eco.odb METAL_CHANGE_REVISION=$(METAL_CHANGE_REVISION) \
+	  METAL_CHANGE_CLUSTER=$(METAL_CHANGE_CLUSTER) /usr/bin/time -f "metal: took %e s, %M KB" -o $(METAL_DIR)/8_metal.time \
+	  $(PNR) flow/metal_change.tcl > $(METAL_DIR)/8_metal.log 2>&1 || { tail -30 $(METAL_DIR)/8_metal.log; rm -f $@; exit 1; }
+	@grep -h '^metal:' $(METAL_DIR)/8_metal.log
+	@cat $(METAL_DIR)/8_metal.time
+$(METAL_DIR)/8_metal.def: $(METAL_DIR)/8_metal.odb
+
+$(METAL_DIR)/8_metal.gds: $(METAL_DIR)/8_metal.def flow/gds.py flow/settings.tcl
+	@klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=kasese_tsc \
+	  > $(METAL_DIR)/8_metal_gds.log 2>&1 || { tail -20 $(METAL_DIR)/8_metal_gds.log; rm -f $@; exit 1; }
+	@grep -h '^gds:' $(METAL_DIR)/8_metal_gds.log
+	python3 scripts/metal_change_report.py $(LAYOUT_DIR)/7_eco.def $(METAL_DIR)/8_metal.def \
+	  --out $(METAL_DIR)/8_metal_nets.json
+
+metal-signoff: metal
+	$(MAKE) synth METAL_REVISION=$(METAL_CHANGE_REVISION)
+	signoff run signoff/kasese_tsc_metal.toml -j 8 --only $(METAL_CHECKS) -D layout=$(LAYOUT_DIR) -D metal=$(METAL_DIR) \
+	  -D revision=$(METAL_CHANGE_REVISION) --out $(METAL_DIR)/signoff

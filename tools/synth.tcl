@@ -1,10 +1,13 @@
 # Kasese-TSC synthesis
 
-array set option {-out build/synth -banks 8 -threads 8 -sdc constraints/func.sdc}
+array set option {-out build/synth -banks 8 -revision 0 -threads 8 -sdc constraints/func.sdc}
 array set option $argv
 set out $option(-out)
+if {![string is integer -strict $option(-revision)] || $option(-revision) < 0 || $option(-revision) > 15} {
+    error "synth: METAL_REVISION must be 0 to 15, the range of the 4-bit field"
+}
 file mkdir $out
-puts "synth: DIR_BANKS = $option(-banks), $option(-threads) threads, results in $out"
+puts "synth: DIR_BANKS = $option(-banks), METAL_REVISION = $option(-revision), $option(-threads) threads, results in $out"
 
 # standard cells at the slow corner, RVT and LVT, ahead of the macros for their units
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -65,7 +68,15 @@ foreach line [split [read $list] \n] {
 }
 close $list
 puts "synth: [llength $files] source files"
-read_rtl -top kasese_tsc -parameter DIR_BANKS=$option(-banks) {*}$files
+read_rtl -top kasese_tsc -parameter DIR_BANKS=$option(-banks) -parameter METAL_REVISION=$option(-revision) {*}$files
+
+# Keep both tie cells of each metal revision bit, and the bit's net from its tie cell to the read
+# multiplexer, so that a metal-only change can move the net to the other cell of the pair
+set tie_cells {}
+for {set bit 0} {$bit < 4} {incr bit} {
+    lappend tie_cells u_csr.g_revision\[$bit\].u_tie_high u_csr.g_revision\[$bit\].u_tie_low
+}
+set_dont_touch $tie_cells
 
 # constraints of the functional mode
 read_sdc -read_dir /opt/signoff $option(-sdc)

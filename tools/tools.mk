@@ -1,7 +1,8 @@
 # Synthesis and equivalence
 
 DIR_BANKS ?= 8
-SYNTH_DIR ?= build/synth$(if $(filter-out 8,$(DIR_BANKS)),/banks$(DIR_BANKS))
+METAL_REVISION ?= 0
+SYNTH_DIR ?= build/synth$(if $(filter-out 8,$(DIR_BANKS)),/banks$(DIR_BANKS))$(if $(filter-out 0,$(METAL_REVISION)),/revision$(METAL_REVISION))
 SYNTH_THREADS ?= 8
 RTL_SOURCES = $(shell sed -e 's@\(#\|//\).*@@' rtl/files.f)
 
@@ -14,7 +15,7 @@ $(SYNTH_DIR)/kasese_tsc.v: tools/synth.tcl constraints/func.sdc rtl/files.f $(RT
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: gatesyn at DIR_BANKS = $(DIR_BANKS), log in $(SYNTH_DIR)/synth.log"
 	@/usr/bin/time -f "synth: %e s, %M KB" -o $(SYNTH_DIR)/time.txt \
-	  gatesyn tools/synth.tcl -out $(SYNTH_DIR) -banks $(DIR_BANKS) -threads $(SYNTH_THREADS) \
+	  gatesyn tools/synth.tcl -out $(SYNTH_DIR) -banks $(DIR_BANKS) -revision $(METAL_REVISION) -threads $(SYNTH_THREADS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -E '^synth:|FLOW-04[0-2]' $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/time.txt
 
@@ -33,7 +34,7 @@ EQ_WALL ?= 3600
 eqcheck: $(NETLIST) $(SYNTH_DIR)/liberty.txt
 	@echo "eqcheck: $(NETLIST) against the RTL at DIR_BANKS = $(DIR_BANKS), in $(EQ_DIR)"
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	@gatesyn ref --top kasese_tsc -G DIR_BANKS=$(DIR_BANKS) \
+	@gatesyn ref --top kasese_tsc -G DIR_BANKS=$(DIR_BANKS) -G METAL_REVISION=$(METAL_REVISION) \
 	  $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) $(if $(filter 1,$(SCAN)),--remove-port scan_out) \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v -f rtl/files.f \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
