@@ -144,9 +144,9 @@ proc tune_tree {inst pads latest} {
   return [list $miss [join [lmap {cells masters} $groups {[[lindex $cells 0] getMaster] getName}] " and "]]
 }
 
-# Fine clock gates: the ICG cells below the regional gates and the ungated tap
+# Fine clock gates: the ICG cells below the regional gates and the ungated tap, the spare cells' gates aside
 proc is_fine_gate {inst} {
-  return [expr {[regexp {^ICG} [[$inst getMaster] getName]] && ![regexp {^u_gate_} [$inst getName]]}]
+  return [expr {[regexp {^ICG} [[$inst getMaster] getName]] && ![regexp {^(u_gate_|spare_)} [$inst getName]]}]
 }
 
 proc sample_mean {iterms} {
@@ -234,18 +234,60 @@ proc group_drivers {inst} {
   return $drivers
 }
 
-proc size_group {driver registers target} {
+# Worst late slew at the clock pins of a group's registers and SRAMs, in ps
+proc group_slew {registers} {
+  set worst 0.0
+  foreach iterm $registers {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+# Size a group's driver so that the mean arrival of its registers comes nearest to a target
+# With sharp set, a size whose slew at the registers stays within clock_slew_aim is taken before any
+# that does not, and among sizes that all miss the aim the sharpest is taken.
+proc size_group {driver registers target {sharp_first 0}} {
   set masters [expr {[is_fine_gate $driver] ? $::fine_gate_masters : $::tuning_buffers}]
-  set best [list [[$driver getMaster] getName] [expr {abs([sample_mean $registers] - $target)}]]
+  set best [list [[$driver getMaster] getName] [expr {abs([sample_mean $registers] - $target)}] [group_slew $registers]]
   foreach master $masters {
     replace_cell [$driver getName] $master
     set miss [expr {abs([sample_mean $registers] - $target)}]
-    if {$miss < [lindex $best 1] - 0.05} {
-      set best [list $master $miss]
+    set slew [group_slew $registers]
+    if {!$sharp_first} {
+      set better [expr {$miss < [lindex $best 1] - 0.05}]
+    } else {
+      set sharp [expr {$slew <= $::clock_slew_aim}]
+      set best_sharp [expr {[lindex $best 2] <= $::clock_slew_aim}]
+      set better [expr {($sharp && !$best_sharp) || ($sharp && $miss < [lindex $best 1] - 0.05)
+                        || (!$sharp && !$best_sharp && $slew < [lindex $best 2] - 0.5)}]
+    }
+    if {$better} {
+      set best [list $master $miss $slew]
     }
   }
   replace_cell [$driver getName] [lindex $best 0]
   return [lindex $best 1]
+}
+
+# Size again, sharp first, every group driver whose registers' slew exceeds clock_slew_aim
+proc sharpen_groups {leaf_drivers} {
+  set sharpened 0
+  foreach inst $leaf_drivers {
+    set target [tree_median $inst]
+    foreach group [group_drivers $inst] {
+      lassign $group driver registers
+      if {[group_slew $registers] <= $::clock_slew_aim} {
+        continue
+      }
+      set keep [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      size_group $driver $registers $target 1
+      $driver setDoNotTouch $keep
+      incr sharpened
+    }
+  }
+  return $sharpened
 }
 
 # The median late arrival over a leaf tree's registers and SRAMs

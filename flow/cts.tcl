@@ -527,7 +527,8 @@ report_leaves
 # Even out the groups of registers within each leaf tree
 # The tree builder leaves the registers of one leaf buffer or fine gate up to 30 ps from those of the
 # next in the same tree. Each group's driver is sized towards the tree's median arrival, and a group
-# still early gets a pad ahead of its driver, sized to come nearest.
+# still early gets a pad ahead of its driver, sized to come nearest. A group whose slew then exceeds
+# the aim is sized again, sharp first.
 set group_pads {}
 for {set round 0} {$round < 2} {incr round} {
   set sized 0
@@ -581,6 +582,7 @@ for {set round 0} {$round < 2} {incr round} {
 foreach pad $group_pads {
   $pad setPlacementStatus FIRM
 }
+puts "cts: [sharpen_groups $leaf_drivers] register groups sized again for their slew"
 report_leaves
 
 # Pad the early leaf trees up to the latest

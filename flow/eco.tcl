@@ -11,7 +11,9 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $results/6_route.odb
+# The first pass starts from the routed database, a second from the first pass's (ECO_START)
+set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_route"}]
+read_db $results/$eco_start.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
@@ -39,7 +41,7 @@ proc extract_as_signoff {def spef} {
 # Time the routed design on its extracted wires in func and shift
 # One set of RC rules serves both corners. The shift constraints count from the mean arrival, so
 # they are read again once their scenes have wires.
-extract_as_signoff $results/6_route.def $results/7_eco_routed.spef
+extract_as_signoff $results/$eco_start.def $results/7_eco_routed.spef
 set_mode func
 read_sdc $::env(FLOW_SDC)
 foreach corner {slow fast} {
@@ -115,6 +117,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leave the clock trees of a second pass as the first pass tuned them
+if {$eco_start ne "6_route"} {
+  set leaf_drivers {}
+  puts "eco: second pass from $eco_start, whose clock trees stay as they are"
+}
+
 # The pads stand in a chain right behind the tree's driver
 proc pads_below {inst} {
   set pads {}
@@ -136,7 +144,7 @@ proc pads_below {inst} {
 
 # The aim is the median tree, which the others reach with the least change
 set centres [lsort -real [lmap inst $leaf_drivers {leaf_centre $inst}]]
-set aim [lindex $centres [expr {[llength $centres] / 2}]]
+set aim [expr {[llength $centres] > 0 ? [lindex $centres [expr {[llength $centres] / 2}]] : 0.0}]
 foreach inst $leaf_drivers {
   set pads [pads_below $inst]
   set centre [leaf_centre $inst]
@@ -160,6 +168,8 @@ puts [format "eco: %d leaf trees balanced towards %.1f ps, their median" [llengt
 # Size the drivers of the register groups within each leaf tree towards its median
 # The clock tree stage evens the groups out on global routes, which left one directory bank's groups
 # up to 30 ps apart after detailed routing and a skew of 61.3 ps across regions. Only masters change.
+# A group whose slew at the registers then exceeds the aim is sized again, sharp first, since a fine
+# gate of a directory bank whose registers lay 68 um apart gave 61 ps of slew at the typical corner.
 set sized 0
 set worst_before 0.0
 set worst_after 0.0
@@ -181,6 +191,7 @@ foreach inst $leaf_drivers {
   }
 }
 puts [format "eco: %d register groups sized, worst distance from their tree's median %.1f ps, was %.1f" $sized $worst_after $worst_before]
+puts "eco: [sharpen_groups $leaf_drivers] register groups sized again for their slew"
 report_corners "after the clock balance"
 
 # Repair setup and hold at both corners in both modes on the extracted wires
@@ -188,11 +199,12 @@ report_corners "after the clock balance"
 # Only the ends under that margin get cells, since the router fits a few dozen new cells into the
 # crowded bottom rows and not a thousand. A design that meets both comes through unchanged.
 # Hold aims at 5 ps, since sign-off read one scan path 4.7 ps worse than this stage, and a chip
-# that times the block flat reads its hold a few ps worse again. The repair asks for 7.5 ps, since the
-# new cells' routes took 2.5 ps of the 5 ps that it left.
+# that times the block flat reads its hold a few ps worse again. The repair asks for 10 ps, since the
+# new cells' routes took 2.5 ps of the 5 ps that it left in Release 1.4, and 4.1 ps of 7.6 ps on a
+# scan input in the crossbar in a Release 1.5 trial with spare cells.
 set eco_margin 1.0
-set eco_hold_margin 7.5
-if {$setup_before < $eco_margin} {
+set eco_hold_margin 10.0
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_margin} {
   repair_timing -setup -setup_margin $eco_margin
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
@@ -321,7 +333,7 @@ proc write_delivered {database reason setup hold markers} {
 
 set markers [count_route_markers $drc_report]
 if {$markers > 0} {
-  puts "eco: $markers router markers left after the repair, so the routed database of 6_route is kept"
+  puts "eco: $markers router markers left after the repair, so the database of $eco_start is kept"
   set channel [open $drc_report]
   set boxes [regexp -all -inline {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} [read $channel]]
   close $channel
@@ -348,8 +360,8 @@ if {$markers > 0} {
   puts $channel [join [lsort -unique $avoid] "\n"]
   close $channel
   puts "eco: [llength [lsort -unique $avoid]] cells beside the markers listed in 7_eco_avoid.txt for another attempt"
-  write_delivered 6_route "the repair left $markers router markers" $setup_before $hold_before \
-    [count_route_markers $results/6_route_drc.rpt]
+  write_delivered $eco_start "the repair left $markers router markers" $setup_before $hold_before \
+    [count_route_markers $results/${eco_start}_drc.rpt]
   exit 3
 }
 

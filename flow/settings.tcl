@@ -102,6 +102,13 @@ set fine_gate_threshold 3.0
 # Even out a group of registers within its leaf tree when its mean lies over 4 ps from the tree's median
 set group_threshold 4.0
 
+# Slew at the slow corner that a register group's driver is sized to stay within, in ps
+# The clock report's limit is 60 ps at the typical corner, which read 61 ps where the slow corner read
+# 83 ps on one register of a directory bank. A fine gate of the intake whose far registers read 58 ps
+# at the slow corner left them 15 ps behind its group's mean, the latest of all clk sinks, so the aim
+# is below that.
+set clock_slew_aim 50.0
+
 # A fine clock gate with more registers than synthesis puts behind one gets a tree of its own
 set fine_gate_tree_sinks 16
 
@@ -114,3 +121,32 @@ set fine_gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_
   ICGx8DC_ASAP7_75t_L}
 
 set hold_margin 5.0
+
+# Spare cells: a cluster of every kind at each point of a staggered grid, with a tie pair of its own.
+# Even rows hold spare_columns clusters from the west to the east end of the core, odd rows one
+# fewer at the middles between them, and the outer rows and columns stand spare_edge um inside the
+# core. The names after spare_ are the kinds of the reach check.
+set spare_kinds {
+  inv_a    INVx1_ASAP7_75t_R
+  inv_b    INVx1_ASAP7_75t_R
+  buf      BUFx2_ASAP7_75t_R
+  nand2_a  NAND2x1_ASAP7_75t_R
+  nand2_b  NAND2x1_ASAP7_75t_R
+  nor2     NOR2x1_ASAP7_75t_R
+  and2     AND2x2_ASAP7_75t_R
+  or2      OR2x2_ASAP7_75t_R
+  xor2     XOR2x1_ASAP7_75t_R
+  xnor2    XNOR2x1_ASAP7_75t_R
+  aoi21    AOI21x1_ASAP7_75t_R
+  oai21    OAI21x1_ASAP7_75t_R
+  flop_a   SDFHx1_ASAP7_75t_R
+  flop_b   SDFHx1_ASAP7_75t_R
+  gate     ICGx1_ASAP7_75t_R
+  delay    HB1xp67_ASAP7_75t_R
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_columns 10
+set spare_rows 7
+set spare_edge 4.0
+set spare_spacing 8.0
