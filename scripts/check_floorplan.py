@@ -31,6 +31,7 @@ WEST_LAYERS = ("M4", "M6")
 SPAN_TOLERANCE = 1.0
 SOUTH_BAND_DEPTH = 20.0
 EDGE_NAMES = {"bottom": "south", "left": "west", "top": "north", "right": "east"}
+SPARE_FLOP = re.compile(r"^spare_r\d+c\d+_flop(?:_[a-z])?$")
 
 failures = []
 
@@ -580,12 +581,15 @@ def check_chains(design):
             net = pins_of.get((inst, "QN"))
         if end is not None:
             lengths.append(flops)
-    scan_flops = sum(1 for master in masters.values() if master.startswith("SDF"))
+
+    # Leave out the spare flops, whose clock and scan inputs are tied low
+    spares = sum(1 for name, master in masters.items() if master.startswith("SDF") and SPARE_FLOP.match(name))
+    scan_flops = sum(1 for master in masters.values() if master.startswith("SDF")) - spares
     if len(lengths) == CHAINS and sum(lengths) != scan_flops:
-        fail("the chains hold %d flops of %d scan flops" % (sum(lengths), scan_flops))
+        fail("the chains hold %d flops of %d scan flops, %d spare flops aside" % (sum(lengths), scan_flops, spares))
     elif len(lengths) == CHAINS:
-        passed("%d chains from scan_in to scan_out hold all %d scan flops, %d to %d a chain" %
-               (CHAINS, scan_flops, min(lengths), max(lengths)))
+        passed("%d chains from scan_in to scan_out hold all %d scan flops, %d to %d a chain; %d spare flops off them" %
+               (CHAINS, scan_flops, min(lengths), max(lengths), spares))
 
 
 def run_south_band(odb, pnr, depth, out):

@@ -8,6 +8,7 @@ import re
 import sys
 
 DESIGN = "kasese_tsc"
+SPARE_PIN = re.compile(r"^spare_r\d+c\d+_\w+/\S+$")
 
 
 def read(folder, name):
@@ -85,16 +86,27 @@ def main():
         judge("constraints", messages, f"{len(messages)} messages while reading the SDC" +
               "".join(f"\n    {line}" for line in messages[:20]))
 
-    # Endpoints that no clock reaches, and registers without a clock
+    # Endpoints that no clock reaches
     def endpoints():
         text = read(args.results, "6_route_constraints.rpt")
         heading = "unconstrained endpoints without false paths:"
         count = int(number(text, rf"^{heading} (\d+)", "6_route_constraints.rpt"))
         names = listed(text, heading)
         judge("unconstrained", count > 0, f"{count} endpoints" + "".join(f"\n    {name}" for name in names[:20]))
-        match = re.search(r"There (?:are|is) (\d+) unclocked register", text)
-        unclocked = int(match.group(1)) if match else 0
-        judge("unclocked", unclocked > 0, f"{unclocked} register or latch pins without a clock")
+
+    # Registers without a clock, leaving out the spare cells, whose clock pins are tied low
+    def unclocked():
+        text = read(args.results, "6_route_constraints.rpt")
+        match = re.search(r"^(.*There (?:are|is) (\d+) unclocked register.*)$", text, re.MULTILINE)
+        pins = listed(text, match.group(1)) if match else []
+        if match and len(pins) != int(match.group(2)):
+            raise ValueError(f"6_route_constraints.rpt counts {match.group(2)} unclocked register pins and lists "
+                             f"{len(pins)}")
+        spares = [pin for pin in pins if SPARE_PIN.match(pin)]
+        others = [pin for pin in pins if not SPARE_PIN.match(pin)]
+        judge("unclocked", others, f"{len(others)} register or latch pins without a clock" +
+              (f"; {len(spares)} clock pins of spare cells, tied low, left out" if spares else "") +
+              "".join(f"\n    {pin}" for pin in others[:20]))
 
     # Router violations, unless routing is pending
     def router():
@@ -145,14 +157,22 @@ def main():
         judge("antenna", antennas > 0 and not held, f"{antennas} violations" + (", listed as pending" if held else ""))
 
     # Slack after routing, unless slack is pending
+    # Where the ECO stage delivers its own database, its repair on the extracted wires closes timing
+    # and the eco step judges it, so the route stage's slack is only printed.
     def slack():
         text = read(args.results, "6_route_timing.rpt")
         setup = float(number(text, r"^worst slack max (\S+)", "6_route_timing.rpt"))
         hold = float(number(text, r"^worst slack min (\S+)", "6_route_timing.rpt"))
         negative = setup < 0 or hold < 0
         held = negative and "slack" in open_checks
-        judge("slack", negative and not held,
-              f"setup WNS {setup:.1f} ps, hold WNS {hold:.1f} ps" + (", listed as pending" if held else ""))
+        replaced = False
+        if args.eco:
+            delivered_by = number(read(args.results, "7_eco_delivered.txt"), r"^database (\S+)$",
+                                  "7_eco_delivered.txt")
+            replaced = delivered_by != "6_route"
+        judge("slack", negative and not held and not replaced,
+              f"setup WNS {setup:.1f} ps, hold WNS {hold:.1f} ps" + (", listed as pending" if held else "") +
+              (", the ECO stage delivers its own database" if negative and replaced else ""))
 
     # The database that the ECO stage delivered: which one, its slack and its router markers
     def delivered():
@@ -172,8 +192,8 @@ def main():
         judge("eco_router_drc", markers > 0 and not held,
               f"{database}: {markers} router markers" + (", listed as pending" if held else ""))
 
-    steps = [("constraints", constraints), ("unconstrained", endpoints), ("router_drc", router),
-             ("overflow", overflow), ("layout", layout), ("slack", slack)]
+    steps = [("constraints", constraints), ("unconstrained", endpoints), ("unclocked", unclocked),
+             ("router_drc", router), ("overflow", overflow), ("layout", layout), ("slack", slack)]
     if args.eco:
         steps.append(("eco", delivered))
     for name, step in steps:

@@ -149,6 +149,9 @@ foreach cell [get_cells *] {
   set master [[$inst getMaster] getName]
   if {[dict exists $region_of [$inst getName]]} {
     set region [dict get $region_of [$inst getName]]
+  } elseif {[regexp {^spare_r[0-9]+c[0-9]+_} [$inst getName]]} {
+    # a spare that no root reaches has its clock pin tied low
+    continue
   } elseif {[regexp $trunk_names [$inst getName]]} {
     set region "trunk"
   } elseif {[regexp {^u_gate_([^.]+)\.} [$inst getName]]} {

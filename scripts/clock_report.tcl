@@ -93,7 +93,7 @@ proc is_repeater {inst} {
 
 # Take a clock gate that synthesis inferred below the regional gates as part of the tree
 proc is_fine_gate {inst} {
-  return [expr {[regexp {^ICG} [[$inst getMaster] getName]] && ![regexp {^u_gate_} [$inst getName]]}]
+  return [expr {[regexp {^ICG} [[$inst getMaster] getName]] && ![regexp {^(u_gate_|spare_)} [$inst getName]]}]
 }
 
 # Walk a clock net down through buffers, inverters and fine gates to its sinks

@@ -14,11 +14,11 @@ source $platform/setRC.tcl
 read_spef $::env(ENABLES_LAYOUT)/7_eco.spef
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# Every ICG outside the regional gates
+# Every ICG outside the regional gates and the spare cells
 set fine {}
 foreach c [get_cells -hierarchical *] {
   set m [get_property $c ref_name]
-  if {[regexp {^ICG} $m] && ![regexp {^u_gate_} [get_full_name $c]]} { lappend fine [get_full_name $c] }
+  if {[regexp {^ICG} $m] && ![regexp {^(u_gate_|spare_)} [get_full_name $c]]} { lappend fine [get_full_name $c] }
 }
 puts "enables: [llength $fine] fine clock gates"
 if {[llength $fine] == 0} {

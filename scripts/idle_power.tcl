@@ -32,13 +32,14 @@ report_power -format json -digits 6 > $::env(POWER_REPORT)
 # and switching power of its sequential cells. Each Vt holds leakage and the cell count.
 set groups [dict create]
 foreach group {"clock trunk" "regional gates" "fine clock gates" "pads" "branch buffers" "leaf buffers" "SRAMs"
-               "other logic"} {
+               "spare cells" "other logic"} {
   dict set groups $group {0.0 0.0 0.0 0 0 0.0 0.0}
 }
 set vts [dict create R {0.0 0} L {0.0 0} SL {0.0 0}]
 
 # Split the power of each instance by group, kind and Vt
-# Every ICG outside the regional gates counts as a fine clock gate, whatever synthesis named it.
+# Every ICG outside the regional gates and the spare cells counts as a fine clock gate, whatever
+# synthesis named it. The spare cells, tied low, form a group of their own.
 set sequential {^(DFF|SDF|DHL|DLL|ASYNC_DFF)}
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
@@ -47,6 +48,8 @@ foreach inst [get_cells *] {
     continue
   } elseif {[regexp {^(fakeram|fakeregfile)} $master]} {
     set group "SRAMs"
+  } elseif {[regexp {^spare_r[0-9]+c[0-9]+_} $name]} {
+    set group "spare cells"
   } elseif {[regexp {^u_gate_} $name]} {
     set group "regional gates"
   } elseif {[regexp {^ICG} $master]} {

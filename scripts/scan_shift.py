@@ -10,6 +10,9 @@ import sys
 import gate_sim
 
 PEEKS = 20
+REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+SPARE_FLOP = re.compile(r"^(spare_r\d+c\d+)_flop(?:_[a-z])?$")
+SPARE_TIED = ("CLK", "D", "SE", "SI")
 
 
 def say(message):
@@ -73,6 +76,40 @@ def check_listing(chains, domains, instances):
     return len(seen)
 
 
+def read_plain(path):
+    # Read the swap stage's listing of the flops it left plain, a name a line
+    with open(path) as listing:
+        return [line.strip() for line in listing if line.strip()]
+
+
+def unscanned_flops(chains, instances, plain):
+    # Sort every register off the chains into spares, flops the swap left plain, and misses
+    chain_of = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
+    misses = ["flop %s, listed as left plain, is not in the netlist" % name for name in plain if name not in instances]
+    plain = set(plain)
+    spares = []
+    left_plain = []
+    for name, (master, pins) in sorted(instances.items()):
+        if not REGISTER.match(master):
+            continue
+        spare = SPARE_FLOP.match(name)
+        if name in chain_of:
+            if spare:
+                misses.append("spare flop %s is on chain %d" % (name, chain_of[name]))
+        elif spare:
+            low = spare.group(1) + "_low"
+            loose = [pin for pin in SPARE_TIED if pins.get(pin) != low]
+            if loose:
+                misses.append("spare flop %s has %s off its tie-low net %s" % (name, " and ".join(loose), low))
+            else:
+                spares.append(name)
+        elif name in plain:
+            left_plain.append(name)
+        else:
+            misses.append("flop %s (%s) is on no chain" % (name, master))
+    return spares, left_plain, misses
+
+
 def write_peek(build, chains):
     # Read every chain's flops in listed order, first flop leftmost
     lines = ["task automatic peek_chains(input int shift);"]
@@ -99,6 +136,7 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
     parser.add_argument("netlist", help="flat netlist with stitched chains")
     parser.add_argument("--chains", required=True, help="chain listing of the stitch stage")
+    parser.add_argument("--plain", help="listing of the flops that the scan swap left plain (2_scan_plain.txt)")
     parser.add_argument("--build", default="build/checks/scan_shift")
     parser.add_argument("--bench", default="tests/scan_shift_tb.sv")
     parser.add_argument("--macros", nargs="*", default=sorted(glob.glob("rtl/macros/fake*.sv")),
@@ -110,7 +148,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    for path in [args.netlist, args.chains, args.bench] + args.macros:
+    for path in [args.netlist, args.chains, args.bench] + args.macros + ([args.plain] if args.plain else []):
         if not os.path.isfile(path):
             stop("missing file %s" % path)
     domains = {}
@@ -129,6 +167,16 @@ def main():
     lengths = [chain["length"] for chain in chains]
     say("%d instances, %d chains of %d to %d flops, %d flops in all"
         % (len(instances), len(chains), min(lengths), max(lengths), flops))
+
+    # list the flops off the chains
+    spares, left_plain, off_chain = unscanned_flops(chains, instances, read_plain(args.plain) if args.plain else [])
+    for name in spares:
+        say("unscanned %s: spare flop, clock, data and scan inputs tied low" % name)
+    if left_plain:
+        say("unscanned %d flops that the scan swap left plain, with their asynchronous reset (%s)"
+            % (len(left_plain), args.plain))
+    for message in off_chain:
+        say("FAIL " + message)
 
     # models of every master in the netlist, and the flop readings in listed order
     masters = {master for master, pins in instances.values()}
@@ -219,9 +267,15 @@ def main():
             say("ok   chain %d (%s, %d flops, %s): pattern out after %d shifts, flops in listed order"
                 % (index, chain["clock"], length, "inverted" if parity else "not inverted", delay))
 
+    reasons = []
     if failed:
-        stop("%d of %d chains broken or out of order" % (failed, len(chains)))
-    say("PASS %d chains, %d flops, each pattern out after exactly its length" % (len(chains), flops))
+        reasons.append("%d of %d chains broken or out of order" % (failed, len(chains)))
+    if off_chain:
+        reasons.append("%d findings on the flops off the chains" % len(off_chain))
+    if reasons:
+        stop("; ".join(reasons))
+    say("PASS %d chains, %d flops, each pattern out after exactly its length; off the chains %d spare flops and %d "
+        "flops left plain" % (len(chains), flops, len(spares), len(left_plain)))
 
 
 if __name__ == "__main__":

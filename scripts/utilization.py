@@ -45,6 +45,8 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--max", type=float, help="highest utilization in percent")
     parser.add_argument("--min", type=float, help="lowest utilization in percent")
+    parser.add_argument("--spares", metavar="DEF",
+                        help="a later DEF of the same design, whose spare cells (spare_*) count as cells")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     parser.add_argument("--lef", nargs="*",
                         default=sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
@@ -111,10 +113,28 @@ def main():
             stop("master %s has class %s" % (master, " ".join(cls)))
         areas[group] += masters[master]["area"]
         counts[group] += 1
+    # Add the spare cells, which the layout places after the floorplan
+    if args.spares:
+        try:
+            with open(args.spares) as def_file:
+                later = def_file.read()
+        except OSError as error:
+            stop("cannot read %s: %s" % (args.spares, error))
+        later = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", later, re.M | re.S)
+        if not later:
+            stop("%s has no COMPONENTS section" % args.spares)
+        spares = re.findall(r"^\s*-\s+(spare_\S+)\s+(\S+)", later.group(1), re.M)
+        if not spares:
+            stop("%s holds no spare cells" % args.spares)
+        for name, master in spares:
+            if master not in masters:
+                stop("master %s is in no LEF" % master)
+        areas["spares"] = sum(masters[master]["area"] for name, master in spares)
+        counts["spares"] = len(spares)
     for group in areas:
         say("  %-15s %7d  %10.1f um2" % (group, counts[group], areas[group]))
 
-    utilization = 100.0 * (areas["cells"] + areas["taps"] + areas["macros"]) / core_area
+    utilization = 100.0 * (areas["cells"] + areas["taps"] + areas["macros"] + areas.get("spares", 0.0)) / core_area
     bounds = []
     if args.max is not None:
         bounds.append("at most %.1f %%" % args.max)

@@ -1,4 +1,5 @@
-// Bad scan netlist: chain 5 has its last two flops swapped against the listing, chain 12 is cut
+// Bad scan netlist: chain 5 has its last two flops swapped against the listing, chain 12 is cut, and
+// stray_f0 is on no chain; spare_r0c0_flop, tied low as the layout ties its spares, is off the chains by design
 module kasese_tsc (clk, hclk, rst_n, hresetn, scan_clk, scan_mode, scan_en, scan_in, scan_out);
   input clk;
   input hclk;
@@ -10,6 +11,7 @@ module kasese_tsc (clk, hclk, rst_n, hresetn, scan_clk, scan_mode, scan_en, scan
   input [31:0] scan_in;
   output [31:0] scan_out;
   wire sel_n, root_clk, root_hclk, low;
+  wire spare_r0c0_low, stray_q;
   wire q0_0, q0_1, q0_2;
   wire q1_0, q1_1, q1_2;
   wire q2_0, q2_1, q2_2;
@@ -43,6 +45,9 @@ module kasese_tsc (clk, hclk, rst_n, hresetn, scan_clk, scan_mode, scan_en, scan
   wire q30_0, q30_1, q30_2;
   wire q31_0, q31_1, q31_2;
   TIELOx1_ASAP7_75t_R tie (.L(low));
+  TIELOx1_ASAP7_75t_R spare_r0c0_tie_low (.L(spare_r0c0_low));
+  SDFHx1_ASAP7_75t_R spare_r0c0_flop (.CLK(spare_r0c0_low), .D(spare_r0c0_low), .SE(spare_r0c0_low), .SI(spare_r0c0_low), .QN());
+  SDFHx1_ASAP7_75t_R stray_f0 (.CLK(root_clk), .D(low), .SE(scan_en), .SI(low), .QN(stray_q));
   INVx1_ASAP7_75t_R scan_mode_n (.A(scan_mode), .Y(sel_n));
   AO22x2_ASAP7_75t_L mux_clk (.A1(clk), .A2(sel_n), .B1(scan_clk), .B2(scan_mode), .Y(root_clk));
   AO22x2_ASAP7_75t_L mux_hclk (.A1(hclk), .A2(sel_n), .B1(scan_clk), .B2(scan_mode), .Y(root_hclk));
