@@ -30,6 +30,16 @@ bench:
 bench-banks4:
 	BENCH_BANKS=4 scripts/run_bench.sh workload
 
+.PHONY: bench-revision bench-revision-trial
+
+# The REVISION register bench, then its bad case (+expect_revision=1) that must fail on REVISION
+bench-revision:
+	scripts/run_revision_bench.sh
+
+# The same bench built with METAL_REVISION = 1 in its own folder, which must pass
+bench-revision-trial:
+	scripts/run_revision_bench.sh --trial
+
 # Constraints and taps of the placed design
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(LAYOUT_DIR)/early
@@ -87,7 +97,7 @@ check-route-case:
 	  cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: the bad case passed"; exit 1; fi
 	@grep '^check_route: FAIL' $(LAYOUT_DIR)/bad_route.txt
 	@test "$$(grep '^check_route: FAIL' $(LAYOUT_DIR)/bad_route.txt | cut -d' ' -f3 | tr -d ':' | tr '\n' ' ')" = \
-	  "constraints unconstrained router_drc overflow unrouted supply_pins grid_VSS macros slack eco_slack eco_router_drc " || \
+	  "constraints unconstrained unclocked router_drc overflow unrouted supply_pins grid_VSS macros slack eco_slack eco_router_drc " || \
 	  { cat $(LAYOUT_DIR)/bad_route.txt; echo "check-route-case: failed for other reasons"; exit 1; }
 	@echo "check-route-case: failed as expected"
 
@@ -143,6 +153,11 @@ picture: place
 	convert $(LAYOUT_DIR)/placed_full.png -resize 900x -colors 32 runs/placed.png
 
 # Picture of the final routed design, with the signal wires over the cells
+# The routed picture with a box round each spare cluster, and a yellow one round the metal revision's tie pairs
+.PHONY: picture-spares
+picture-spares: picture-routed
+	python3 scripts/spare_picture.py --def $(LAYOUT_DIR)/7_eco.def --image $(LAYOUT_DIR)/routed_full.png --png runs/spares.png
+
 picture-routed: eco
 	LAYOUT_DEF=$(LAYOUT_DIR)/7_eco.def LAYOUT_IMAGE=$(LAYOUT_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/layout_image.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1
@@ -153,9 +168,11 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 
 # The route stage and its check join once the clock tree stage is in the flow, which they start from.
-# The clock report judges the delivered ECO stage: the clock tree stage prices the trunk at its routed
-# width, and its skew then reads above 60 ps while the routed stages meet it (runs/cts_05.rst).
-ci: ci-signoff bench synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report-case $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route clock-report-routed check-trunk-width-case equivalence-final)
+# The clock report judges the delivered ECO stage, the database that is signed off. The second build
+# of Release 1.4 read 58.0 ps of skew at SS on the clock tree stage, under the 60 ps limit again but
+# with 2.0 ps of margin, and 54.9 ps routed (runs/cts_06.rst), and the ECO stage tunes the leaf trees
+# again on the sign-off extraction, so the clock tree stage's figures guide the trials alone.
+ci: ci-signoff bench bench-revision bench-revision-trial synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report-case $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route clock-report-routed check-trunk-width-case spare-reach spare-reach-case utilization metal equivalence-final)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its
@@ -166,6 +183,7 @@ CHECK_ODB = $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 CHECK_DEF = $(LAYOUT_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST = $(CHECKS_DIR)/$(CHECK_STAGE).v
 SCAN_CHAINS = $(LAYOUT_DIR)/4_scan_chains.txt
+SCAN_PLAIN = $(LAYOUT_DIR)/2_scan_plain.txt
 CHECK_SPEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).spef
 # Ceiling on the routed utilization, a guard for routability: Release 1.3's outline at 62% of the gated
 # netlist, with its fine gates and the pads that balance them, routed clean at 73.0%
@@ -174,9 +192,9 @@ UTILIZATION_MAX ?= 75
 .PHONY: own-checks own-checks-cases scan-shift scan-shift-case four-state four-state-case idle-power idle-registers idle-registers-case \
   idle-power-case vt-share vt-share-case utilization utilization-case
 
-own-checks: scan-shift four-state idle-power vt-share utilization own-checks-cases
+own-checks: scan-shift four-state idle-power vt-share utilization spare-reach own-checks-cases
 
-own-checks-cases: scan-shift-case four-state-case idle-power-case vt-share-case utilization-case
+own-checks-cases: scan-shift-case four-state-case idle-power-case vt-share-case utilization-case spare-reach-case
 
 # A bad case passes only if its check fails with the reason given.
 # expect_failure: target, command, reason (an extended regular expression), lines of reason (default: any)
@@ -198,11 +216,14 @@ $(CHECK_NETLIST): $(CHECK_ODB) scripts/write_netlist.tcl
 	@echo "checks: netlist of $(CHECK_STAGE) in $@"
 
 scan-shift: $(CHECK_NETLIST)
-	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS_DIR)/scan_shift
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --plain $(SCAN_PLAIN) --build $(CHECKS_DIR)/scan_shift
+
+# Two broken chains and a flop on none, beside a spare flop that is listed apart and passes
+SCAN_CASE_REASONS = FAIL chain (5|12) |FAIL flop stray_f0 .* is on no chain|unscanned spare_r0c0_flop: spare flop. clock, data and scan inputs tied low
 
 scan-shift-case:
 	$(call expect_failure,scan-shift-case,python3 scripts/scan_shift.py tests/cases/bad_scan.v \
-	  --chains tests/cases/bad_scan_chains.txt --build $(CHECKS_DIR)/scan_shift_case,FAIL chain (5|12) ,2)
+	  --chains tests/cases/bad_scan_chains.txt --build $(CHECKS_DIR)/scan_shift_case,$(SCAN_CASE_REASONS),4)
 
 four-state:
 	python3 scripts/four_state.py --sim '$(FOUR_STATE_SIM)' --build $(CHECKS_DIR)/four_state
@@ -273,12 +294,31 @@ vt-share-case:
 	$(call expect_failure,vt-share-case,python3 scripts/vt_share.py tests/cases/mostly_slvt.v --max 35,FAIL SLVT share 60.0 %,1)
 
 utilization: $(CHECK_ODB)
-	python3 scripts/utilization.py $(FLOORPLAN_DEF) --min 61 --max 63
+	python3 scripts/utilization.py $(FLOORPLAN_DEF) --spares $(CHECK_DEF) --min 61 --max 63
 	python3 scripts/utilization.py $(CHECK_DEF) --max $(UTILIZATION_MAX)
 
 utilization-case:
 	$(call expect_failure,utilization-case,python3 scripts/utilization.py tests/cases/full_core.def \
 	  --max $(UTILIZATION_MAX),FAIL utilization 90.00 % is above,1)
+
+.PHONY: spare-reach spare-reach-case
+
+# Distance from every logic cell to the nearest spare of each kind, and the spares' count, wiring and area
+# The placement stage lists the clusters that it placed, one a line, in 4_spare_clusters.txt.
+SPARE_REACH_MAX_UM = 25
+SPARE_REACH_CASE = $(CHECKS_DIR)/spare_reach_case.def
+
+spare-reach: $(CHECK_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_reach.py $(CHECK_DEF) --limit $(SPARE_REACH_MAX_UM) \
+	  --clusters $$(wc -l < $(LAYOUT_DIR)/4_spare_clusters.txt) --out $(CHECKS_DIR)/$(CHECK_STAGE)_spare_reach.json
+
+# The same DEF without the cluster that the most logic cells lie nearest to, written from it at run time
+spare-reach-case: $(CHECK_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_reach_case.py $(CHECK_DEF) --limit $(SPARE_REACH_MAX_UM) --out $(SPARE_REACH_CASE)
+	$(call expect_failure,spare-reach-case,python3 scripts/spare_reach.py $(SPARE_REACH_CASE) \
+	  --limit $(SPARE_REACH_MAX_UM),FAIL [a-z0-9_]+: [0-9]+ cells over $(SPARE_REACH_MAX_UM) um)
 
 # Equivalence of the last netlist of the flow, with its stitched scan chains held in functional mode
 equivalence-final: $(CHECK_NETLIST)
