@@ -27,8 +27,16 @@ of the specification and the change alone, worked through the first request
 after a long idle with its enable set in the same cycle as the valid, a stall
 with valid held and ready low, back-to-back requests across an enable change, an
 AHB-Lite write to a CSR in the idle window, reset and scan shift, and rows H4 and
-H5 come from the release's layout and equivalence runs. Cases that held are not
-listed. Each fix is part of the specification.
+H5 come from the release's layout and equivalence runs. Rows I1 to I5 review the
+``REVISION`` register of Release 1.5 from one reading of the specification and
+the change alone, worked through a read during and right after a reset on
+either clock, a write and every transfer size, and the metal revisions 0, 1, 5
+and 15. Rows I6 to I12 review the spare-cell plan in the same way, on a trial
+layout, worked through a scan shift with the spare flops off the chains, a
+cluster beside an SRAM or under the trunk, repair or the ECO stage sizing or
+removing a spare, and a change that needs a flop in a gated region. Rows I13
+to I16 come from the trial layouts (``runs/spares_01.rst``). Cases that held are
+not listed. Each fix is part of the specification.
 
 A name such as ``+test=set_conflict`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
@@ -630,3 +638,143 @@ and ``model/bank_pipeline.m``.
        route.
      - ``make clock-report-case``, with its bad case written from a real run
        by ``scripts/clock_report_case.py`` (``doc/checks.rst``)
+   * - I1
+     - The testbench never reads ``REVISION`` and cannot build the block at
+       another metal revision, so a fault of the register would pass it.
+     - Medium
+     - A testbench of its own reads and writes ``REVISION`` with every
+       transfer size, back to back and across resets on both clocks, at
+       revision 0 and built at revision 1. The sign-off command's coverage and
+       mutant checks run the locked testbench alone.
+     - ``make bench-revision``, with its bad case ``+expect_revision=1``, and
+       ``make bench-revision-trial``
+   * - I2
+     - The specification read as if a new synthesis at ``METAL_REVISION`` N
+       made metal revision N, but a new synthesis builds other logic (63,250
+       cells at 5 against 63,224 at 0).
+     - Medium
+     - A metal revision is made only by moving nets on the routed database of
+       its base release; the RTL at N, synthesized, is the reference that the
+       changed layout is proved equal to (Metal revision).
+     - The metal-only change and its sign-off checks (``make metal-signoff``,
+       ``runs/metal_01.rst``)
+   * - I3
+     - The specification said that ``set_dont_touch`` keeps the bit's net. It
+       keeps the tie cells; the net survives because synthesis does not look
+       through an instantiated cell.
+     - Low
+     - The specification says so, and the layout names the net and keeps it.
+     - ``make spare-reach`` checks in the delivered DEF that each bit's tie
+       cells abut and that exactly one of them drives a load
+   * - I4
+     - Only a step from 0 to 1 was described. Software also needs to know what
+       the field counts, what follows 15 and what older parts answer.
+     - Low
+     - A step moves one net for every bit that differs, in either direction;
+       the field restarts at 0 with new base layers, and releases before 1.5
+       answer ERROR at ``0x044`` (``doc/interface.rst``).
+     - None beyond the trial, which moves one net from 0 to 1
+   * - I5
+     - A ``METAL_REVISION`` above 15 was cut to 4 bits without an error.
+     - Low
+     - Synthesis refuses a value outside 0 to 15.
+     - ``make synth METAL_REVISION=16`` stops with that message
+   * - I6
+     - On the first grid the even rows ended 18.5 um short of the core's east
+       edge, so the port buffers in the south-east corner lay up to 27.8 um
+       from the nearest spare of 11 kinds, over the 25 um reach.
+     - High
+     - Even rows run from the west to the east end of the core, 4 um inside
+       it, and odd rows stand at the middles (Spare cells).
+     - ``make spare-reach`` on the delivered DEF, and ``make
+       spare-reach-case``, in which one cluster is taken out
+   * - I7
+     - The routine that moves grid points out of the SRAMs left six points of
+       the first grid between mirrored SRAM pairs, whose halos abut, and
+       legalization stacked their cells in 1.4 um wide channels at an SRAM's
+       pin side.
+     - Medium
+     - A side that lands in another SRAM's halo, or within 8 um of a cluster
+       already placed, is passed over, and a point with no side left is
+       dropped (one, in the north-east corner). Each spare is put on a free
+       site and fixed before the logic is legalized.
+     - The sign-off command's placement check and ``make spare-reach`` on the
+       delivered DEF; no check measures a cluster's shape
+   * - I8
+     - The rule for clocking a spare flop did not say which leaf net, nor when
+       a fine gate's net may be taken, and a spare clock gate's test enable,
+       tied low, would leave its registers out of the shift.
+     - Medium
+     - The flop takes the leaf net on the clock pins of the registers it
+       joins, a fine gate's net only when it loads on that gate's enable, and
+       a used clock gate's test enable moves to ``scan_en`` (Spare cells).
+     - None: the trial keeps its spare flop's clock tied low
+   * - I9
+     - The route check failed on the 70 spare flops' clock pins as unclocked,
+       the scan shift check did not list the spare flops, and the clock power,
+       idle power and fine-gate scripts counted the spare clock gates as fine
+       gates.
+     - Medium
+     - Each counts the cells named ``spare_`` apart. The scan shift check
+       passes a spare flop only with its clock, data and scan inputs on its
+       cluster's tie-low net.
+     - ``make check-route-case`` and ``make scan-shift-case``, each with a
+       spare beside a real fault
+   * - I10
+     - Dont_touch on the spares is not exercised by the ECO stage's repair,
+       since no timing path passes through them.
+     - Low
+     - None.
+     - The metal-only change counts the spare cells marked dont_touch on the
+       released database
+   * - I11
+     - The starting-utilization check read the floorplan DEF, which holds no
+       spares.
+     - Low
+     - The check adds the spares' area from the delivered DEF.
+     - ``make utilization``
+   * - I12
+     - A change that puts a spare clock gate to use would leave it out of the
+       clock report's and the idle power check's fine gates, which pass over
+       cells named ``spare_``.
+     - Low
+     - The specification says that such a change renames the gate or adds it
+       to their fine gates.
+     - None
+   * - I13
+     - On the first trial layout with spares the ECO stage's routes took
+       4.1 ps of the 7.6 ps of hold that its repair left on a crossbar scan
+       input, ending at +3.5 ps against the 5 ps aim.
+     - Medium
+     - The ECO stage's hold repair asks for 10 ps.
+     - The ECO stage's hold figure on the release build
+       (``runs/signoff_11.rst``)
+   * - I14
+     - Left to the legalizer, the spare clusters in full channels moved, one
+       by 22 um, and a point moved out of an SRAM carried its new height to
+       the rest of its row, so the routed trial missed the 25 um reach by up
+       to 2.4 um beside directory bank 6.
+     - High
+     - Each spare goes on a free site of its row and is fixed before the
+       logic is legalized, and every grid point starts from its own row.
+     - ``make spare-reach`` on the placement and delivered DEFs
+   * - I15
+     - On a trial the ECO stage's clock balance took setup from +7.2 ps to
+       -3.1 ps, and the setup repair did not run, since it was decided on the
+       slack before the balance; the routes then took hold from 10.0 ps to
+       2.0 ps.
+     - Medium
+     - The setup repair is decided after the balance, and where the
+       delivered database still has setup under 0 or hold under 5 ps, a
+       second pass repairs from it with its clock trees as they are.
+     - The ECO stage's figures on the release build
+       (``runs/signoff_11.rst``)
+   * - I16
+     - A fine clock gate of directory bank 1 drives one register 68 um from
+       the rest, and its size, chosen for the group's arrival, gave 60.6 ps of
+       clock slew at the typical corner against the clock report's 60 ps.
+     - Medium
+     - After the groups are balanced, a driver whose registers' slew at the
+       slow corner exceeds 70 ps is sized again, sharp first. Sizing every
+       group sharp first instead moved the routed skew to 61.6 ps.
+     - ``make clock-report-routed`` on the release build

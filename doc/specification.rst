@@ -983,7 +983,140 @@ holds the ``hclk`` flops, and no chain crosses a domain. Flops are swapped to
 scan flops after the floorplan and stitched by location after global placement.
 Because the reset synchronizers need flops with an asynchronous reset, the 20
 flops of the ten synchronizers are left out of the chains and listed. All other
-flops have a synchronous reset or none.
+flops have a synchronous reset or none. The spare flops (Spare cells) are not on
+the chains either: their clock, data, scan enable and scan input are tied low,
+and the scan shift check lists them apart as unscanned spares.
+
+Spare cells
+-----------
+
+A logic fix after the masks are made must not need every layer again. The
+block therefore carries spare cells in its base layers, which a metal-only
+change can wire into the logic (hand-off requirement of Release 1.5).
+
+Kinds
+~~~~~
+
+One cluster holds one cell of each kind below, chosen for the changes that this
+block's logic would need. Its control is mostly valids, enables and selects,
+compares of pointers and counts, and registered stages, all on clock gates.
+
+==========  =========================  ===================================================
+Kind        Cell                       Reason
+==========  =========================  ===================================================
+inv_a,      ``INVx1_ASAP7_75t_R``      A missing or wrong inversion, the most common fix;
+inv_b       (two)                      two, since one fix often needs a pair
+buf         ``BUFx2_ASAP7_75t_R``      Drive a long change wire, or part a load
+nand2_a,    ``NAND2x1`` (two),         Qualify a valid, an enable or a select with one
+nand2_b,    ``NOR2x1``, ``AND2x2``,    more term; AND2 and OR2 start at x2 in the kit
+nor2,       ``OR2x2``
+and2, or2
+xor2,       ``XOR2x1``, ``XNOR2x1``    Compare a pointer or count bit, or invert under a
+xnor2                                  condition
+aoi21,      ``AOI21x1``, ``OAI21x1``   A select or priority term in one cell
+oai21
+flop_a,     ``SDFHx1_ASAP7_75t_R``     A missing pipeline stage or state bit, often two;
+flop_b      (two)                      the design's own scan flop
+gate        ``ICGx1_ASAP7_75t_R``      A clock gate for registers that a change adds or
+                                       moves, since every unit is gated
+delay       ``HB1xp67_ASAP7_75t_R``    The kit's hold buffer, for a hold miss found after
+                                       the masks
+tie pair    ``TIEHIx1``, ``TIELOx1``   The inputs' tie-low, and a 1 for a change that
+                                       needs one
+==========  =========================  ===================================================
+
+All are RVT, the threshold of most of the block's logic, and the smallest size
+that the flow does not bar, since a spare that leaks less costs less in every
+chip that never uses it. The hold buffer is the exception: synthesis and repair
+bar the kit's ``xp`` sizes against pin congestion in dense rows, which a cell
+placed alone does not cause, and the kit has no other delay cell.
+
+Count, share and place
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has 67 points. Its 7 rows are 18.83 um apart. Even rows hold 10 points
+26.47 um apart, and odd rows 9 points at the middles between them. The outer
+rows and columns stand 4 um inside the core. A point inside an SRAM or its
+2.16 um halo moves to the nearest side of it that lies in no other SRAM's halo
+and at least 8 um from a cluster already placed, so clusters stand between the
+SRAMs, and the lowest row lies in the 10.8 um south band. A point with no such
+side is dropped: in the north-east corner, ``spare_r6c9`` lies in directory bank
+7's SRAM against the core's edge, and its sides are taken by the clusters beside
+and below it. The placement stage lists the clusters that it placed in
+``4_spare_clusters.txt``.
+
+There are 66 clusters of 18 cells, 1,188 cells of 153.0 um2, 1.4% of the
+10,634 um2 of standard cells that synthesis delivers and about 1.1% of the
+routed standard-cell area. They count in the starting utilization, which stays
+within 61 to 63% on the Release 1.3 outline.
+
+The layout places the clusters after global placement and the scan stitch
+(``flow/spares.tcl``). Each cell goes on the first free site of its row from its
+place in the cluster, clear of taps and SRAM halos, and is fixed (FIRM) before
+the other cells are legalized, so that the legalizer moves the logic aside. Left
+to the legalizer, a cluster in a full channel between two SRAMs had moved 22 um.
+
+Every kind lies within 25 um of every logic cell outside the SRAMs, measured
+from cell centre to cell centre along x plus y, the length of a change's wire.
+``make spare-reach`` measures this from the DEF, kind by kind, and fails on a
+DEF with one cluster taken out.
+
+Wiring
+~~~~~~
+
+Every input of a cluster, clock pins included, is on the cluster's tie-low net.
+The tie-high cell's output and every other output are open. The spare flop's
+clock is tied low, so it draws no clock power and belongs to no clock region;
+the gated-flop share of the clock report counts ``clk`` flops alone, and the
+spare flops apart. The cells and their tie-low nets are dont_touch once wired,
+so repair, the clock tree stage and the ECO stage neither size, move nor remove
+them.
+
+A change that uses a spare flop connects its clock to the leaf net that clocks
+the registers it joins, the net on their clock pins, at the point of that net
+nearest the flop. Behind a regional gate this keeps the flop gated and skewed
+like its neighbours. The net of a fine clock gate may be taken only if the flop
+loads on that gate's enable, and only while the gate drives 16 registers or
+fewer. A flop that must run while its region's gate is closed takes the nearest
+leaf net of the ungated tree instead. Its scan enable and scan input stay tied
+low, so it stays off the chains, and the change lists it as unscanned. A spare
+clock gate takes its clock from a leaf net in the same way, and its test
+enable moves from the tie-low net to ``scan_en``'s nearest buffered net, so that
+the registers behind it shift. The clock report and the idle power check count
+cells named ``spare_`` apart, so a change that puts a spare clock gate to use
+must rename it or add it to their fine gates.
+
+Metal revision
+--------------
+
+Software must tell a metal revision of the block from its base layers (hand-off
+requirement of Release 1.5). The read-only register ``REVISION`` at offset
+``0x044`` holds a 4-bit metal revision in bits [3:0], 0 in Release 1.5; its
+other bits read 0, and a write answers OKAY and changes nothing, as a write to
+``ID`` does. ``ID`` and every other register are unchanged.
+
+Each bit of the field has a tie pair of its own in the CSR unit,
+``u_csr.g_revision[i].u_tie_high`` and ``u_tie_low``, placed side by side in one
+row and fixed there. The bit's net, ``u_csr.metal_revision[i]`` in the layout,
+runs from one cell of the pair (the tie-low for a 0) to the read logic; the DEF
+escapes its brackets (``u_csr.metal_revision\[i\]``).
+Synthesis keeps both cells of each pair (``set_dont_touch``), and the tie-low
+cell's net reaches the read logic as a signal, since synthesis does not look
+through an instantiated cell; the net has one load. The layout names the net,
+and keeps the cells and the net dont_touch. So no constant is folded into the
+read multiplexer, and a metal-only change sets a bit by moving its net from the
+tie-low cell's output to the tie-high cell's beside it, a change of wires and
+vias on the lowest layers over the pair.
+
+A step from one metal revision to another moves one net for every bit that
+differs: to the tie-high cell for a 1, and back to the tie-low cell for a 0.
+The field counts 15 metal revisions of one base, and a release with new base
+layers starts again at 0. A metal revision is made only by such a change on the
+routed database of its base release (``make metal``). A new synthesis would
+build other logic, so it is not a metal revision. The RTL's parameter
+``METAL_REVISION`` gives the RTL of each revision, which synthesis takes with
+``-revision`` (``make synth METAL_REVISION=1``) to give the reference netlist
+that the changed layout is proved equal to.
 
 Threshold voltages and power
 ----------------------------

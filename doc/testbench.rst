@@ -139,6 +139,24 @@ writeback request or a hit has named. The following are checked in every run:
   it. ``CNT_SET_FULL`` must read 0 at a checkpoint unless a set was crowded
   since the last one.
 
+The REVISION testbench
+----------------------
+
+``tests/tb_revision.sv`` tests the read-only register ``REVISION`` at
+``0x044`` in a testbench of its own, since the locked testbench never reads it.
+It drives the block through the same AHB-Lite master and memory controller
+models, and checks that ``REVISION`` reads the metal revision in bits [3:0] and
+0 above them, that 13 word writes answer OKAY and change nothing, that every
+other transfer size and the unaligned offsets answer ERROR, that back-to-back
+accesses each get their own answer, and that reads during and right after a
+``clk`` or an ``hclk`` reset behave as :doc:`interface` says, with ``ID`` and
+the neighbouring unmapped addresses unchanged. ``make bench-revision`` runs it
+at the block's default revision 0, then with ``+expect_revision=1``, which must
+fail on ``REVISION``. ``make bench-revision-trial`` builds the block with
+``BENCH_METAL_REVISION`` = 1, the RTL of the trial metal revision, and must
+pass. The sign-off command's mutant and coverage checks run the locked
+testbench alone.
+
 Internal checks
 ---------------
 
