@@ -172,7 +172,7 @@ ci-signoff:
 # of Release 1.4 read 58.0 ps of skew at SS on the clock tree stage, under the 60 ps limit again but
 # with 2.0 ps of margin, and 54.9 ps routed (runs/cts_06.rst), and the ECO stage tunes the leaf trees
 # again on the sign-off extraction, so the clock tree stage's figures guide the trials alone.
-ci: ci-signoff bench bench-revision bench-revision-trial synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report-case $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route clock-report-routed check-trunk-width-case spare-reach spare-reach-case utilization metal equivalence-final)
+ci: ci-signoff bench bench-revision bench-revision-trial synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report-case $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route clock-report-routed check-trunk-width-case spare-reach spare-reach-case spare-keep spare-keep-case utilization metal equivalence-final)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its
@@ -192,9 +192,9 @@ UTILIZATION_MAX ?= 75
 .PHONY: own-checks own-checks-cases scan-shift scan-shift-case four-state four-state-case idle-power idle-registers idle-registers-case \
   idle-power-case vt-share vt-share-case utilization utilization-case
 
-own-checks: scan-shift four-state idle-power vt-share utilization spare-reach own-checks-cases
+own-checks: scan-shift four-state idle-power vt-share utilization spare-reach spare-keep own-checks-cases
 
-own-checks-cases: scan-shift-case four-state-case idle-power-case vt-share-case utilization-case spare-reach-case
+own-checks-cases: scan-shift-case four-state-case idle-power-case vt-share-case utilization-case spare-reach-case spare-keep-case
 
 # A bad case passes only if its check fails with the reason given.
 # expect_failure: target, command, reason (an extended regular expression), lines of reason (default: any)
@@ -319,6 +319,23 @@ spare-reach-case: $(CHECK_ODB)
 	python3 scripts/spare_reach_case.py $(CHECK_DEF) --limit $(SPARE_REACH_MAX_UM) --out $(SPARE_REACH_CASE)
 	$(call expect_failure,spare-reach-case,python3 scripts/spare_reach.py $(SPARE_REACH_CASE) \
 	  --limit $(SPARE_REACH_MAX_UM),FAIL [a-z0-9_]+: [0-9]+ cells over $(SPARE_REACH_MAX_UM) um)
+
+.PHONY: spare-keep spare-keep-case
+
+# Spares against the repairs that could resize or remove them: a resize by hand, remove_buffers over the
+# whole design, eliminate_dead_logic and repair_design, on the delivered database in memory
+SPARE_KEEP = KEEP_DB=$(CHECK_ODB) $(PNR) scripts/spare_keep.tcl
+
+spare-keep: $(CHECK_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@$(SPARE_KEEP) > $(CHECKS_DIR)/spare_keep.log 2>&1 || { grep "spare_keep" $(CHECKS_DIR)/spare_keep.log; tail -5 $(CHECKS_DIR)/spare_keep.log; exit 1; }
+	@grep "spare_keep:" $(CHECKS_DIR)/spare_keep.log
+
+# One cluster with its dont_touch marks lifted, and a spare buffer named to remove_buffers, which
+# removes a named buffer whether it is dont_touch or not
+spare-keep-case: $(CHECK_ODB)
+	$(call expect_failure,spare-keep-case,env KEEP_UNMARK=spare_r3c4_ $(SPARE_KEEP),FAIL 16 spare cells removed,1)
+	$(call expect_failure,spare-keep-named-case,env KEEP_NAME=spare_r3c4_buf $(SPARE_KEEP),FAIL 1 spare cells removed,1)
 
 # Equivalence of the last netlist of the flow, with its stitched scan chains held in functional mode
 equivalence-final: $(CHECK_NETLIST)

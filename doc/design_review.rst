@@ -724,9 +724,14 @@ and ``model/bank_pipeline.m``.
      - Dont_touch on the spares is not exercised by the ECO stage's repair,
        since no timing path passes through them.
      - Low
-     - None.
-     - The metal-only change counts the spare cells marked dont_touch on the
-       released database
+     - A check tempts the spares with a resize by hand, ``remove_buffers``,
+       ``eliminate_dead_logic`` and ``repair_design``, and every one is kept.
+       Without the marks, ``eliminate_dead_logic`` removes a cluster's 16
+       logic cells, and ``remove_buffers`` removes a spare buffer that it is
+       given by name even when the buffer is dont_touch, so an ECO script must
+       never name a spare to it (Spare cells).
+     - ``make spare-keep`` and its two bad cases; the metal-only change counts
+       the spare cells marked dont_touch on the released database
    * - I11
      - The starting-utilization check read the floorplan DEF, which holds no
        spares.

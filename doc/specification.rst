@@ -1070,7 +1070,10 @@ clock is tied low, so it draws no clock power and belongs to no clock region;
 the gated-flop share of the clock report counts ``clk`` flops alone, and the
 spare flops apart. The cells and their tie-low nets are dont_touch once wired,
 so repair, the clock tree stage and the ECO stage neither size, move nor remove
-them.
+them. ``make spare-keep`` shows this for ``remove_buffers``,
+``eliminate_dead_logic`` and ``repair_design``. A script that edits the layout
+must never name a spare to ``remove_buffers``, which removes a buffer that it
+is given by name even when the buffer is dont_touch.
 
 A change that uses a spare flop connects its clock to the leaf net that clocks
 the registers it joins, the net on their clock pins, at the point of that net
