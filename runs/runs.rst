@@ -119,4 +119,12 @@ cts-06 B2               route        +0.9       0            +17.8       1      
 cts-06 B2               ECO          +7.2       0            +5.8        1         0      21,797       7_eco         :doc:`cts_06`
 cts-06 B3               ECO          +7.6       0            +7.2        1         0      21,797       7_eco         :doc:`cts_06`
 signoff-10              sign-off     +15.1      0            +6.5        1         0      21,677       7_eco         :doc:`signoff_10`
+spares-01 T4            route        -3.6       -3.6         +16.1       1         0      21,991       n/a           :doc:`spares_01`
+spares-01 T4            ECO          +3.8       0            +8.4        1         0      22,013       7_eco         :doc:`spares_01`
+spares-01 T5            ECO          -5.0       -6.4         +2.0        1         0      21,988       7_eco         :doc:`spares_01`
+spares-01 T7            ECO, pass 2  +4.8       0            +9.9        1         0      22,002       7_eco         :doc:`spares_01`
+spares-01 T8            route        -7.3       -7.9         +10.7       2         0      22,002       n/a           :doc:`spares_01`
+spares-01 T8            ECO          +2.8       0            +7.3        2         0      22,014       7_eco         :doc:`spares_01`
+signoff-11              sign-off     +1.9       0            +7.3        2         0      21,894       7_eco         :doc:`signoff_11`
+metal-01                metal-only   +1.9       0            +7.3        n/a       0      21,894       8_metal       :doc:`metal_01`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
