@@ -1,10 +1,11 @@
 Own checks
 ==========
 
-Sign-off measures timing, power, drop, routing and the testbench, but five
+Sign-off measures timing, power, drop, routing and the testbench, but six
 targets of :doc:`specification` lie outside it: the scan chains, the outputs
 and registers after reset in four-state simulation, the idle power, the SLVT
-share and the core utilization. A script in ``scripts/`` measures each of them.
+share, the core utilization, and the spare cells' reach and their keeping
+through repair. A script in ``scripts/`` measures each of them.
 Every script prints its progress, ends with a line that holds ``PASS`` or
 ``FAIL``, and exits non-zero when its target is missed or when it cannot run (a
 missing file, a line that it cannot read, a crash or a time-out). Each has a
@@ -13,7 +14,7 @@ bad case in ``tests/cases/`` that must make it fail.
 Running the checks
 ------------------
 
-``make own-checks`` runs the five checks and their bad cases, and
+``make own-checks`` runs the seven checks and their bad cases, and
 ``make own-checks-cases`` runs the bad cases alone. The layout checks read the
 stage that ``CHECK_STAGE`` names (``7_eco`` by default) with its extracted
 parasitics ``CHECK_SPEF`` (the stage's SPEF by default), and write its netlist,
@@ -28,15 +29,26 @@ build 939 s. Both are kept while their sources stay the same.
 Make target        Script                      What it checks
 =================  ==========================  ===============================================
 ``scan-shift``     ``scripts/scan_shift.py``   32 chains (31 on ``clk``, 1 on ``hclk``) shift
-                                               a pattern in exactly their listed length
+                                               a pattern in exactly their listed length, and
+                                               every flop off them is a reset synchronizer's
+                                               or a spare flop tied low
 ``four-state``     ``scripts/four_state.py``   No control output or register read is X or Z
                                                after reset, and every read answers OKAY
 ``idle-power``     ``scripts/idle_power.py``   Standard-cell power of the workload: idle at
                                                most 15% of busy as required, with aims of
                                                32.0 mW busy, 3.6 mW and 12% idle
 ``vt-share``       ``scripts/vt_share.py``     At most 35% of the standard cells are SLVT
-``utilization``    ``scripts/utilization.py``  62% at the floorplan, at most
-                                               ``UTILIZATION_MAX`` (75%) after it
+``utilization``    ``scripts/utilization.py``  62% at the floorplan with the spare cells, at
+                                               most ``UTILIZATION_MAX`` (75%) after it
+``spare-reach``    ``scripts/spare_reach.py``  Every spare kind within 25 um of every logic
+                                               cell, each spare's inputs on its cluster's
+                                               tie-low net and its outputs open, and each
+                                               metal revision bit's tie pair abutting with
+                                               one cell driving the bit
+``spare-keep``     ``scripts/spare_keep.tcl``  Every spare cell and revision tie cell keeps
+                                               its master through a resize by hand,
+                                               ``remove_buffers``, ``eliminate_dead_logic``
+                                               and ``repair_design``
 =================  ==========================  ===============================================
 
 Each target ``NAME`` has a ``NAME-case`` target that runs its script on the bad
@@ -62,9 +74,16 @@ listed length, and when, on each of the last 20 shifts, every flop holds the bit
 of its listed position. The second test finds two flops that are swapped within
 a chain, which keeps the length.
 
+Every flop of the netlist that is on no chain must be one of the reset
+synchronizers' flops that the swap stage lists as left plain
+(``2_scan_plain.txt``), or a spare flop whose clock, data, scan enable and scan
+input are on its cluster's tie-low net, which the script lists as unscanned with
+that reason. Any other flop off the chains, or a spare flop on one, fails.
+
 The bad case ``tests/cases/bad_scan.v`` is a netlist of 32 chains of three flops
 with its list ``bad_scan_chains.txt``. Chain 5 has its last two flops swapped
-against the list and chain 12 is cut.
+against the list and chain 12 is cut. A flop on no chain must fail too, and a
+spare flop tied low beside it must be listed apart.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -191,13 +210,50 @@ because they only take up the space that is left. The floorplan must lie between
 61% and 63%. After it, the bound is the starting 62% plus 10 points for timing
 repair and the clock tree. The bad case
 ``tests/cases/full_core.def`` fills a four-row core to 90%.
+The layout places the spare cells after the floorplan, so the floorplan's figure
+adds the area of the cells named ``spare_`` in the delivered DEF.
+
+Spare reach
+~~~~~~~~~~~
+
+``make spare-reach`` runs ``scripts/spare_reach.py`` on the delivered DEF. It
+takes the spare kinds and the grid from ``flow/settings.tcl``, and for each kind
+the distance along x plus y from the centre of every logic cell (every standard
+cell but the spares, taps, fill and decap) to the centre of the nearest spare of
+that kind. Any cell over 25 um fails the check. It also checks the count of
+clusters and of each kind, that every input of a spare is on its cluster's
+tie-low net and every output open, and that the two tie cells of each metal
+revision bit abut in one row with exactly one of them driving a load. It prints
+the spares' area against the standard cells of the DEF. The bad case is written
+at run time by ``scripts/spare_reach_case.py``: the delivered DEF without the
+cluster that the most logic cells lie nearest to, which must fail on a kind's
+reach.
+
+Spares through repair
+~~~~~~~~~~~~~~~~~~~~~
+
+No timing path passes through a spare, so the flow's own repairs are never
+tempted to size or remove one. ``make spare-keep`` runs
+``scripts/spare_keep.tcl`` in the layout tool on the delivered database, in
+memory, and tempts them: it asks to resize a spare inverter with
+``replace_cell``, removes the buffers of the whole design with
+``remove_buffers``, removes unused logic with ``eliminate_dead_logic``, which is
+what every spare is, and runs ``repair_design``. It fails when any spare cell or
+revision tie cell is gone or has another master. Two bad cases must fail. One
+lifts the dont_touch marks of cluster ``spare_r3c4`` (its 18 cells and its
+tie-low net), and ``eliminate_dead_logic`` then removes its 16 logic cells. The
+other names the spare buffer ``spare_r3c4_buf`` to ``remove_buffers``, which
+removes a named buffer whether it is dont_touch or not. A script that edits a
+routed database must therefore never name a spare to ``remove_buffers``. The
+check and its cases take about 10 s each.
 
 Results
 -------
 
 The figures below come from the own checks of ``make signoff`` in run
-signoff-09 (``runs/signoff_09.rst``), on the routed ECO stage ``7_eco`` of
-commit ``5c065ad`` (setup slack +15.1 ps and hold slack +5.3 ps at sign-off)
+signoff-11 (``runs/signoff_11.rst``), the spare keep check's from a run on the
+same build, on the routed ECO stage ``7_eco`` of
+commit ``1e1dad7`` (setup slack +1.9 ps and hold slack +7.3 ps at sign-off)
 and its extracted parasitics. The power figures are estimates, because the SRAM
 pin loads come from the SRAMs' typical-only Liberty views.
 
@@ -206,17 +262,25 @@ Check           Figure                                             Bound        
 ==============  =================================================  ===========  =======
 scan-shift      32 chains, 20,841 flops, each pattern out after    exact        pass
                 exactly its listed length and every flop in
-                listed order
+                listed order; 132 spare flops and 20 reset
+                synchronizer flops off the chains
 four-state      no X or Z on a control output, 36 register         none         pass
                 reads, every read OKAY
-idle-power      busy 27.43 mW, idle 3.69 mW, idle 13.4% of busy    15%          pass, two
+idle-power      busy 27.68 mW, idle 3.88 mW, idle 14.0% of busy    15%          pass, two
                 (estimate)                                         required;    aims open
                                                                    32.0 mW,
                                                                    3.6 mW,
                                                                    12% aims
 vt-share        0 SLVT standard cells (0.0%)                       35%          pass
-utilization     61.71% at the floorplan, 72.96% after the ECO      61 to 63%,   pass
-                                                                   75%
+utilization     62.40% at the floorplan with the spares, 73.91%    61 to 63%,   pass
+                after the ECO                                      75%
+spare-reach     66 clusters, every kind within 22.00 um of every   25 um        pass
+                logic cell, inputs tied low, outputs open, the
+                four tie pairs abutting
+spare-keep      1,188 spare and tie cells kept with their masters  none lost    pass
+                through a resize, ``remove_buffers`` (8,285
+                other buffers removed), ``eliminate_dead_logic``
+                and ``repair_design``
 trunk rule      every trunk net at 0.032 um on M6 and M7 away      0.032 um,    pass
                 from its pins, none nearer than 0.064 um to        0.064 um
                 another net
@@ -230,29 +294,31 @@ from the dump. By group, in mW:
 ===============================  ==========  ==========
 Group                            Load        Idle
 ===============================  ==========  ==========
-Leaf buffers                     12.765      1.832
-Other logic                      3.795       0.582
-Crossbar flops                   0.379       0.296
-Clock trunk                      0.149       0.149
-Fine clock gates                 1.662       0.145
-Intake flops                     0.149       0.129
-Tracker flops                    0.549       0.128
-Fill flops                       2.437       0.098
-Branch buffers                   0.211       0.076
+Leaf buffers                     12.839      1.852
+Other logic                      3.877       0.740
+Crossbar flops                   0.381       0.297
+Fine clock gates                 1.720       0.163
+Clock trunk                      0.150       0.150
+Intake flops                     0.148       0.129
+Tracker flops                    0.547       0.128
+Fill flops                       2.438       0.098
 CSR flops                        0.087       0.074
-Pads                             0.389       0.068
-Core port flops                  3.511       0.038
-AHB bridge flops                 0.032       0.032
+Pads                             0.467       0.073
+Branch buffers                   0.192       0.067
+Core port flops                  3.494       0.038
+AHB bridge flops                 0.033       0.033
 Reset synchronizers              0.028       0.028
-Regional gates                   0.042       0.008
-Directory bank flops             1.240       0.003
+Regional gates                   0.034       0.008
+Directory bank flops             1.243       0.003
 Lifetime bank flops              0.003       0.000
-SRAMs, left out                  47.774      2.062
+Spare cells (leakage only)       0.000153    0.000153
+SRAMs, left out                  47.814      2.062
 ===============================  ==========  ==========
 
 In the idle window the ungated region's leaf trees draw most of the power.
-Leakage is 0.033 mW busy and 0.037 mW idle, 89.7% of the cells RVT and 10.3%
-LVT.
+Leakage is 0.031 mW busy and 0.034 mW idle, 93.1% of the cells RVT and 6.9%
+LVT. The spare cells' tie-low nets never switch in the dump, so the spares draw
+their leakage alone.
 
 Each bad case failed for its own reason in the same run:
 
@@ -260,7 +326,8 @@ Each bad case failed for its own reason in the same run:
 Bad case            Failure
 ==================  =================================================================
 scan-shift-case     Chain 5: 2 flops hold another position's bit. Chain 12: scan_out
-                    stays at 0. The other 30 chains pass.
+                    stays at 0. The other 30 chains pass. A flop on no chain fails,
+                    and the spare flop beside it is listed apart.
 four-state-case     ``core0_rsp_valid`` to ``core3_rsp_valid`` are X from 17.6 ns on.
                     ``IRQ_ENABLE`` reads X in bit 6 after each reset. ``CNT_EXPIRY``
                     answers ERROR after each reset.
@@ -271,6 +338,13 @@ idle-registers-     A netlist whose intake flop has nets that the dump does not
 case                hold
 vt-share-case       SLVT share 60.0%
 utilization-case    Utilization 90.00%
+spare-reach-case    The delivered DEF without ``spare_r3c0``, which 2,083 logic cells
+                    lie nearest to: every kind then lies up to 29.2 um from some
+                    logic cells, and 65 of 66 clusters remain
+spare-keep-case     Cluster ``spare_r3c4`` without its dont_touch marks: 16 spare
+                    cells removed by ``eliminate_dead_logic``
+spare-keep-named-   ``spare_r3c4_buf`` named to ``remove_buffers``: 1 spare cell
+case                removed
 ==================  =================================================================
 
 Clock power by region
@@ -601,10 +675,16 @@ Route stage check
 
 ``make check-route`` reads the reports of the route stage and of the ECO stage
 with ``scripts/check_route.py``: constraints read without a message, no
-unconstrained endpoint or unclocked register, no router marker, the global
+unconstrained endpoint or unclocked register but the spare cells' clock pins,
+which are tied low and listed apart, no router marker, the global
 route's overflow, no unrouted net or loose supply pin, both grids connected,
 legal macros and placement, no antenna violation, and no negative slack on the
-routed database or on the one that the ECO stage delivered. The overflow part
+database that the ECO stage delivered. The route stage's own slack is judged
+only where that database is the routed one, and printed otherwise, since the
+ECO stage's repair on the extracted wires is what closes timing; with the spare
+cells in the lifetime SRAMs' pin channels, the route stage of a Release 1.5
+trial read -3.6 ps of setup on a lifetime bank's write data, and its ECO stage
++3.8 ps. The overflow part
 applies the rule of the route stage itself (``flow/route.tcl``): up to two gcell
 edges, each one track over capacity, are left to the detailed router, whose
 markers the check judges in the same run; more edges, an edge two or more
