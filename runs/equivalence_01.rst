@@ -70,3 +70,9 @@ tools/eqcheck_cases.mk eqcheck-case-fill_behind_mux`` on the same tool version
 (0.14.0, the version in ``tools/README.rst``), after ``fill_behind_gate`` was
 proved again. It ended as before, with no verdict (exit 2). The row
 ``own:equivalence`` stays open with its ``tool:`` reason.
+
+For Release 1.5 the five cases ran again with ``make -k -f Makefile -f
+tools/eqcheck_cases.mk eqcheck-cases``, on the same tool version. Four were
+proved, and ``fill_behind_mux`` again ended with no verdict (exit 2). The final
+netlist of run signoff-11 ended the same way: 256 fine clock gates of the
+netlist, and 2,058 registers in all, found no partner. The row stays open.
