@@ -198,7 +198,7 @@ Operation
 Descriptors
 ~~~~~~~~~~~
 
-Descriptors enter a queue and are handled in order. The head issues when
+Descriptors enter a queue of four and are handled in order. The head issues when
 (first - current) mod 256 is at most ``CTRL.DISTANCE``, or is 128 to 255, which
 means that the descriptor is late. Descriptors must be queued fewer than 128
 layers before their first use, and a tensor's lifetime plus ``CTRL.DISTANCE`` must
@@ -214,8 +214,11 @@ free        The record becomes active with the descriptor's count, last-use
 active      The count grows by the descriptor's count, and the last-use layer
             becomes the later of the two. If the sum exceeds 255 the record is
             unchanged, ``COUNT_OVERFLOW`` is set, and the descriptor waits at the
-            head until the sum fits. A reuse must carry the record's kind and
-            slice count, or it is dropped as a descriptor error.
+            head until the sum fits. It is tried again after each consume of
+            the tensor and each end of a release, and each try that still does
+            not fit sets ``COUNT_OVERFLOW`` again. A reuse must carry the
+            record's kind and slice count, or it is dropped as a descriptor
+            error.
 releasing   The descriptor waits at the head until the release ends, and then
             issues as for a free record.
 ==========  ================================================================
@@ -271,7 +274,10 @@ destination. The directory entry then becomes valid, and lookups that wait on
 it are answered. A beat or a done for an entry that does not expect it is
 dropped, sets ``MC_ERROR`` and counts in ``CNT_ERROR``.
 
-Cores must take fill beats without waiting for any lookup answer.
+Cores must take fill beats without waiting for any lookup answer. A bank that
+holds an answer that its core does not take stops for every source, so a core
+must also take lookup answers without waiting for fill beats or any other
+transfer of the block.
 
 Lookups
 ~~~~~~~
@@ -287,9 +293,12 @@ busy entry with the tag      Hit once its fill has completed, miss once
 no entry                     Miss
 ===========================  =============================================
 
-A core's lookups may be answered out of order. Each bank accepts one lookup a
-cycle. Lookups from several sources to one bank in one cycle are served in a
-free order. A lookup that waits on a busy entry does not stop later lookups.
+A core's lookups may be answered out of order. Lookups from several sources to
+one bank in one cycle are served in a free order. A bank parks up to four
+lookups that wait on busy entries. It accepts one lookup a cycle while at most
+one is parked, fewer with two or three parked and none with four, so the later
+requests of a core whose next lookup goes to that bank wait until a parked
+lookup is answered.
 
 Consumes and layers
 ~~~~~~~~~~~~~~~~~~~
@@ -311,7 +320,10 @@ while the head of the descriptor queue is due (its first-use layer is the curren
 one or late), so that no core sees a tensor of the new layer before its
 descriptor has updated the lifetime record. A head that waits for a count
 overflow does not hold the cores, because only their consumes can make room.
-Layer ends are never held by this rule.
+The hold looks only at the queue head and ends at the first head that is not
+due, so it covers a tensor only if its descriptor was offered before the advance
+and is queued behind no descriptor with a later first-use layer. Layer ends are
+never held by this rule.
 
 A held request has no effect and gets no answer until its hold ends. The port
 has a request queue of two entries, so a core can see one request accepted after
@@ -385,7 +397,8 @@ Offset   Name               Access  Fields
 0x024    ``CNT_MISS``       WC      Core lookups answered miss
 0x028    ``CNT_FILL``       WC      Fills completed
 0x02C    ``CNT_WRITEBACK``  WC      Writebacks completed
-0x030    ``CNT_SET_FULL``   WC      Prefetch slices that found their set full
+0x030    ``CNT_SET_FULL``   WC      Prefetch lookups answered set full, counted again at
+                                    each retry
 0x034    ``CNT_ERROR``      WC      Dropped descriptors, requests, consumes, beats and dones
 0x038    ``CNT_EXPIRY``     WC      Records released by the expiry sweep
 0x044    ``REVISION``       RO      [3:0] metal revision, 0 in Release 1.5
@@ -400,8 +413,9 @@ register ``REVISION`` answers ERROR while the ``clk`` domain is in reset.
 WC counters are 32 bits, reset to 0, wrap, and clear when written with any
 value. An event that reaches a counter in the cycle of its clearing write is
 counted after the clear, and a cause that recurs in the cycle of its W1C write
-leaves its bit set. Writing ``CTRL.CORES`` while a layer is partly ended takes
-effect on the next layer end. A fill beat goes to the cores that ``CTRL.CORES``
+leaves its bit set. ``CTRL.CORES`` must have at least one bit set. Writing
+``CTRL.CORES`` while a layer is partly ended takes effect on the next layer end.
+A fill beat goes to the cores that ``CTRL.CORES``
 enables when the beat is taken on ``mc_fill``, so a write during a fill can
 change the destinations between the beats of one slice.
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS`` is set with its bit in
