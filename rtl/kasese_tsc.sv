@@ -142,9 +142,10 @@ module kasese_tsc #(
   logic rst;
 
   tsc_reset_sync u_reset_sync (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (rst),
+    .rst_first ()
   );
 
   // The gate enables take the reset from their own synchronizer, because the
@@ -152,9 +153,10 @@ module kasese_tsc #(
   logic gate_rst;
 
   tsc_reset_sync u_reset_sync_gate (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (gate_rst)
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (gate_rst),
+    .rst_first ()
   );
 
   // Force the valid and ready outputs low while the reset is asserted, because
@@ -171,45 +173,52 @@ module kasese_tsc #(
   logic [3:0] core_run;
 
   tsc_reset_sync u_reset_sync_mc (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (mc_rst)
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (mc_rst),
+    .rst_first ()
   );
 
   tsc_reset_sync u_reset_sync_desc (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (desc_rst)
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (desc_rst),
+    .rst_first ()
   );
 
   tsc_reset_sync u_reset_sync_l2w (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (l2w_rst)
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (l2w_rst),
+    .rst_first ()
   );
 
   tsc_reset_sync u_reset_sync_core_0 (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (core_rst[0])
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (core_rst[0]),
+    .rst_first ()
   );
 
   tsc_reset_sync u_reset_sync_core_1 (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (core_rst[1])
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (core_rst[1]),
+    .rst_first ()
   );
 
   tsc_reset_sync u_reset_sync_core_2 (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (core_rst[2])
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (core_rst[2]),
+    .rst_first ()
   );
 
   tsc_reset_sync u_reset_sync_core_3 (
-    .clk   (clk_root),
-    .rst_n (rst_n),
-    .rst   (core_rst[3])
+    .clk       (clk_root),
+    .rst_n     (rst_n),
+    .rst       (core_rst[3]),
+    .rst_first ()
   );
 
   assign mc_run = !mc_rst;
@@ -596,7 +605,6 @@ module kasese_tsc #(
       .op_count             (life_count),
       .op_last              (life_last),
       .op_slices            (life_slices),
-      .layer                (layer),
       .result_valid         (result_valid[k]),
       .result_activated     (result_activated[k]),
       .result_reused        (result_reused[k]),

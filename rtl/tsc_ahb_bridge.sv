@@ -50,6 +50,7 @@ module tsc_ahb_bridge (
   // hclk side
 
   logic hrst;
+  logic hrst_first;
   logic ack_toggle_s;
   logic down_s;
   logic hold_ack_s;
@@ -57,8 +58,9 @@ module tsc_ahb_bridge (
 
   tsc_reset_sync u_hreset_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
-    .rst   (hrst)
+    .rst_n     (hresetn),
+    .rst       (hrst),
+    .rst_first (hrst_first)
   );
 
   tsc_sync #(.WIDTH(4)) u_sync_hclk (
@@ -92,14 +94,16 @@ module tsc_ahb_bridge (
   logic        answered;
 
   assign access   = ahb_hsel && ahb_htrans inside {HTRANS_NONSEQ, HTRANS_SEQ} && ahb_hready;
-  assign early    = taken && hrst_q;
+  assign early    = taken && hrst_q && !hrst_first;
   assign waiting  = taken || hstate == H_PEND;
   assign launch   = waiting && !hrst && pend_legal && !down_s && !hold && !hold_ack_s;
   assign answered = hstate == H_WAIT && !down_s && ack_toggle_s != ack_seen;
 
   // The address phase goes into registers without reset, so that an access in the first hclk cycle
   // after hresetn rises is kept although hrst is released one edge later. An access seen on the
-  // first edge of a reset is dropped, because the master has abandoned it.
+  // first edge of a reset is dropped, because the master has abandoned it. Such an access counts as
+  // early only once the synchronizer's first stage has released, because the two registers may
+  // start at any value and ahb_hreadyout must read 1 while hresetn is asserted.
   always_ff @(posedge hclk) begin
     hrst_q <= hrst;
     taken  <= access && !(hrst && !hrst_q);

@@ -734,8 +734,12 @@ module tsc_intake #(
     end
   end
 
+  // Advance once the marks cover CTRL.CORES, which a write of CTRL.CORES can
+  // also bring about, unless the expiry sweep has fallen too far behind.
+  logic sweep_behind;
+
   assign marks_next = marks | layer_end_accept;
-  assign layer_advance = (|layer_end_accept) && ((marks_next & cores) == cores);
+  assign layer_advance = (marks_next != 4'd0) && ((marks_next & cores) == cores) && !sweep_behind;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -786,25 +790,43 @@ module tsc_intake #(
     end
   end
 
-  // Sweep every row of every bank from the first after each advance. A sweep
-  // takes about 512 cycles, and an advance during a sweep starts it again,
-  // which visits every row with the newer layer.
+  // The sweep goes on from its position, so every row is read within 512
+  // steps of an advance. It stops 512 steps after the latest advance.
   logic       sweep_running;
   logic [8:0] sweep_position;
+  logic [9:0] sweep_left;
+  logic [5:0] sweep_lead;
+
+  assign sweep_running = (sweep_left != 10'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep_running <= 1'b0;
       sweep_position <= 9'd0;
-    end else if (layer_advance) begin
-      sweep_running <= 1'b1;
-      sweep_position <= 9'd0;
-    end else if (grant_sweep) begin
-      sweep_position <= sweep_position + 9'd1;
-      if (sweep_position == 9'd511)
-        sweep_running <= 1'b0;
+      sweep_left <= 10'd0;
+    end else begin
+      if (grant_sweep)
+        sweep_position <= sweep_position + 9'd1;
+      if (layer_advance)
+        sweep_left <= 10'd512;
+      else if (grant_sweep)
+        sweep_left <= sweep_left - 10'd1;
     end
   end
+
+  // Count the advances since the sweep last passed row 0 or was idle. The
+  // advance waits at 63, so that no more than 126 advances separate the one
+  // that puts a record behind from the step that reads its row, and the
+  // 8-bit layer compare still sees the record behind.
+  always_ff @(posedge clk) begin
+    if (rst)
+      sweep_lead <= 6'd0;
+    else if (!sweep_running || (grant_sweep && (sweep_position == 9'd511)))
+      sweep_lead <= {5'd0, layer_advance};
+    else if (layer_advance)
+      sweep_lead <= sweep_lead + 6'd1;
+  end
+
+  assign sweep_behind = &sweep_lead;
 
   // A consume may add one release and a sweep two, so they go only while the
   // release queue has room for every such operation in flight. The room is
@@ -945,7 +967,7 @@ module tsc_intake #(
       life_tensor <= operation_tensor;
       life_kind <= head.kind;
       life_count <= head.count;
-      life_last <= head.last;
+      life_last <= grant_sweep ? layer : head.last;
       life_slices <= head.slices[11:0] - 12'd1;
     end
   end

@@ -4,7 +4,7 @@ module tsc_life_bank (
   input  logic                 rst,
 
   // operation from the intake, one of the four kinds; a sweep checks both
-  // records of the row
+  // records of the row against the layer in op_last, as it stood at the grant
   input  logic                 op_valid,
   input  logic                 op_register,
   input  logic                 op_consume,
@@ -15,9 +15,6 @@ module tsc_life_bank (
   input  logic [7:0]           op_count,
   input  logic [7:0]           op_last,
   input  logic [11:0]          op_slices,
-
-  // current layer for the expiry sweep
-  input  logic [7:0]           layer,
 
   // outcome, one cycle after the row write
   output logic                 result_valid,
@@ -287,7 +284,7 @@ module tsc_life_bank (
   // expire every active record of the row whose last use is behind
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      outcome_expired[h] = l2_sweep && (records[h].state == STATE_ACTIVE) && layer_behind(records[h].last, layer);
+      outcome_expired[h] = l2_sweep && (records[h].state == STATE_ACTIVE) && layer_behind(records[h].last, l2_last);
       row_new[h] = records[h];
       if (outcome_expired[h])
         row_new[h].state = STATE_RELEASING;

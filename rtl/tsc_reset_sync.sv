@@ -4,7 +4,8 @@ module tsc_reset_sync #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic rst_first
 );
 
   logic [STAGES-1:0] stage;
@@ -18,5 +19,6 @@ module tsc_reset_sync #(
   end
 
   assign rst = ~stage[STAGES-1];
+  assign rst_first = ~stage[0];
 
 endmodule

@@ -17,3 +17,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_dir_bank.sv" -match "*'completion'*"
 // that a metal-only change moves the bit's net to.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_csr.sv" -match "*'tie_high'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tsc_csr.sv" -match "*'tie_low'*"
+
+// Only the hclk bridge reads the first stage of its reset synchronizer.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/kasese_tsc.sv" -match "*'rst_first'*"
