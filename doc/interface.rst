@@ -333,7 +333,16 @@ queue.
 
 Each advance starts an expiry sweep over all records. An active record whose
 last-use layer is behind the current layer is released as if its count had
-reached zero, sets ``EXPIRY`` and counts in ``CNT_EXPIRY``.
+reached zero, sets ``EXPIRY`` and counts in ``CNT_EXPIRY``. The sweep reads one
+record row in each cycle in which no release end, descriptor issue or consume
+uses the records and the release queue has room, and it reads every row within
+512 such sweep steps. An active record whose last-use layer falls behind at an
+advance is therefore released within 512 sweep steps of that advance. To keep
+this bound with short layers, an advance waits while 63 layers have advanced
+since the sweep last began a pass at the first row or last stood idle, which
+only layers shorter than about eight sweep steps can bring about. A tensor ID
+may come back with another kind or slice count only after this bound, because
+until then a descriptor can still find the old record active.
 
 Releases
 ~~~~~~~~
@@ -401,7 +410,7 @@ Offset   Name               Access  Fields
                                     each retry
 0x034    ``CNT_ERROR``      WC      Dropped descriptors, requests, consumes, beats and dones
 0x038    ``CNT_EXPIRY``     WC      Records released by the expiry sweep
-0x044    ``REVISION``       RO      [3:0] metal revision, 0 in Release 1.5
+0x044    ``REVISION``       RO      [3:0] metal revision, 0 in Releases 1.5 and 1.6
 =======  =================  ======  =========================================================
 
 ``REVISION`` is a constant of the layout: it counts the metal-only changes
@@ -413,9 +422,9 @@ register ``REVISION`` answers ERROR while the ``clk`` domain is in reset.
 WC counters are 32 bits, reset to 0, wrap, and clear when written with any
 value. An event that reaches a counter in the cycle of its clearing write is
 counted after the clear, and a cause that recurs in the cycle of its W1C write
-leaves its bit set. ``CTRL.CORES`` must have at least one bit set. Writing
-``CTRL.CORES`` while a layer is partly ended takes effect on the next layer end.
-A fill beat goes to the cores that ``CTRL.CORES``
+leaves its bit set. ``CTRL.CORES`` must have at least one bit set. The layer
+advances as soon as every core in ``CTRL.CORES`` has ended it, also when a write
+of ``CTRL.CORES`` completes that set. A fill beat goes to the cores that ``CTRL.CORES``
 enables when the beat is taken on ``mc_fill``, so a write during a fill can
 change the destinations between the beats of one slice.
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS`` is set with its bit in

@@ -383,7 +383,9 @@ Layer end and expiry
 ~~~~~~~~~~~~~~~~~~~~
 
 The current layer advances when all cores enabled in ``CTRL.CORES`` have sent
-layer end for it.
+layer end for it. The intake tests its marks against ``CTRL.CORES`` in every
+cycle, so a write of ``CTRL.CORES`` that leaves out the cores still in the layer
+advances it at once.
 
 Requests near a layer boundary are held in the core ports, because a consume or
 lookup of the next layer must not reach a record before that layer's descriptor
@@ -398,11 +400,20 @@ ready falls while it waits there. The rule at the pins is given in
 :doc:`interface`.
 
 Each advance starts an expiry sweep over the 512 lifetime rows. A sweep step
-reads one row and checks both of its records. An active record whose last-use
-layer is behind the current layer is set releasing and enters the release queue
-as if its count had reached zero. It is counted in ``CNT_EXPIRY`` with the
-``EXPIRY`` interrupt. An advance during a sweep restarts it at row 0, so every
-row is checked against the newer layer.
+reads one row and checks both of its records against the layer as it stood when
+the step was granted, which a consume sent before its core's layer end can
+still follow. An active record whose last-use layer is behind that layer is set
+releasing and enters the release queue as if its count had reached zero. It is
+counted in ``CNT_EXPIRY`` with the ``EXPIRY`` interrupt. The sweep goes on from
+its position at an advance and stops 512 steps after the latest advance, so
+every row is read within 512 steps of each advance, however close together the
+advances come.
+
+Layers are compared as 8-bit serial numbers, so a record that is read more than
+127 layers after its last use no longer looks behind. The intake therefore
+counts the advances since the sweep last passed row 0 or stood idle, and holds
+the advance while that count is 63. At most 125 more advances then separate the
+advance that puts a record behind from the step that reads its row.
 
 Pipelines
 ---------
@@ -596,7 +607,10 @@ until the internal reset is released and the hold handshake with ``clk`` has
 settled, and then serves it. An address phase sampled on the first edge of a
 reset is dropped, because the master has abandoned it. The internal reset forces
 ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq`` idle, except ``ahb_hreadyout``
-in the first data phase cycle of such an early access. The port-level behaviour
+in the first data phase cycle of such an early access. An access counts as
+early only once the synchronizer's first stage has released, because the
+registers without reset can start at any value and ``ahb_hreadyout`` must read 1
+while ``hresetn`` is asserted. The port-level behaviour
 of each reset alone is given in :doc:`interface`, section Resets.
 
 Clock structure
@@ -1094,7 +1108,7 @@ Metal revision
 
 Software must tell a metal revision of the block from its base layers (hand-off
 requirement of Release 1.5). The read-only register ``REVISION`` at offset
-``0x044`` holds a 4-bit metal revision in bits [3:0], 0 in Release 1.5; its
+``0x044`` holds a 4-bit metal revision in bits [3:0], 0 in Releases 1.5 and 1.6; its
 other bits read 0, and a write answers OKAY and changes nothing, as a write to
 ``ID`` does. ``ID`` and every other register are unchanged.
 
