@@ -33,7 +33,8 @@ Make target        Script                      What it checks
                                                every flop off them is a reset synchronizer's
                                                or a spare flop tied low
 ``four-state``     ``scripts/four_state.py``   No control output or register read is X or Z
-                                               after reset, and every read answers OKAY
+                                               after reset, every read answers OKAY, and
+                                               ``ahb_hreadyout`` is 1 from power-up
 ``idle-power``     ``scripts/idle_power.py``   Standard-cell power of the workload: idle at
                                                most 15% of busy as required, with aims of
                                                32.0 mW busy, 3.6 mW and 12% idle
@@ -94,8 +95,10 @@ unknown contents in a four-state simulator without any option, and the
 testbench stops with a failure if they do not. The run goes through three
 resets:
 
-#. Both resets together. The testbench releases them, answers the flush and
-   waits for the lifetime initialization with every bank idle.
+#. Both resets together, driven from X to 0 at time 0 so that the
+   asynchronous resets act at once, as at power-up. The testbench releases
+   them, answers the flush and waits for the lifetime initialization with every
+   bank idle.
 #. ``rst_n`` alone for three edges, with a fill in flight. Before it the
    testbench sends a fetch for cores 0 to 2 and takes 9 beats of its first
    slice, and three more beats arrive during the reset. Core 3 sends nothing
@@ -108,6 +111,12 @@ From two edges after the first reset is asserted until the end, every
 ``_valid`` and ``_ready`` output, ``mc_flush_valid``, ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_irq`` is read in the middle of each cycle of its clock,
 and any X or Z fails the run.
+
+Before that, ``ahb_hreadyout`` must read 1 from 0.02 ns on, at every change up
+to the first ``hclk`` edge and on that edge, because AMBA 3 AHB-Lite requires a
+slave to keep HREADYOUT high in reset. The registers start at X, so a register
+without reset that reaches ``ahb_hreadyout`` in reset shows as X and fails with
+``ahb_hreadyout is x``.
 
 After each reset the testbench reads all twelve registers of
 :doc:`interface`, one access at a time over AHB-Lite, so every read crosses the

@@ -35,8 +35,9 @@ and 15. Rows I6 to I12 review the spare-cell plan in the same way, on a trial
 layout, worked through a scan shift with the spare flops off the chains, a
 cluster beside an SRAM or under the trunk, repair or the ECO stage sizing or
 removing a spare, and a change that needs a flop in a gated region. Rows I13
-to I16 come from the trial layouts (``runs/spares_01.rst``). Cases that held are
-not listed. Each fix is part of the specification.
+to I16 come from the trial layouts (``runs/spares_01.rst``). Rows J1 to J4 are
+faults of the RTL of Release 1.5 that showed at the ports, each with a case
+that failed before its fix. Cases that held are not listed. Each fix is part of the specification.
 
 A name such as ``+test=set_conflict`` is a run of the testbench
 ``tests/tb_kasese_tsc.sv``. The Murphi models are ``model/slice_protocol.m``
@@ -783,3 +784,42 @@ and ``model/bank_pipeline.m``.
        slow corner exceeds 70 ps is sized again, sharp first. Sizing every
        group sharp first instead moved the routed skew to 61.6 ps.
      - ``make clock-report-routed`` on the release build
+   * - J1
+     - A write of ``CTRL.CORES`` that left out the cores still in a partly
+       ended layer stopped the layer for good: the advance was tested only in
+       a cycle that took a layer end, and the enabled cores' next layer ends
+       were held in their ports.
+     - High
+     - The intake tests its marks against ``CTRL.CORES`` in every cycle
+       (Layer end and expiry).
+     - ``+test=layers``, a ``CTRL.CORES`` write that leaves out the two
+       cores still in the layer
+   * - J2
+     - Every advance restarted the expiry sweep at row 0, so while the layers
+       were shorter than a sweep the later rows were never read, and after 128
+       such layers an expired record no longer looked behind and stayed active.
+     - High
+     - The sweep goes on from its position and stops 512 steps after the
+       latest advance, and an advance waits while 63 layers have passed since
+       the sweep last passed row 0 or stood idle, which bounds the release at
+       512 sweep steps (Layer end and expiry).
+     - ``+test=layers``, the cases of 130 short layers and of 130 layers
+       whose consumes take the sweep's cycles
+   * - J3
+     - A sweep step granted before an advance judged its row against the new
+       layer, so a consume of the current layer that followed it one cycle
+       later found the record releasing and raised ``CONSUME_ERROR`` and
+       ``EXPIRY``.
+     - Medium
+     - The step carries the layer of its grant to L2 in the operation's
+       last-use field.
+     - ``+test=layers``, 48 consumes 1 to 8 cycles after an advance
+   * - J4
+     - ``ahb_hreadyout`` could read 0 at the first ``hclk`` edge of a
+       power-up reset, from the early-access term of two registers without
+       reset.
+     - High
+     - The early access counts only once the first stage of the reset
+       synchronizer has released.
+     - ``make four-state`` from an X-to-0 reset at time 0, and
+       ``+test=reset_hclk`` from an all-ones start in ``make bench``

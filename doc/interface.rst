@@ -466,11 +466,11 @@ once.
 
 ``hresetn`` is asserted asynchronously and released inside the block two
 ``hclk`` edges after the pin. While it is asserted ``ahb_hreadyout`` is 1,
-``ahb_hresp`` is 0 and ``ahb_irq`` is 0. A reset that is asserted again before
-the third ``hclk`` edge after a release is seen late, because the block has only
-just released its own reset or not yet. ``ahb_hreadyout`` then reads 1 after
-its second ``hclk`` edge at the latest, and the first access after it can wait
-one more cycle. The ``clk`` domain keeps working and its registers keep
+``ahb_hresp`` is 0 and ``ahb_irq`` is 0, also at power-up and when a reset is
+asserted again soon after a release. The first access after a reset that is
+asserted again before the third ``hclk`` edge after a release can wait one more
+cycle, because the block has only just released its own reset or not yet. The
+``clk`` domain keeps working and its registers keep
 their values. An access that was in progress takes effect at
 most once, and its answer is dropped. After the release the bridge holds the
 first access in wait states until the ``clk`` side has finished or dropped the

@@ -28,8 +28,12 @@ Running the testbench
 --timing``, 4 jobs) under ``build/bench`` (or ``$BENCH_BUILD``) and runs each run
 from the project's root with ``+period_ns=0.833`` added last, as the sign-off
 bench check does. It prints one line per run with its verdict, wall time and
-figures, and exits non-zero when any run fails. With ``--cases`` it then runs
-the bad cases of section Bad cases, each of which must fail with its own report.
+figures, and exits non-zero when any run fails. After the chosen runs it runs
+their variants, which must pass as well. The one variant runs ``reset_hclk``
+with ``+verilator+rand+reset+1``, which starts every register of the build at 1
+(Verilator's ``--x-initial unique``, its default), as the netlist runs from an
+all-ones start do. With ``--cases`` it then runs the bad cases of section Bad
+cases, each of which must fail with its own report.
 
 .. code-block:: sh
 
@@ -45,9 +49,10 @@ the workload at 4 banks, whose build goes to ``obj_banks4`` and its logs to
 ``logs_banks4`` in the build folder.
 
 A run is chosen with ``+test=NAME``. ``+watchdog_us=N`` moves the watchdog of a
-run, which is 60 us of simulated time by default, against 22 us for the longest
-run. A build took 6 to 14 minutes on the shared machine, and the twelve runs
-together take about two seconds.
+run, which is 60 us of simulated time by default, against 40 us for the longest
+run (``layers``). A build took 10 minutes alone on the shared machine and up to
+25 minutes beside two other builds, and the twelve runs together take about
+2.5 seconds.
 
 Models
 ------
@@ -113,7 +118,9 @@ writeback request or a hit has named. The following are checked in every run:
   and stays low. ``desc_ready`` and the core request readys stay low for 128
   cycles and until the handshake.
 * In an ``hclk`` reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` and ``ahb_irq``
-  are 0 from the second ``hclk`` edge on. Every ERROR response takes two cycles.
+  are 0 from 0.02 ns after ``hresetn`` falls and on every ``hclk`` edge until
+  the release, also in the reset at power-up. Every ERROR response takes two
+  cycles.
 * No valid, ready or AHB control output is unknown once the reset has acted. This
   check only bites in a four-state simulator.
 * A request is applied to the scoreboard on the edge that takes it, except that
@@ -124,6 +131,13 @@ writeback request or a hit has named. The following are checked in every run:
   take at most one lookup or consume in the three cycles after an advance that
   left a due descriptor at the queue head, unless that descriptor waits for a
   count overflow.
+* The scoreboard advances the layer once the marked cores cover ``CTRL.CORES``,
+  after a layer end or after a ``CTRL`` write, which it applies when the write
+  is answered.
+* The scoreboard expires records at the advance, and the sweep of the block up
+  to 512 sweep steps later. Whenever the testbench waits for the block to go
+  idle after an expiry, ``CNT_EXPIRY`` must reach the scoreboard's count within
+  3,000 cycles before the scoreboard frees the expired tensors.
 * Whenever the testbench waits for the block to go idle, ``STATUS`` must show the
   model's layer, no initializing, flushing, tracker entry or waiting slice, and
   empty queues. Every slice of an active fetch tensor must then have been filled,
@@ -219,8 +233,8 @@ takes a step every cycle, so a sweep that still runs 512 cycles after the idle
 point fails the run with ``expiry sweep still running``. ``layers`` passes at
 seeds 1 to 6. The test-only plusarg ``+stick_gate_reset`` forces the gates'
 reset term high, the effect of mutant 14, and ``layers`` with it still fails,
-first on ``layers window: clock gate u_gate_dir_0 still open 400 cycles after
-the block went idle and the sweep ended``.
+first on ``layers sweep race: clock gate u_gate_dir_0 still open 400 cycles
+after the block went idle and the sweep ended``.
 
 Runs
 ----
@@ -267,7 +281,9 @@ Runs
      - Nine ``hresetn`` pulses of 1 to 4 cycles cutting a counter clear, a read
        or a ``CTRL`` write, with hit and fill traffic on ``clk``. An access in
        the first ``hclk`` cycle after each reset must return ``ID``. Each cut
-       access takes effect at most once.
+       access takes effect at most once. ``scripts/run_bench.sh`` also runs it
+       from an all-ones start, where ``ahb_hreadyout`` must read 1 from the
+       fall of ``hresetn`` at power-up.
      - S6
    * - regs
      - Reset values, read-only and unlisted bits, ERROR for every bad size and
@@ -306,16 +322,30 @@ Runs
        subscribers, slow cores, and a stalled core holding at most 64 beats.
      - R3
    * - layers
-     - The prefetch window, late descriptors and one queued 127 layers ahead, a
-       second layer end from one core, ``CTRL.CORES`` with two cores and written
-       mid-layer, the expiry sweep with two records of one lifetime row and
-       reuses that move the last-use layer earlier or later, a core that ends
+     - Sweep steps granted just before an advance: 1 to 8 cycles after an
+       advance, core 0 consumes a record whose last use is the new layer and
+       then ends that layer with the other cores. Each case must release the
+       record with no ``CONSUME_ERROR`` and no ``EXPIRY`` (``ahb_irq`` with both
+       enabled), 16 times from an idle sweep on rows 2 and 5 steps past the row
+       where it stands, and 32 times back to back on tensors 2, 7, 8 and 13.
+       Then the prefetch window, late descriptors and one queued 127 layers
+       ahead, a second layer end from one core, ``CTRL.CORES`` with two cores, a
+       ``CTRL.CORES`` write that leaves out the two cores still in the layer,
+       which must advance it and let their lookups of tensor 50 hit, the expiry
+       sweep with two records of one lifetime row and reuses that move the
+       last-use layer earlier or later, a core that ends
        its layer and asks for a tensor of the next layer, two records of
        one row released by consumes in one cycle, the wrap from 255 to 0 with
        tensors across it, a count overflow of 200 + 100 references, four
        overflow holds of 250 + 10 that each core's consume in turn lets fit,
-       and a reuse of 255 that waits on overflow until its tensor is consumed
-       to zero and released.
+       a reuse of 255 that waits on overflow until its tensor is consumed
+       to zero and released, and 130 layers of 5 to 25 idle cycles after which
+       ``CNT_EXPIRY`` must count the 16 one-slice records of rows all over the
+       sweep that expired at the first of them. Last, 130 layers in which every
+       core sends a consume ahead of each layer end, so that the consumes take
+       most lifetime cycles and the sweep falls behind, after which the
+       counters must match the scoreboard's 16 expiries. A block whose advance
+       does not wait for the sweep leaves a record of a late row active there.
      - R11, S2, S5, S7
    * - release
      - Consumes during the expansion of fetch and produce tensors, eight more
@@ -428,8 +458,9 @@ credits           ``+break_credit``      ``credit invariant: 6 free + 25 in use 
 workload          ``+drop_core_enable``  ``core data write: crossbar request push of core 1
                                          with u_gate_core_1's enable low``, after
                                          ``core_enable[1]`` is forced low over one push
-layers            ``+stick_gate_reset``  ``layers window: clock gate u_gate_dir_0 still open 400
-                                         cycles after the block went idle and the sweep ended``,
+layers            ``+stick_gate_reset``  ``layers sweep race: clock gate u_gate_dir_0 still open
+                                         400 cycles after the block went idle and the sweep
+                                         ended``,
                                          with the gates' reset term forced high
 ================  =====================  =========================================================
 
@@ -493,13 +524,13 @@ Where :doc:`interface` leaves room, the testbench takes the following reading:
   ``CNT_ERROR``.
 * The fill latency is counted from the edge that takes the beat on ``mc_fill`` to
   the first edge at which the beat is valid at the output.
-* The expiry sweep after an advance compares with the new current layer.
+* A sweep step compares the records of its row with the layer in which it was
+  granted, so a consume that a core sends before its own layer end finds its
+  record active even when the advance comes before the step's compare.
 * "At most 64 beats are held" counts every beat taken while a subscribed core
   takes none.
-* "A lookup that waits on a busy entry does not stop later lookups" holds while
-  the bank has a free park slot. The testbench parks at most three lookups in a
-  bank when it checks that later lookups pass, and more only when it checks that
-  every lookup is answered in the end.
-* ``CNT_SET_FULL`` counts each time a prefetch slice finds its set full, so a
-  slice whose retry comes before the way is free counts again. Where that
-  depends on when the block retries, the testbench accepts a range.
+* The testbench parks at most three lookups in a bank when it checks that
+  later lookups pass, and more only when it checks that every lookup is
+  answered in the end.
+* Where the number of set-full retries depends on when the block retries, the
+  testbench accepts a range of ``CNT_SET_FULL``.

@@ -34,8 +34,9 @@ def rtl_files(list_path):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Check that no control output or register read is X or Z once reset has acted, "
-                    "and that every register read is answered OKAY")
+        description="Check that ahb_hreadyout is 1 from the start of the power-up reset, that no control "
+                    "output or register read is X or Z once reset has acted, and that every register read "
+                    "is answered OKAY")
     parser.add_argument("--sim", required=True,
                         help="simulator command, with {files}, {top} and {seed} in place of its arguments")
     parser.add_argument("--files", default="rtl/files.f")
@@ -114,11 +115,13 @@ def main():
         if not bench_lines:
             for line in lines[-15:]:
                 print("    " + line)
-        stop("X or Z after reset, an ERROR response, or the run did not finish (exit %d)" % result.returncode)
+        stop("ahb_hreadyout not 1 in reset, X or Z after reset, an ERROR response, or the run did not finish "
+             "(exit %d)" % result.returncode)
     reads = [line for line in bench_lines if re.search(r" 0x[0-9a-f]{3} read ", line)]
     if not reads:
         stop("the bench reported no register read")
-    say("PASS no control output was X or Z once reset had acted, %d register reads known and OKAY" % len(reads))
+    say("PASS ahb_hreadyout was 1 from the start of the reset, no control output was X or Z once reset had acted, "
+        "%d register reads known and OKAY" % len(reads))
 
 
 if __name__ == "__main__":

@@ -12,7 +12,13 @@ cases=(
   "workload|+crowd_sets|BENCH FAIL set occupancy"
   "credits|+break_credit|BENCH FAIL credit invariant"
   "workload|+drop_core_enable|BENCH FAIL core data write"
-  "layers|+stick_gate_reset|BENCH FAIL layers window: clock gate"
+  "layers|+stick_gate_reset|BENCH FAIL layers sweep race: clock gate"
+)
+
+# Variants: a run with runtime plusargs, which must pass like the run itself. All registers start at
+# 1 before the resets, as in the netlist runs from an all-ones start.
+variants=(
+  "reset_hclk|+verilator+rand+reset+1"
 )
 
 check_cases=0
@@ -69,13 +75,25 @@ run_one() {
   last=$(grep -v '^- ' "$3" | tail -n 1)
 }
 
-# runs, each of which must pass
+# runs and the variants of the chosen runs, each of which must pass
+entries=()
+for run in "${runs[@]}"; do
+  entries+=("$run|")
+done
+for entry in "${variants[@]}"; do
+  for run in "${runs[@]}"; do
+    if [ "${entry%%|*}" = "$run" ]; then
+      entries+=("$entry")
+    fi
+  done
+done
 failed=0
 total_start=$(date +%s.%N)
-for run in "${runs[@]}"; do
-  log="$logs/$run.log"
+for entry in "${entries[@]}"; do
+  IFS='|' read -r run plusarg <<< "$entry"
+  log="$logs/$run$(echo "$plusarg" | tr '+' '_').log"
   run_start=$(date +%s.%N)
-  run_one "$run" "" "$log"
+  run_one "$run" "$plusarg" "$log"
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   verdict=PASS
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E "BENCH FAIL|%Error|Assertion failed" "$log"; then
@@ -83,13 +101,13 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  printf 'run_bench: %-13s %s %6.2f s  %s\n' "$run" "$verdict" "$seconds" "$figures"
+  printf 'run_bench: %-13s %s %6.2f s  %s\n' "$run${plusarg:+ $plusarg}" "$verdict" "$seconds" "$figures"
   if [ "$verdict" = FAIL ]; then
     grep -m 5 -E "BENCH FAIL|%Error" "$log" | sed 's/^/    /'
   fi
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
-printf 'run_bench: %d runs, %d failed, %.1f s of runs\n' "${#runs[@]}" "$failed" "$total"
+printf 'run_bench: %d runs, %d failed, %.1f s of runs\n' "${#entries[@]}" "$failed" "$total"
 
 # bad cases, each of which must fail with its own report first
 if [ $check_cases = 1 ]; then

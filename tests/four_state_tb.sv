@@ -20,9 +20,16 @@ module four_state_tb;
     forever #(HCLK_NS / 2.0) hclk = ~hclk;
   end
 
-  // every input is driven to a known value from the start
-  logic         rst_n = 1'b1;
-  logic         hresetn = 1'b1;
+  // The resets go from X to 0 at time 0, in the NBA region so that the reset processes already wait
+  // for the edge, and every other input is driven to a known value from the start.
+  logic         rst_n;
+  logic         hresetn;
+
+  initial begin
+    rst_n <= 1'b0;
+    hresetn <= 1'b0;
+  end
+
   logic         desc_valid = 1'b0;
   logic [127:0] desc_data = '0;
   logic [3:0]   req_valid = '0;
@@ -220,6 +227,27 @@ module four_state_tb;
       if ($isunknown(ahb_irq))
         fail("X or Z on ahb_irq");
     end
+  end
+
+  // ahb_hreadyout reads 1 from just after the power-up reset acts, up to and including the first hclk edge
+  task automatic check_ready_early(input string when);
+    if (ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout is %b %s, expected 1 in reset", ahb_hreadyout, when), 1'b1);
+  endtask
+
+  initial begin
+    #0.02;
+    check_ready_early("just after hresetn fell at time 0");
+    fork
+      forever begin
+        @(ahb_hreadyout);
+        check_ready_early("before the first hclk edge");
+      end
+      @(posedge hclk);
+    join_any
+    disable fork;
+    check_ready_early("on the first hclk edge");
+    $display("four_state_tb: ahb_hreadyout checked from 0.020 ns to the first hclk edge at %0.3f ns", $realtime);
   end
 
   // ------------------------------------------------------------------
@@ -446,10 +474,8 @@ module four_state_tb;
     else
       $display("four_state_tb: SRAM models start unknown");
 
-    // assert both resets, then check from two edges of each clock on
+    // both resets are asserted, check from two edges of each clock on
     #0.04;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
     fork
       begin
         repeat (2) @(posedge clk);
@@ -521,7 +547,7 @@ module four_state_tb;
     if (register_reads != 3 * $size(registers))
       fail($sformatf("%0d register reads, %0d expected", register_reads, 3 * $size(registers)));
     if (errors == 0) begin
-      $display("four_state_tb: PASS no control output or register read was X or Z, every read OKAY");
+      $display("four_state_tb: PASS ahb_hreadyout 1 in the power-up reset, no control output or register read X or Z, every read OKAY");
       $finish;
     end
     $display("four_state_tb: %0d failures", errors);
