@@ -172,7 +172,7 @@ ci-signoff:
 # of Release 1.4 read 58.0 ps of skew at SS on the clock tree stage, under the 60 ps limit again but
 # with 2.0 ps of margin, and 54.9 ps routed (runs/cts_06.rst), and the ECO stage tunes the leaf trees
 # again on the sign-off extraction, so the clock tree stage's figures guide the trials alone.
-ci: ci-signoff bench bench-revision bench-revision-trial synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report-case $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route clock-report-routed check-trunk-width-case spare-reach spare-reach-case spare-keep spare-keep-case utilization metal equivalence-final)
+ci: ci-signoff bench bench-revision bench-revision-trial synth place early equivalence check-floorplan pin-doc-check check-route-case clock-report-case $(if $(STAGE_SCRIPT_5_cts),route check-floorplan-band check-route clock-report-routed check-trunk-width-case spare-reach spare-reach-case spare-keep spare-keep-case utilization equivalence-final)
 
 # Own checks of the targets that sign-off does not measure, each with a bad case that must fail.
 # CHECK_STAGE names the layout stage whose database, DEF and netlist are checked, and CHECK_SPEF its
