@@ -820,6 +820,9 @@ and ``model/bank_pipeline.m``.
        reset.
      - High
      - The early access counts only once the first stage of the reset
-       synchronizer has released.
+       synchronizer has released. The sign-off command's reset scheme lets
+       that stage feed the second alone, so the ``hresetn`` crossing is
+       listed with its reason (Resets) and is not verified
+       by the command.
      - ``make four-state`` from an X-to-0 reset at time 0, and
        ``+test=reset_hclk`` from an all-ones start in ``make bench``

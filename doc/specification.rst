@@ -610,7 +610,12 @@ reset is dropped, because the master has abandoned it. The internal reset forces
 in the first data phase cycle of such an early access. An access counts as
 early only once the synchronizer's first stage has released, because the
 registers without reset can start at any value and ``ahb_hreadyout`` must read 1
-while ``hresetn`` is asserted. The port-level behaviour
+while ``hresetn`` is asserted. Only the first stage tells the cycle after the
+release from the reset itself. After a release near an ``hclk`` edge it has a
+whole ``hclk`` cycle, less about 0.4 ns of logic, to resolve before the master
+or a bridge register samples what it drives. The sign-off command's reset
+scheme allows the first stage to feed the second alone, so the ``hresetn``
+crossing is listed with this reason and is not verified by the command. The port-level behaviour
 of each reset alone is given in :doc:`interface`, section Resets.
 
 Clock structure

@@ -30,12 +30,15 @@ to = ["u_reset_sync.stage", "u_reset_sync_core_*.stage", "u_reset_sync_desc.stag
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and each clk region releases it through its own reset synchronizer"
 
+# The hclk reset synchronizer's first stage also qualifies the AHB bridge's early-access term, which
+# the reset scheme does not allow, so the crossing is listed with its reason (doc/specification.rst,
+# Resets).
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb_bridge.u_hreset_sync.stage"]
 modes = ["func"]
-reason = "hresetn is asynchronous at the pin and the AHB bridge releases it through a reset synchronizer"
+reason = "hresetn is asynchronous at the pin and the AHB bridge releases it through its two-stage reset synchronizer, whose second stage drives the internal reset. The first stage also qualifies the early-access term, so that ahb_hreadyout reads 1 from the assertion of hresetn while an access in the first hclk cycle after the release still gets its wait state; only that stage tells the two apart before the second edge. After a release near an hclk edge the stage has a whole hclk cycle, 3.3 ns less about 0.4 ns of logic, to resolve before the master or a bridge register samples what it drives, as the second stage of a two-flop synchronizer would"
 
 [[crossing]]
 scheme = "other"
