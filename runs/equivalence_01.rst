@@ -76,3 +76,8 @@ tools/eqcheck_cases.mk eqcheck-cases``, on the same tool version. Four were
 proved, and ``fill_behind_mux`` again ended with no verdict (exit 2). The final
 netlist of run signoff-11 ended the same way: 256 fine clock gates of the
 netlist, and 2,058 registers in all, found no partner. The row stays open.
+
+For Release 1.6 the five cases ran again on the same tool version. Four were
+proved, and ``fill_behind_mux`` again ended with no verdict (exit 2). The final
+netlist of run signoff-12 ended the same way: 256 fine clock gates of the
+netlist, and 2,056 registers in all, found no partner. The row stays open.

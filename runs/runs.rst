@@ -55,6 +55,9 @@ Run signoff-07 repeated signoff-06's layout from a clean checkout of a later
 commit on a new machine, with equal figures. The clock network's power by
 region, which changes no layout, is recorded in :doc:`power_02`.
 
+The repair-01 rows are the trial build of Release 1.6's repaired RTL, the whole
+flow from one synthesis at 8 threads, which the release run signoff-12 repeats.
+
 The Delivered column names the database that the ECO stage handed on to the
 GDS and sign-off, as its ``7_eco_delivered.txt`` and its log line
 ``eco: delivers`` give it: ``7_eco`` when the repair routed clean, and
@@ -127,4 +130,7 @@ spares-01 T8            route        -7.3       -7.9         +10.7       2      
 spares-01 T8            ECO          +2.8       0            +7.3        2         0      22,014       7_eco         :doc:`spares_01`
 signoff-11              sign-off     +1.9       0            +7.3        2         0      21,894       7_eco         :doc:`signoff_11`
 metal-01                metal-only   +1.9       0            +7.3        n/a       0      21,894       8_metal       :doc:`metal_01`
+repair-01               route        -11.4      -230.6       +3.5        1         0      21,964       n/a           :doc:`repair_01`
+repair-01               ECO          +2.2       0            +7.4        1         0      21,990       7_eco         :doc:`repair_01`
+signoff-12              sign-off     +3.6       0            +7.4        1         0      21,870       7_eco         :doc:`signoff_12`
 ======================  ===========  =========  ===========  ==========  ========  =====  ===========  ============  =========================
