@@ -45,8 +45,8 @@ Tests before and after
 =====================================  ================================================  =========
 Case                                   Release 1.5 RTL                                   Repaired
 =====================================  ================================================  =========
-``layers``: ``CTRL.CORES`` = 0x3       ``STATUS shows layer 101 3021 cycles later,        pass
-with cores 0 and 1 marked              expected 102``, lookups never answered
+``layers``: ``CTRL.CORES`` = 0x3       STATUS shows layer 101 3,021 cycles later,         pass
+with cores 0 and 1 marked              expected 102, and lookups never answered
 ``layers``: 130 layers of 5 to 25      ``CNT_EXPIRY`` reads 4, expected 16 (a copy of     pass
 idle cycles                            the run that starts at this case, since the
                                        case above stops the old RTL)
