@@ -441,6 +441,13 @@ in the cycle of an event, and an ``IRQ_STATUS`` write that clears a cause in the
 cycle that the cause recurs. The scoreboard takes a fill's destinations from
 ``CTRL.CORES`` when the fill request is made, so it would not model the first.
 
+The scoreboard applies a ``CTRL`` write when the write is answered, although the
+block applies it a few ``clk`` cycles earlier, so a layer end or request that
+arrives in between would be modelled late; no run sends one there. The
+scoreboard does not model the advance's wait for the expiry sweep. It tolerates
+the later advance, and only the case of 130 layers whose consumes take the
+sweep's cycles in ``layers`` needs the wait to pass.
+
 Bad cases
 ---------
 
