@@ -611,9 +611,10 @@ in the first data phase cycle of such an early access. An access counts as
 early only once the synchronizer's first stage has released, because the
 registers without reset can start at any value and ``ahb_hreadyout`` must read 1
 while ``hresetn`` is asserted. Only the first stage tells the cycle after the
-release from the reset itself. After a release near an ``hclk`` edge it has a
-whole ``hclk`` cycle, less about 0.4 ns of logic, to resolve before the master
-or a bridge register samples what it drives. The sign-off command's reset
+release from the reset itself. After a release near an ``hclk`` edge the
+stage has about 2.9 ns, one ``hclk`` cycle less about 0.4 ns of logic, to
+resolve before a bridge register samples it, and about 1.4 ns, less the 1.5 ns
+output budget as well, before the master samples ``ahb_hreadyout``. The sign-off command's reset
 scheme allows the first stage to feed the second alone, so the ``hresetn``
 crossing is listed with this reason and is not verified by the command. The port-level behaviour
 of each reset alone is given in :doc:`interface`, section Resets.

@@ -38,7 +38,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb_bridge.u_hreset_sync.stage"]
 modes = ["func"]
-reason = "hresetn is asynchronous at the pin and the AHB bridge releases it through its two-stage reset synchronizer, whose second stage drives the internal reset. The first stage also qualifies the early-access term, so that ahb_hreadyout reads 1 from the assertion of hresetn while an access in the first hclk cycle after the release still gets its wait state; only that stage tells the two apart before the second edge. After a release near an hclk edge the stage has a whole hclk cycle, 3.3 ns less about 0.4 ns of logic, to resolve before the master or a bridge register samples what it drives, as the second stage of a two-flop synchronizer would"
+reason = "hresetn is asynchronous at the pin and the AHB bridge releases it through its two-stage reset synchronizer, whose second stage drives the internal reset. The first stage also qualifies the early-access term, so that ahb_hreadyout reads 1 from the assertion of hresetn while an access in the first hclk cycle after the release still gets its wait state; only that stage tells the two apart before the second edge. After a release near an hclk edge the stage has about 2.9 ns, one hclk cycle less about 0.4 ns of logic, to resolve before a bridge register samples it, and about 1.4 ns, less the 1.5 ns output budget as well, before the master samples ahb_hreadyout"
 
 [[crossing]]
 scheme = "other"
